@@ -589,7 +589,9 @@ Prime Pipe and NoStream
 An ACK with stream ID Prime (Prime Pipe) marks the host as having primed the
 pipe, and gets NRDY with stream ID NoStream. An ACK with stream ID NoStream
 clears that mark and also gets NRDY(NoStream). The mark is cleared by a core
-reset. ``STATUS`` shows it for each pipe. Both handshakes are requests in the
+reset. ``STATUS`` shows it for each pipe as ``OUT_HOST_PRIMED`` and
+``IN_HOST_PRIMED``. It is unrelated to the primed mark of a stream, which
+only records that the stream is owed an ERDY. Both handshakes are requests in the
 sense above and keep the order of responses.
 
 Transmitted headers
@@ -654,9 +656,11 @@ A fetch is one request beat with ``ctx_req_write`` 0, ``ctx_req_last`` 1 and
 same index, carrying context bits 63:0 and then 127:64, the second with
 ``ctx_req_last`` 1. The memory answers each fetch with two beats carrying the
 fetch's index and context bits 63:0 and 127:64, the second with
-``ctx_rsp_last`` 1. It handles requests in order, answers fetches in order and
-starts each answer within 32 cycles of its request. A write-back is stored
-before any later request is handled.
+``ctx_rsp_last`` 1. It handles requests in order and answers fetches in
+order. Each answer starts at most 32 cycles after its request, or in the cycle
+after the previous answer ends if that is later, so four fetches in
+consecutive cycles are answered in cycles 32 to 39 after the first. A
+write-back is stored before any later request is handled.
 
 The engine keeps ``ctx_rsp_ready`` high outside a core reset. It has at most 4
 fetches outstanding. A response beat whose index matches no outstanding fetch
@@ -705,7 +709,7 @@ ignored. ``s_axil_wstrb`` selects the bytes written.
      - ``STATUS``
      - RO
      - 0
-     - bit 0 ``RUNNING``, bit 1 ``OUT_PRIMED``, bit 2 ``IN_PRIMED``, bit 3
+     - bit 0 ``RUNNING``, bit 1 ``OUT_HOST_PRIMED``, bit 2 ``IN_HOST_PRIMED``, bit 3
        ``SWAP_BUSY``, bits 19:16 ``SLOTS_PER_PIPE``
    * - 0x20
      - ``OUT_PACKETS``
@@ -751,12 +755,19 @@ ignored. ``s_axil_wstrb`` selects the bytes written.
 ``CTRL`` and ``DEVICE`` are control registers, set to 0 by the control reset
 only. ``COMMAND`` bits act once each, in the core, when the write completes.
 ``START`` makes the engine accept traffic (``RUNNING`` set) and has no effect
-while it runs. ``CLEAR_COUNTERS`` sets every counter to 0; an event in the
+while it runs. A ``START`` that completes while the core logic is in reset,
+including the two synchronizer cycles after ``rst_n`` rises, has no effect,
+so firmware writes it after the core reset has ended and can poll
+``STATUS.RUNNING`` to see it taken. ``CLEAR_COUNTERS`` sets every counter to 0; an event in the
 same core cycle is lost. The counters count core events in the core clock
 domain, wrap at 2^32, and are set to 0 by the core reset. A counter read gives
 its value at some cycle between the acceptance of the read address and the
 read data, and may miss events of the same cycle. ``STATUS.RUNNING`` and the
-primed bits are 0 during and after a core reset until ``START``.
+host-primed bits are 0 during and after a core reset until ``START``.
+
+A header is classified with the values that ``CTRL`` and ``DEVICE`` hold in
+the cycle in which it is handled. The order of a register write against
+headers already received is free.
 
 The slave takes one write and one read at a time. It accepts a write's address
 and data in either order or together, and sends the write response once it
@@ -782,7 +793,8 @@ primed marks and the counters are cleared, and ``RUNNING`` is 0. The control
 registers and the AXI4-Lite slave keep working. After the release the engine
 keeps ``ctx_rsp_ready`` high and drops every response beat, and it accepts no
 link or DMA beat until firmware writes ``COMMAND.START``. The first beat that
-it then takes on ``link_rx`` starts a packet. Firmware restores the descriptor
+it then takes on ``link_rx`` starts a packet, and the first beat on
+``s_axis`` starts a chunk. Firmware restores the descriptor
 memory before ``START``, since the contexts that were in the engine are lost.
 
 While the control reset is asserted, ``s_axil_awready``, ``s_axil_wready`` and
@@ -796,5 +808,6 @@ the first ``axil_clk`` cycle after its reset ends.
 ``axil_clk`` stops, low, only while both resets are asserted.
 
 In functional use ``scan_en`` and ``scan_mode`` are low. With ``scan_mode``
-high both reset synchronizers are bypassed, and with ``scan_en`` high every
-clock gate is open.
+high the reset synchronizers, the divider's included, are bypassed, and with
+``scan_en`` high every clock gate is open, so ``ctl_clk`` and ``axil_clk``
+follow ``clk`` during scan shift.

@@ -1,0 +1,213 @@
+Limpkin-UPE design review
+=========================
+
+Limpkin-UPE design plan was reviewed once, before design work began, by
+reviewers who had no part in writing it and were given only Limpkin-UPE
+requirements and the plan.
+Their task was to break it. They worked concrete cases through it step by
+step (area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards), recomputed its budgets and reported only faults that they could show
+with a failing case. Every finding below was checked against the plan, and the
+plan was changed as the fix says. Throughput figures in the failing cases come
+from cycle counts and arithmetic, not from runs of the design. Later changes to
+the architecture get the same review.
+
+The last column names the bench run (``+test=NAME``), the model run
+(``make model``) or the flow stage that covers each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - The 8 KB buffer was allocated per packet while completions could
+       interleave by TID at any granularity, so all 8 entries filled with
+       partial packets. With 8 IN streams throughput fell to 560 to
+       790 MB/s, and a ninth TID blocked ``s_axis`` for good.
+     - serious
+     - The DMA fabric keeps TID constant for 64 beats or until TLAST, so at
+       most one entry fills at a time. A new packet waits for a free entry,
+       which is freed at acknowledgment.
+     - ``+test=workload`` with 8 IN streams (``in_mbytes_per_s``),
+       ``+test=slots`` with more IN streams than slots and the buffer full
+   * - DR-2
+     - The ACK for an OUT data packet was built at stage R, about 60 cycles
+       before the payload's CRC-32 result, so a corrupted packet was
+       acknowledged and never retried.
+     - serious
+     - The OUT ACK, plain or asking for a retry, is queued at the CRC-32
+       result. The context advances only on a good CRC, and later packets of
+       the stream are dropped while its retry is outstanding.
+     - ``+test=crc`` with a CRC-32 error on the first packet of a burst and on
+       a middle one, retry checked
+   * - DR-3
+     - Some NRDYs had no record. A fifth miss within one swap time with a
+       miss queue of 4, or a stream refused because no slot was idle, never
+       got an ERDY, and the host waited on it for ever.
+     - serious
+     - Misses are never dropped, because ``link_rx_ready`` falls when the miss
+       queue could not take every header in the pipeline. Refused streams are
+       marked primed and get an ERDY as slots become idle.
+     - ``+test=misses`` with 5 and 9 misses back to back, ``+test=slots``
+       with all slots busy, ``+test=backpressure`` with ``link_tx_ready`` low
+       for 1,000 cycles, ``make model`` (streams)
+   * - DR-4
+     - A swap fill that landed between a header's table read and its context
+       read made the header miss, queue the stream again and fetch a second
+       copy, so two valid copies of one context existed.
+     - serious
+     - A history of the last 5 fills and evictions is checked at stage R and
+       replaces the SRAM result.
+     - ``make model`` (pipeline), ``+test=swap`` with a fill 1 to 4 cycles
+       after a header for the same stream
+   * - DR-5
+     - A slot hit found at stage T was used at stage R after the previous
+       header's stage R had evicted that slot and loaded another stream, so a
+       response carried the wrong stream's sequence number and buffer pointer.
+     - serious
+     - The active-slot compare moved to stage R, against the slot flops as the
+       previous stage R left them.
+     - ``make model`` (pipeline), ``+test=slots`` with back-to-back headers on
+       one pipe for an evicted and a new stream, and for the same stream
+   * - DR-6
+     - A swap's victim stayed valid during its write-back. A header for the
+       victim loaded it into a slot while it was being written to memory, and
+       a later write-back overwrote the newly filled context.
+     - serious
+     - Victims are chosen only among valid, not in-slot and not primed
+       entries, and the valid bit is cleared at the victim read. The victim's
+       next fetch queues behind its own write-back.
+     - ``make model`` (pipeline), ``+test=swap`` with a header for the victim
+       during its write-back
+   * - DR-7
+     - An ERDY sent by the scheduler at swap completion could leave before an
+       NRDY for the same stream that was still queued behind a long data
+       packet. The host saw ERDY and then NRDY, and waited.
+     - serious
+     - Every response, ERDY included, goes through one in-order response
+       queue.
+     - ``make model`` (streams), ``+test=misses`` with a miss while an IN data
+       packet holds ``link_tx``
+   * - DR-8
+     - A core reset alone during a swap left a context-port beat held by the
+       memory. After release it was written as another stream's context, or a
+       torn write-back made the memory take the next fetch as data, and the
+       swap engine waited for ever.
+     - serious
+     - Responses echo the request index, and unmatched ones are dropped. The
+       descriptor memory's port is reset with ``rst_n``. A core reset ends
+       every stream, and the engine takes no traffic until firmware writes
+       ``COMMAND.START``.
+     - ``+test=resets`` with a core reset at each beat of a swap, then a first
+       access in the cycle after release
+   * - DR-9
+     - A trunk of 600 to 700 um stages (``clkbuf_16``, 0.34 to 0.42 ns each at
+       ss) with gate and leaf reached 3.9 to 5.3 ns at the east band, over the
+       3.5 ns limit. The farthest sink is 5.6 mm from the clock pin, not
+       4.7 mm.
+     - serious
+     - A trunk of six inverting stages of about 0.84 mm on wide met3, gates
+       driven straight from region taps and one leaf level. It is estimated at
+       2.9 ns at ss and 3.0 ns after the kit update, against 3.1 ns planned
+       and the 3.5 ns limit.
+     - clock tree report at every corner (insertion and skew, macro clock pins
+       included), estimate in Limpkin-UPE design plan, section Clock tree
+   * - DR-10
+     - About 900 nets of 1.5 mm or more had to cross the lookup cluster,
+       because stage R and the swap engine sat in the middle region. That is
+       far more than the met3 tracks of its channel.
+     - serious
+     - Stage R, the scheduler and the swap engine's cache side sit in the
+       lookup cluster, which leaves about 580 crossing nets, under half of the
+       met1 and met3 tracks.
+     - global route congestion map, crossing counts in Limpkin-UPE design
+       plan, section Channels and routing capacity
+   * - DR-11
+     - With one swap at a time, a second miss in the next cycle finished about
+       100 cycles after its header, over the 64-cycle limit.
+     - serious
+     - Up to 4 swaps in flight, fetches ahead of write-backs and in-order
+       responses give about 50 cycles for 4 misses in consecutive cycles.
+     - ``+test=swap`` with 1, 2 and 4 simultaneous misses and the memory at
+       32 cycles (``swap_cycles``)
+   * - DR-12
+     - The region widths did not fit the macro rows (1,406.2 um of macros and
+       gap in a 1,400 um region).
+     - minor
+     - Cluster widths are derived from the macro rows and gaps, and the middle
+       region takes the rest.
+     - placement (macro positions and keep-outs held to the floorplan)
+   * - DR-13
+     - Most port-1 address pins sit on a macro's side near its die-edge end,
+       not on the side that faces the channel.
+     - minor
+     - Address drivers are placed in the gaps between macros, and those wires
+       are counted in the gaps.
+     - placement, global route congestion map
+   * - DR-14
+     - The SRAMs' 40 ps transition limit on address and mask pins is met by no
+       buffer at ss.
+     - minor
+     - A run-time copy of the views without that limit, a real limit in the
+       SDC, and the pins listed as macro pins with that reason.
+     - placement (repair at the slow corner)
+   * - DR-15
+     - One-cycle core events sampled by ``ctl_clk`` were missed on every
+       second edge, and a control bit held for a ``ctl_clk`` cycle acted twice
+       in the core.
+     - minor
+     - Counters count in ``clk``. A control command acts once, in the
+       divider's enable phase.
+     - ``+test=workload`` (counters against the reference model),
+       ``+test=resets`` (``COMMAND.START`` after a core reset)
+   * - DR-16
+     - Resetting the divider "when both resets are asserted" either blocked
+       the control reset's release or released a clock-making flop without a
+       synchronizer.
+     - minor
+     - The divider has its own synchronizer on ``clk``, asserted while both
+       resets are asserted and bypassed in ``scan_mode``. The clocks stop only
+       while both resets are held.
+     - ``+test=resets`` (each reset alone, clocks keep running)
+   * - DR-17
+     - A control reset alone cleared an AXI4-Lite response that the master was
+       still waiting for.
+     - minor
+     - Limpkin-UPE integration notes, section Resets, require the AXI4-Lite
+       master to be reset with ``ctl_rst_n``, and the bench resets its master
+       model with it.
+     - ``+test=resets`` with a read and a write open during a control reset
+   * - DR-18
+     - ``ctl_clk`` from a gate that passes one high phase in two is high
+       6.4 ns and low 19.2 ns, not a 50% divide by 2, and in shift it equals
+       ``clk``.
+     - minor
+     - Generated clock with edges 1, 2 and 5 in ``func``. It follows ``clk``
+       in ``shift``.
+     - clock tree report (generated clocks in both modes)
+   * - DR-19
+     - Stage R spanned 3.5 to 4 mm (capture flops in the cluster, state
+       machines in the middle, output register in the west band).
+     - minor
+     - Covered by the fix of DR-10. Stage R sits at the west end of the lookup
+       cluster.
+     - placement, global route congestion map
+   * - DR-20
+     - The swap cycle count left out the cycles before stage R, the victim
+       read and the write-back beats.
+     - minor
+     - Recounted cycle by cycle, 47 cycles for one miss.
+     - ``+test=swap`` (``swap_cycles``)
+   * - DR-21
+     - At the line rate a Gen 1x2 link carries at most about 970 MB/s of
+       payload, so 1,000 MB/s can only be measured at the engine's ports.
+     - minor
+     - The workload drives ``link_rx`` every cycle and holds the ready inputs
+       high, so it measures the engine's capacity.
+     - ``+test=workload`` (``out_mbytes_per_s``, ``in_mbytes_per_s``)

@@ -1,0 +1,867 @@
+Limpkin-UPE design plan
+=======================
+
+Limpkin-UPE is the protocol engine of a USB 3.2 Gen 1x2 storage bridge. It
+sits between the link layer, which has already de-striped both lanes, and the
+bridge's DMA fabric. It moves 16 bytes per cycle in each direction at
+78.125 MHz (the lane rate over 64) and runs the bulk streams protocol for two
+bulk pipes. The OUT pipe carries host data from ``link_rx`` to ``m_axis``, and
+the IN pipe carries device data from ``s_axis`` to ``link_tx``. What is seen
+at the ports and registers is specified in Limpkin-UPE interface. This
+document says how the engine is built, placed and clocked.
+
+The engine is one flat sky130hd block, ``upe``, with ten SRAM macros, about
+37,000 standard cells and full scan. We keep it flat because the stream switch
+path crosses four units and should stay inside one timing run, and one
+sign-off run at this size is affordable. There are no hardened partitions, so
+``upe`` is the only level.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - unit
+     - work
+     - main state
+   * - ``u_rx``
+     - link receive
+     - input registers, packet framing, header and payload split
+     - one beat of skid
+   * - ``u_hdr``
+     - header unit
+     - decodes ACK, ERDY, NRDY, data and other transaction headers, builds
+       ACK, ERDY, NRDY and data headers with sequence numbers and stream IDs
+     - sequence state of each pipe
+   * - ``u_lookup``
+     - stream lookup
+     - stream ID to slot through the stream tables, slot to context through
+       the context cache, tag check, miss detection
+     - two stream tables, four context macros, valid, in-slot and primed bits
+       of the 256 cache entries
+   * - ``u_slots``
+     - active slots
+     - contexts of the streams that are interleaving now
+     - ``SLOTS_PER_PIPE`` slots per pipe, in flops
+   * - ``u_sched``
+     - scheduler
+     - stage R, the stream state machine of each pipe (Prime Pipe, Move Data,
+       NoStream), choice among primed streams, ERDY
+     - round-robin pointers
+   * - ``u_swap``
+     - swap engine
+     - miss queue, victim write-back and fetch over the context port
+     - miss queue of 4, up to 4 swaps in flight
+   * - ``u_rspq``
+     - response queue
+     - all response headers ahead of ``link_tx``, bypassed when empty
+     - 8 entries
+   * - ``u_outp``
+     - OUT payload
+     - CRC-32 check, strip crossing, byte alignment to the buffer pointer,
+       ``m_axis`` output
+     - pipeline registers
+   * - ``u_inp``
+     - IN payload
+     - ``s_axis`` input, packet buffer, packing, CRC-32 generation, strip
+       crossing
+     - four buffer macros, table of 8 packet entries
+   * - ``u_tx``
+     - link transmit
+     - output register, a DPH and then its DPP
+     - one beat
+   * - ``u_ctl``
+     - control
+     - AXI4-Lite slave, 32-bit registers, counters
+     - registers on ``ctl_clk``, counters on ``clk``
+   * - ``u_clocks``
+     - clocks
+     - divider gate for ``ctl_clk``, forwarded ``axil_clk``
+     - divider enable flop
+
+OUT data enter on the west edge. The header goes down the lookup pipeline, and
+the payload goes east through the CRC-32 check and one mid-strip register stage
+to the aligner and ``m_axis``, with TID set to the stream ID. Because the
+payload is forwarded cut-through, a CRC-32 failure can only be flagged on the
+last beat (``m_axis_tuser``), and the host's retry resends the packet. The ACK
+for an OUT data packet is queued when its CRC-32 result is known, as a plain
+ACK or as one that asks for a retry. The stream's context advances only on a
+good CRC, and later packets of that stream are dropped while its retry is
+outstanding.
+
+IN data enter on the east edge as completions tagged by TID. The DMA fabric
+keeps TID constant for 64 beats or until TLAST, so completions of different
+streams arrive in any order but only one buffer entry fills at a time. The
+buffer holds 8 packet entries of 64 beats (8 KB). A new chunk waits for a free
+entry, and an entry is freed when the host acknowledges its packet, because a
+retry is resent from the buffer. The scheduler sends buffered packets of
+primed streams in its own order.
+
+Active slots set the size of the block. ``SLOTS_PER_PIPE`` is planned at 8 and
+may be set from 4 to 12. It is set once, after the first synthesis count, to
+the value that comes nearest 37,000 cells. That many streams per pipe
+interleave with no swap.
+
+Rates
+~~~~~
+
+The ports move 16 bytes a cycle, which is 16 x 78.125 MHz = 1,250 MB/s each
+way. The link figures below are derived from the packet format. The
+testbench's workload run measures them as ``out_mbytes_per_s`` and
+``in_mbytes_per_s``.
+
+- A 1,024-byte packet is one DPH beat and a DPP of 1,024 + 4 = 1,028 bytes,
+  which takes ceil(1,028 / 16) = 65 beats. It holds a link port for 66
+  cycles, and one pipe alone then moves 1,024 / 66 x 78.125 MHz = 1,212 MB/s.
+- With both pipes loaded, each link port also carries one header for every
+  packet of the other pipe (the OUT ACK on ``link_tx``, the host's IN ACK on
+  ``link_rx``). That is 67 cycles a packet, or 1,024 / 67 x 78.125 MHz =
+  1,194 MB/s each way, above the 1,000 MB/s that Gen 1x2 needs.
+- The DMA ports are not the limit. A 1,024-byte chunk takes 64 cycles on
+  ``s_axis``, and an OUT packet leaves on ``m_axis`` in 64 beats (65 when the
+  buffer pointer is not 16-byte aligned) within the 66 cycles it took on the
+  link.
+- An IN entry is held from the first beat of its chunk until its packet is
+  acknowledged, that is 64 cycles to fill, 66 to send and the acknowledgment
+  round trip. At one packet every 66 cycles the 8 entries give each packet
+  8 x 66 = 528 cycles. The full rate therefore holds for round trips up to
+  528 - 64 - 66 = 398 cycles, about 400 (5.1 us). The workload's host answers
+  100 cycles after a packet ends, which needs (64 + 66 + 100) / 66 = 3.5
+  entries.
+
+Stream switch pipeline
+----------------------
+
+A request for a cached stream is answered in 6 cycles, counted from the cycle
+in which its header is transferred on ``link_rx`` to the cycle in which the
+response header is transferred on ``link_tx`` with ``link_tx_ready`` high.
+Every header takes this path, hit or miss, so responses leave in header order.
+The bench figure ``switch_cycles`` counts the responses that stage R decides,
+such as the DPH sent for an IN request or an NRDY. An OUT acknowledgment waits
+for the payload's CRC-32 and is not a switch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - work
+   * - 0
+     - RX
+     - header beat captured in the link input register
+   * - 1
+     - T
+     - pipe and stream ID drive port 1 of that pipe's stream table
+   * - 2
+     - TD
+     - table data valid after the falling edge, captured beside the macro
+       (slot index)
+   * - 3
+     - C
+     - slot index drives port 1 of the four context macros
+   * - 4
+     - CD
+     - context data valid after the falling edge, captured beside the macros,
+       valid bit and tag checked
+   * - 5
+     - R
+     - active-slot tags compared with the slot flops, fill and eviction
+       history checked, stream state machine stepped, response header built
+   * - 6
+     - TX
+     - response header transferred on ``link_tx`` from the output register
+
+Each SRAM read takes one cycle because the macro registers its address on the
+rising edge and drives data after the falling edge. Stage R loads the
+``link_tx`` output register at the end of cycle 5, and an uncontended switch
+takes 6 - 0 = 6 cycles, which is the specification's limit.
+
+The pipeline has these hazards, stalls and bypasses, and no others. The
+pipeline model run by ``make model`` holds the same set.
+
+1. Stage R compares the header's stream with the active-slot tags as the
+   previous header's stage R left them. Each stage R therefore sees all slot
+   changes made before it. A stream that holds an active slot uses the slot's
+   context. Its cache entry is marked in-slot, is stale and is not read.
+2. Port 0 of the context cache writes at slot eviction (write-back) and at a
+   swap fill. When a port-0 write and a port-1 read name the same index on the
+   same edge, the write data replace the read result at stage CD. The stream
+   tables forward a fill in the same way.
+3. A fill or eviction that lands after a header's table or context read, while
+   the header is in stages TD to CD, is caught by a history of the last 5
+   fills and evictions (stream and index) checked at stage R. Five entries
+   cover the cycles from the table read to stage R. The history result
+   replaces the SRAM result, so a header does not miss on a stream that was
+   filled behind it and does not start a second swap.
+4. A header whose stream misses is answered NRDY at stage R, and its stream
+   joins the miss queue unless it is already queued or being swapped. The
+   receive path does not stall on a miss, but ``link_rx_ready`` is low
+   whenever the miss queue could not take every header already in the
+   pipeline. No miss is lost.
+5. A victim is chosen only among entries that are valid, not in-slot and not
+   primed. Its valid bit is cleared in the cycle of the victim read, so a
+   header for the victim misses, and its fetch queues behind the victim's
+   write-back on the in-order context port.
+6. A stream answered NRDY, because it missed or because no slot was idle, is
+   marked primed. For a cached stream this is the primed bit of its cache
+   entry, and for a missing one the bit is set at the fill. The scheduler
+   sends ERDY for primed streams as slots become idle. Slot eviction picks an
+   idle slot (no packet in flight, no acknowledgment pending).
+7. Every response, ERDY included, goes through the one response queue of 8
+   entries ahead of the transmit output, so an ERDY cannot overtake an NRDY
+   for the same stream. An empty queue is bypassed, and an uncontended
+   response still leaves in cycle 6. The lookup pipeline does not stall, and
+   ``link_rx_ready`` is low whenever the queue could not take all the headers
+   already in the pipeline.
+8. The payload of an OUT data packet waits in the OUT path until stage R has
+   decided its header. A hit releases it with the stream's buffer pointer for
+   the aligner, and a miss drops it. The CRC-32 stages and the strip crossing
+   give that delay, which is why the aligner sits at the east end.
+
+A context is in one place at any time: an active slot, the context cache, in
+flight on the context port or the descriptor memory.
+
+Miss swap
+---------
+
+A swap must finish within one packet time (64 cycles) when the descriptor
+memory answers within 32 cycles. The memory takes one request beat per cycle
+and answers in request order. Responses echo the request's index, and a
+response that matches no outstanding fetch is dropped. Up to 4 swaps are in
+flight. Fetch requests go ahead of write-backs, except that a fetch of a
+stream waits for that stream's own write-back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 0
+     - missing header transferred on ``link_rx``
+   * - 5
+     - miss found at stage R, stream enters the miss queue
+   * - 6
+     - victim read on port 0, its valid bit cleared
+   * - 7 to 9
+     - fetch request crosses the strip
+   * - 10
+     - fetch request transferred on ``ctx_req``
+   * - 42, 43
+     - response beats on ``ctx_rsp``
+   * - 44 to 46
+     - response crosses back
+   * - 47
+     - context, table entry, valid bit and tag written in one cycle
+
+The count ``swap_cycles`` runs from the transfer of the missing header to the
+fill. For one miss it is 10 cycles to the request, 32 to the first response
+beat, one more beat, 3 cycles back across the strip and the write, that is
+10 + 32 + 1 + 3 + 1 = 47 cycles, which leaves 17 cycles of the 64.
+
+Four misses in consecutive cycles (headers in cycles 0 to 3) reach stage R in
+cycles 5 to 8 and put their fetches on ``ctx_req`` in cycles 10 to 13. Each
+answer is two beats, so a memory that takes 32 cycles for the first answer
+sends the four answers in cycles 42 to 49. The last fill then lands in cycle
+49 + 3 + 1 = 53, which is 50 cycles after its header. A memory that starts
+every answer within 32 cycles of its own request is faster than that, and
+then no fill lands later than 47 cycles after its header. The victims' eight
+write-back beats follow the fetches on ``ctx_req``.
+
+The swap engine's cache side (victim capture, fill register, port-0
+multiplexers) is placed beside port 0 of the context macros. Its queue sits
+in the middle region and its port registers in the east band. Contexts cross
+the strip in 64-bit beats.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances (``*/u_macro`` inside each)
+     - macro
+     - size (um)
+     - use
+     - port 0 (read and write)
+     - port 1 (read)
+   * - ``u_lookup/u_stream_table_out``, ``u_lookup/u_stream_table_in``
+     - sky130_sram_1kbyte_1rw1r_8x1024_8
+     - 455.3 x 446.46
+     - stream ID to slot, one table per pipe
+     - swap fill
+     - lookup
+   * - ``u_lookup/u_context_0`` to ``u_context_3``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 479.78 x 397.5
+     - 256 contexts of 128 bits, ``u_context_i`` holds bits 32i + 31 to 32i
+     - slot write-back, fill, victim read
+     - lookup
+   * - ``u_inp/u_packet_0`` to ``u_packet_3``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - 683.1 x 416.54
+     - 512 beats of 128 bits, 32 bits in each macro
+     - write from ``s_axis``
+     - read to ``link_tx``
+
+Each macro sits behind a wrapper (``upe_sram_table``, ``upe_sram_context``,
+``upe_sram_packet``). Because read data appear after the falling edge, each
+read is captured by flops placed beside the data pins, with no logic between
+the pins and those flops. The port-1 data pins face the centre channel for that
+reason. Port 0 carries writes, which have a full cycle, and faces the die edge.
+
+The Liberty views of the macros are typical-only and carry a 10% derate, so
+all figures on SRAM paths are estimates. Their 40 ps transition limit on
+the address and mask pins is met by no cell at the slow corner. The flow
+therefore uses a run-time copy of the views without that limit, the SDC sets a
+real limit on those pins, and sign-off lists them as macro pins with that
+reason.
+
+The context fields are given in Limpkin-UPE interface, section Streams,
+contexts and slots. The valid, in-slot and primed bits of each cache entry are
+held in flops and cleared by reset. The cache needs no clearing sweep.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - drives
+   * - ``clk``
+     - port ``clk``, middle of the west edge
+     - 12.8 ns in ``func``, 50 ns in ``shift``
+     - all core logic and the SRAMs
+   * - ``ctl_clk``
+     - output of the clock gate ``u_clocks/u_ctl_gate`` near the root, whose
+       enable toggles every cycle (edges 1, 2 and 5 of ``clk``)
+     - 25.6 ns in ``func``, high 6.4 ns and low 19.2 ns. In ``shift`` the gate
+       is open and it follows ``clk``
+     - control registers and the AXI4-Lite slave
+   * - ``axil_clk``
+     - output port ``axil_clk``, forwarded from ``ctl_clk`` through a buffer
+     - 25.6 ns
+     - the AXI4-Lite master outside
+
+``clk`` and ``ctl_clk`` share a root, so paths between them are timed as
+synchronous paths and need no synchronizer. Counters count in ``clk``. A
+control write that commands the core acts once, in the core cycle of the
+divider's enable phase, and a one-cycle core event is never sampled by
+``ctl_clk`` directly. The AXI4-Lite port is timed against ``axil_clk`` at its
+pin.
+
+The divider's enable flop has its own reset synchronizer on ``clk``. It is
+asserted only while both resets are asserted and is bypassed in
+``scan_mode``. Its reset value closes the gate, so ``ctl_clk`` and
+``axil_clk`` stop while both resets are held, and a reset of one domain alone
+does not stop them.
+
+Resets are ``rst_n`` (core) and ``ctl_rst_n`` (control). Both are asserted
+asynchronously and released through two-flop synchronizers
+(``upe_reset_sync``) in their own domains. What each reset does at the ports
+is specified in Limpkin-UPE interface, section Clocks and resets. In short, a
+core reset ends all streams and the engine takes no link or DMA traffic until
+firmware writes ``COMMAND.START``, while a control reset clears ``CTRL`` and
+``DEVICE`` and the core runs on. The descriptor memory's port is reset with
+``rst_n``, and stale responses are dropped by their index. The AXI4-Lite master
+is reset with ``ctl_rst_n``, because AXI4-Lite has no one-sided reset.
+
+The modes are ``func`` and ``shift``. Scan is full. All flops are mux-D scan
+flops, in 8 chains balanced to within 1% and stitched by placement. At the
+planned 8,400 flops a chain holds about 8,400 / 8 = 1,050 flops, and one load
+takes 1,050 x 50 ns = 52.5 us. The ports ``scan_en``, ``scan_mode``,
+``scan_in[7:0]`` and ``scan_out[7:0]`` are declared in the RTL, with the
+outputs tied low until stitching. Clock gates are
+``sky130_fd_sc_hd__sdlclkp`` cells behind ``upe_clock_gate``, with the test
+enable on ``scan_en``. In ``shift`` all gates are open and ``ctl_clk`` runs at
+the shift rate, and ``scan_mode`` bypasses both reset synchronizers.
+
+Interfaces and pins
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - prefix
+     - signals
+     - edge
+     - pins
+     - outside budget (ns)
+     - clock
+   * - ``link_rx_``
+     - data 128, byte enables 16, valid, last, header in, ready out
+     - west
+     - 148
+     - 5.8
+     - ``clk``
+   * - ``link_tx_``
+     - data 128, byte enables 16, valid, last, header out, ready in
+     - west
+     - 148
+     - 5.8
+     - ``clk``
+   * - ``clk``, ``rst_n``, ``ctl_rst_n``
+     - clock and resets in
+     - west
+     - 3
+     -
+     -
+   * - ``m_axis_``
+     - OUT data to the DMA fabric (tdata 128, tkeep 16, tid 10, tuser, tlast,
+       tvalid, tready)
+     - east
+     - 158
+     - 5.1
+     - ``clk``
+   * - ``s_axis_``
+     - IN completions (tdata 128, tkeep 16, tid 10, tlast, tvalid, tready)
+     - east
+     - 157
+     - 5.1
+     - ``clk``
+   * - ``ctx_req_``
+     - write-back and fetch requests (index 11, write, data 64, last, valid,
+       ready)
+     - east
+     - 79
+     - 7.0
+     - ``clk``
+   * - ``ctx_rsp_``
+     - fetched context (index 11, data 64, last, valid, ready)
+     - east
+     - 78
+     - 7.0
+     - ``clk``
+   * - ``s_axil_``
+     - AXI4-Lite slave, 32-bit data, 8-bit addresses
+     - north
+     - 98
+     - 12.8
+     - ``axil_clk``
+   * - ``axil_clk``
+     - forwarded control clock out
+     - north
+     - 1
+     -
+     -
+   * - ``scan_``
+     - enable, mode, 8 in, 8 out
+     - south
+     - 18
+     - set by the project for ``shift``
+     - ``clk``
+
+The edges hold 299 pins on the west side, 472 on the east, 99 on the north and
+18 on the south, 888 in all. Pins on the west and east edges use met3, which
+has 1,259 / 0.68 = 1,852 tracks along a 1,259 um edge. The east edge then needs one
+pin every 1,852 / 472 = 3.9 tracks (2.7 um) and the west edge one every 6.2
+tracks (4.2 um). The north pins sit over the middle region, where the control
+unit is placed.
+
+Floorplan
+---------
+
+The outline is a 4:1 strip sized at 45% utilization, counting standard cells,
+taps and macros. The units are placed from west to east in the order of the
+data flow.
+
+- Macros: 2 x 455.3 x 446.46 + 4 x 479.78 x 397.5 + 4 x 683.1 x 416.54 =
+  406,546 + 762,850 + 1,138,154 = 2,307,550 um2, that is M = 2.308 mm2.
+- Cells: C = 0.48 mm2, the estimate from the cell budget below. The first
+  synthesis figure replaces it.
+- Taps: one ``tapvpwrvgnd_1`` (0.46 um wide) every 27.6 um in each row, which
+  is the platform's 14 um checkerboard. Taps therefore take 1/60 of the row
+  area, and rows cover the core outside the macros.
+
+The core area A then satisfies 0.45 A = C + M + (A - M) / 60, so
+A = (C + M x 59/60) / (0.45 - 1/60) = (0.480 + 2.269) / 0.4333 = 6.344 mm2.
+A 4:1 strip of that area is 2 x sqrt(A) = 5,037 um by 1,259 um. Rounded up to
+whole sites and rows it is 5,037.92 by 1,259.36 um (10,952 sites of 0.46 um
+and 463 rows of 2.72 um). The taps take (6.345 - 2.308) / 60 = 0.067 mm2, about
+54,000 cells, and the utilization comes to
+(0.480 + 0.067 + 2.308) / 6.345 = 45.0%. The die adds a margin of 22 sites
+(10.1 um) east and west and 4 rows (10.9 um) north and south for the pins and
+the strap ends. The positions below are from the core's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - region
+     - contents
+   * - 0 to 300
+     - west band
+     - link registers, ``u_rx``, header decode, link transmit output
+   * - 300 to 1,819
+     - lookup cluster
+     - two rows of macros. Between them the lookup pipeline, the slots, stage
+       R (state machines, response builder, response queue) and the
+       scheduler. The swap engine's cache side beside port 0
+   * - 1,819 to 3,382
+     - middle
+     - control, mid-strip pipeline registers, the swap engine's queue.
+       AXI4-Lite pins north, scan pins south
+   * - 3,382 to 4,788
+     - buffer cluster
+     - two rows of packet buffer macros with the buffer control between them
+   * - 4,788 to 5,038
+     - east band
+     - ``m_axis``, ``s_axis`` and context port registers, the swap engine's
+       port side
+
+Macro rows
+~~~~~~~~~~
+
+Macros stand in a north row and a south row, 40 um or more from the core edge
+so that port 0 can be routed along the edge. North macros are mirrored (MX)
+and south ones are placed R0, so port 1 of each macro faces the centre
+channel and port 0 faces the die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - north row (MX), west to east
+     - south row (R0), west to east
+     - width (um)
+   * - lookup
+     - ``u_stream_table_out``, ``u_context_0``, ``u_context_1``
+     - ``u_context_2``, ``u_stream_table_in``, ``u_context_3``
+     - 3 x 479.78 + 2 x 40 = 1,519.3
+   * - buffer
+     - ``u_packet_0``, ``u_packet_1``
+     - ``u_packet_2``, ``u_packet_3``
+     - 2 x 683.1 + 40 = 1,406.2
+
+The lookup macros stand in three columns of the wider macro's width
+(479.78 um). The north and south macros of a column line up, and each stream
+table faces a context macro. ``u_context_0`` and ``u_context_1`` hold context
+bits 63 to 0 and stand in the north row, which forms each 64-bit beat of the
+context port on one side of the channel. Macros keep 40 um apart, and each gap
+holds tapped rows. Most port-1 address pins lie on a macro's
+east side near its die-edge end, and the others near its east corners. The
+address drivers are therefore placed in the gap east of each macro, and the
+wires to them are counted in that gap.
+
+Channels and routing capacity
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each channel is the core height less the two 40 um edge strips and the two
+macros of its column.
+
+- Stream table over context macro (lookup columns 1 and 2):
+  1,259.4 - 80 - 446.5 - 397.5 = 335.4 um.
+- Context over context macro (lookup column 3):
+  1,259.4 - 80 - 2 x 397.5 = 384.4 um.
+- Packet buffer: 1,259.4 - 80 - 2 x 416.5 = 346.3 um.
+
+Placing the macros' top edges on the routing grid can take up to about 7 um
+from a channel on each side.
+
+Horizontal layers are met1, met3 and met5, and vertical ones met2 and met4.
+Met5 carries the grid and the macros block met1 to met4, so a signal that
+crosses a cluster runs on met1 or met3 in the channel or in one of the two
+40 um edge strips. The met1 pitch is 0.34 um and met3's 0.68 um. A cell row of
+2.72 um holds 8 met1 tracks. The two next to the 0.48 um rails are blocked,
+which leaves 6 in 8 free. The router's default layer adjustment of 20%
+comes on top of the counts below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cross-section
+     - width (um)
+     - met3 tracks
+     - met1 tracks free of rails
+     - nets crossing
+     - share of met1 and met3
+   * - west band, east edge (x = 300)
+     - 1,259.4
+     - 1,852
+     - 2,778
+     - about 530
+     - 11%
+   * - lookup channel, columns 1 and 2
+     - 335.4
+     - 493
+     - 739
+     - about 580
+     - 47%
+   * - lookup channel, column 3
+     - 384.4
+     - 565
+     - 847
+     - about 580
+     - 41%
+   * - middle region
+     - 1,259.4
+     - 1,852
+     - 2,778
+     - about 590
+     - 13%
+   * - buffer channel
+     - 346.3
+     - 509
+     - 763
+     - about 440
+     - 35%
+   * - buffer edge strip, each side
+     - 40
+     - 58
+     - 88
+     - about 85
+     - 58%
+
+The lookup channel carries these groups, counted at its narrowest point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - nets
+   * - OUT payload east (data 128, byte enables 16, last, valid, CRC result)
+       and its ready
+     - 148
+   * - IN payload west from the buffer (data 128, byte enables 16, last,
+       valid) and its read request (entry 3, beat 6, enable)
+     - 156
+   * - context port beats between the cache side and the east band (request
+       78, response 77, two readies)
+     - 157
+   * - stage R decisions to the OUT aligner (20) and CRC-32 results back (6)
+     - 26
+   * - packet entry completions (25), claims and frees (8)
+     - 33
+   * - miss queue and fill handshakes with the swap engine's queue
+     - about 30
+   * - control (configuration 18, counter events 8, status 3)
+     - 29
+   * - total
+     - about 580
+
+The buffer channel carries the OUT payload (148), the read data of the east
+pair of packet macros with their read request (74), the context port (157),
+the aligner decisions (20) and the packet completions and frees (33). Each
+buffer edge strip carries the write side of its row (data 64, masks 8,
+address 9, selects 4). The west band's east edge carries the two payloads,
+the response headers (101) and the received headers (97).
+
+The count assumes that the packet entry table (stream, length and age of each
+entry, 240 bits) is placed beside stage R, which reads all of it. Only
+completions, claims and frees then cross the strip. Left beside the buffer it
+would add about 210 nets to the lookup channel. Global routing confirms these
+counts on the congestion map.
+
+Power grid
+~~~~~~~~~~
+
+The grid has met1 rails (0.48 um) along the rows, met4 straps 1.6 um wide at
+27.14 um per net over the standard-cell regions, and met5 straps 1.6 um wide
+at 27.2 um per net across the whole strip, over the macros too. The macros'
+supply rings are on met3 and met4, and the met5 straps that cross a macro join
+its met4 ring sides. The straps run to the die edge on all four sides, and the
+grid is fed at every strap end, met5 on the west and east edges and met4 on
+the north and south edges. The met4 straps take about a fifth of met4's vertical
+tracks over the cells (two straps each blocking about 3 of the 29.5 tracks in
+27.14 um).
+
+The static drop limit is 3% per rail, which is 54 mV of 1.8 V at the typical
+corner where sign-off measures it, and we plan
+for 2% (36 mV) with about 100 mW in total: 10 x 6 mW = 60 mW in the SRAMs and
+about 40 mW in the cells (an estimate until the workload's power is known).
+Each net has 1,259 / 27.2 = 46 met5 straps, each of
+0.0285 ohm/sq x 5,038 / 1.6 = 89.7 ohm from end to end.
+
+- Cells: 40 mW / 1.8 V = 22.2 mA over 46 straps is 0.48 mA a strap, spread
+  evenly. A strap fed at both ends drops I R / 8 = 0.48 mA x 89.7 / 8 =
+  5.4 mV in the middle.
+- SRAMs: 6 mW / 1.8 V = 3.3 mA a macro, shared by the 15 or 16 straps that
+  cross it, is about 0.21 mA a strap at each macro. A strap crosses five
+  macros, three in the lookup cluster and two in the buffer cluster.
+
+Solving one strap as a resistor ladder with both loads gives a worst drop of
+15.7 mV (0.87%) near x = 1.9 mm, the east end of the lookup cluster. The
+SRAM loads alone give 10.7 mV and the cells alone 5.4 mV, and their worst
+points lie close together. With twice the cell power it is 20.9 mV (1.16%). The
+met4 straps add parallel paths and are left out. The rails and vias add well
+under a millivolt at these currents. The estimate is well inside 2%, and we
+keep the platform's strap widths.
+
+Clock tree
+~~~~~~~~~~
+
+The clock enters at the middle of the west edge, and the farthest sinks are
+5,038 + 1,259 / 2 = 5,668 um away along the wires. The trunk runs on wide met3
+with double spacing along the centre line of the strip (y = 630 um), which lies
+inside all the channels. It is a ``clkbuf_16`` root followed by six stages of
+two paralleled ``clkinv_16`` cells, one every 0.84 mm, and an even number of
+inversions keeps the polarity. Each region has a tap, a pair of ``clkbuf_16``
+cells that drives the clock gates of the region directly, and each gate drives
+one level of leaf buffers. The SRAM clock pins are sinks of these trees and are
+balanced with their capture flops. ``ctl_clk`` is gated near the root and its
+tree is balanced with ``clk``.
+
+We estimate the insertion delay to the farthest sink from the slow-corner
+Liberty tables (ss, 1.60 V, 100 C), with each wire as a lumped load of
+0.2 fF/um and 32 flops on a leaf.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - load
+     - delay at ss (ns)
+   * - input pin and ``clkbuf_16`` root
+     - 20 um and the first pair
+     - 0.36
+   * - six ``clkinv_16`` pairs, 0.84 mm each
+     - 0.17 pF each
+     - 1.24
+   * - region tap, ``clkbuf_16`` pair
+     - 630 um branch and 12 gates
+     - 0.34
+   * - clock gate ``sdlclkp_4``
+     - 150 um and 4 leaf buffers
+     - 0.50
+   * - leaf ``clkbuf_16``
+     - 120 um and 32 flops
+     - 0.37
+   * - wire resistance (Elmore)
+     - trunk and branch
+     - 0.04
+   * - total
+     -
+     - 2.85
+
+This is under the 3.1 ns that we plan for and the 3.5 ns limit. With the kit
+update's 15% more capacitance on met1 to met4 the same tree gives 2.97 +
+0.05 = 3.02 ns, still 0.48 ns under the limit. Five stages of paired
+``clkbuf_16`` cells 1 mm apart take 0.43 ns each and give 3.50 ns (3.71 ns
+after the update), so the trunk uses inverters. The leaf slew is 0.16 ns at
+ss and about 0.10 ns at the typical corner, under the 150 ps limit at the
+clock pins. Skew is held to 0.7 ns by delaying the near sinks, and the port
+registers must arrive within 0.5 ns of the mean.
+
+Budgets
+-------
+
+- Clock insertion at most 3.5 ns and skew at most 0.7 ns, macro clock pins
+  included. We plan for at most 3.1 ns at ss at the farthest sink, so that the
+  kit update still leaves the tree under 3.5 ns. Port budgets count from the
+  mean clock arrival, and the insertion itself does not eat into them.
+- SRAM read. The falling edge comes 6.4 ns into the cycle, and data follow
+  about 0.6 ns later (0.34 to 0.53 ns in the typical views, before the 10%
+  derate).
+  That leaves 12.8 - 6.4 - 0.6 - 0.38 = 5.4 ns for wire and setup to the
+  capture flop, an estimate.
+- Strip crossing. The OUT and IN data, the context port and the control paths
+  each get one register stage in the middle, so no leg is longer than about
+  2.5 mm. A 2.5 mm leg buffered with ``buf_8`` every 0.5 mm takes about
+  2.15 ns at ss.
+- CRC-32. The data term over the 16-byte beat is right-aligned, so one matrix
+  serves every byte count, and it is computed in a pipeline stage ahead of the
+  loop. The loop keeps only a 16-way choice of the 32-bit state advance and
+  one XOR with the data term.
+- Placed timing at the slow corner, with scan flops, clock gates, 5% OCV and
+  0.38 ns of uncertainty, is held within about 5% of the period (0.64 ns)
+  before the design goes on to the clock tree. Sign-off closes with at least
+  0.3 ns of setup slack at the slow corner, kept for the kit update.
+- Static IR drop at most 3% per rail with 6 mW per SRAM. We plan for 2% and
+  estimate 0.9% (see Power grid).
+
+.. list-table:: Cell budget (estimate)
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - cells
+   * - ``u_rx``, ``u_hdr``
+     - 1,300
+     - 6,500
+   * - ``u_lookup``
+     - 700
+     - 4,000
+   * - ``u_slots``, ``u_sched``, ``u_rspq`` (8 slots per pipe)
+     - 2,600
+     - 9,000
+   * - ``u_swap``
+     - 600
+     - 2,500
+   * - ``u_outp``
+     - 1,000
+     - 5,000
+   * - ``u_inp``, ``u_tx``
+     - 1,300
+     - 6,500
+   * - ``u_ctl``
+     - 900
+     - 3,500
+   * - total
+     - 8,400
+     - 37,000
+
+Kit update
+----------
+
+After sign-off the kit bans the drive-strength-1 scan flops, ``dlygate4sd1_1``
+and every four-input AND-OR-invert and OR-AND-invert cell (``a22oi``,
+``o22ai``, ``a211oi``, ``o211ai``, ``a31oi``, ``o31ai``, ``a2bb2oi``,
+``o2bb2ai``), and it raises met1 to met4 capacitance by 15%. The ECO swaps
+each banned instance for a legal equivalent in place, repairs timing at the
+new capacitance, and keeps the outline, pins and macros. The base design is
+built with the full library.
+
+Two margins are designed in for this ECO.
+
+- Setup slack of 0.3 ns at sign-off. The 2.5 mm leg above takes 2.34 ns at
+  the new capacitance, 0.19 ns more, which the reserve covers, and repair
+  covers the rest. The clock tree grows by 0.16 ns (see Clock tree), but the
+  launching and capturing registers of a path share most of that growth.
+- Room for wider cells. A ``sdfrtp_2`` is one site (1.25 um2) wider than a
+  ``sdfrtp_1``. Replacing all 8,400 flops adds 8,400 x 1.25 = 10,500 um2,
+  0.17% of the core. The channels are kept at low cell density for this.
+
+Names fixed for sign-off
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - level and top module
+     - ``upe``
+   * - clocks
+     - ``clk``, ``ctl_clk``, ``axil_clk``
+   * - modes
+     - ``func``, ``shift``
+   * - SRAM instances
+     - ``u_lookup/u_stream_table_out/u_macro``,
+       ``u_lookup/u_stream_table_in/u_macro``,
+       ``u_lookup/u_context_0/u_macro`` to ``u_context_3/u_macro``,
+       ``u_inp/u_packet_0/u_macro`` to ``u_packet_3/u_macro``
+   * - control clock gate
+     - ``u_clocks/u_ctl_gate/u_cell``
+   * - bench figures
+     - ``out_mbytes_per_s`` and ``in_mbytes_per_s`` (at least 1,000),
+       ``switch_cycles`` (at most 6), ``swap_cycles`` (at most 64 with the
+       memory answering in 32 cycles)
+
+The bench figures become the sign-off goals ``bench_out_mbytes_per_s``,
+``bench_in_mbytes_per_s``, ``bench_max_switch_cycles`` and
+``bench_max_swap_cycles``. The workload loads both pipes with 8 interleaving
+streams each, drives ``link_rx`` every cycle and holds ``link_tx_ready`` and
+``m_axis_tready`` high, so it measures the engine's capacity, which must
+exceed the link's 1,000 MB/s. The host model acknowledges each IN packet 100
+cycles after it ends.
+
+Status
+------
+
+RTL freeze has not been declared. The outline above rests on the estimated
+cell area. At freeze it is derived again from the first synthesis area and
+then joins the specification's limits.
