@@ -1,0 +1,633 @@
+-- CONSTANTS
+
+const
+  STREAMS        : 3;  -- streams of one pipe
+  ENTRIES        : 2;  -- context cache entries
+  HISTORY        : 3;  -- port 0 events kept, one a cycle
+  MISS_QUEUE     : 3;  -- 4 in the design, cut down to keep the run short
+  SWAPS          : 2;  -- swaps in flight
+  RESPONSE_QUEUE : 8;
+  LATENCY        : 2;  -- memory cycles from request to response
+  DATA_MOD       : 2;  -- context sequence, cut down from 32
+
+  -- Faults, each expected to give a counterexample when set
+  NO_HISTORY      : false;  -- stage R ignores the fill and eviction history
+  NO_VALID_CLEAR  : false;  -- a victim stays valid until its entry is filled
+  NO_VICTIM_GUARD : false;  -- the victim may be the entry that stage R hits
+
+-- TYPES
+
+type
+  stream_t : scalarset(STREAMS);
+  entry_t  : 0..ENTRIES-1;
+  data_t   : 0..DATA_MOD-1;
+
+  event_kind_t : enum { FILL, WRITE_BACK, EVICT };
+
+  -- Every field is undefined in a cycle without a port 0 event.
+  event_t : record
+    kind   : event_kind_t;
+    stream : stream_t;
+    entry  : entry_t;
+  end;
+
+  -- Every field is undefined in a bubble. TD and C hold the stream table
+  -- result in entry; CD and R hold the context read in hit, entry and data.
+  stage_t : record
+    stream : stream_t;
+    entry  : entry_t;
+    hit    : boolean;
+    data   : data_t;
+  end;
+
+  cache_entry_t : record
+    valid    : boolean;
+    in_slot  : boolean;
+    primed   : boolean;
+    tag      : stream_t;
+    data     : data_t;
+    fill_for : stream_t;  -- stream whose fill is due in this entry
+  end;
+
+  context_t : record
+    stream : stream_t;
+    data   : data_t;
+  end;
+
+  request_t : record
+    write  : boolean;
+    stream : stream_t;
+    data   : data_t;  -- write-back only
+  end;
+
+-- STATE
+
+var
+  stream_table : array [stream_t] of entry_t;  -- undefined: no entry
+  cache        : array [entry_t] of cache_entry_t;
+
+  slot_stream  : stream_t;  -- undefined: slot empty
+  slot_entry   : entry_t;
+  slot_data    : data_t;
+  slot_busy    : boolean;
+
+  stage_t1     : stage_t;  -- T
+  stage_td     : stage_t;
+  stage_c      : stage_t;
+  stage_cd     : stage_t;
+  stage_r      : stage_t;
+
+  history      : array [0..HISTORY-1] of event_t;  -- 0 is the newest
+
+  miss_queue   : array [0..MISS_QUEUE-1] of stream_t;
+  miss_count   : 0..MISS_QUEUE;
+  fetch_wait   : array [0..SWAPS-1] of stream_t;
+  fetch_count  : 0..SWAPS;
+  write_back_wait  : array [0..SWAPS-1] of context_t;
+  write_back_count : 0..SWAPS;
+  memory_line  : array [0..LATENCY-1] of request_t;  -- LATENCY-1 is answered next
+  fill_wait    : array [0..SWAPS-1] of context_t;
+  fill_count   : 0..SWAPS;
+  memory       : array [stream_t] of data_t;
+
+  queue_count  : 0..RESPONSE_QUEUE;
+
+  -- Checker state
+  reference    : array [stream_t] of data_t;  -- sequence of the live context
+  nrdy_open    : array [stream_t] of boolean;  -- NRDY queued, ERDY not yet
+  host_waits   : boolean;  -- host sends nothing for a stream between NRDY and ERDY
+
+-- HELPERS
+
+function empty(stage : stage_t) : boolean;
+begin
+  return isundefined(stage.stream);
+end;
+
+function headers_in_flight() : 0..5;
+var n : 0..5;
+begin
+  n := 0;
+  if !empty(stage_t1) then n := n + 1; end;
+  if !empty(stage_td) then n := n + 1; end;
+  if !empty(stage_c) then n := n + 1; end;
+  if !empty(stage_cd) then n := n + 1; end;
+  if !empty(stage_r) then n := n + 1; end;
+  return n;
+end;
+
+-- A new header needs room for its own response and miss, and for those of
+-- every header already in the pipeline. One queue entry is kept for an ERDY.
+function link_rx_ready() : boolean;
+begin
+  return MISS_QUEUE - miss_count >= headers_in_flight() + 1
+       & RESPONSE_QUEUE - queue_count >= headers_in_flight() + 2;
+end;
+
+function in_pipeline(s : stream_t) : boolean;
+begin
+  return (!empty(stage_t1) & stage_t1.stream = s)
+       | (!empty(stage_td) & stage_td.stream = s)
+       | (!empty(stage_c) & stage_c.stream = s)
+       | (!empty(stage_cd) & stage_cd.stream = s)
+       | (!empty(stage_r) & stage_r.stream = s);
+end;
+
+function queued(s : stream_t) : boolean;
+begin
+  return exists i : 0..MISS_QUEUE-1 do i < miss_count & miss_queue[i] = s end;
+end;
+
+function swapping(s : stream_t) : boolean;
+begin
+  return exists k : entry_t do !isundefined(cache[k].fill_for) & cache[k].fill_for = s end;
+end;
+
+function swaps_in_flight() : 0..ENTRIES;
+var n : 0..ENTRIES;
+begin
+  n := 0;
+  for k : entry_t do
+    if !isundefined(cache[k].fill_for) then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function write_back_waiting(s : stream_t) : boolean;
+begin
+  return exists i : 0..SWAPS-1 do i < write_back_count & write_back_wait[i].stream = s end;
+end;
+
+function cached_copy(k : entry_t; s : stream_t) : boolean;
+begin
+  return cache[k].valid & !cache[k].in_slot & isundefined(cache[k].fill_for)
+       & cache[k].tag = s;
+end;
+
+-- Places that hold the live context of a stream, the descriptor memory aside
+function copies(s : stream_t) : 0..8;
+var n : 0..8;
+begin
+  n := 0;
+  if !isundefined(slot_stream) then
+    if slot_stream = s then n := n + 1; end;
+  end;
+  for k : entry_t do
+    if cached_copy(k, s) then n := n + 1; end;
+  end;
+  for i : 0..SWAPS-1 do
+    if i < write_back_count then
+      if write_back_wait[i].stream = s then n := n + 1; end;
+    end;
+    if i < fill_count then
+      if fill_wait[i].stream = s then n := n + 1; end;
+    end;
+  end;
+  for i : 0..LATENCY-1 do
+    if !isundefined(memory_line[i].write) then
+      if memory_line[i].write & memory_line[i].stream = s then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
+-- CLOCK
+
+-- One call is one clock cycle. The inputs are the header taken on link_rx
+-- (a bubble has no stream) and whether the packet of a busy slot completes.
+procedure clock(arriving : stage_t; complete : boolean);
+  var
+    s           : stream_t;
+    hit         : boolean;
+    stale       : boolean;  -- hit named by the history, so the context read is old
+    entry       : entry_t;
+    data        : data_t;
+    r_entry     : entry_t;  -- entry that stage R uses, undefined if none
+    responses   : 0..2;
+    write_back  : request_t;  -- slot eviction on port 0
+    write_back_entry : entry_t;
+    port0       : event_t;  -- event recorded this cycle
+    victim      : entry_t;
+    erdy_entry  : entry_t;
+    request     : request_t;
+    answered    : request_t;
+    head        : context_t;
+    new_stage   : stage_t;
+    found       : boolean;
+    before      : array [entry_t] of cache_entry_t;  -- flops at the start of the cycle
+    misses_before : 0..MISS_QUEUE;
+  begin
+    undefine r_entry;
+    undefine write_back;
+    undefine write_back_entry;
+    undefine port0;
+    undefine victim;
+    undefine erdy_entry;
+    undefine request;
+    responses := 0;
+    before := cache;
+    misses_before := miss_count;
+
+    -- SCHEDULER
+    -- The ERDY is chosen on this cycle's flops and queued behind the
+    -- response of stage R. It keeps a queue entry free for every header in
+    -- the pipeline and for one more.
+    for k : entry_t do
+      if isundefined(erdy_entry)
+         & cache[k].valid & cache[k].primed
+         & (isundefined(slot_stream) | !slot_busy)
+         & RESPONSE_QUEUE - queue_count >= headers_in_flight() + 2 then
+        erdy_entry := k;
+        assert nrdy_open[cache[k].tag] "ERDY without an open NRDY";
+      end;
+    end;
+
+    -- STAGE R
+    if !empty(stage_r) then
+      responses := 1;
+      s := stage_r.stream;
+      hit := stage_r.hit;
+      if hit then
+        entry := stage_r.entry;
+        data := stage_r.data;
+      else
+        undefine entry;
+        undefine data;
+      end;
+
+      -- History replaces the SRAM results, oldest event first
+      stale := false;
+      if !NO_HISTORY then
+        for age := HISTORY-1 to 0 by -1 do
+          if !isundefined(history[age].kind) then
+            if history[age].stream = s then
+              undefine data;
+              if history[age].kind = EVICT then
+                hit := false;
+                stale := false;
+                undefine entry;
+              else
+                hit := true;
+                stale := true;
+                entry := history[age].entry;
+              end;
+            end;
+          end;
+        end;
+      end;
+
+      if !isundefined(slot_stream) & slot_stream = s then
+        -- Active stream
+        r_entry := slot_entry;
+        if slot_busy then
+          nrdy_open[s] := true;
+          cache[slot_entry].primed := true;
+        else
+          assert slot_data = reference[s] "slot context out of date";
+          slot_data := (slot_data + 1) % DATA_MOD;
+          reference[s] := slot_data;
+          slot_busy := true;
+        end;
+
+      elsif hit & stale then
+        -- Filled or written back behind the read, answered as not ready
+        r_entry := entry;
+        nrdy_open[s] := true;
+        cache[entry].primed := true;
+
+      elsif hit then
+        r_entry := entry;
+        if isundefined(slot_stream) | !slot_busy then
+          -- Slot load, with the idle stream written back on port 0
+          assert data = reference[s] "cached context out of date";
+          if !isundefined(slot_stream) then
+            write_back.write := true;
+            write_back.stream := slot_stream;
+            write_back.data := slot_data;
+            write_back_entry := slot_entry;
+          end;
+          cache[entry].in_slot := true;
+          slot_stream := s;
+          slot_entry := entry;
+          slot_data := (data + 1) % DATA_MOD;
+          reference[s] := slot_data;
+          slot_busy := true;
+        else
+          nrdy_open[s] := true;
+          cache[entry].primed := true;
+        end;
+
+      else
+        nrdy_open[s] := true;
+        if !queued(s) & !swapping(s) then
+          assert miss_count < MISS_QUEUE "miss queue overflow";
+          miss_queue[miss_count] := s;
+          miss_count := miss_count + 1;
+        end;
+      end;
+    end;
+
+    -- ERDY
+    if !isundefined(erdy_entry) then
+      nrdy_open[cache[erdy_entry].tag] := false;
+      cache[erdy_entry].primed := false;
+      responses := responses + 1;
+    end;
+
+    -- RESPONSE QUEUE
+    -- link_tx_ready is held high, so one response leaves in every cycle.
+    assert queue_count + responses <= RESPONSE_QUEUE "response queue overflow";
+    queue_count := queue_count + responses;
+    if queue_count > 0 then
+      queue_count := queue_count - 1;
+    end;
+
+    -- SLOT
+    if complete then
+      slot_busy := false;
+    end;
+
+    -- PORT 0
+    -- A slot write-back comes first because stage R never stalls, then a
+    -- fill, then a victim read.
+    if !isundefined(write_back.write) then
+      port0.kind := WRITE_BACK;
+      port0.stream := write_back.stream;
+      port0.entry := write_back_entry;
+      cache[write_back_entry].in_slot := false;
+      cache[write_back_entry].data := write_back.data;
+
+    elsif fill_count > 0 then
+      head := fill_wait[0];
+      for i := 0 to SWAPS-2 do
+        fill_wait[i] := fill_wait[i+1];
+      end;
+      undefine fill_wait[SWAPS-1];
+      fill_count := fill_count - 1;
+      found := false;
+      for k : entry_t do
+        if !found & !isundefined(cache[k].fill_for) then
+          if cache[k].fill_for = head.stream then
+            found := true;
+            entry := k;
+          end;
+        end;
+      end;
+      assert found "fill with no entry";
+      cache[entry].valid := true;
+      cache[entry].in_slot := false;
+      cache[entry].primed := true;
+      cache[entry].tag := head.stream;
+      cache[entry].data := head.data;
+      undefine cache[entry].fill_for;
+      for t : stream_t do
+        if !isundefined(stream_table[t]) then
+          if stream_table[t] = entry then
+            undefine stream_table[t];
+          end;
+        end;
+      end;
+      stream_table[head.stream] := entry;
+      port0.kind := FILL;
+      port0.stream := head.stream;
+      port0.entry := entry;
+    end;
+
+    -- DESCRIPTOR MEMORY
+    -- In order: the oldest request is answered or stored, the rest move on.
+    answered := memory_line[LATENCY-1];
+    if !isundefined(answered.write) then
+      if answered.write then
+        memory[answered.stream] := answered.data;
+      else
+        assert fill_count < SWAPS "fill overrun";
+        fill_wait[fill_count].stream := answered.stream;
+        fill_wait[fill_count].data := memory[answered.stream];
+        fill_count := fill_count + 1;
+      end;
+    end;
+    for i := LATENCY-1 to 1 by -1 do
+      memory_line[i] := memory_line[i-1];
+    end;
+
+    -- Fetches go first, except behind their own stream's write-back.
+    found := false;
+    for i := 0 to SWAPS-1 do
+      if !found & i < fetch_count then
+        if !write_back_waiting(fetch_wait[i]) then
+          found := true;
+          request.write := false;
+          request.stream := fetch_wait[i];
+          for j := i to SWAPS-2 do
+            if j + 1 < fetch_count then
+              fetch_wait[j] := fetch_wait[j+1];
+            else
+              undefine fetch_wait[j];
+            end;
+          end;
+          undefine fetch_wait[SWAPS-1];
+          fetch_count := fetch_count - 1;
+        end;
+      end;
+    end;
+    if !found & write_back_count > 0 then
+      request.write := true;
+      request.stream := write_back_wait[0].stream;
+      request.data := write_back_wait[0].data;
+      for j := 0 to SWAPS-2 do
+        write_back_wait[j] := write_back_wait[j+1];
+      end;
+      undefine write_back_wait[SWAPS-1];
+      write_back_count := write_back_count - 1;
+    end;
+    memory_line[0] := request;
+
+    -- SWAP START
+    -- A free entry takes the miss without a port 0 read. Otherwise a victim
+    -- is read on port 0 and its valid bit cleared in the same cycle.
+    if misses_before > 0 & swaps_in_flight() < SWAPS then
+      for k : entry_t do
+        if isundefined(victim) & !before[k].valid & isundefined(before[k].fill_for) then
+          victim := k;
+        end;
+      end;
+      if isundefined(victim) & isundefined(port0.kind) then
+        for k : entry_t do
+          if isundefined(victim)
+             & before[k].valid & !before[k].in_slot & !before[k].primed
+             & isundefined(before[k].fill_for)
+             & (NO_VICTIM_GUARD | isundefined(r_entry) | r_entry != k) then
+            victim := k;
+          end;
+        end;
+        if !isundefined(victim) then
+          port0.kind := EVICT;
+          port0.stream := cache[victim].tag;
+          port0.entry := victim;
+          write_back_wait[write_back_count].stream := cache[victim].tag;
+          write_back_wait[write_back_count].data := cache[victim].data;
+          write_back_count := write_back_count + 1;
+          if !NO_VALID_CLEAR then
+            cache[victim].valid := false;
+            undefine cache[victim].tag;
+            undefine cache[victim].data;
+          end;
+        end;
+      end;
+      if !isundefined(victim) then
+        cache[victim].fill_for := miss_queue[0];
+        fetch_wait[fetch_count] := miss_queue[0];
+        fetch_count := fetch_count + 1;
+        for i := 0 to MISS_QUEUE-2 do
+          if i + 1 < miss_count then
+            miss_queue[i] := miss_queue[i+1];
+          else
+            undefine miss_queue[i];
+          end;
+        end;
+        undefine miss_queue[MISS_QUEUE-1];
+        miss_count := miss_count - 1;
+      end;
+    end;
+
+    -- HISTORY
+    for age := HISTORY-1 to 1 by -1 do
+      history[age] := history[age-1];
+    end;
+    history[0] := port0;
+
+    -- LOOKUP PIPELINE
+    -- Reads are taken after this cycle's port 0 write, which is the
+    -- same-edge forwarding of both tables.
+    stage_r := stage_cd;
+
+    new_stage := stage_c;
+    if !empty(stage_c) then
+      if isundefined(stage_c.entry) then
+        new_stage.hit := false;
+      elsif cache[stage_c.entry].valid & !isundefined(cache[stage_c.entry].tag) then
+        new_stage.hit := cache[stage_c.entry].tag = stage_c.stream;
+      else
+        new_stage.hit := false;
+      end;
+      if new_stage.hit then
+        new_stage.data := cache[stage_c.entry].data;
+      else
+        undefine new_stage.entry;
+      end;
+    end;
+    stage_cd := new_stage;
+
+    stage_c := stage_td;
+
+    new_stage := stage_t1;
+    if !empty(stage_t1) then
+      if !isundefined(stream_table[stage_t1.stream]) then
+        new_stage.entry := stream_table[stage_t1.stream];
+      end;
+    end;
+    stage_td := new_stage;
+
+    stage_t1 := arriving;
+  end;
+
+ruleset complete : boolean do
+  rule "cycle without a header"
+    !complete | slot_busy
+  ==>
+  var bubble : stage_t;
+  begin
+    undefine bubble;
+    clock(bubble, complete);
+  end;
+
+  ruleset s : stream_t do
+    rule "cycle with a header"
+      link_rx_ready() & (!complete | slot_busy)
+      & !(host_waits & (nrdy_open[s] | in_pipeline(s)))
+    ==>
+    var header : stage_t;
+    begin
+      undefine header;
+      header.stream := s;
+      clock(header, complete);
+    end;
+  end;
+end;
+
+-- START
+
+-- The host either sends any header in any cycle, or keeps the rule of the
+-- protocol: one request a stream, and nothing for it between NRDY and ERDY.
+ruleset waits : boolean do startstate
+begin
+  host_waits := waits;
+  undefine stream_table;
+  for k : entry_t do
+    cache[k].valid := false;
+    cache[k].in_slot := false;
+    cache[k].primed := false;
+    undefine cache[k].tag;
+    undefine cache[k].data;
+    undefine cache[k].fill_for;
+  end;
+  undefine slot_stream;
+  undefine slot_entry;
+  undefine slot_data;
+  slot_busy := false;
+  undefine stage_t1;
+  undefine stage_td;
+  undefine stage_c;
+  undefine stage_cd;
+  undefine stage_r;
+  undefine history;
+  undefine miss_queue;
+  miss_count := 0;
+  undefine fetch_wait;
+  fetch_count := 0;
+  undefine write_back_wait;
+  write_back_count := 0;
+  undefine memory_line;
+  undefine fill_wait;
+  fill_count := 0;
+  for s : stream_t do
+    memory[s] := 0;
+    reference[s] := 0;
+    nrdy_open[s] := false;
+  end;
+  queue_count := 0;
+end end;
+
+-- PROPERTIES
+
+invariant "each context in exactly one place"
+  forall s : stream_t do copies(s) <= 1 end;
+
+invariant "every copy is current"
+  forall s : stream_t do
+    (copies(s) = 0 -> memory[s] = reference[s])
+    & (!isundefined(slot_stream) -> (slot_stream = s -> slot_data = reference[s]))
+    & forall k : entry_t do cached_copy(k, s) -> cache[k].data = reference[s] end
+    & forall i : 0..SWAPS-1 do
+        (i < write_back_count -> (write_back_wait[i].stream = s -> write_back_wait[i].data = reference[s]))
+        & (i < fill_count -> (fill_wait[i].stream = s -> fill_wait[i].data = reference[s]))
+      end
+  end;
+
+invariant "slot entry marked in-slot"
+  !isundefined(slot_stream)
+  -> cache[slot_entry].in_slot & cache[slot_entry].valid & cache[slot_entry].tag = slot_stream;
+
+invariant "one entry in-slot"
+  forall k : entry_t do
+    cache[k].in_slot -> (!isundefined(slot_stream) & slot_entry = k)
+  end;
+
+liveness "every NRDY gets its ERDY"
+  !host_waits | forall s : stream_t do !nrdy_open[s] end;
+
+liveness "swaps and responses drain"
+  miss_count = 0 & swaps_in_flight() = 0 & write_back_count = 0 & queue_count = 0
+  & empty(stage_r);
