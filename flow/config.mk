@@ -1,0 +1,44 @@
+# DESIGN
+export DESIGN_NAME = upe
+export DESIGN_NICKNAME = upe
+export PLATFORM = sky130hd
+export SYNTH_NETLIST_FILES = $(UPE_NETLIST)
+export VERILOG_FILES = $(UPE_NETLIST)
+export SDC_FILE = $(UPE_SDC)
+export UPE_HOOKS = $(UPE_ROOT)/flow/hooks
+
+# LIBRARIES AND CORNERS
+KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAMS = sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+export ADDITIONAL_LEFS = $(SRAMS:%=$(UPE_PLATFORM_COPY)/%.lef)
+export ADDITIONAL_GDS = $(SRAMS:%=$(UPE_PLATFORM_COPY)/%.gds)
+export ADDITIONAL_LIBS = $(SRAMS:%=$(UPE_PLATFORM_COPY)/%.lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(KIT)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
+# FLOORPLAN
+include $(UPE_FLOW_DIR)/floorplan/floorplan.mk
+export UPE_MACRO_PLACES = $(UPE_FLOW_DIR)/floorplan/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(UPE_ROOT)/flow/macro_place.tcl
+export MACRO_PLACE_HALO = 5 5
+export PDN_TCL = $(UPE_ROOT)/flow/pdn.tcl
+export IO_CONSTRAINTS = $(UPE_ROOT)/flow/pins.tcl
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+export POST_SYNTH_TCL = $(UPE_HOOKS)/post_synth.tcl
+export POST_MACRO_PLACE_TCL = $(UPE_HOOKS)/post_macro_place.tcl
+export POST_PDN_TCL = $(UPE_HOOKS)/post_pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_IO_PLACEMENT_TCL = $(UPE_ROOT)/flow/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(UPE_HOOKS)/post_global_place.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3

@@ -1,0 +1,179 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import math
+import pathlib
+import re
+
+SITE_WIDTH = 0.46
+ROW_HEIGHT = 2.72
+GRID = 0.005
+
+UTILIZATION = 0.45
+ASPECT = 4.0
+DIE_MARGIN = (22 * SITE_WIDTH, 4 * ROW_HEIGHT)
+TAP_WIDTH = 0.46
+TAP_DISTANCE = 14.0
+
+# MACRO ROWS
+EDGE_KEEPOUT = 40.0  # macro to core edge, room for port 0 wiring and tapped rows
+MACRO_GAP = 40.0  # between neighbours in a row
+WEST_BAND = 300.0  # link registers, receive and header decode
+EAST_BAND = 250.0  # DMA and context port registers
+
+# Top edges of the SRAMs sit this far above a multiple of the grid pitch, where their pins routed cleanly.
+TOP_EDGE_PITCH = 6.9
+TOP_EDGE_OFFSET = 0.8
+
+# Instance patterns, in column order from west to east. A wrapper may stand alone or in a generate loop. The north row is mirrored so that port 1 of every
+# macro faces the centre channel. The tall stream tables face context macros across the channel.
+LOOKUP_NORTH = (r"stream_table_out", r"context(_0|\[0\])", r"context(_1|\[1\])")
+LOOKUP_SOUTH = (r"context(_2|\[2\])", r"stream_table_in", r"context(_3|\[3\])")
+BUFFER_NORTH = (r"packet(_0|\[0\])", r"packet(_1|\[1\])")
+BUFFER_SOUTH = (r"packet(_2|\[2\])", r"packet(_3|\[3\])")
+
+
+def snap(value, step, origin=0.0, up=False):
+    count = (value - origin) / step
+    count = math.ceil(count - 1e-9) if up else math.floor(count + 1e-9)
+    return round(origin + count * step, 4)
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        text = pathlib.Path(path).read_text()
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END\s+\1", text, re.M | re.S):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            if size:
+                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+    return sizes
+
+
+def read_instances(netlist):
+    text = pathlib.Path(netlist).read_text()
+    pattern = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\w+)\s*\(", re.M)
+    return [(match.group(1), match.group(2).lstrip("\\")) for match in pattern.finditer(text)]
+
+
+def find_macro(macros, key):
+    found = [name for name in macros if re.search(rf"{key}(?!\d)", name) and re.search(r"[./]u_macro$", name)]
+    if len(found) != 1:
+        raise SystemExit(f"expected one macro instance for {key}, found {found}")
+    return found[0]
+
+
+def place_row(macros, sizes, keys, x_start, y_of, orientation):
+    placed = []
+    x = x_start
+    for key in keys:
+        name = find_macro(macros, key)
+        width, height = sizes[macros[name]]
+        placed.append({"key": key, "instance": name, "master": macros[name], "x": snap(x, GRID),
+                       "y": y_of(height), "width": width, "height": height, "orientation": orientation})
+        x = snap(x + width + MACRO_GAP, SITE_WIDTH, up=True)
+    return placed
+
+
+def row_width(macros, sizes, keys):
+    widths = [sizes[macros[find_macro(macros, key)]][0] for key in keys]
+    return sum(widths) + MACRO_GAP * (len(widths) - 1)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--cell-area", type=float, help="standard-cell area in um2, in place of the netlist's")
+    parser.add_argument("--out", required=True, help="folder for floorplan.mk, floorplan.tcl and floorplan.json")
+    args = parser.parse_args()
+
+    sizes = read_lef_sizes(args.lef)
+    instances = read_instances(args.netlist)
+    macros = {name: master for master, name in instances if master.startswith("sky130_sram_")}
+    cells = [master for master, _ in instances if not master.startswith("sky130_sram_")]
+    missing = sorted({master for master in cells if master not in sizes})
+    if missing:
+        raise SystemExit(f"no LEF size for {missing}")
+
+    # CORE SIZE
+    netlist_cell_area = sum(sizes[master][0] * sizes[master][1] for master in cells)
+    cell_area = args.cell_area if args.cell_area else netlist_cell_area
+    macro_area = sum(sizes[master][0] * sizes[master][1] for master in macros.values())
+    # The taps stand in a checkerboard, so each row holds one every two tap distances.
+    tap_share = TAP_WIDTH / (2 * TAP_DISTANCE)
+    core_area = (cell_area + macro_area * (1 - tap_share)) / (UTILIZATION - tap_share)
+    core_width = snap(math.sqrt(core_area * ASPECT), SITE_WIDTH, up=True)
+    core_height = snap(core_area / core_width, ROW_HEIGHT, up=True)
+
+    core_lx, core_ly = DIE_MARGIN
+    core_ux = round(core_lx + core_width, 4)
+    core_uy = round(core_ly + core_height, 4)
+    die = (0.0, 0.0, round(core_ux + DIE_MARGIN[0], 4), round(core_uy + DIE_MARGIN[1], 4))
+
+    # MACRO PLACEMENT
+    def south_y(height):
+        top = snap(core_ly + EDGE_KEEPOUT + height - TOP_EDGE_OFFSET, TOP_EDGE_PITCH, up=True) + TOP_EDGE_OFFSET
+        return round(top - height, 4)
+
+    def north_y(height):
+        top = snap(core_uy - EDGE_KEEPOUT - TOP_EDGE_OFFSET, TOP_EDGE_PITCH) + TOP_EDGE_OFFSET
+        return round(top - height, 4)
+
+    lookup_x = snap(core_lx + WEST_BAND, SITE_WIDTH, up=True)
+    buffer_width = max(row_width(macros, sizes, BUFFER_NORTH), row_width(macros, sizes, BUFFER_SOUTH))
+    buffer_x = snap(core_ux - EAST_BAND - buffer_width, SITE_WIDTH)
+
+    # Columns line up across the channel, so each column takes the wider of its two macros.
+    lookup_columns = []
+    x = lookup_x
+    for north, south in zip(LOOKUP_NORTH, LOOKUP_SOUTH):
+        lookup_columns.append(x)
+        width = max(sizes[macros[find_macro(macros, key)]][0] for key in (north, south))
+        x = snap(x + width + MACRO_GAP, SITE_WIDTH, up=True)
+
+    placed = []
+    for index, (north, south) in enumerate(zip(LOOKUP_NORTH, LOOKUP_SOUTH)):
+        placed += place_row(macros, sizes, [north], lookup_columns[index], north_y, "MX")
+        placed += place_row(macros, sizes, [south], lookup_columns[index], south_y, "R0")
+    placed += place_row(macros, sizes, BUFFER_NORTH, buffer_x, north_y, "MX")
+    placed += place_row(macros, sizes, BUFFER_SOUTH, buffer_x, south_y, "R0")
+
+    channel = min(entry["y"] for entry in placed if entry["orientation"] == "MX") - max(
+        entry["y"] + entry["height"] for entry in placed if entry["orientation"] == "R0")
+    lookup_end = max(entry["x"] + entry["width"] for entry in placed if entry["key"] in LOOKUP_NORTH + LOOKUP_SOUTH)
+    if channel <= 0 or lookup_end + MACRO_GAP > buffer_x:
+        raise SystemExit(f"the macro rows do not fit a core of {core_width} x {core_height} um")
+
+    unplaced = sorted(set(macros) - {entry["instance"] for entry in placed})
+    if unplaced:
+        raise SystemExit(f"macros without a place: {unplaced}")
+
+    # OUTPUT
+    out = pathlib.Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    core = (core_lx, core_ly, core_ux, core_uy)
+    summary = {
+        "die": die,
+        "core": core,
+        "cell_area_um2": round(cell_area, 1),
+        "netlist_cell_area_um2": round(netlist_cell_area, 1),
+        "macro_area_um2": round(macro_area, 1),
+        "utilization": UTILIZATION,
+        "edge_keepout_um": EDGE_KEEPOUT,
+        "macro_gap_um": MACRO_GAP,
+        "macros": placed,
+    }
+    (out / "floorplan.json").write_text(json.dumps(summary, indent=2) + "\n")
+    (out / "floorplan.mk").write_text(
+        f"export DIE_AREA = {' '.join(f'{value:.3f}' for value in die)}\n"
+        f"export CORE_AREA = {' '.join(f'{value:.3f}' for value in core)}\n")
+    lines = [f"{{{entry['instance']} {entry['x']:.3f} {entry['y']:.3f} {entry['orientation']}}}" for entry in placed]
+    (out / "floorplan.tcl").write_text("set macro_places {\n  " + "\n  ".join(lines) + "\n}\n")
+
+    print(f"core {core_width:.2f} x {core_height:.2f} um, cells {cell_area / 1e6:.3f} mm2, "
+          f"macros {macro_area / 1e6:.3f} mm2, {len(placed)} macros placed")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,16 @@
+# CONSTRAINED ENDPOINTS
+tee -variable setup_messages { check_setup -verbose }
+if {[regexp -nocase {warning} $setup_messages]} {
+  error "the constraints leave gaps:\n$setup_messages"
+}
+
+# TIMING AT GLOBAL PLACEMENT
+set timing_report $::env(REPORTS_DIR)/3_3_place_gp_timing.rpt
+tee -file $timing_report report_tns
+tee -file $timing_report -append report_wns
+tee -file $timing_report -append {report_worst_slack -min}
+tee -file $timing_report -append {report_checks -path_delay max -group_path_count 3 -format end}
+
+# HAND-OFF
+write_def $::env(UPE_FLOW_DIR)/placed/upe.def
+write_verilog -remove_cells [list $::env(TAP_CELL_NAME)] $::env(UPE_FLOW_DIR)/placed/upe.v

@@ -1,0 +1,8 @@
+# SUPPLY CHECK
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    check_power_grid -net [$net getName] -floorplanning
+  }
+}
+
+write_def $::env(UPE_FLOW_DIR)/placed/floorplan.def
