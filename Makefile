@@ -1,0 +1,37 @@
+# Limpkin-UPE block: model checks, flow and sign-off.
+
+SHELL = /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG = signoff/upe.toml
+
+.PHONY: all ci model bench signoff-function signoff-early signoff help
+all: flow-place flow-check
+
+include flow/flow.mk
+include protocol/model.mk
+
+# CHECKS OF EVERY LANDING
+SIGNOFF_CI_GROUPS ?= lock,design,bench,mutants
+
+signoff-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_GROUPS) --out build/signoff/function
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff/bench
+
+signoff-early: $(FLOW_DIR)/placed/upe.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed/upe.def --out build/signoff/early
+
+ci:
+	@$(PYTHON) scripts/ci_steps.py \
+	  "function: $(MAKE) --no-print-directory signoff-function" \
+	  "place: $(MAKE) --no-print-directory flow-place" \
+	  "floorplan targets: $(MAKE) --no-print-directory flow-check" \
+	  "floorplan check on a bad case: $(MAKE) --no-print-directory flow-check-bad" \
+	  "equivalence: $(MAKE) --no-print-directory flow-equiv" \
+	  "early sign-off: $(MAKE) --no-print-directory signoff-early"
+
+# WHOLE SIGN-OFF
+signoff:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG)

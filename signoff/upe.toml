@@ -1,0 +1,77 @@
+include = "signoff/upe.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/sky130hd/upe/base/1_2_yosys.v"
+def = "build/flow/results/sky130hd/upe/base/6_final.def"
+gds = "build/flow/results/sky130hd/upe/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/upe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/upe_shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+model = ["macros/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["macros/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["macros/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ctl_rst_n"]
+modes = ["func"]
+reason = "outside resets, asserted asynchronously and released through two-flop synchronizers"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after the floorplan"
+
+# The locked port budgets name the functional mode. In shift the same budgets hold against the 50 ns clock,
+# and the scan ports get the project's own.
+[[timing.port]]
+name = ["link_rx_*", "link_tx_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.8]
+output_ns = [0.0, 5.8]
+
+[[timing.port]]
+name = ["m_axis_*", "s_axis_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.1]
+output_ns = [0.0, 5.1]
+
+[[timing.port]]
+name = ["ctx_req_*", "ctx_rsp_*"]
+modes = ["shift"]
+input_ns = [0.0, 7.0]
+output_ns = [0.0, 7.0]
+
+[[timing.port]]
+name = ["s_axil_*"]
+modes = ["shift"]
+input_ns = [0.0, 12.8]
+output_ns = [0.0, 12.8]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 5.12]
+output_ns = [0.0, 5.12]
