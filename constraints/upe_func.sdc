@@ -6,6 +6,12 @@ set ctl_gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlc
 set ctl_gate_output [get_pins -of_objects $ctl_gate -filter "direction == output"]
 create_generated_clock -name ctl_clk -source [get_ports clk] -edges {1 2 5} $ctl_gate_output
 
+# The control reset synchronizer has a gate of its own, which opens with ctl_clk and stays open only while
+# both resets hold the divider. Its flops are then in reset, so the gate is timed as a copy of ctl_clk.
+set sync_gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" *u_sync_gate*]
+set sync_gate_output [get_pins -of_objects $sync_gate -filter "direction == output"]
+create_generated_clock -name ctl_sync_clk -source [get_ports clk] -edges {1 2 5} $sync_gate_output
+
 # The AXI4-Lite master outside is clocked by the forwarded copy, timed at the port.
 create_generated_clock -name axil_clk -source $ctl_gate_output -divide_by 1 [get_ports axil_clk]
 

@@ -5,6 +5,12 @@ create_clock -name clk -period 50.0 [get_ports clk]
 set ctl_gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" *u_ctl_gate*]
 set ctl_gate_output [get_pins -of_objects $ctl_gate -filter "direction == output"]
 create_generated_clock -name ctl_clk -source [get_ports clk] -divide_by 1 $ctl_gate_output
+
+# The control reset synchronizer's own gate is open as well.
+set sync_gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" *u_sync_gate*]
+set sync_gate_output [get_pins -of_objects $sync_gate -filter "direction == output"]
+create_generated_clock -name ctl_sync_clk -source [get_ports clk] -divide_by 1 $sync_gate_output
+
 create_generated_clock -name axil_clk -source $ctl_gate_output -divide_by 1 [get_ports axil_clk]
 
 # The forwarded clock port is an output too. No data path runs through it, and the delay against the gate

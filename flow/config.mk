@@ -28,6 +28,7 @@ export IO_CONSTRAINTS = $(UPE_ROOT)/flow/pins.tcl
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 export POST_SYNTH_TCL = $(UPE_HOOKS)/post_synth.tcl
+export POST_FLOORPLAN_TCL = $(UPE_ROOT)/flow/scan_replace.tcl
 export POST_MACRO_PLACE_TCL = $(UPE_HOOKS)/post_macro_place.tcl
 export POST_PDN_TCL = $(UPE_HOOKS)/post_pdn.tcl
 
@@ -36,7 +37,9 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_IO_PLACEMENT_TCL = $(UPE_ROOT)/flow/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(UPE_ROOT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(UPE_HOOKS)/post_global_place.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(UPE_HOOKS)/post_place_repair.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = met1

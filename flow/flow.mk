@@ -46,7 +46,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
   UPE_PLATFORM_COPY=$(abspath $(PLATFORM_COPY)) UPE_NETLIST=$(abspath $(SYNTH_NETLIST)) \
   UPE_SDC=$(abspath $(FLOW_DIR)/upe.sdc) NUM_CORES=$(FLOW_THREADS) OR_SEED=$(FLOW_SEED) $(PNR_TOOL_VARIABLES)
 PLACE_STEPS = do-yosys do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
-  do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+  do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
 
 $(FLOW_DIR)/placed/upe.def: $(FLOW_DIR)/floorplan/floorplan.mk $(FLOW_DIR)/upe.sdc $(FLOW_SDC_FILES) $(wildcard flow/*.tcl flow/hooks/*.tcl) flow/config.mk
 	rm -rf $(addprefix $(ORFS_WORK)/,results logs reports objects) $(dir $@)
@@ -55,7 +56,7 @@ $(FLOW_DIR)/placed/upe.def: $(FLOW_DIR)/floorplan/floorplan.mk $(FLOW_DIR)/upe.s
 	for step in $(PLACE_STEPS); do $(ORFS) $$step || exit 1; done; \
 	echo "flow through global placement: $$(( $$(date +%s) - start )) s" | tee $(dir $@)runtime.txt
 
-.PHONY: flow-synth flow-floorplan flow-place flow-check flow-check-chains flow-check-bad
+.PHONY: flow-synth flow-floorplan flow-place flow-check flow-check-bad
 flow-synth: $(SYNTH_NETLIST)
 flow-floorplan: $(FLOW_DIR)/floorplan/floorplan.mk
 flow-place: $(FLOW_DIR)/placed/upe.def
@@ -63,12 +64,8 @@ flow-place: $(FLOW_DIR)/placed/upe.def
 # FLOORPLAN AND SCAN TARGETS
 flow-check: $(FLOW_DIR)/placed/upe.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --floorplan $(FLOW_DIR)/floorplan/floorplan.json \
-	  --config flow/config.mk --lef $(KIT_CELL_LEF) $(SRAM_LEFS) --placed-at-floorplan $(FLOW_DIR)/placed/floorplan.def
-
-flow-check-chains: $(FLOW_DIR)/placed/upe.def
-	$(PYTHON) scripts/check_floorplan.py --def $< --floorplan $(FLOW_DIR)/floorplan/floorplan.json \
 	  --config flow/config.mk --lef $(KIT_CELL_LEF) $(SRAM_LEFS) --placed-at-floorplan $(FLOW_DIR)/placed/floorplan.def \
-	  --chains 8
+	  --chain-list $(FLOW_DIR)/placed/scan_chains.txt --chains 8
 
 # The check must reject a placed design with a north macro unmirrored and inside its keep-out, and a link
 # pin on the east edge. Only its own failure counts, not a crash.
@@ -81,3 +78,14 @@ flow-check-bad: $(SRAM_LEFS)
 	grep -q "FAIL .*from the north core edge" $(FLOW_DIR)/check_bad.log
 	grep -q "FAIL link_rx_valid on the east edge" $(FLOW_DIR)/check_bad.log
 	@echo "floorplan check rejects the bad case"
+
+# SCAN SHIFT SIMULATION
+flow-scan-shift: $(FLOW_DIR)/placed/upe.def
+	$(PYTHON) scripts/scan_shift.py --netlist $(FLOW_DIR)/placed/upe.v --chains $(FLOW_DIR)/placed/scan_chains.txt \
+	  --lef $(SRAM_LEFS) --work $(FLOW_DIR)/scan_shift --threads $(FLOW_THREADS)
+
+# A broken chain must fail the simulation by its own check, not by a build error.
+flow-scan-shift-bad: $(FLOW_DIR)/placed/upe.def
+	$(PYTHON) scripts/scan_shift.py --netlist $(FLOW_DIR)/placed/upe.v --chains $(FLOW_DIR)/placed/scan_chains.txt \
+	  --lef $(SRAM_LEFS) --work $(FLOW_DIR)/scan_shift_bad --break-chain 3 >$(FLOW_DIR)/scan_shift_bad.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL chain 3 " $(FLOW_DIR)/scan_shift_bad.log

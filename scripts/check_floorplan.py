@@ -95,6 +95,33 @@ def count_chain_flops(entry):
     return count
 
 
+def read_chain_list(path, faults):
+    chains = {}
+    last = {}
+    with open(path) as listing:
+        rows = [line.split() for line in listing if line.strip()]
+    for row in rows[1:]:
+        if len(row) < 5:
+            faults.append(f"unreadable chain list line: {' '.join(row)}")
+            continue
+        chain, order, instance = int(row[0]), int(row[1]), row[2]
+        chains[chain] = chains.get(chain, 0) + 1
+        if order >= last.get(chain, (-1, ""))[0]:
+            last[chain] = (order, instance)
+    for chain, (order, instance) in sorted(last.items()):
+        if "reset_sync" in instance and "meta" in instance:
+            faults.append(f"scan chain {chain} ends on the synchronizer stage {instance}")
+    return [chains[chain] for chain in sorted(chains)]
+
+
+def check_flops_swapped(components, faults, notes):
+    plain = [part["name"] for part in components if re.match(r"sky130_fd_sc_hd__e?df", part["master"])]
+    scan = [part["name"] for part in components if re.match(r"sky130_fd_sc_hd__se?df", part["master"])]
+    notes.append(f"{len(scan)} scan flops, {len(plain)} plain flops")
+    if plain:
+        faults.append(f"{len(plain)} flops are not scan flops, such as {plain[0]}")
+
+
 def read_make_settings(path):
     settings = {}
     with open(path) as config:
@@ -236,6 +263,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--placed-at-floorplan", help="DEF written after the grid, for utilization")
     parser.add_argument("--chains", type=int, default=0, help="scan chains wanted; 0 reports them only")
+    parser.add_argument("--chain-list", help="chain, order, instance, clock and cell of every stitched flop")
     args = parser.parse_args()
 
     with open(args.floorplan) as floorplan_file:
@@ -251,6 +279,9 @@ def main():
     check_macros(components, floorplan, sizes, faults, notes)
     check_pins(pins, die, faults, notes)
     check_settings(settings, faults, notes)
+    if args.chain_list:
+        chains = read_chain_list(args.chain_list, faults)
+        check_flops_swapped(components, faults, notes)
     check_chains(chains, args.chains, faults, notes)
 
     for note in notes:

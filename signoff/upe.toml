@@ -38,6 +38,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan"
 
+# The control reset synchronizer is clocked by its own gate, a copy of ctl_clk.
+[[timing.clock]]
+name = ["ctl_sync_clk"]
+modes = ["func"]
+period_ns = 25.6
+
 # The locked port budgets name the functional mode. In shift the same budgets hold against the 50 ns clock,
 # and the scan ports get the project's own.
 [[timing.port]]

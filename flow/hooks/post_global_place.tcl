@@ -11,6 +11,4 @@ tee -file $timing_report -append report_wns
 tee -file $timing_report -append {report_worst_slack -min}
 tee -file $timing_report -append {report_checks -path_delay max -group_path_count 3 -format end}
 
-# HAND-OFF
-write_def $::env(UPE_FLOW_DIR)/placed/upe.def
-write_verilog -remove_cells [list $::env(TAP_CELL_NAME)] $::env(UPE_FLOW_DIR)/placed/upe.v
+file copy -force $::env(RESULTS_DIR)/scan_chains.txt $::env(UPE_FLOW_DIR)/placed/scan_chains.txt
