@@ -211,3 +211,51 @@ The last column names the bench run (``+test=NAME``), the model run
      - The workload drives ``link_rx`` every cycle and holds the ready inputs
        high, so it measures the engine's capacity.
      - ``+test=workload`` (``out_mbytes_per_s``, ``in_mbytes_per_s``)
+
+Findings after the review
+-------------------------
+
+These faults were found by the protocol models and the testbench after the
+review. Each changed the plan as its fix says. The changes have not yet been
+through an independent review of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run that covers it
+   * - DR-22
+     - The victim read and stage R named the same cache entry in one cycle,
+       which left the stream both in a slot and in a write-back, or lost its
+       primed mark so that no ERDY followed.
+     - serious
+     - Stage R treats an entry that the victim read takes in the same cycle
+       as gone, so the header misses.
+     - ``make model`` (pipeline, and its run without the guard)
+   * - DR-23
+     - With one IN request outstanding for each of 8 streams, up to 8 data
+       headers waited in the response queue of 8 entries while ``link_tx``
+       carried payloads. ``link_rx_ready`` was then low 29% of the time, and
+       the OUT rate fell to 688 MB/s.
+     - serious
+     - The response queue has 16 entries.
+     - ``+test=workload`` (``out_mbytes_per_s``)
+   * - DR-24
+     - The victim search took the lowest candidate of each group of 16
+       entries, so a fill's entry was the next victim in its group. Streams
+       fetched after a miss were written back before the host came back, and
+       24 streams never made progress.
+     - serious
+     - Victims are taken in turn around the cache from the last victim.
+     - ``+test=misses`` (its cache thrash case)
+   * - DR-25
+     - Forwarding a slot write-back to a context read of the same index at
+       stage CD put two 96-bit registers and a multiplexer into stage R.
+     - minor
+     - No forwarding. Such a header is answered NRDY, its stream primed and
+       an ERDY follows, which the interface allows.
+     - ``+test=slots``, ``+test=edge``
+

@@ -321,7 +321,8 @@ all byte enables high. The last beat has ``last`` high and byte enables high
 from byte 0 up to the last byte. A DPP of ``n`` payload bytes has ``n + 4``
 bytes in ``ceil((n + 4) / 16)`` beats. A zero-length packet has a single DPP
 beat of four CRC bytes. Payloads are at most 1,024 bytes. On ``link_rx`` only
-a DPH is followed by payload beats. On ``link_tx`` the DPP beats follow their
+a DPH is followed by payload beats, and a beat with ``link_rx_header`` low
+that is not part of a DPP is discarded. On ``link_tx`` the DPP beats follow their
 DPH with no other packet between them, but ``link_tx_valid`` may be low
 between any two beats.
 
@@ -417,7 +418,8 @@ following holds:
 - it belongs to neither pipe, or to a pipe whose enable bit in ``CTRL`` is 0;
 - its type is neither TP nor DPH, or it is a TP whose subtype is not ACK;
 - its stream ID lies between 0x0400 and 0xFFFD;
-- it is a DPH for the IN pipe, or a DPH with a data length over 1,024;
+- it is a DPH for the IN pipe, a DPH with a data length over 1,024, or a DPH
+  whose stream ID is Prime or NoStream;
 - it is an ACK for the OUT pipe that names a stream (not Prime or NoStream).
 
 Every other header is a request, handled as below. A dropped header gets no
@@ -469,11 +471,16 @@ packet whose CRC-32 result is not yet known, or an IN packet that awaits
 acknowledgment), and idle otherwise. A request for a cached stream that is not
 active takes an empty slot of its pipe, or else the slot of an idle active
 stream, whose context then goes back to the cache. When every slot of the
-pipe is busy, the stream cannot become active. A request that names a stream
+pipe is busy, the stream cannot become active. A request for a cached stream
+that is not active takes a slot whenever one can be had, whatever its outcome
+(an NRDY for want of an IN packet, a drop, or ``P`` equal to 0). A request that names a stream
 that is not cached starts a miss swap: the engine fetches the context from the
 descriptor memory, writing another cached context back to make room when the
-cache is full. While a context is in the engine, the copy in the descriptor
-memory is stale.
+cache is full. The context written back to make room is taken in turn around
+the cache, among the contexts that are not in a slot and not primed, so a
+context that a fill has just stored is written back only after the other such
+contexts have been. While a context is in the engine, the copy in the
+descriptor memory is stale.
 
 When a fetched context is stored, its owner tag is set to the index that was
 fetched, and the done bit is set when remaining is 0. Every other field is
@@ -484,7 +491,9 @@ cached but unable to take a slot, or (IN) without a buffered packet. It then
 marks the stream primed. A primed stream gets an ERDY from the engine when it
 becomes able to move data: it is cached, it is active or its pipe has an empty
 or idle slot, it is not busy, and (IN) a packet of the stream is buffered. The ERDY is sent only while the
-host has primed the pipe (see Prime Pipe and NoStream below). Each NRDY for a
+host has primed the pipe (see Prime Pipe and NoStream below). The primed mark
+is cleared when its ERDY is queued. A request that succeeds before then does
+not clear it, so the ERDY may still follow. Each NRDY for a
 stream is followed by at most one ERDY for it, and an ERDY is never sent for a
 stream between its NRDY and that NRDY's transfer on ``link_tx``.
 
@@ -527,6 +536,9 @@ number.
      - ACK(S, seq ``E``, Rty 1)
      - retry set
 
+Payloads dropped by the rows of this table are not counted in
+``DROP_COUNT``.
+
 A forwarded payload leaves on ``m_axis`` with ``m_axis_tid`` set to ``S``.
 Its first byte goes to byte lane ``pointer[3:0]`` of the first beat, and the
 following bytes fill the lanes in order, so the byte enables of the first beat
@@ -550,7 +562,8 @@ chunk of one beat with no enable high is a zero-length packet. The engine
 packs the bytes of a chunk from byte 0 and holds the chunk as one IN packet in
 its buffer of 8 entries. A chunk is accepted only into a free entry, so
 ``s_axis_tready`` is low at the start of a chunk while all 8 entries are
-taken. The packets of one stream are sent in the order in which their chunks
+taken. ``s_axis_tready`` is also low in the cycle after the last beat of each
+chunk. The packets of one stream are sent in the order in which their chunks
 arrived.
 
 An ACK for the IN pipe with stream ID ``S``, sequence number ``N``, retry bit
@@ -579,9 +592,9 @@ most one).
 A request (``P`` not 0) for an active stream sends the oldest buffered packet
 of ``S``: DPH(S, seq ``E``, its length) and its DPP, with the CRC-32 appended.
 Without a buffered packet of ``S`` the answer is NRDY(S) and ``S`` is primed.
-``P`` equal to 0 asks for nothing. A stream that is not cached, or is not
-active and cannot become active, gets NRDY(S) and is primed, as on the OUT
-pipe.
+``P`` equal to 0 asks for nothing and gets no response. For a stream that is
+not cached, or is not active and cannot become active, the sequence number is
+not examined: the answer is NRDY(S) and ``S`` is primed, as on the OUT pipe.
 
 Prime Pipe and NoStream
 -----------------------
@@ -644,9 +657,13 @@ Where requests meet
   ERDY. Both are correct.
 - A header on ``link_rx`` and a completion on ``s_axis`` never wait for each
   other, except through the ready outputs.
-- A fill from a swap and a request for the same stream behave as if the fill
-  happened first when it is stored before the request is handled, and as if
-  it happened later otherwise. A stream is never fetched twice by one miss.
+- A request sees a fill when its header is transferred on ``link_rx`` at least
+  3 cycles after the second beat of that fetch's response on ``ctx_rsp``. An
+  earlier request is answered NRDY and its stream is primed, as if the fill
+  came later. A stream is never fetched twice by one miss.
+- A request for a stream whose slot was given up by one of the two requests
+  before it, or whose context is still being updated after an acknowledgment
+  in the previous cycle, may be answered NRDY followed by ERDY.
 
 Descriptor memory port
 ----------------------
@@ -805,7 +822,9 @@ on. A transfer that was open on the AXI4-Lite port is abandoned, so the
 AXI4-Lite master is reset with ``ctl_rst_n``. The slave takes a transfer in
 the first ``axil_clk`` cycle after its reset ends.
 
-``axil_clk`` stops, low, only while both resets are asserted.
+``axil_clk`` stops, low, only while both resets are asserted. When one reset
+input is released while the other is asserted, or both together, the first
+rising edge of ``axil_clk`` comes on the fourth rising edge of ``clk``.
 
 In functional use ``scan_en`` and ``scan_mode`` are low. With ``scan_mode``
 high the reset synchronizers, the divider's included, are bypassed, and with

@@ -57,7 +57,7 @@ Units and data flow
    * - ``u_rspq``
      - response queue
      - all response headers ahead of ``link_tx``, bypassed when empty
-     - 8 entries
+     - 16 entries
    * - ``u_outp``
      - OUT payload
      - CRC-32 check, strip crossing, byte alignment to the buffer pointer,
@@ -186,30 +186,42 @@ pipeline model run by ``make model`` holds the same set.
    changes made before it. A stream that holds an active slot uses the slot's
    context. Its cache entry is marked in-slot, is stale and is not read.
 2. Port 0 of the context cache writes at slot eviction (write-back) and at a
-   swap fill. When a port-0 write and a port-1 read name the same index on the
-   same edge, the write data replace the read result at stage CD. The stream
-   tables forward a fill in the same way.
-3. A fill or eviction that lands after a header's table or context read, while
+   swap fill. The stream tables forward a fill to a port-1 read of the same
+   index on the same edge. The context cache does not forward. A header whose
+   context read is older than a slot write-back to the same index is answered
+   NRDY at stage R, its stream is marked primed, and an ERDY follows. This
+   keeps two 96-bit forwarding registers and their multiplexer out of stage R,
+   at the cost of one NRDY and ERDY exchange for a stream whose slot was given
+   up by one of the two headers before it.
+3. A port-0 event that lands after a header's table or context read, while
    the header is in stages TD to CD, is caught by a history of the last 5
-   fills and evictions (stream and index) checked at stage R. Five entries
-   cover the cycles from the table read to stage R. The history result
-   replaces the SRAM result, so a header does not miss on a stream that was
-   filled behind it and does not start a second swap.
+   port-0 events (stream, index and kind: fill, slot write-back or victim
+   read) checked at stage R. Five entries cover the cycles from the table
+   read to stage R, and the pipeline model shows that three are needed. A
+   victim read behind the header makes it miss. A fill or write-back behind
+   it makes the answer NRDY with the stream primed, so a header never starts
+   a second swap for a stream that was filled behind it.
 4. A header whose stream misses is answered NRDY at stage R, and its stream
    joins the miss queue unless it is already queued or being swapped. The
    receive path does not stall on a miss, but ``link_rx_ready`` is low
    whenever the miss queue could not take every header already in the
    pipeline. No miss is lost.
 5. A victim is chosen only among entries that are valid, not in-slot and not
-   primed. Its valid bit is cleared in the cycle of the victim read, so a
-   header for the victim misses, and its fetch queues behind the victim's
-   write-back on the in-order context port.
+   primed, in turn around the cache from the last victim, so a context just
+   fetched is not the next one written back. Its valid bit is cleared in the
+   cycle of the victim read, so a header for the victim misses, and its fetch
+   queues behind the victim's write-back on the in-order context port. When
+   the victim read and stage R name the same entry in one cycle, stage R
+   treats the entry as gone and the header misses. The pipeline model found
+   this case (a context in two places without a guard); its guard keeps the
+   victim read off stage R's entry instead, and both leave the context in one
+   place.
 6. A stream answered NRDY, because it missed or because no slot was idle, is
    marked primed. For a cached stream this is the primed bit of its cache
    entry, and for a missing one the bit is set at the fill. The scheduler
    sends ERDY for primed streams as slots become idle. Slot eviction picks an
    idle slot (no packet in flight, no acknowledgment pending).
-7. Every response, ERDY included, goes through the one response queue of 8
+7. Every response, ERDY included, goes through the one response queue of 16
    entries ahead of the transmit output, so an ERDY cannot overtake an NRDY
    for the same stream. An empty queue is bypassed, and an uncontended
    response still leaves in cycle 6. The lookup pipeline does not stall, and
