@@ -216,8 +216,10 @@ Findings after the review
 -------------------------
 
 These faults were found by the protocol models and the testbench after the
-review. Each changed the plan as its fix says. The changes have not yet been
-through an independent review of their own.
+review. Each changed the plan as its fix says. The four changes were then
+reviewed in the same way, by a reviewer with no part in them who had only the
+requirements, the plan and the interface; its findings follow in the second
+table.
 
 .. list-table::
    :header-rows: 1
@@ -258,4 +260,78 @@ through an independent review of their own.
      - No forwarding. Such a header is answered NRDY, its stream primed and
        an ERDY follows, which the interface allows.
      - ``+test=slots``, ``+test=edge``
+
+The review of the changes found no fault under the stated workload (the
+queue of 16 holds about 10 entries in steady state and 13 at its peak, and
+the workload causes no NRDY and ERDY exchange). It found the faults below.
+Those marked open are not fixed in this version of the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run that covers it
+   * - DR-26
+     - The guard of DR-22 that the RTL uses (stage R yields) is not the one
+       the pipeline model checks (the victim read yields). If a stream whose
+       write-back starts also counted as being swapped, its own header would
+       miss without joining the miss queue and never get an ERDY.
+     - serious
+     - Open: model the guard that the RTL uses and turn its counterexamples
+       into bench cases. The miss queue compares against fetches only.
+     - none yet
+   * - DR-27
+     - A slot write-back registered at stage R and a victim read of the same
+       entry in the next cycle could write a stale context to the descriptor
+       memory.
+     - serious
+     - The RTL starts a victim read only when no write-back is waiting, and
+       an entry with a write-back pending is not a candidate. The plan now
+       says so.
+     - ``+test=misses`` (thrash case); no directed case yet
+   * - DR-28
+     - The room rule for ``link_rx_ready`` counted queue entries and headers
+       in the pipeline but not the OUT acknowledgments still owed, so a late
+       ACK could overflow the queue by one.
+     - serious
+     - The RTL also reserves one entry for each OUT packet that awaits its
+       CRC-32 result, and ERDYs take only room beyond that. The plan now says
+       so.
+     - assertion in the response queue, every bench run
+   * - DR-29
+     - With only one victim candidate (every other entry in a slot or
+       primed), two uncached streams evict each other before the host
+       returns, and neither moves data.
+     - serious
+     - Open: keep a freshly filled entry out of the search until its first
+       hit while another candidate exists.
+     - none yet
+   * - DR-30
+     - With no victim candidate (the whole cache primed, for example data
+       headers for 256 streams before a Prime Pipe), the miss queue fills,
+       ``link_rx_ready`` stays low and the Prime Pipe that would release the
+       primed streams can never be taken.
+     - serious
+     - Open: allow eviction of a primed entry whose ERDY is blocked and keep
+       a short list of owed ERDYs, or state a limit on primed streams in the
+       interface and test it.
+     - none yet
+   * - DR-31
+     - OUT acknowledgments wait behind queued IN data headers (about 335
+       cycles under the workload). A host that keeps to NumP 1 would then move
+       about 200 MB/s of OUT data.
+     - serious
+     - Open: let the ACKs of forwarded packets pass queued data headers,
+       which the interface allows.
+     - none yet (the bench host does not keep to NumP)
+   * - DR-32
+     - The window in which a request may get NRDY and ERDY after its stream's
+       slot was given up was stated as "the two requests before it", which
+       does not hold when a fill delays the write-back.
+     - moderate
+     - The interface now states it in cycles.
+     - ``+test=slots``
 

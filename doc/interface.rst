@@ -661,9 +661,10 @@ Where requests meet
   3 cycles after the second beat of that fetch's response on ``ctx_rsp``. An
   earlier request is answered NRDY and its stream is primed, as if the fill
   came later. A stream is never fetched twice by one miss.
-- A request for a stream whose slot was given up by one of the two requests
-  before it, or whose context is still being updated after an acknowledgment
-  in the previous cycle, may be answered NRDY followed by ERDY.
+- A request transferred on ``link_rx`` within 4 cycles after the request that
+  gave up its stream's slot, or for a stream whose context is still being
+  updated after an acknowledgment in the previous cycle, may be answered NRDY
+  followed by ERDY.
 
 Descriptor memory port
 ----------------------

@@ -208,9 +208,12 @@ pipeline model run by ``make model`` holds the same set.
    pipeline. No miss is lost.
 5. A victim is chosen only among entries that are valid, not in-slot and not
    primed, in turn around the cache from the last victim, so a context just
-   fetched is not the next one written back. Its valid bit is cleared in the
-   cycle of the victim read, so a header for the victim misses, and its fetch
-   queues behind the victim's write-back on the in-order context port. When
+   fetched is not the next one written back. Entries never used since reset
+   are taken first. A victim read starts only when no slot write-back is
+   waiting, and an entry whose write-back is pending is still in-slot, so it
+   is not a candidate. The victim's valid bit is cleared in the cycle of the
+   victim read, so a header for the victim misses, and its fetch queues
+   behind the victim's write-back on the in-order context port. When
    the victim read and stage R name the same entry in one cycle, stage R
    treats the entry as gone and the header misses. The pipeline model found
    this case (a context in two places without a guard); its guard keeps the
@@ -226,7 +229,9 @@ pipeline model run by ``make model`` holds the same set.
    for the same stream. An empty queue is bypassed, and an uncontended
    response still leaves in cycle 6. The lookup pipeline does not stall, and
    ``link_rx_ready`` is low whenever the queue could not take all the headers
-   already in the pipeline.
+   already in the pipeline together with one acknowledgment for each OUT
+   packet that awaits its CRC-32 result. An ERDY is queued only into room
+   beyond both.
 8. The payload of an OUT data packet waits in the OUT path until stage R has
    decided its header. A hit releases it with the stream's buffer pointer for
    the aligner, and a miss drops it. The CRC-32 stages and the strip crossing
