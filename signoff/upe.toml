@@ -1,10 +1,13 @@
 include = "signoff/upe.limits.toml"
 design = "design.json"
 
+[vars]
+results = "build/flow/results/sky130hd/upe/base"
+
 [files]
-synth = "build/flow/results/sky130hd/upe/base/1_2_yosys.v"
-def = "build/flow/results/sky130hd/upe/base/6_final.def"
-gds = "build/flow/results/sky130hd/upe/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
