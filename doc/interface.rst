@@ -56,7 +56,7 @@ apart from the AXI4-Lite slave, which is synchronous to the rising edge of
    * - ``scan_out``
      - out
      - 8
-     - scan chain outputs, low until the chains are stitched
+     - scan chain outputs; their value in functional use is not specified
 
 .. list-table:: Link receive (from the link layer)
    :header-rows: 1
