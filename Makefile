@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/upe.toml
 
-.PHONY: all ci model bench signoff-function signoff-early signoff help
+.PHONY: all ci model bench cases signoff-function signoff-early signoff
 all: flow-place flow-check
 
 include flow/flow.mk
@@ -35,3 +35,7 @@ ci:
 # WHOLE SIGN-OFF
 signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+
+# EXPECTED RESULTS OF THE REFERENCE MODEL
+cases:
+	$(PYTHON) model/upe_model.py --out tests/cases

@@ -36,7 +36,7 @@ set_max_delay 12.8 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # SCAN
-set_input_delay [expr {0.4 * 12.8}] -clock clk -max [get_ports scan_in*]
-set_input_delay 0.0 -clock clk -min [get_ports scan_in*]
-set_output_delay [expr {0.4 * 12.8}] -clock clk -max [get_ports scan_out*]
-set_output_delay 0.0 -clock clk -min [get_ports scan_out*]
+set_input_delay [expr {0.4 * 12.8}] {*}$core_outside -max [get_ports scan_in*]
+set_input_delay 0.0 {*}$core_outside -min [get_ports scan_in*]
+set_output_delay [expr {0.4 * 12.8}] {*}$core_outside -max [get_ports scan_out*]
+set_output_delay 0.0 {*}$core_outside -min [get_ports scan_out*]

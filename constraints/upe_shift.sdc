@@ -29,7 +29,7 @@ set_case_analysis 1 [get_ports ctl_rst_n]
 source [file join [file dirname [info script]] upe_interfaces.sdc]
 
 # SCAN
-set_input_delay 20.0 -clock clk -max [get_ports scan_in*]
-set_input_delay 0.0 -clock clk -min [get_ports scan_in*]
-set_output_delay 20.0 -clock clk -max [get_ports scan_out*]
-set_output_delay 0.0 -clock clk -min [get_ports scan_out*]
+set_input_delay 20.0 {*}$core_outside -max [get_ports scan_in*]
+set_input_delay 0.0 {*}$core_outside -min [get_ports scan_in*]
+set_output_delay 20.0 {*}$core_outside -max [get_ports scan_out*]
+set_output_delay 0.0 {*}$core_outside -min [get_ports scan_out*]

@@ -84,3 +84,19 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 5.12]
 output_ns = [0.0, 5.12]
+
+# SRAM PINS
+[[timing.macro_pin]]
+name = ["u_lookup.u_stream_table_*.u_macro/addr*", "u_lookup.u_stream_table_*.u_macro/wmask0*", "u_lookup.u_context_*.u_macro/addr*", "u_lookup.u_context_*.u_macro/wmask0*", "u_inp.u_packet_*.u_macro/addr*", "u_inp.u_packet_*.u_macro/wmask0*"]
+reason = "the SRAM views limit address and mask transitions to 40 ps, which no kit cell meets at any corner; the SDC holds these pins to 0.75 ns"
+
+# NETLIST STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from clk flops to ctl_clk flops"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite access gets an OKAY response"
