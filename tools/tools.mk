@@ -3,6 +3,9 @@ GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 EQCHECK ?= eqcheck
 
+# Runs a Tcl script of OpenROAD commands in the layout tool.
+LAYOUT_TCL = $(LAYPNR) -exit
+
 # Variables that the layout tool reads beside the stock flow's.
 PNR_TOOL_VARIABLES = OPENROAD_EXE=$(LAYPNR) PNR_TOOL=laypnr PNR_SEED=$(FLOW_SEED)
 
