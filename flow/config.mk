@@ -39,9 +39,20 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_IO_PLACEMENT_TCL = $(UPE_ROOT)/flow/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(UPE_ROOT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(UPE_HOOKS)/post_global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(UPE_HOOKS)/pad_tie_cells.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(UPE_HOOKS)/post_place_repair.tcl
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(UPE_HOOKS)/pad_tie_cells.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(UPE_HOOKS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.15
 
 # ROUTING
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
+export PRE_GLOBAL_ROUTE_TCL = $(UPE_HOOKS)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(UPE_HOOKS)/post_global_route.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export USE_FILL = 1

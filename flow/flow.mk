@@ -49,12 +49,97 @@ PLACE_STEPS = do-yosys do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3
   do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
   do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
 
-$(FLOW_DIR)/placed/upe.def: $(FLOW_DIR)/floorplan/floorplan.mk $(FLOW_DIR)/upe.sdc $(FLOW_SDC_FILES) $(wildcard flow/*.tcl flow/hooks/*.tcl) flow/config.mk
+PLACE_SCRIPTS = flow/macro_place.tcl flow/pdn.tcl flow/edge_blockages.tcl flow/pins.tcl flow/scan_replace.tcl \
+  flow/scan_stitch.tcl $(addprefix flow/hooks/,post_synth.tcl post_macro_place.tcl post_pdn.tcl post_global_place.tcl \
+  post_place_repair.tcl pad_tie_cells.tcl)
+
+$(FLOW_DIR)/placed/upe.def: $(FLOW_DIR)/floorplan/floorplan.mk $(FLOW_DIR)/upe.sdc $(FLOW_SDC_FILES) $(PLACE_SCRIPTS) flow/config.mk
 	rm -rf $(addprefix $(ORFS_WORK)/,results logs reports objects) $(dir $@)
 	mkdir -p $(dir $@)
 	start=$$(date +%s); \
 	for step in $(PLACE_STEPS); do $(ORFS) $$step || exit 1; done; \
 	echo "flow through global placement: $$(( $$(date +%s) - start )) s" | tee $(dir $@)runtime.txt
+
+# CLOCK TREE, ROUTING AND GDS
+# Each stage keeps its database and restarts from the one before, so a change reruns from the stage it touches.
+# The clock tree starts from the placement that timing repair left.
+CTS_DB = $(ORFS_RESULTS)/4_cts.odb
+GRT_DB = $(ORFS_RESULTS)/5_1_grt.odb
+ROUTE_DB = $(ORFS_RESULTS)/5_route.odb
+FINAL_DEF = $(ORFS_RESULTS)/6_final.def
+FINAL_GDS = $(ORFS_RESULTS)/6_final.gds
+
+$(CTS_DB): $(FLOW_DIR)/placed/upe.def flow/hooks/post_cts.tcl
+	cp $(ORFS_RESULTS)/3_6_place_repair_timing.odb $(ORFS_RESULTS)/3_place.odb
+	$(ORFS) do-4_1_cts
+	$(ORFS) do-4_cts
+
+$(GRT_DB): $(CTS_DB) flow/hooks/pre_global_route.tcl flow/hooks/post_global_route.tcl
+	$(ORFS) do-5_1_grt
+
+$(ROUTE_DB): $(GRT_DB)
+	for step in do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc; do $(ORFS) $$step || exit 1; done
+
+$(FINAL_DEF): $(ROUTE_DB)
+	for step in do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report; do $(ORFS) $$step || exit 1; done
+
+# The stock technology file streams metal fill to no layer of the kit, so a copy maps it.
+FLOW_LYT = $(PLATFORM_COPY)/sky130hd.lyt
+$(FLOW_LYT): flow/prepare_lyt.py
+	$(PYTHON) flow/prepare_lyt.py --lyt $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt --out $@
+
+$(FINAL_GDS): $(FINAL_DEF) $(FLOW_LYT) flow/gds_pins.py
+	$(ORFS) KLAYOUT_TECH_FILE=$(abspath $(FLOW_LYT)) do-gds
+	klayout -zz -r flow/gds_pins.py -rd gds=$@ -rd top=upe || { rm -f $@; exit 1; }
+
+.PHONY: flow-cts flow-grt flow-route flow-final flow-gds
+flow-cts: $(CTS_DB)
+flow-grt: $(GRT_DB)
+flow-route: $(ROUTE_DB)
+flow-final: $(FINAL_DEF)
+flow-gds: $(FINAL_GDS)
+
+# CLOCK TREE REPORT
+# Latency and skew at every corner, from the routed database with extracted parasitics. The tree alone can be
+# judged on the clock tree database with estimated wires (CLOCK_STAGE=cts).
+KIT_TYPICAL_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+CLOCK_STAGE ?= route
+CLOCK_DB = $(if $(filter cts,$(CLOCK_STAGE)),$(CTS_DB),$(ROUTE_DB))
+CLOCK_RC = $(if $(filter cts,$(CLOCK_STAGE)),placement placement placement,$(RC_RULES).max.calibre $(RC_RULES).nom.calibre $(RC_RULES).min.calibre)
+CLOCK_LIMITS ?=
+comma := ,
+space := $(subst ,, )
+corner_libs = $(subst $(space),$(comma),$(strip $(1) $(abspath $(SRAM_LIBS))))
+CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --tool "$(LAYOUT_TCL)" --db $(CLOCK_DB) --sdc $(FLOW_SDC) \
+  --set-rc $(FLOW_HOME)/platforms/sky130hd/setRC.tcl --ports 'link_*' 'm_axis_*' 's_axis_*' 'ctx_*' \
+  --corner slow=$(call corner_libs,$(KIT_SLOW_LIB))@$(word 1,$(CLOCK_RC)) \
+  --corner typical=$(call corner_libs,$(KIT_TYPICAL_LIB))@$(word 2,$(CLOCK_RC)) \
+  --corner fast=$(call corner_libs,$(KIT_FAST_LIB))@$(word 3,$(CLOCK_RC))
+
+.PHONY: flow-clock-report flow-clock-report-bad
+flow-clock-report: $(CLOCK_DB)
+	$(CLOCK_REPORT) $(CLOCK_LIMITS) --work $(FLOW_DIR)/clock_report | tee $(FLOW_DIR)/clock_report.txt; \
+	  exit $${PIPESTATUS[0]}
+
+# A limit below the tree's own latency must fail the report by its own check.
+flow-clock-report-bad: $(CLOCK_DB)
+	$(CLOCK_REPORT) --max-insertion 0.5 --work $(FLOW_DIR)/clock_report_bad >$(FLOW_DIR)/clock_report_bad.txt; \
+	  test $$? -eq 1
+	grep -q "^FAIL slow: insertion delay .* over 0.5 ns" $(FLOW_DIR)/clock_report_bad.txt
+	@echo "clock report rejects a limit below the tree's latency"
+
+# PICTURES
+FLOW_LYP = $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp
+.PHONY: flow-picture flow-congestion-picture
+flow-picture: $(FINAL_GDS)
+	klayout -zz -r scripts/layout_picture.py -rd layout=$< -rd layers=$(FLOW_LYP) -rd width=1600 \
+	  -rd out=$(FLOW_DIR)/upe.png
+
+flow-congestion-picture: $(FLOW_DIR)/placed/upe.def
+	klayout -zz -r scripts/layout_picture.py -rd layout=$< -rd layers=$(FLOW_LYP) -rd width=1600 \
+	  -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(abspath $(SRAM_LEFS))" \
+	  -rd congestion=$(ORFS_WORK)/reports/sky130hd/upe/base/congestion.rpt -rd out=$(FLOW_DIR)/congestion.png
 
 .PHONY: flow-synth flow-floorplan flow-place flow-check flow-check-bad
 flow-synth: $(SYNTH_NETLIST)

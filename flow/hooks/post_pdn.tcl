@@ -5,4 +5,6 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+source $::env(UPE_ROOT)/flow/edge_blockages.tcl
+
 write_def $::env(UPE_FLOW_DIR)/placed/floorplan.def
