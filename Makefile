@@ -5,11 +5,12 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/upe.toml
 
-.PHONY: all ci model bench cases signoff-function signoff-early signoff
+.PHONY: all ci model bench cases signoff-function signoff-early signoff signoff-timing own-checks
 all: flow-place flow-check
 
 include flow/flow.mk
 include protocol/model.mk
+include tools/sim.mk
 
 # CHECKS OF EVERY LANDING
 SIGNOFF_CI_GROUPS ?= lock,design,bench,mutants
@@ -33,8 +34,24 @@ ci:
 	  "early sign-off: $(MAKE) --no-print-directory signoff-early"
 
 # WHOLE SIGN-OFF
-signoff:
+# The project's own checks first, each with the bad case that it must reject, then the sign-off command.
+own-checks: flow-gds
+	@$(PYTHON) scripts/ci_steps.py \
+	  "floorplan and scan targets: $(MAKE) --no-print-directory flow-check" \
+	  "floorplan check on a bad case: $(MAKE) --no-print-directory flow-check-bad" \
+	  "scan shift simulation: $(MAKE) --no-print-directory flow-scan-shift" \
+	  "scan shift on a broken chain: $(MAKE) --no-print-directory flow-scan-shift-bad" \
+	  "four-state simulation: $(MAKE) --no-print-directory sim-four-state" \
+	  "four-state simulation without reset: $(MAKE) --no-print-directory sim-four-state-bad" \
+	  "clock insertion and skew: $(MAKE) --no-print-directory flow-clock-report" \
+	  "clock report on a lowered limit: $(MAKE) --no-print-directory flow-clock-report-bad"
+
+signoff: flow-gds
+	-$(MAKE) --no-print-directory own-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+
+signoff-timing: flow-gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff/timing
 
 # EXPECTED RESULTS OF THE REFERENCE MODEL
 cases:
