@@ -13,7 +13,7 @@ include protocol/model.mk
 include tools/sim.mk
 
 # CHECKS OF EVERY LANDING
-SIGNOFF_CI_GROUPS ?= lock,design,bench,mutants
+SIGNOFF_CI_GROUPS ?= lock,design,bench,coverage,mutants
 
 signoff-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_GROUPS) --out build/signoff/function

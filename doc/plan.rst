@@ -879,6 +879,12 @@ cycles after it ends.
 Status
 ------
 
-RTL freeze has not been declared. The outline above rests on the estimated
-cell area. At freeze it is derived again from the first synthesis area and
-then joins the specification's limits.
+RTL freeze has not been declared. The design review of the changes made
+after the first review left four serious findings open (DR-26, DR-29, DR-30
+and DR-31 in the review table), and each needs an RTL change. The outline
+is still derived from the synthesized netlist at 45% utilization. For the
+current netlist (424,965 um2 of cells with 10 macros of 2,307,551 um2) the
+die is 5,006.64 by 1,270.24 um, 6,359,639 um2, with the core 10.12 um inside
+the west and east edges and 10.88 um inside the north and south edges. At
+freeze the cell area is fixed in the flow, so the outline no longer moves,
+and it joins the specification's limits.

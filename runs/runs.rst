@@ -1,0 +1,81 @@
+Runs
+====
+
+One row per run that decided something. WNS and TNS are setup figures at the
+slow corner, hold the worst hold slack over the corners, overflow the global
+route tracks over the adjusted capacity, DRC the router's or the sign-off's
+count, area the standard-cell area. Figures on SRAM paths are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - place_01 run 1
+     - ``a7706e2``
+     - global placement
+     - -8.31
+     - -12,717
+     -
+     -
+     -
+     -
+     - ``place_01.rst``
+   * - place_01 run 2
+     - ``a7706e2``
+     - timing repair after placement
+     - -2.25
+     - -6.73
+     - -0.05 (ideal clocks)
+     -
+     -
+     -
+     - ``place_01.rst``
+   * - place_01 run 3
+     - ``8f04648``
+     - timing repair after placement
+     - 0.00
+     - 0.00
+     - -0.05 (ideal clocks)
+     -
+     -
+     - 2,942,721 (with macros)
+     - ``place_01.rst``
+   * - route_01 run 3
+     - ``ddb66f6``
+     - global route, failed
+     - 0
+     - 0
+     - 0.15
+     - 27,346
+     -
+     -
+     - ``route_01.rst``
+   * - route_01 run 7
+     - ``ddb66f6``
+     - GDS
+     - 0
+     - 0
+     - 0.099
+     - 3,507
+     - 0
+     -
+     - ``route_01.rst``
+   * - signoff_01
+     - ``8f79ab6``
+     - whole sign-off
+     - +0.786 (slack)
+     - 0
+     - +0.083
+     -
+     - 0 (KLayout)
+     - 643,350
+     - ``signoff_01.rst``
