@@ -67,7 +67,8 @@
       "+test=slots",
       "+test=backpressure",
       "+test=misses",
-      "+test=edge"
+      "+test=edge",
+      "+test=victims"
     ]
   },
   "spec": "doc/interface.rst",

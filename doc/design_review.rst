@@ -83,8 +83,8 @@ The last column names the bench run (``+test=NAME``), the model run
      - Victims are chosen only among valid, not in-slot and not primed
        entries, and the valid bit is cleared at the victim read. The victim's
        next fetch queues behind its own write-back.
-     - ``make model`` (pipeline), ``+test=swap`` with a header for the victim
-       during its write-back
+     - ``make model`` (pipeline), ``+test=victims`` (each victim asked for as
+       soon as its write-back is offered), ``+test=misses``
    * - DR-7
      - An ERDY sent by the scheduler at swap completion could leave before an
        NRDY for the same stream that was still queued behind a long data
@@ -252,7 +252,8 @@ table.
        24 streams never made progress.
      - serious
      - Victims are taken in turn around the cache from the last victim.
-     - ``+test=misses`` (its cache thrash case)
+     - ``+test=misses`` (its cache thrash case), ``+test=victims`` (each
+       write-back passes at most 8 contexts filled before it)
    * - DR-25
      - Forwarding a slot write-back to a context read of the same index at
        stage CD put two 96-bit registers and a multiplexer into stage R.

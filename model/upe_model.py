@@ -173,16 +173,19 @@ class Case:
         self.engine = Engine()
         self.words = []
 
-    def out(self, stream, length, sequence=None, bad_crc=False, gap=0):
+    def out(self, stream, length, sequence=None, bad_crc=False, gap=0, duplicate=False):
+        """With duplicate set the host sends the header again right after the payload; the copy
+        finds the stream busy and changes nothing."""
         context = self.engine.context(stream)
         if sequence is None:
             sequence = context.sequence
         result = self.engine.out_packet(stream, sequence, length, not bad_crc)
         response = result["response"]
+        assert not duplicate or (response == RSP_FORWARD and not bad_crc)
         self.words.append(encode(
             OP_OUT, 0, stream, length, sequence,
             ack_sequence=result.get("ack_sequence", 0), ack_retry=result.get("ack_retry", 0),
-            response=response, bad_crc=int(bad_crc), lane=result.get("lane", 0),
+            response=response, bad_crc=int(bad_crc), lane=result.get("lane", 0), resend=int(duplicate),
             data=int(response == RSP_FORWARD and length > 0), gap=gap))
 
     def inp(self, stream, length, lane=0, resend=False, final=False, stale=False, open_end=False):
@@ -232,16 +235,18 @@ def crc():
             case.out(stream, 200 + number, bad_crc=(number == 1))
             if number == 1:
                 case.out(stream, 201)
+    # On eight streams, one for each OUT slot: a header repeated while its packet is in flight,
     # a repeat, a wrong number, a later packet while the retry is open, then the resend
-    stream = 12
-    case.out(stream, 64)
-    expected = case.engine.context(stream).sequence
-    case.out(stream, 64, sequence=(expected - 1) % 32)
-    case.out(stream, 64, sequence=(expected + 5) % 32)
-    case.out(stream, 64, sequence=(expected + 1) % 32)
-    case.out(stream, 64)
-    case.out(stream, 0, bad_crc=True)
-    case.out(stream, 0)
+    for stream in range(10, 18):
+        case.out(stream, 64)
+        case.out(stream, 160 + 16 * (stream - 10), gap=20, duplicate=True)
+        expected = case.engine.context(stream).sequence
+        case.out(stream, 64, sequence=(expected - 1) % 32)
+        case.out(stream, 64, sequence=(expected + 5) % 32)
+        case.out(stream, 64, sequence=(expected + 1) % 32)
+        case.out(stream, 64)
+    case.out(12, 0, bad_crc=True)
+    case.out(12, 0)
     # IN resends and a stale acknowledgment
     for number in range(4):
         case.inp(20, 300 + number, resend=(number in (0, 2)), final=(number == 3))
