@@ -56,3 +56,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(UPE_HOOKS)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(UPE_HOOKS)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export USE_FILL = 1
+
+# ECO AFTER ROUTING
+export UPE_ECO_SLEW_MARGIN = 25
+export UPE_ECO_CAP_MARGIN = 20
+export UPE_ECO_CLOCK_SLEW = 0.25
+export UPE_ECO_MAX_SLEW = 0.75
+export UPE_ECO_ROUNDS = 1

@@ -65,6 +65,7 @@ $(FLOW_DIR)/placed/upe.def: $(FLOW_DIR)/floorplan/floorplan.mk $(FLOW_DIR)/upe.s
 # The clock tree starts from the placement that timing repair left.
 CTS_DB = $(ORFS_RESULTS)/4_cts.odb
 GRT_DB = $(ORFS_RESULTS)/5_1_grt.odb
+ROUTED_DB = $(ORFS_RESULTS)/5_3_fillcell.odb
 ROUTE_DB = $(ORFS_RESULTS)/5_route.odb
 FINAL_DEF = $(ORFS_RESULTS)/6_final.def
 FINAL_GDS = $(ORFS_RESULTS)/6_final.gds
@@ -77,8 +78,23 @@ $(CTS_DB): $(FLOW_DIR)/placed/upe.def flow/hooks/post_cts.tcl
 $(GRT_DB): $(CTS_DB) flow/hooks/pre_global_route.tcl flow/hooks/post_global_route.tcl
 	$(ORFS) do-5_1_grt
 
-$(ROUTE_DB): $(GRT_DB)
-	for step in do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc; do $(ORFS) $$step || exit 1; done
+$(ROUTED_DB): $(GRT_DB)
+	for step in do-5_2_route do-5_3_fillcell; do $(ORFS) $$step || exit 1; done
+
+# ECO ON THE ROUTED DATABASE
+# With FLOW_ECO=1, slew and load are repaired again on extracted wires, and the clock nets that are slow once
+# routed get a second driver; the result takes the place of the router's database for fill and the final
+# report. It stays off by default until its detailed route converges reliably at the lookup channel's hot spot.
+FLOW_ECO ?= 0
+
+$(ROUTE_DB): $(ROUTED_DB) flow/eco.tcl flow/hooks/pre_global_route.tcl
+	rm -f $@
+	if [ "$(FLOW_ECO)" = 1 ]; then \
+	  $(ORFS) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run && test -f $@; \
+	else \
+	  $(ORFS) do-5_route; \
+	fi
+	$(ORFS) do-5_route.sdc
 
 $(FINAL_DEF): $(ROUTE_DB)
 	for step in do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report; do $(ORFS) $$step || exit 1; done
@@ -92,9 +108,10 @@ $(FINAL_GDS): $(FINAL_DEF) $(FLOW_LYT) flow/gds_pins.py
 	$(ORFS) KLAYOUT_TECH_FILE=$(abspath $(FLOW_LYT)) do-gds
 	klayout -zz -r flow/gds_pins.py -rd gds=$@ -rd top=upe || { rm -f $@; exit 1; }
 
-.PHONY: flow-cts flow-grt flow-route flow-final flow-gds
+.PHONY: flow-cts flow-grt flow-route flow-eco flow-final flow-gds
 flow-cts: $(CTS_DB)
 flow-grt: $(GRT_DB)
+flow-eco: $(ROUTE_DB)
 flow-route: $(ROUTE_DB)
 flow-final: $(FINAL_DEF)
 flow-gds: $(FINAL_GDS)

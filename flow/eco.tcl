@@ -1,0 +1,199 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+source $::env(UPE_HOOKS)/pre_global_route.tcl
+set block [ord::get_db_block]
+set spef $::env(RESULTS_DIR)/5_4_eco.spef
+set report $::env(REPORTS_DIR)/5_4_eco.rpt
+file delete $report
+
+# EXTRACTED PARASITICS
+# The technology LEF gives the cuts no resistance, so they take the kit's figures for each cut before extraction.
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+
+proc extract_and_report {spef report} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+  tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+}
+
+proc cell_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [$inst getMaster] {*}[$inst getLocation] [$inst getPlacementStatus]]
+  }
+  return $places
+}
+
+# Each round repairs on the wires that the round before routed.
+for {set round 1} {$round <= $::env(UPE_ECO_ROUNDS)} {incr round} {
+  extract_and_report $spef $report
+
+  # STARTING POINT
+  set before [cell_places $block]
+
+  remove_fillers
+  global_route -start_incremental
+
+  # SLOW CLOCK NETS
+  # A clock net whose registers see more than UPE_ECO_CLOCK_SLEW at the slow corner, or whose buffers see more
+  # than the repair's own limit, gets a second driver of the same cell, fed from the same net, which takes the
+  # sinks farther from the first. The arrival stays near that of the neighbours, where a buffer in series would
+  # add a stage.
+  set register_slew_limit $::env(UPE_ECO_CLOCK_SLEW)
+  set buffer_slew_limit [expr {$::env(UPE_ECO_MAX_SLEW) * (100 - $::env(UPE_ECO_SLEW_MARGIN)) / 100.0}]
+  set split_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    set over 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      } elseif {[$term isInputSignal]} {
+        set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+        set slew [get_property $pin slew_max]
+        set limit [expr {[[[$term getInst] getMaster] isSequential] ? $register_slew_limit : $buffer_slew_limit}]
+        if {$slew > $limit} {
+          set over 1
+        }
+        lappend sinks $term
+      }
+    }
+    if {$driver eq "" || [llength $sinks] < 4 || !$over} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    set master [$driver_inst getMaster]
+    set inputs {}
+    foreach term [$driver_inst getITerms] {
+      if {[$term isInputSignal]} {
+        lappend inputs [$term getNet]
+      }
+    }
+    if {[$master isSequential] || [llength $inputs] != 1} {
+      continue
+    }
+    set input [lindex $inputs 0]
+    lassign [$driver_inst getLocation] driver_x driver_y
+    set far {}
+    foreach term $sinks {
+      lassign [[$term getInst] getLocation] x y
+      lappend far [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $term]
+    }
+    set far [lrange [lsort -integer -decreasing -index 0 $far] 0 [expr {[llength $far] / 2 - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach entry $far {
+      lassign [[[lindex $entry 1] getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set name "[$driver_inst getName]_split$round"
+    set twin [odb::dbInst_create $block $master $name]
+    set twin_net [odb::dbNet_create $block "[$net getName]_split$round"]
+    $twin_net setSigType CLOCK
+    foreach term [$driver_inst getITerms] {
+      set twin_term [$twin findITerm [[$term getMTerm] getName]]
+      if {[$term isInputSignal]} {
+        $twin_term connect $input
+      } elseif {[$term isOutputSignal]} {
+        $twin_term connect $twin_net
+      }
+    }
+    foreach entry $far {
+      set term [lindex $entry 1]
+      set sink [$term getInst]
+      set kept [$sink isDoNotTouch]
+      $sink setDoNotTouch 0
+      $term disconnect
+      $term connect $twin_net
+      $sink setDoNotTouch $kept
+    }
+    $twin setDoNotTouch [$driver_inst isDoNotTouch]
+    $twin setLocation [expr {($driver_x + $sum_x / [llength $far]) / 2}] [expr {($driver_y + $sum_y / [llength $far]) / 2}]
+    $twin setPlacementStatus PLACED
+    puts "clock net [$net getName]: [llength $far] of [llength $sinks] sinks to $name"
+    lappend split_nets $net
+  }
+  puts "clock nets split: [llength $split_nets]"
+
+  # SLEW AND LOAD REPAIR
+  # The test inputs are held constant in the functional constraints, so their trees carry no slew there. They
+  # are freed for the repair, since the limits hold on them all the same.
+  set test_ports [get_ports {scan_en scan_mode}]
+  unset_case_analysis $test_ports
+  repair_design -slew_margin $::env(UPE_ECO_SLEW_MARGIN) -cap_margin $::env(UPE_ECO_CAP_MARGIN)
+  set_case_analysis 0 $test_ports
+
+  # LEGALIZE NEW AND RESIZED CELLS
+  # Every other cell is locked while the placer runs, so routed wires stay where they are.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  source $::env(UPE_HOOKS)/pad_tie_cells.tcl
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # WIRES OF TOUCHED NETS
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set moved 1
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master x y
+      set moved [expr {$master ne [$inst getMaster] || [list $x $y] ne [$inst getLocation]}]
+    }
+    if {$moved} {
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net $split_nets {
+    dict set touched [$net getName] $net
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "nets rerouted: [dict size $touched]"
+
+  # ROUTING
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+  if {[check_antennas]} {
+    repair_antennas -ratio_margin 30
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.rpt
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+}
+
+# RESULT
+extract_and_report $spef $report
+tee -file $report -append report_wns
+tee -file $report -append {report_worst_slack -min}
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
