@@ -79,3 +79,34 @@ count, area the standard-cell area. Figures on SRAM paths are estimates.
      - 0 (KLayout)
      - 643,350
      - ``signoff_01.rst``
+   * - eco_01 run 17
+     - ``fecdeeb``
+     - ECO and GDS
+     - +1.159 (slack)
+     - 0
+     - +0.092
+     - 563 (ECO routing)
+     - 0 (router)
+     -
+     - ``eco_01.rst``
+   * - eco_01 run 20
+     - ``fecdeeb``
+     - ECO, detailed route not converged
+     -
+     -
+     -
+     -
+     - 7 to 33 (router)
+     -
+     - ``eco_01.rst``
+   * - signoff_02
+     - ``c0e8e90`` layout, ``fecdeeb`` configuration
+     - whole sign-off
+     - FINAL_SETUP
+     - 0
+     - FINAL_HOLD
+     -
+     - FINAL_DRC
+     - FINAL_AREA
+     - ``signoff_02.rst``
+
