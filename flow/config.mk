@@ -39,6 +39,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_IO_PLACEMENT_TCL = $(UPE_ROOT)/flow/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(UPE_ROOT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(UPE_HOOKS)/post_global_place.tcl
+export PRE_RESIZE_TCL = $(UPE_HOOKS)/pre_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(UPE_HOOKS)/pad_tie_cells.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(UPE_HOOKS)/post_place_repair.tcl
 
