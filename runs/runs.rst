@@ -102,11 +102,21 @@ count, area the standard-cell area. Figures on SRAM paths are estimates.
    * - signoff_02
      - ``c0e8e90`` layout, ``fecdeeb`` configuration
      - whole sign-off
-     - FINAL_SETUP
+     - +1.266 (slack)
      - 0
-     - FINAL_HOLD
+     - +0.092
      -
-     - FINAL_DRC
-     - FINAL_AREA
+     - 1 (KLayout m3.7)
+     - 641,320
      - ``signoff_02.rst``
+   * - route_02 (exp1)
+     - ``e505670``
+     - GDS
+     - +1.185 (slack)
+     - 0
+     - +0.120
+     -
+     -
+     -
+     - ``route_02.rst``
 
