@@ -4,10 +4,10 @@ Protocol models
 Two Murphi models check the bulk streams protocol and the lookup and swap
 pipeline that runs it. ``make model`` generates each verifier with rumur
 (Debian package ``rumur``), compiles it with ``-O2 -mcx16``, and runs it on 4
-threads with a limit of 300 s. It also runs copies of the models with one
-fault constant set, and each of those must stop on one of the model's own
-properties. Any other result, a time-out or a missing tool fails the target.
-The runs are outside CI.
+threads with a limit of 300 s. A run may set constants in a copy of the
+model, either a size or a fault. Each run with a fault must stop on one of
+the model's own properties or on a deadlock. Any other result, a time-out or
+a missing tool fails the target. The runs are outside CI.
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -19,42 +19,71 @@ The runs are outside CI.
      - time (s)
    * - streams, OUT pipe
      - pass
-     - 229,680
-     - 634,132
+     - 259,234
+     - 732,144
      - 2.4
    * - streams, IN pipe
      - pass
-     - 514,914
-     - 1,728,566
+     - 664,100
+     - 2,273,014
      - 11
    * - streams, ERDY sent ahead of the response queue
      - counterexample
-     - 83
-     - 116
+     - about 100
+     - about 150
+     - under 0.1
+   * - streams, primed victim evicted without its ERDY
+     - counterexample
+     - about 70
+     - about 90
      - under 0.1
    * - pipeline
      - pass
-     - 3,026,765
-     - 9,852,320
-     - 128
+     - 8,475,621
+     - 27,452,494
+     - 150
+   * - pipeline, cache full of primed streams (4 streams, miss queue of 2)
+     - pass
+     - 643,675
+     - 1,588,075
+     - 28
    * - pipeline, no history
      - counterexample
-     - 8,414
-     - 9,568
+     - about 11,000
+     - about 12,000
      - 0.1
+   * - pipeline, no slot write-back check
+     - counterexample
+     - about 40,000
+     - about 70,000
+     - 0.4
    * - pipeline, victim valid bit not cleared
      - counterexample
-     - 7,338
-     - 9,532
-     - 0.1
-   * - pipeline, no victim guard
+     - about 18,000
+     - about 25,000
+     - 0.2
+   * - pipeline, stage R uses the victim's entry
      - counterexample
-     - 6,105
-     - 7,599
+     - about 12,000
+     - about 15,000
+     - 0.1
+   * - pipeline, a stream being written back counts as being fetched (protocol-keeping host only)
+     - counterexample
+     - 395,628
+     - 956,338
+     - 21
+   * - pipeline, primed entries never victims (4 streams, miss queue of 2)
+     - counterexample (deadlock)
+     - about 9,000
+     - about 16,000
      - 0.1
 
-The whole target takes about 3.5 minutes, compilation included. The
-pipeline run is the long one, at under half of its limit on a shared machine.
+A run that stops on a counterexample explores the states on 4 threads in an
+order that varies, so its counts vary from run to run.
+
+The whole target takes about 5 minutes, compilation included. The pipeline
+run is the long one, at 150 to 170 s on a shared machine, which is a little
+over half of its limit.
 
 Message model
 -------------
@@ -65,11 +94,13 @@ The host keeps the protocol: one request at a time for each stream, nothing
 for a stream between its NRDY and its ERDY, a resend after a retry, and IN
 acknowledgments with NumP 1 or 0. It sends Prime and NoStream at any time.
 ``link_rx`` and the response queue with ``link_tx`` are FIFOs. On the engine
-side a miss, a fill and an eviction are events that may happen at any time,
-a victim is never active, busy or primed, and the CRC-32 result of an OUT
-packet arrives later as a free choice of good or bad. IN payloads may arrive
-corrupted at the host, and DMA chunks may arrive at any time into a buffer
-of two entries. Sequence numbers count modulo 4.
+side a miss, a fill and an eviction are events that may happen at any time.
+A victim is never active or busy. A primed victim queues its ERDY as it is
+evicted, whether or not the pipe is primed and whether or not the stream
+could move data. The CRC-32 result of an OUT packet arrives later as a free
+choice of good or bad. IN payloads may arrive corrupted at the host, and DMA
+chunks may arrive at any time into a buffer of two entries. Sequence
+numbers count modulo 4.
 
 It checks:
 
@@ -85,10 +116,15 @@ It checks:
   ERDY, no request unanswered and the IN buffer empty (no lost request and
   no deadlock).
 
+An ERDY sent at eviction brings the host back to a stream that is not
+cached. The model shows that the host then gets a fresh NRDY, and the
+stream's next ERDY follows its fill, so every NRDY still has at most one
+ERDY.
+
 It leaves out:
 
-- the lookup pipeline and its timing, cache capacity and the swap's cycle
-  count (the pipeline model covers them);
+- the lookup pipeline and its timing, cache capacity, the victim order and
+  the swap's cycle count (the pipeline model covers them);
 - the second pipe and more than one slot;
 - payload beats, lengths, zero-length packets and the CRC-32 itself, and the
   pointer, remaining and done fields;
@@ -105,32 +141,64 @@ Pipeline model
 --------------
 
 The pipeline model steps the lookup pipeline one clock at a time: stages T,
-TD, C, CD and R, the stream table, two context cache entries with valid,
-in-slot and primed bits, one slot, the history, a miss queue, swaps in
-flight, the fetch and write-back order on the context port, an in-order
-descriptor memory with a latency of 2 cycles, and the response queue. Three
-streams share one pipe. In each cycle the host sends a header for any stream
-or none, and the packet of a busy slot may complete. The host either sends
-any header in any cycle or keeps the protocol, and both hosts are explored.
-Port 0 writes land at the edge that ends the cycle that decides them, and a
-port 1 read on the same edge sees the write (hazard 2).
+TD, C, CD and R, the stream table, context cache entries with valid,
+in-slot, primed and fresh bits, one slot, the slot write-back register, the
+history, a miss queue, swaps in flight, the fetch and write-back order on
+the context port, an in-order descriptor memory with a latency of 2 cycles,
+and the response queue. In each cycle the host sends a header for any
+stream, a Prime Pipe header or none, and the packet of a busy slot may
+complete.
+
+Port 0 takes a fill first, then a waiting slot write-back, then a victim
+read. Stage R gives up an idle slot only while the write-back register is
+empty or empties in that cycle, and otherwise answers NRDY. A victim read
+starts only in a cycle with no fill and no write-back waiting. The victim is
+an unused entry, else an entry that is neither primed nor fresh, else any
+valid entry outside the slot, each class in turn from the last victim. A
+primed victim queues its ERDY in the cycle of its victim read, and the
+scheduler then queues no other ERDY in that cycle. Stage R treats an entry
+that the victim read takes in the same cycle as gone, so the header misses,
+and a miss joins the miss queue unless a fetch of its stream is queued or
+under way. Port 0 writes land at the edge that ends the cycle that makes
+them, and a port 1 read on the same edge sees the write.
+
+Two hosts are explored. One sends any request in any cycle on a primed pipe.
+The other keeps the protocol (one request for each stream, and nothing for
+it between NRDY and ERDY), starts with the pipe not primed and sends Prime
+Pipe when it chooses, so data headers can arrive before the Prime.
+
+The model runs in two sizes:
+
+- 3 streams, 2 entries and a miss queue of 3, with both hosts, for the
+  hazards;
+- 4 streams, 2 entries and a miss queue of 2, with the protocol-keeping host
+  only. Here the miss queue can fill while every entry outside the slot is
+  primed and the pipe is not primed, which is the case of a cache full of
+  primed streams.
 
 It checks:
 
-- ownership: a context is never in more than one of the slot, a valid cache
-  entry that is not in-slot, a write-back waiting or on the port, and a
-  fill waiting, and the descriptor memory is current whenever none holds it;
+- ownership: a context is never in more than one of the slot, the
+  write-back register, a valid cache entry that is not in-slot and has no
+  write-back waiting, a write-back waiting or on the port, and a fill
+  waiting, and the descriptor memory is current whenever none holds it;
 - data: every copy holds the stream's current sequence, and stage R never
   uses an old one;
 - the slot's entry is the only in-slot entry, and is valid with the slot's
+  tag, and the write-back register names a valid entry with its stream's
   tag;
 - order: the response queue is a FIFO and stage R answers each header once,
-  in order, so the model checks responses as they enter the queue. An ERDY
-  enters only while an NRDY for its stream is open;
-- no overflow of the miss queue, the response queue or the fill register;
-- from every state the swaps and the response queue can drain, and with the
-  protocol-keeping host every NRDY can still get its ERDY (no lost request
-  and no deadlock).
+  in order, so the model checks responses as they enter the queue. With the
+  protocol-keeping host an ERDY enters only while an NRDY for its stream is
+  open, so every NRDY is followed by at most one ERDY;
+- no overflow of the miss queue, the response queue, the write-back
+  register or the fill register;
+- that the state with a miss waiting and every entry outside the slot
+  primed is reached (a cover property), in both sizes;
+- with the protocol-keeping host, from every state every NRDY can still get
+  its ERDY, the swaps and the response queue can drain, and ``link_rx``
+  can take a header again (no lost request, no deadlock, and the receive
+  path is never held low for good).
 
 It leaves out:
 
@@ -140,17 +208,27 @@ It leaves out:
 - one request and one response beat for each fetch and write-back;
 - the second pipe, slots beyond one, and swaps beyond two (two entries);
 - a miss queue of 3 instead of 4, because at 4 the run goes past five
-  minutes. By the ``link_rx_ready`` rule this allows at most three headers
+  minutes. By the ``link_rx_ready`` rule this allows at most three requests
   in the pipeline at once;
 - ``link_tx_ready`` low: one response leaves the queue in every cycle, and
   the queue is held as a count;
-- OUT acknowledgments at the CRC-32 result, the IN packet buffer (a request
-  that reaches an idle slot always moves data) and the host's Prime mark
-  (always primed);
+- OUT acknowledgments and their ACK queue, the IN packet buffer (a request
+  that reaches an idle slot always moves data, and a primed stream is able
+  whenever the slot is idle), and NoStream;
 - context fields other than the sequence, which counts modulo 2, so a copy
   two updates old would look current (a second copy is still caught by the
   ownership check);
-- the victim and ERDY choices, which take the lowest entry index;
+- the victim search's two-cycle lag, the ERDY scheduler's order (it takes
+  the lowest entry index) and the choice among slots, since there is one;
+- liveness with the host that breaks the protocol, which is checked for
+  safety only, to keep the run under its limit;
+- the livelock of two uncached streams that evict each other (review
+  finding DR-29). With one slot and two entries there is only one entry
+  outside the slot, so the fresh bit cannot change the choice. Showing the
+  livelock would also need streams that stay primed while others are able
+  (IN streams without data) and a property that every request is served in
+  the end on every path, which rumur's liveness (a good state reachable from
+  every state) cannot state. The bench covers it (scenario 9);
 - core reset and response index matching.
 
 Decisions for the specification
@@ -159,64 +237,38 @@ Decisions for the specification
 These points were not settled by the specification or the plan. The models
 use the rule given, and each is proposed as specification text.
 
-1. Victim guard. The plan's hazards let the victim read take the entry that
-   stage R uses in the same cycle, and the model finds two failures (see the
-   bench scenarios). Proposed text for hazard 5: "The victim read never takes
-   the entry that stage R uses in the same cycle, whether R loads it into a
-   slot, answers from it or marks it primed. The swap engine then takes
-   another candidate or waits a cycle." The pipeline model holds this rule,
-   so the plan's list of hazards needs it.
-2. History contents. Proposed text for hazard 3: "The history holds, for each
+1. History contents. Proposed text for hazard 3: "The history holds, for each
    recent cycle, the port 0 event with its stream and index: a fill, a slot
    write-back or a victim read. At stage R the newest event for the header's
    stream decides. A victim read makes the header miss. A fill or a
    write-back means that the context read is out of date, so the header is
-   answered NRDY and its entry is marked primed." This matches the
-   interface's NRDY for a request that comes too soon after a fill or after
-   its slot was given up. It needs no context data in the history. Three
-   entries cover the edges from the table read to stage R. With only two
-   entries the model fails: a header sent 2 cycles before the fill misses
-   and fetches the stream a second time. Each cycle of delay in the port 0
-   write path adds one entry, so the plan's five leave margin.
-3. Port 0 order. Slot write-back, fill and victim read share port 0. The
-   model gives the slot write-back first (stage R does not stall), then the
-   fill, then the victim read. A fill can then land late by one cycle for
-   each write-back in its way. The interface's rule that a request sees a
-   fill when its header arrives at least 3 cycles after the second response
-   beat holds only for a fill that is not delayed. Proposed addition: "or
-   one cycle later for each slot write-back that holds port 0 when the fill
-   is due." Giving the fill priority instead would need a write-back
-   register that stage R also checks, which the plan does not have.
-4. Response queue room. An ERDY is chosen on the flops at the start of the
-   cycle and queued behind stage R's response of that cycle. Proposed text
-   for hazard 7: "The scheduler queues an ERDY only while the response queue
-   has room for every header in the pipeline, one more header and the ERDY.
-   ``link_rx_ready`` is low unless the queue has room for every header in the
-   pipeline, the new one and one ERDY." An OUT acknowledgment queued at its
-   CRC-32 result needs the same room. It is not modelled.
-5. Miss queue and ``link_rx_ready``. The pipeline holds up to six headers
+   answered NRDY and its entry is marked primed. A header whose entry has a
+   write-back waiting in the register is answered the same way." Three
+   entries cover the edges from the table read to stage R in the model.
+   With only two the model fails: a header sent 2 cycles before the fill
+   misses and fetches the stream a second time.
+2. Response queue room. An ERDY is chosen on the flops at the start of the
+   cycle and queued behind stage R's response of that cycle, at most one in
+   a cycle. Proposed text for hazard 7: "The scheduler queues an ERDY only
+   while the response queue has room for every header in the pipeline, one
+   more header and the ERDY. A primed victim's ERDY takes the same room, and
+   its victim read waits until there is room."
+3. Miss queue and ``link_rx_ready``. The pipeline holds up to six headers
    from the link input register to stage R, and the miss queue has 4
    entries. By the plan's rule, ``link_rx_ready`` therefore falls during a
-   run of more than about four back-to-back headers even when the miss queue
-   is empty. That is legal ("ready outputs may change in any cycle"), and the
-   workload has headers far apart, but the test with 5 and 9 misses back to
-   back must expect it. Six entries would keep ``link_rx_ready`` high for
-   back-to-back headers.
-6. An ERDY reserves nothing. Proposed interface text: "An ERDY reserves
+   run of more than about four back-to-back requests even when the miss
+   queue is empty. That is legal ("ready outputs may change in any cycle"),
+   but the test with 5 and 9 misses back to back must expect it.
+4. An ERDY reserves nothing. Proposed interface text: "An ERDY reserves
    neither a slot nor a cache entry. A request that follows it can be
    answered NRDY again, and the stream is then owed another ERDY."
-7. NoStream and queued ERDYs. Proposed interface text: "NoStream leaves the
+5. NoStream and queued ERDYs. Proposed interface text: "NoStream leaves the
    primed marks of the streams as they are. An ERDY queued before the
    NoStream header is handled is still sent, and later ones wait until the
-   host primes the pipe again."
-8. Primed streams stay cached. The primed mark lives in the cache entry, so
-   a primed entry is never a victim (hazard 5). Proposed interface text: "A
-   stream owed an ERDY stays cached until its ERDY is queued."
-9. A cache entry that has never been filled takes a miss without a victim
-   read and without port 0.
-10. Victim order. The bench needs to know which entry is the next victim to
-    set up scenarios 2 to 4. The plan should give the order (for example, a
-    pointer that moves past each victim in index order).
+   host primes the pipe again, except the ERDY of a primed context that is
+   written back to make room."
+6. A cache entry that has never been filled takes a miss without a victim
+   read, but still waits for a cycle in which port 0 is free.
 
 Counterexamples as bench scenarios
 ----------------------------------
@@ -225,6 +277,12 @@ Cycle numbers follow the plan: a header transferred on ``link_rx`` in cycle 0
 reaches stage R in cycle 5, a miss's victim read is in cycle 6, and with the
 memory at 32 cycles its second response beat is in cycle 43 and its fill in
 cycle 47. The model's own traces are shorter because its swap is shorter.
+
+Scenarios 5 and 6 need a known next victim. After ``START`` and a Prime Pipe,
+one request each for 256 streams ``S0`` to ``S255`` of one pipe fills the
+cache in entry order, and each stream gets its ERDY. Every entry is then
+fresh and not primed, no victim read has happened, and the next victim is
+``S0``'s entry.
 
 1. ERDY ahead of its NRDY (message model with the ERDY sent ahead of the
    queue, review finding DR-7). The pipe is primed and stream S is not
@@ -236,31 +294,67 @@ cycle 47. The model's own traces are shorter because its swap is shorter.
    request for S is sent in cycle 0, and a second one in one of cycles 42 to
    47 (one run for each offset). Expected: requests sent before cycle 46 are
    answered NRDY, and those from cycle 46 on are served. S is fetched
-   exactly once on ``ctx_req``, and one ERDY(S) follows the fill. A run with
-   a miss queue of 2 found this case without the history: the second header
-   came 3 cycles before the fill, missed, and fetched S again. The header 2
-   cycles before the fill is the one that a history of two entries misses.
-3. Eviction behind a header (no history). The cache is full and stream B is
-   cached, idle, not primed and the next victim. A request for an uncached
-   stream C is sent in cycle 0 and a request for B in cycle 2. B's valid bit
-   is read in cycle 6, before the victim read of the same cycle clears it.
-   Expected: B is answered NRDY, its write-back goes out once, B is fetched
-   again only after that write-back, and ERDY(B) follows its fill. No
-   write-back of B is ever sent while B holds a slot. This is the
-   counterexample of ``make model`` without the history: B was loaded into
-   the slot while its write-back was waiting.
+   exactly once on ``ctx_req``, and one ERDY(S) follows the fill. Without the
+   history the model's second header missed after the fill and fetched S
+   again, which left S in the slot and in a write-back.
+3. Eviction behind a header (no history). Stream B is cached, idle, not
+   primed and the next victim. A request for an uncached stream C is sent in
+   cycle 0 and a request for B in cycle 2. B's valid bit is read in cycle 6,
+   before the victim read of the same cycle clears it. Expected: B is
+   answered NRDY, its write-back goes out once, B is fetched again only
+   after that write-back, and ERDY(B) follows its fill. No write-back of B
+   is ever sent while B holds a slot.
 4. Victim left valid (valid bit not cleared, DR-6). As in scenario 3, but the
    request for B is sent in any cycle from 3 up to C's fill, while B's
    write-back is waiting or on the port. Expected as in scenario 3. With the
-   valid bit left set, the model's request for B (5 cycles after C's) hit
-   the stale entry while C's fill overwrote it.
-5. Victim read in stage R's cycle (no victim guard, new). A request for an
-   uncached stream A is sent in cycle 0, and a request for B (cached, idle,
-   not primed, the next victim) in cycle 1, so B reaches stage R in cycle 6
-   with A's victim read. (a) B's pipe has an empty slot, as right after
-   ``START``. Expected: B is served from the slot, the victim read takes
-   another entry, and B is never written back while active. Without the
-   guard the model had B both in the slot and in a write-back. (b) Every slot
-   of B's pipe is busy. Expected: NRDY(B) and, once a slot is idle,
-   ERDY(B). Without the guard B's primed mark is lost with its entry and no
-   ERDY ever comes.
+   valid bit left set, the model's request for B hit the stale entry while
+   C's fill overwrote it.
+5. Victim read in stage R's cycle (DR-22, DR-26). With the cache set up as
+   above, a request for an uncached stream A is sent in cycle 0 and a
+   request for ``S0`` in cycle 1, so ``S0`` reaches stage R in cycle 6 with
+   A's victim read of ``S0``'s entry. Run it (a) with an empty slot in the
+   pipe and (b) with every slot of the pipe busy. Expected in both: NRDY(S0),
+   ``S0`` joins the miss queue, its write-back is sent before its fetch on
+   ``ctx_req``, it is primed at its fill and exactly one ERDY(S0) follows.
+   ``S0``'s next request is served with the sequence number it left off
+   with. With stage R using the entry, the model had ``S0`` both in the
+   slot and in a write-back.
+6. Request for a stream whose write-back has started (DR-26). As in scenario
+   5, with the request for ``S0`` sent in one of cycles 1 to 15 (one run for
+   each offset), so that it reaches stage R while ``S0``'s write-back is
+   waiting or on ``ctx_req``. Expected as in scenario 5 for every offset.
+   When a stream being written back counted as being fetched, the model's
+   request (in the model, 2 cycles after the victim read) got NRDY and never
+   an ERDY.
+7. Slot write-back behind a header read (interface rule on requests after a
+   slot is given up). Stream A holds the pipe's only idle slot, the other
+   slots are busy, and stream B is cached and idle. A request for B is sent
+   in cycle 0, so at stage R in cycle 5 B takes A's slot and A's context
+   goes to the write-back register. A request for A is sent in cycle k, for
+   each k from 1 to 5, and again with a fill landing in cycle 6 so that the
+   write-back waits a cycle. Expected: each request for A is either served
+   with the context that the write-back carried or answered NRDY with
+   exactly one ERDY(A) to follow, as the interface's window allows. A is
+   never sent a DPH with its old sequence number, and OUT data for A never
+   go to its old address. Without the check the model's request for A, sent
+   2 cycles after B's, loaded A's old context into the slot.
+8. Cache full of primed streams (DR-30). After ``START`` and before any
+   Prime Pipe, one request each for 260 streams of one pipe, back to back or
+   spaced. The first 256 fill the unused entries and are primed at their
+   fills. Each later miss evicts a primed entry, in turn from entry 0, and
+   that stream gets its ERDY although the pipe is not primed. Then a Prime
+   Pipe, and the host comes back to every stream that got an ERDY.
+   Expected: ``link_rx_ready`` falls only while the miss queue is full and
+   rises again within the time of a swap, the Prime Pipe is taken, every NRDY is followed by at most one ERDY,
+   every stream gets its ERDY in the end and every stream moves data. The
+   IN variant has 248 IN streams answered NRDY without data while the 8 IN
+   slots wait for ACKs. With primed entries never taken (the old rule), the
+   model stopped for good: two streams filled and primed, two more in a full
+   miss queue with no victim, and ``link_rx_ready`` low, so the Prime Pipe
+   could never be taken.
+9. Two uncached streams with one candidate (DR-29, not modelled). Every
+   entry outside the slots is primed (IN streams without data), and a
+   request for uncached stream B is followed, while B is fetched, by a
+   request for uncached stream C. Expected: C's victim is a primed entry (its
+   stream gets an ERDY), not B's fresh entry, and B's request after its ERDY
+   is served.

@@ -9,11 +9,15 @@ const
   RESPONSE_QUEUE : 8;
   LATENCY        : 2;  -- memory cycles from request to response
   DATA_MOD       : 2;  -- context sequence, cut down from 32
+  FREE_HOST      : true;  -- also explore a host that breaks the protocol
 
   -- Faults, each expected to give a counterexample when set
-  NO_HISTORY      : false;  -- stage R ignores the fill and eviction history
-  NO_VALID_CLEAR  : false;  -- a victim stays valid until its entry is filled
-  NO_VICTIM_GUARD : false;  -- the victim may be the entry that stage R hits
+  NO_HISTORY          : false;  -- stage R ignores the port 0 history
+  NO_WRITE_BACK_CHECK : false;  -- stage R ignores slot write-backs, waiting or done
+  NO_VALID_CLEAR      : false;  -- a victim stays valid until its entry is filled
+  NO_VICTIM_GUARD     : false;  -- stage R uses an entry that the victim read takes
+  WRITE_BACK_PENDING  : false;  -- a stream being written back counts as being fetched
+  NO_PRIMED_VICTIM    : false;  -- a primed entry is never a victim
 
 -- TYPES
 
@@ -31,9 +35,11 @@ type
     entry  : entry_t;
   end;
 
-  -- Every field is undefined in a bubble. TD and C hold the stream table
-  -- result in entry; CD and R hold the context read in hit, entry and data.
+  -- Every field is undefined in a bubble, and a Prime Pipe header has only
+  -- prime set. TD and C hold the stream table result in entry. CD and R
+  -- hold the context read in hit, entry and data.
   stage_t : record
+    prime  : boolean;
     stream : stream_t;
     entry  : entry_t;
     hit    : boolean;
@@ -44,6 +50,7 @@ type
     valid    : boolean;
     in_slot  : boolean;
     primed   : boolean;
+    fresh    : boolean;  -- filled, and its stream has not yet taken a slot
     tag      : stream_t;
     data     : data_t;
     fill_for : stream_t;  -- stream whose fill is due in this entry
@@ -65,11 +72,17 @@ type
 var
   stream_table : array [stream_t] of entry_t;  -- undefined: no entry
   cache        : array [entry_t] of cache_entry_t;
+  search_from  : entry_t;  -- entry after the last victim
 
   slot_stream  : stream_t;  -- undefined: slot empty
   slot_entry   : entry_t;
   slot_data    : data_t;
   slot_busy    : boolean;
+
+  -- Slot write-back register, empty when wb_stream is undefined
+  wb_stream    : stream_t;
+  wb_entry     : entry_t;
+  wb_data      : data_t;
 
   stage_t1     : stage_t;  -- T
   stage_td     : stage_t;
@@ -91,6 +104,7 @@ var
   memory       : array [stream_t] of data_t;
 
   queue_count  : 0..RESPONSE_QUEUE;
+  pipe_primed  : boolean;
 
   -- Checker state
   reference    : array [stream_t] of data_t;  -- sequence of the live context
@@ -101,7 +115,20 @@ var
 
 function empty(stage : stage_t) : boolean;
 begin
-  return isundefined(stage.stream);
+  return isundefined(stage.stream) & isundefined(stage.prime);
+end;
+
+function is_stream(stage : stage_t; s : stream_t) : boolean;
+begin
+  if isundefined(stage.stream) then
+    return false;
+  end;
+  return stage.stream = s;
+end;
+
+function is_prime(stage : stage_t) : boolean;
+begin
+  return !isundefined(stage.prime);
 end;
 
 function headers_in_flight() : 0..5;
@@ -116,21 +143,42 @@ begin
   return n;
 end;
 
--- A new header needs room for its own response and miss, and for those of
--- every header already in the pipeline. One queue entry is kept for an ERDY.
+function requests_in_flight() : 0..5;
+var n : 0..5;
+begin
+  n := 0;
+  if !isundefined(stage_t1.stream) then n := n + 1; end;
+  if !isundefined(stage_td.stream) then n := n + 1; end;
+  if !isundefined(stage_c.stream) then n := n + 1; end;
+  if !isundefined(stage_cd.stream) then n := n + 1; end;
+  if !isundefined(stage_r.stream) then n := n + 1; end;
+  return n;
+end;
+
+-- Room for the response of every header in the pipeline, one more header
+-- and one ERDY
+function response_room() : boolean;
+begin
+  return RESPONSE_QUEUE - queue_count >= headers_in_flight() + 2;
+end;
+
+-- A new header also needs room for its own miss and for those of every
+-- request already in the pipeline.
 function link_rx_ready() : boolean;
 begin
-  return MISS_QUEUE - miss_count >= headers_in_flight() + 1
-       & RESPONSE_QUEUE - queue_count >= headers_in_flight() + 2;
+  return MISS_QUEUE - miss_count >= requests_in_flight() + 1 & response_room();
 end;
 
 function in_pipeline(s : stream_t) : boolean;
 begin
-  return (!empty(stage_t1) & stage_t1.stream = s)
-       | (!empty(stage_td) & stage_td.stream = s)
-       | (!empty(stage_c) & stage_c.stream = s)
-       | (!empty(stage_cd) & stage_cd.stream = s)
-       | (!empty(stage_r) & stage_r.stream = s);
+  return is_stream(stage_t1, s) | is_stream(stage_td, s) | is_stream(stage_c, s)
+       | is_stream(stage_cd, s) | is_stream(stage_r, s);
+end;
+
+function prime_in_pipeline() : boolean;
+begin
+  return is_prime(stage_t1) | is_prime(stage_td) | is_prime(stage_c)
+       | is_prime(stage_cd) | is_prime(stage_r);
 end;
 
 function queued(s : stream_t) : boolean;
@@ -160,10 +208,25 @@ begin
   return exists i : 0..SWAPS-1 do i < write_back_count & write_back_wait[i].stream = s end;
 end;
 
+function write_back_on_port(s : stream_t) : boolean;
+begin
+  return exists i : 0..LATENCY-1 do
+    !isundefined(memory_line[i].write) & memory_line[i].write & memory_line[i].stream = s
+  end;
+end;
+
+function slot_write_back(k : entry_t) : boolean;
+begin
+  if isundefined(wb_stream) then
+    return false;
+  end;
+  return wb_entry = k;
+end;
+
 function cached_copy(k : entry_t; s : stream_t) : boolean;
 begin
   return cache[k].valid & !cache[k].in_slot & isundefined(cache[k].fill_for)
-       & cache[k].tag = s;
+       & !slot_write_back(k) & cache[k].tag = s;
 end;
 
 -- Places that hold the live context of a stream, the descriptor memory aside
@@ -173,6 +236,9 @@ begin
   n := 0;
   if !isundefined(slot_stream) then
     if slot_stream = s then n := n + 1; end;
+  end;
+  if !isundefined(wb_stream) then
+    if wb_stream = s then n := n + 1; end;
   end;
   for k : entry_t do
     if cached_copy(k, s) then n := n + 1; end;
@@ -193,6 +259,11 @@ begin
   return n;
 end;
 
+function candidate(k : entry_t) : boolean;
+begin
+  return cache[k].valid & !cache[k].in_slot & isundefined(cache[k].fill_for);
+end;
+
 -- CLOCK
 
 -- One call is one clock cycle. The inputs are the header taken on link_rx
@@ -201,137 +272,212 @@ procedure clock(arriving : stage_t; complete : boolean);
   var
     s           : stream_t;
     hit         : boolean;
-    stale       : boolean;  -- hit named by the history, so the context read is old
+    stale       : boolean;  -- hit named by a port 0 write, so the context read is old
     entry       : entry_t;
     data        : data_t;
-    r_entry     : entry_t;  -- entry that stage R uses, undefined if none
+    k           : entry_t;
     responses   : 0..2;
-    write_back  : request_t;  -- slot eviction on port 0
-    write_back_entry : entry_t;
+    fill_now    : boolean;
+    wb_leaves   : boolean;
+    evicted     : context_t;  -- slot given up by stage R
+    evicted_entry : entry_t;
     port0       : event_t;  -- event recorded this cycle
     victim      : entry_t;
+    victim_read : boolean;
+    victim_tag  : stream_t;
     erdy_entry  : entry_t;
+    erdy_tag    : stream_t;
     request     : request_t;
     answered    : request_t;
     head        : context_t;
     new_stage   : stage_t;
     found       : boolean;
-    before      : array [entry_t] of cache_entry_t;  -- flops at the start of the cycle
-    misses_before : 0..MISS_QUEUE;
   begin
-    undefine r_entry;
-    undefine write_back;
-    undefine write_back_entry;
+    undefine evicted;
+    undefine evicted_entry;
     undefine port0;
     undefine victim;
+    undefine victim_tag;
     undefine erdy_entry;
+    undefine erdy_tag;
     undefine request;
     responses := 0;
-    before := cache;
-    misses_before := miss_count;
+    fill_now := fill_count > 0;
+    wb_leaves := !isundefined(wb_stream) & !fill_now;
+
+    -- VICTIM CHOICE
+    -- A swap starts only while port 0 has no fill and no write-back waiting.
+    -- Unused entries go first, then entries neither primed nor fresh, then
+    -- any entry outside the slot, each class in turn from the last victim.
+    if miss_count > 0 & swaps_in_flight() < SWAPS & !fill_now & isundefined(wb_stream) then
+      for j : entry_t do
+        if isundefined(victim) & !cache[j].valid & isundefined(cache[j].fill_for) then
+          victim := j;
+        end;
+      end;
+      for i : entry_t do
+        k := (search_from + i) % ENTRIES;
+        if isundefined(victim) & candidate(k) & !cache[k].primed & !cache[k].fresh then
+          victim := k;
+        end;
+      end;
+      for i : entry_t do
+        k := (search_from + i) % ENTRIES;
+        if isundefined(victim) & candidate(k) then
+          if !cache[k].primed then
+            victim := k;
+          elsif !NO_PRIMED_VICTIM & response_room() then
+            victim := k;
+          end;
+        end;
+      end;
+    end;
+    victim_read := false;
+    if !isundefined(victim) then
+      if cache[victim].valid then
+        victim_read := true;
+        victim_tag := cache[victim].tag;
+      end;
+    end;
 
     -- SCHEDULER
-    -- The ERDY is chosen on this cycle's flops and queued behind the
-    -- response of stage R. It keeps a queue entry free for every header in
-    -- the pipeline and for one more.
-    for k : entry_t do
-      if isundefined(erdy_entry)
-         & cache[k].valid & cache[k].primed
-         & (isundefined(slot_stream) | !slot_busy)
-         & RESPONSE_QUEUE - queue_count >= headers_in_flight() + 2 then
-        erdy_entry := k;
-        assert nrdy_open[cache[k].tag] "ERDY without an open NRDY";
+    -- A primed victim sends its ERDY now, whether or not the pipe is
+    -- primed. Otherwise an ERDY is chosen on this cycle's flops and queued
+    -- behind the response of stage R.
+    if victim_read then
+      if cache[victim].primed then
+        erdy_entry := victim;
       end;
+    end;
+    if isundefined(erdy_entry) & pipe_primed & response_room()
+       & (isundefined(slot_stream) | !slot_busy) then
+      for j : entry_t do
+        if isundefined(erdy_entry) & cache[j].valid & cache[j].primed then
+          erdy_entry := j;
+        end;
+      end;
+    end;
+    if !isundefined(erdy_entry) then
+      erdy_tag := cache[erdy_entry].tag;
+      assert !host_waits | nrdy_open[erdy_tag] "ERDY without an open NRDY";
     end;
 
     -- STAGE R
     if !empty(stage_r) then
       responses := 1;
-      s := stage_r.stream;
-      hit := stage_r.hit;
-      if hit then
-        entry := stage_r.entry;
-        data := stage_r.data;
+      if is_prime(stage_r) then
+        pipe_primed := true;
       else
-        undefine entry;
-        undefine data;
-      end;
+        s := stage_r.stream;
+        hit := stage_r.hit;
+        if hit then
+          entry := stage_r.entry;
+          data := stage_r.data;
+        else
+          undefine entry;
+          undefine data;
+        end;
 
-      -- History replaces the SRAM results, oldest event first
-      stale := false;
-      if !NO_HISTORY then
-        for age := HISTORY-1 to 0 by -1 do
-          if !isundefined(history[age].kind) then
-            if history[age].stream = s then
-              undefine data;
-              if history[age].kind = EVICT then
-                hit := false;
-                stale := false;
-                undefine entry;
-              else
-                hit := true;
-                stale := true;
-                entry := history[age].entry;
+        -- History replaces the SRAM results, oldest event first
+        stale := false;
+        if !NO_HISTORY then
+          for age := HISTORY-1 to 0 by -1 do
+            if !isundefined(history[age].kind) then
+              if history[age].stream = s then
+                if history[age].kind = EVICT then
+                  hit := false;
+                  stale := false;
+                  undefine entry;
+                  undefine data;
+                elsif history[age].kind = FILL | !NO_WRITE_BACK_CHECK then
+                  hit := true;
+                  stale := true;
+                  entry := history[age].entry;
+                  undefine data;
+                end;
               end;
             end;
           end;
         end;
-      end;
-
-      if !isundefined(slot_stream) & slot_stream = s then
-        -- Active stream
-        r_entry := slot_entry;
-        if slot_busy then
-          nrdy_open[s] := true;
-          cache[slot_entry].primed := true;
-        else
-          assert slot_data = reference[s] "slot context out of date";
-          slot_data := (slot_data + 1) % DATA_MOD;
-          reference[s] := slot_data;
-          slot_busy := true;
+        if hit & !NO_WRITE_BACK_CHECK then
+          if slot_write_back(entry) then
+            stale := true;
+            undefine data;
+          end;
         end;
 
-      elsif hit & stale then
-        -- Filled or written back behind the read, answered as not ready
-        r_entry := entry;
-        nrdy_open[s] := true;
-        cache[entry].primed := true;
-
-      elsif hit then
-        r_entry := entry;
-        if isundefined(slot_stream) | !slot_busy then
-          -- Slot load, with the idle stream written back on port 0
-          assert data = reference[s] "cached context out of date";
-          if !isundefined(slot_stream) then
-            write_back.write := true;
-            write_back.stream := slot_stream;
-            write_back.data := slot_data;
-            write_back_entry := slot_entry;
+        -- An entry that the victim read takes in this cycle is gone.
+        if hit & victim_read & !NO_VICTIM_GUARD then
+          if entry = victim then
+            hit := false;
+            stale := false;
+            undefine entry;
+            undefine data;
           end;
-          cache[entry].in_slot := true;
-          slot_stream := s;
-          slot_entry := entry;
-          slot_data := (data + 1) % DATA_MOD;
-          reference[s] := slot_data;
-          slot_busy := true;
-        else
+        end;
+
+        if !isundefined(slot_stream) & slot_stream = s then
+          -- Active stream
+          if slot_busy then
+            nrdy_open[s] := true;
+            cache[slot_entry].primed := true;
+          else
+            assert slot_data = reference[s] "slot context out of date";
+            slot_data := (slot_data + 1) % DATA_MOD;
+            reference[s] := slot_data;
+            slot_busy := true;
+          end;
+
+        elsif hit & stale then
+          -- Filled or written back behind the read, answered as not ready
           nrdy_open[s] := true;
           cache[entry].primed := true;
-        end;
 
-      else
-        nrdy_open[s] := true;
-        if !queued(s) & !swapping(s) then
-          assert miss_count < MISS_QUEUE "miss queue overflow";
-          miss_queue[miss_count] := s;
-          miss_count := miss_count + 1;
+        elsif hit then
+          if isundefined(slot_stream)
+             | (!slot_busy & (isundefined(wb_stream) | wb_leaves)) then
+            -- Slot load, with the idle stream going to the write-back register
+            assert data = reference[s] "cached context out of date";
+            if !isundefined(slot_stream) then
+              evicted.stream := slot_stream;
+              evicted.data := slot_data;
+              evicted_entry := slot_entry;
+              cache[slot_entry].in_slot := false;
+            end;
+            cache[entry].in_slot := true;
+            cache[entry].fresh := false;
+            slot_stream := s;
+            slot_entry := entry;
+            slot_data := (data + 1) % DATA_MOD;
+            reference[s] := slot_data;
+            slot_busy := true;
+          else
+            nrdy_open[s] := true;
+            cache[entry].primed := true;
+          end;
+
+        else
+          -- Miss, queued unless a fetch of the stream is queued or under way
+          nrdy_open[s] := true;
+          found := queued(s) | swapping(s);
+          if WRITE_BACK_PENDING then
+            found := found | write_back_waiting(s) | write_back_on_port(s);
+            if victim_read then
+              found := found | victim_tag = s;
+            end;
+          end;
+          if !found then
+            assert miss_count < MISS_QUEUE "miss queue overflow";
+            miss_queue[miss_count] := s;
+            miss_count := miss_count + 1;
+          end;
         end;
       end;
     end;
 
     -- ERDY
     if !isundefined(erdy_entry) then
-      nrdy_open[cache[erdy_entry].tag] := false;
+      nrdy_open[erdy_tag] := false;
       cache[erdy_entry].primed := false;
       responses := responses + 1;
     end;
@@ -350,16 +496,8 @@ procedure clock(arriving : stage_t; complete : boolean);
     end;
 
     -- PORT 0
-    -- A slot write-back comes first because stage R never stalls, then a
-    -- fill, then a victim read.
-    if !isundefined(write_back.write) then
-      port0.kind := WRITE_BACK;
-      port0.stream := write_back.stream;
-      port0.entry := write_back_entry;
-      cache[write_back_entry].in_slot := false;
-      cache[write_back_entry].data := write_back.data;
-
-    elsif fill_count > 0 then
+    -- A fill comes first, then a slot write-back, then a victim read.
+    if fill_now then
       head := fill_wait[0];
       for i := 0 to SWAPS-2 do
         fill_wait[i] := fill_wait[i+1];
@@ -367,32 +505,65 @@ procedure clock(arriving : stage_t; complete : boolean);
       undefine fill_wait[SWAPS-1];
       fill_count := fill_count - 1;
       found := false;
-      for k : entry_t do
-        if !found & !isundefined(cache[k].fill_for) then
-          if cache[k].fill_for = head.stream then
+      for j : entry_t do
+        if !found & !isundefined(cache[j].fill_for) then
+          if cache[j].fill_for = head.stream then
             found := true;
-            entry := k;
+            k := j;
           end;
         end;
       end;
       assert found "fill with no entry";
-      cache[entry].valid := true;
-      cache[entry].in_slot := false;
-      cache[entry].primed := true;
-      cache[entry].tag := head.stream;
-      cache[entry].data := head.data;
-      undefine cache[entry].fill_for;
+      cache[k].valid := true;
+      cache[k].in_slot := false;
+      cache[k].primed := true;
+      cache[k].fresh := true;
+      cache[k].tag := head.stream;
+      cache[k].data := head.data;
+      undefine cache[k].fill_for;
       for t : stream_t do
         if !isundefined(stream_table[t]) then
-          if stream_table[t] = entry then
+          if stream_table[t] = k then
             undefine stream_table[t];
           end;
         end;
       end;
-      stream_table[head.stream] := entry;
+      stream_table[head.stream] := k;
       port0.kind := FILL;
       port0.stream := head.stream;
-      port0.entry := entry;
+      port0.entry := k;
+
+    elsif !isundefined(wb_stream) then
+      cache[wb_entry].data := wb_data;
+      port0.kind := WRITE_BACK;
+      port0.stream := wb_stream;
+      port0.entry := wb_entry;
+      undefine wb_stream;
+      undefine wb_entry;
+      undefine wb_data;
+
+    elsif victim_read then
+      port0.kind := EVICT;
+      port0.stream := victim_tag;
+      port0.entry := victim;
+      write_back_wait[write_back_count].stream := victim_tag;
+      write_back_wait[write_back_count].data := cache[victim].data;
+      write_back_count := write_back_count + 1;
+      cache[victim].primed := false;
+      cache[victim].fresh := false;
+      if !NO_VALID_CLEAR then
+        cache[victim].valid := false;
+        undefine cache[victim].tag;
+        undefine cache[victim].data;
+      end;
+      search_from := (victim + 1) % ENTRIES;
+    end;
+
+    if !isundefined(evicted_entry) then
+      assert isundefined(wb_stream) "write-back register overrun";
+      wb_stream := evicted.stream;
+      wb_data := evicted.data;
+      wb_entry := evicted_entry;
     end;
 
     -- DESCRIPTOR MEMORY
@@ -445,51 +616,19 @@ procedure clock(arriving : stage_t; complete : boolean);
     memory_line[0] := request;
 
     -- SWAP START
-    -- A free entry takes the miss without a port 0 read. Otherwise a victim
-    -- is read on port 0 and its valid bit cleared in the same cycle.
-    if misses_before > 0 & swaps_in_flight() < SWAPS then
-      for k : entry_t do
-        if isundefined(victim) & !before[k].valid & isundefined(before[k].fill_for) then
-          victim := k;
+    if !isundefined(victim) then
+      cache[victim].fill_for := miss_queue[0];
+      fetch_wait[fetch_count] := miss_queue[0];
+      fetch_count := fetch_count + 1;
+      for i := 0 to MISS_QUEUE-2 do
+        if i + 1 < miss_count then
+          miss_queue[i] := miss_queue[i+1];
+        else
+          undefine miss_queue[i];
         end;
       end;
-      if isundefined(victim) & isundefined(port0.kind) then
-        for k : entry_t do
-          if isundefined(victim)
-             & before[k].valid & !before[k].in_slot & !before[k].primed
-             & isundefined(before[k].fill_for)
-             & (NO_VICTIM_GUARD | isundefined(r_entry) | r_entry != k) then
-            victim := k;
-          end;
-        end;
-        if !isundefined(victim) then
-          port0.kind := EVICT;
-          port0.stream := cache[victim].tag;
-          port0.entry := victim;
-          write_back_wait[write_back_count].stream := cache[victim].tag;
-          write_back_wait[write_back_count].data := cache[victim].data;
-          write_back_count := write_back_count + 1;
-          if !NO_VALID_CLEAR then
-            cache[victim].valid := false;
-            undefine cache[victim].tag;
-            undefine cache[victim].data;
-          end;
-        end;
-      end;
-      if !isundefined(victim) then
-        cache[victim].fill_for := miss_queue[0];
-        fetch_wait[fetch_count] := miss_queue[0];
-        fetch_count := fetch_count + 1;
-        for i := 0 to MISS_QUEUE-2 do
-          if i + 1 < miss_count then
-            miss_queue[i] := miss_queue[i+1];
-          else
-            undefine miss_queue[i];
-          end;
-        end;
-        undefine miss_queue[MISS_QUEUE-1];
-        miss_count := miss_count - 1;
-      end;
+      undefine miss_queue[MISS_QUEUE-1];
+      miss_count := miss_count - 1;
     end;
 
     -- HISTORY
@@ -504,7 +643,7 @@ procedure clock(arriving : stage_t; complete : boolean);
     stage_r := stage_cd;
 
     new_stage := stage_c;
-    if !empty(stage_c) then
+    if !isundefined(stage_c.stream) then
       if isundefined(stage_c.entry) then
         new_stage.hit := false;
       elsif cache[stage_c.entry].valid & !isundefined(cache[stage_c.entry].tag) then
@@ -523,7 +662,7 @@ procedure clock(arriving : stage_t; complete : boolean);
     stage_c := stage_td;
 
     new_stage := stage_t1;
-    if !empty(stage_t1) then
+    if !isundefined(stage_t1.stream) then
       if !isundefined(stream_table[stage_t1.stream]) then
         new_stage.entry := stream_table[stage_t1.stream];
       end;
@@ -555,28 +694,47 @@ ruleset complete : boolean do
       clock(header, complete);
     end;
   end;
+
+  rule "cycle with a Prime Pipe header"
+    host_waits & !pipe_primed & !prime_in_pipeline()
+    & link_rx_ready() & (!complete | slot_busy)
+  ==>
+  var header : stage_t;
+  begin
+    undefine header;
+    header.prime := true;
+    clock(header, complete);
+  end;
 end;
 
 -- START
 
--- The host either sends any header in any cycle, or keeps the rule of the
--- protocol: one request a stream, and nothing for it between NRDY and ERDY.
+-- The host either sends any header in any cycle on a primed pipe, or keeps
+-- the rule of the protocol (one request a stream, and nothing for it
+-- between NRDY and ERDY) and primes the pipe when it chooses. Liveness is
+-- checked with the second host only, to keep the run short.
 ruleset waits : boolean do startstate
 begin
-  host_waits := waits;
+  host_waits := waits | !FREE_HOST;
+  pipe_primed := !host_waits;
   undefine stream_table;
   for k : entry_t do
     cache[k].valid := false;
     cache[k].in_slot := false;
     cache[k].primed := false;
+    cache[k].fresh := false;
     undefine cache[k].tag;
     undefine cache[k].data;
     undefine cache[k].fill_for;
   end;
+  search_from := 0;
   undefine slot_stream;
   undefine slot_entry;
   undefine slot_data;
   slot_busy := false;
+  undefine wb_stream;
+  undefine wb_entry;
+  undefine wb_data;
   undefine stage_t1;
   undefine stage_td;
   undefine stage_c;
@@ -609,6 +767,7 @@ invariant "every copy is current"
   forall s : stream_t do
     (copies(s) = 0 -> memory[s] = reference[s])
     & (!isundefined(slot_stream) -> (slot_stream = s -> slot_data = reference[s]))
+    & (!isundefined(wb_stream) -> (wb_stream = s -> wb_data = reference[s]))
     & forall k : entry_t do cached_copy(k, s) -> cache[k].data = reference[s] end
     & forall i : 0..SWAPS-1 do
         (i < write_back_count -> (write_back_wait[i].stream = s -> write_back_wait[i].data = reference[s]))
@@ -625,9 +784,22 @@ invariant "one entry in-slot"
     cache[k].in_slot -> (!isundefined(slot_stream) & slot_entry = k)
   end;
 
+invariant "write-back register holds a valid entry"
+  !isundefined(wb_stream)
+  -> cache[wb_entry].valid & !cache[wb_entry].in_slot & cache[wb_entry].tag = wb_stream;
+
+-- The old victim rule has no candidate in this state.
+cover "every entry outside the slot primed, with a miss waiting"
+  miss_count > 0
+  & forall k : entry_t do cache[k].in_slot | (cache[k].valid & cache[k].primed) end;
+
 liveness "every NRDY gets its ERDY"
   !host_waits | forall s : stream_t do !nrdy_open[s] end;
 
 liveness "swaps and responses drain"
-  miss_count = 0 & swaps_in_flight() = 0 & write_back_count = 0 & queue_count = 0
-  & empty(stage_r);
+  !host_waits
+  | miss_count = 0 & swaps_in_flight() = 0 & write_back_count = 0 & queue_count = 0
+  & isundefined(wb_stream) & empty(stage_r);
+
+liveness "link_rx takes headers"
+  !host_waits | link_rx_ready();

@@ -1,14 +1,15 @@
 -- CONSTANTS
 
 const
-  STREAMS     : 2;      -- streams of the pipe
-  SEQ_MOD     : 4;      -- sequence numbers, cut down from 32
-  TAG_MOD     : 8;      -- packet tags, for the data check only
-  BUFFER      : 2;      -- IN packet buffer entries
-  RX_DEPTH    : 3;      -- link_rx headers in flight
-  TX_DEPTH    : 6;      -- response queue and link_tx together
-  IN_PIPE     : false;  -- false: OUT pipe, true: IN pipe
-  ERDY_BYPASS : false;  -- fault: ERDY sent ahead of the response queue
+  STREAMS         : 2;      -- streams of the pipe
+  SEQ_MOD         : 4;      -- sequence numbers, cut down from 32
+  TAG_MOD         : 8;      -- packet tags, for the data check only
+  BUFFER          : 2;      -- IN packet buffer entries
+  RX_DEPTH        : 3;      -- link_rx headers in flight
+  TX_DEPTH        : 6;      -- response queue and link_tx together
+  IN_PIPE         : false;  -- false: OUT pipe, true: IN pipe
+  ERDY_BYPASS     : false;  -- fault: ERDY sent ahead of the response queue
+  SILENT_EVICTION : false;  -- fault: a primed victim drops its mark
 
 -- TYPES
 
@@ -337,12 +338,25 @@ ruleset s : stream_t do
     engine[s].cached := true;
   end;
 
-  -- Victims are never active or primed. A primed entry keeps the stream's
-  -- mark, so it must stay until its ERDY is queued.
+  -- Victims are never active or busy.
   rule "swap eviction"
     engine[s].cached & !active(s) & !engine[s].primed & !busy(s)
   ==>
   begin
+    engine[s].cached := false;
+  end;
+
+  -- A primed victim takes its mark along as an ERDY, queued whether or not
+  -- the pipe is primed and whether or not the stream could move data.
+  rule "swap eviction of a primed stream"
+    engine[s].cached & !active(s) & engine[s].primed & !busy(s)
+    & tx_count < TX_DEPTH
+  ==>
+  begin
+    if !SILENT_EVICTION then
+      queue_tx(header(M_ERDY, s));
+    end;
+    engine[s].primed := false;
     engine[s].cached := false;
   end;
 
