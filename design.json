@@ -68,7 +68,9 @@
       "+test=backpressure",
       "+test=misses",
       "+test=edge",
-      "+test=victims"
+      "+test=victims",
+      "+test=cache",
+      "+test=pipeline"
     ]
   },
   "spec": "doc/interface.rst",

@@ -28,8 +28,8 @@ set_case_analysis 0 [get_ports scan_mode]
 source [file join [file dirname [info script]] upe_interfaces.sdc]
 
 # RESETS
-# Both resets assert asynchronously and are released through synchronizers. The bound keeps the wires to the
-# synchronizers within one clk cycle, and hold is not checked on an asynchronous assertion.
+# Both resets are sampled by two-flop synchronizers on clk, so neither input has a timed relation to the
+# clock. The bound keeps the wires to the first stages within one clk cycle, and hold is not checked.
 set resets [get_ports {rst_n ctl_rst_n}]
 set_input_delay 0.0 -clock clk $resets
 set_max_delay 12.8 -ignore_clock_latency -from $resets

@@ -189,9 +189,9 @@ class Case:
             data=int(response == RSP_FORWARD and length > 0), gap=gap))
 
     def inp(self, stream, length, lane=0, resend=False, final=False, stale=False, open_end=False):
-        """An open-ended chunk fills its 64 beats and has no TLAST."""
-        assert lane + length <= 1024 or length == 0
-        assert not open_end or lane + length == 1024
+        """An open-ended chunk has no TLAST and ends with its 1,024th byte."""
+        assert length <= 1024 and lane < 16
+        assert not open_end or length == 1024
         sequence = self.engine.in_packet(stream, length, resend, stale)
         self.words.append(encode(OP_IN, 1, stream, length, sequence, lane=lane,
                                  resend=int(resend), final=int(final), stale=int(stale), gap=int(open_end) << 15))
@@ -271,8 +271,13 @@ def edge():
         lane = (number * 5) % 16 if length + 15 <= 1024 and length > 0 else 0
         case.inp(in_streams[number % 4], length, lane=lane, final=(number >= 8))
     case.inp(54, 1024, open_end=True)
-    case.inp(54, 1016, lane=8, open_end=True)
+    case.inp(54, 1024, lane=8, open_end=True)
     case.inp(54, 20, final=True)
+    # unaligned 1,024-byte chunks take 65 beats, with TLAST or ended by the count
+    for lane in (4, 1, 15):
+        case.inp(55, 1024, lane=lane)
+    case.inp(55, 1024, lane=4, open_end=True)
+    case.inp(55, 24, final=True)
     # headers that must be dropped
     for reason in range(8):
         case.drop(reason, pipe=reason % 2, stream=70 + reason, length=1100 if reason == DROP_LONG_DPH else 32)

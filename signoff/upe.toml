@@ -33,7 +33,7 @@ model = ["macros/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 scheme = "reset"
 from = ["rst_n", "ctl_rst_n"]
 modes = ["func"]
-reason = "outside resets, asserted asynchronously and released through two-flop synchronizers"
+reason = "outside resets, sampled for assertion and release by two-flop synchronizers on clk"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
