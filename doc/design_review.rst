@@ -264,8 +264,8 @@ table.
 
 The review of the changes found no fault under the stated workload (the
 queue of 16 holds about 10 entries in steady state and 13 at its peak, and
-the workload causes no NRDY and ERDY exchange). It found the faults below.
-Those marked open are not fixed in this version of the design.
+the workload causes no NRDY and ERDY exchange). It found the faults below,
+and each is now fixed.
 
 .. list-table::
    :header-rows: 1
@@ -281,9 +281,11 @@ Those marked open are not fixed in this version of the design.
        write-back starts also counted as being swapped, its own header would
        miss without joining the miss queue and never get an ERDY.
      - serious
-     - Open: model the guard that the RTL uses and turn its counterexamples
-       into bench cases. The miss queue compares against fetches only.
-     - none yet
+     - The pipeline model now holds the RTL's guard (stage R yields) and the
+       miss queue's check against fetches only, and fails with either
+       removed. Assertions in the lookup check that the victim read and a
+       slot load never take one entry in one cycle.
+     - ``make model``; ``+test=cache`` (collision at gaps of 1 to 5 cycles)
    * - DR-27
      - A slot write-back registered at stage R and a victim read of the same
        entry in the next cycle could write a stale context to the descriptor
@@ -307,27 +309,31 @@ Those marked open are not fixed in this version of the design.
        primed), two uncached streams evict each other before the host
        returns, and neither moves data.
      - serious
-     - Open: keep a freshly filled entry out of the search until its first
-       hit while another candidate exists.
-     - none yet
+     - A fill sets a fresh bit that its stream's first slot clears. Fresh
+       entries are the last group that the victim search takes, and the
+       scheduler sends the ERDYs of entries just filled ahead of its
+       round-robin.
+     - ``+test=cache`` (two missing streams with one candidate)
    * - DR-30
      - With no victim candidate (the whole cache primed, for example data
        headers for 256 streams before a Prime Pipe), the miss queue fills,
        ``link_rx_ready`` stays low and the Prime Pipe that would release the
        primed streams can never be taken.
      - serious
-     - Open: allow eviction of a primed entry whose ERDY is blocked and keep
-       a short list of owed ERDYs, or state a limit on primed streams in the
-       interface and test it.
-     - none yet
+     - A primed entry can be a victim when no plain one exists. Its ERDY is
+       queued first, whether or not the host has primed the pipe.
+     - ``make model`` (fails with the old rule); ``+test=cache`` (264 data
+       headers before a Prime Pipe)
    * - DR-31
      - OUT acknowledgments wait behind queued IN data headers (about 335
        cycles under the workload). A host that keeps to NumP 1 would then move
        about 200 MB/s of OUT data.
      - serious
-     - Open: let the ACKs of forwarded packets pass queued data headers,
-       which the interface allows.
-     - none yet (the bench host does not keep to NumP)
+     - ACKs of forwarded packets go ahead of the queued responses, though
+       never between a DPH and its DPP. With one OUT packet in flight under
+       IN load an ACK leaves within 81 cycles of its packet's last beat, and
+       OUT moves 717 MB/s against 309 before.
+     - ``+test=pipeline`` (bound of 82 cycles)
    * - DR-32
      - The window in which a request may get NRDY and ERDY after its stream's
        slot was given up was stated as "the two requests before it", which
@@ -336,3 +342,82 @@ Those marked open are not fixed in this version of the design.
      - The interface now states it in cycles.
      - ``+test=slots``
 
+Second review of the plan
+-------------------------
+
+A second reading of the plan against the requirements, without runs,
+reported six cases. Each was worked through the design as it stood and given
+a bench case, an assertion or a model run. The four below held and were
+fixed. The other two did not hold for the design as built. A victim read and
+stage R naming the same entry in one cycle was already guarded (hazard 5,
+DR-26), which ``+test=cache`` now shows at gaps of 1 to 5 cycles together
+with assertions in the lookup. A slot write-back behind a header's context
+read already gave NRDY and ERDY rather than a stale context (hazards 2 and 3,
+DR-25), which ``+test=pipeline`` now shows for two slot layouts at gaps of 2
+to 5 cycles, and an assertion checks that no slot is loaded from an entry
+written in the cycles of that header's read. The second case did show that
+the plan's cell budget gave the lookup fewer flops than its entry bits, and
+the budget now gives the synthesized figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-33
+     - All 256 entries hold IN streams, 8 of them in slots awaiting ACKs and
+       248 primed after NRDY. Four missing streams find no victim, the miss
+       queue fills, ``link_rx_ready`` stays low and the ACKs that would free
+       a slot never arrive.
+     - serious
+     - When no clean victim exists, any entry outside the slots is taken. A
+       primed one gets its ERDY queued first. Fresh fills are taken last
+       (DR-29).
+     - ``+test=cache``; ``make model`` (deadlocks with the old rule)
+   * - DR-34
+     - An asynchronous assertion of one domain's reset changes the signals
+       that cross to the other domain at any time, so running flops there
+       can capture a mix of old and new values or go metastable.
+     - serious
+     - Assertion is synchronized too. The crossing signals are forced to
+       their reset values by a clocked flop first, and the domain's flops
+       are reset later, so every change is launched by a clock edge.
+     - ``+test=resets`` (each reset alone at four offsets from the clock
+       edge, in traffic and during a counter read); recovery and removal
+       from the synchronizer's last flop in the sign-off's timing
+   * - DR-35
+     - A 1,024-byte IN packet from a buffer address with byte offset 4
+       arrives in 65 beats, but a chunk ended at its 64th beat, so the
+       packet was cut to 1,020 bytes and the rest became a packet of its own.
+     - serious
+     - A chunk ends at TLAST or at 1,024 bytes. The packer ahead of the
+       buffer already fits every packet into 64 beats.
+     - ``+test=edge`` (first lanes 1, 4 and 15 with TLAST, lane 4 ended by
+       the count)
+   * - DR-36
+     - After a core reset alone, a DMA fabric that kept running continued a
+       chunk that the reset cut, and the engine stored the rest as a new
+       packet with a valid CRC-32. A packet cut on ``m_axis`` was joined to
+       the next one.
+     - serious
+     - The integration notes require both DMA stream ports to be reset with
+       ``rst_n``. The engine already discarded ``link_rx`` beats until a
+       header, and the integration notes now say so.
+     - ``+test=resets`` (cut packets on ``link_rx``, ``m_axis`` and
+       ``s_axis``)
+
+Two weaknesses remain open and are not faults against the specification.
+
+- The pipeline model checks the plan's history of port-0 events. The RTL
+  builds the same check from the fills of the last two cycles in the swap
+  engine, the last slot write-back and victim read in the lookup, and the
+  fetch records. The directed bench cases pass on the RTL, but no proof ties
+  the two forms together.
+- With a cache full of primed IN streams, the ERDY for a stream whose chunk
+  has just arrived can take up to 1,402 cycles (``+test=cache``), because the
+  scheduler's round-robin visits about 250 entries at about 6 cycles each.
+  The interface sets no bound on ERDY latency.

@@ -121,10 +121,23 @@ at the shift rate.
 Resets
 ------
 
-Both resets are asserted asynchronously and released through two-flop
-synchronizers in their own clock domains. The logic behind a reset leaves it
-on the second rising edge of its clock after the reset input rises. Two pieces
-of outside logic must share a reset with the block.
+Each reset input is sampled by a two-flop synchronizer on ``clk``, so the
+block enters and leaves reset on clock edges. The core logic is in reset from
+the third rising edge of ``clk`` after ``rst_n`` falls, and the control logic
+from the third rising edge of ``axil_clk`` after ``ctl_rst_n`` falls. Each
+leaves reset on the third edge after its input rises. Limpkin-UPE interface,
+section Clocks and resets, gives every count. The chip must keep to two rules:
+
+- ``clk`` runs while either reset is asserted, because the synchronizers
+  sample the resets with it.
+- Each reset input is held low for at least 8 ``clk`` cycles. A shorter pulse
+  may be missed.
+
+The reset inputs need no timing against ``clk``. Until the logic behind a
+reset is in reset, its ports keep working, so a beat transferred in the first
+three cycles after a reset input falls may be lost. Outside logic that shares
+a reset with the block is reset at once, and the table gives the reason why
+each piece must share it.
 
 .. list-table::
    :header-rows: 1
@@ -147,15 +160,26 @@ of outside logic must share a reset with the block.
        next fetch as data. The memory must discard a write-back that the reset
        cuts in half. Answers still pending may be dropped or sent, because
        the engine drops answers that match no outstanding fetch.
+   * - ``rst_n``
+     - core (``clk``)
+     - the DMA fabric's ``s_axis`` source and ``m_axis`` sink
+     - The buffer entries are cleared by the reset, so the first beat that the
+       engine takes on ``s_axis`` after it starts a chunk. A packet cut on
+       ``m_axis`` before ``m_axis_tlast`` must be discarded by the sink.
 
-The link layer and the DMA fabric need no shared reset. While the core is in
-reset, ``link_rx_ready``, ``s_axis_tready`` and ``ctx_rsp_ready`` are low and
-the core's valid outputs are low. After the release the engine takes no
-link or DMA beat until firmware writes ``COMMAND.START``. The first beat that
-it then takes on ``link_rx`` starts a packet, so the link layer discards any
-part of a packet that was cut by the reset and offers a header first. We ask
-the DMA fabric to do the same on ``s_axis`` and offer the first beat of a
-chunk first, because the buffer entries were cleared by the reset.
+The link layer needs no shared reset. While the core is in reset,
+``link_rx_ready``, ``s_axis_tready`` and ``ctx_rsp_ready`` are low and the
+core's valid outputs are low. After the release the engine takes no link or
+DMA beat until firmware writes ``COMMAND.START``. It then discards every beat
+without ``link_rx_header`` where a packet should start, so the rest of a
+packet cut by the reset is dropped and the first header starts the first
+packet.
+
+The DMA fabric's two stream ports share the core reset because AXI4-Stream
+has no start-of-packet flag. A source left running after a core reset would
+continue a chunk that the reset cut, and the engine would store its remaining
+beats as a new packet with a valid CRC-32. A sink left running would join a
+packet that the reset cut on ``m_axis`` to the first packet after the reset.
 
 Descriptor memory
 -----------------
@@ -186,8 +210,9 @@ DMA fabric
 ----------
 
 On ``s_axis`` the fabric sends IN data in chunks. A chunk is a run of beats
-with one ``s_axis_tid`` that ends at ``s_axis_tlast`` or at its 64th beat,
-whichever comes first. The fabric must keep TID constant within a chunk. The
+with one ``s_axis_tid`` that ends at ``s_axis_tlast`` or with the beat that
+brings it to 1,024 bytes, whichever comes first. That is the 64th beat of an
+aligned chunk and the 65th of one whose first beat starts above lane 0. The fabric must keep TID constant within a chunk. The
 engine holds each chunk as one packet in one of 8 buffer entries and lowers
 ``s_axis_tready`` at the start of a chunk while all entries are taken. A
 fabric that interleaved streams inside a chunk would fill every entry with
@@ -215,8 +240,6 @@ The link layer keeps these duties, and none of them reaches the engine.
 - It passes a DPH followed at once by its DPP on the same port, with no other
   packet between them. The engine does the same on ``link_tx``, though
   ``link_tx_valid`` may be low between beats.
-- It offers a header as the first beat after ``COMMAND.START``, as described
-  under Resets.
 - It holds a beat while ``link_rx_ready`` is low, which can happen in any
   cycle.
 

@@ -32,11 +32,11 @@ apart from the AXI4-Lite slave, which is synchronous to the rising edge of
    * - ``rst_n``
      - in
      - 1
-     - core reset, active low, asynchronous assertion
+     - core reset, active low, sampled on ``clk``
    * - ``ctl_rst_n``
      - in
      - 1
-     - control reset, active low, asynchronous assertion
+     - control reset, active low, sampled on ``clk``
    * - ``axil_clk``
      - out
      - 1
@@ -476,11 +476,21 @@ that is not active takes a slot whenever one can be had, whatever its outcome
 (an NRDY for want of an IN packet, a drop, or ``P`` equal to 0). A request that names a stream
 that is not cached starts a miss swap: the engine fetches the context from the
 descriptor memory, writing another cached context back to make room when the
-cache is full. The context written back to make room is taken in turn around
-the cache, among the contexts that are not in a slot and not primed, so a
-context that a fill has just stored is written back only after the other such
-contexts have been. While a context is in the engine, the copy in the
-descriptor memory is stale.
+cache is full. The context written back to make room is never one in a
+slot. It is taken from the first of these groups that is not empty, each
+group in turn around the cache from the previous choice:
+
+- entries never used since reset;
+- contexts that are not primed and have taken a slot since they were stored;
+- primed contexts;
+- contexts that have not taken a slot since they were stored.
+
+Before a primed context is written back, its ERDY is queued and its primed
+mark cleared, so the host comes back for the stream and finds it missing. At
+most ``2 x SLOTS_PER_PIPE`` contexts are in slots, so a miss always finds a
+context to write back, and a cache full of primed streams never stops the
+engine taking headers. While a context is in the engine, the
+copy in the descriptor memory is stale.
 
 When a fetched context is stored, its owner tag is set to the index that was
 fetched, and the done bit is set when remaining is 0. Every other field is
@@ -490,8 +500,12 @@ The engine answers a request with NRDY when the stream is not cached, or
 cached but unable to take a slot, or (IN) without a buffered packet. It then
 marks the stream primed. A primed stream gets an ERDY from the engine when it
 becomes able to move data: it is cached, it is active or its pipe has an empty
-or idle slot, it is not busy, and (IN) a packet of the stream is buffered. The ERDY is sent only while the
-host has primed the pipe (see Prime Pipe and NoStream below). The primed mark
+or idle slot, it is not busy, and (IN) a packet of the stream is buffered. The
+ERDY is sent only while the host has primed the pipe (see Prime Pipe and
+NoStream below). The one exception is the ERDY of a primed context that is
+written back to make room, which is sent whether or not the host has primed
+the pipe and, on the IN pipe, whether or not a packet is buffered. The
+primed mark
 is cleared when its ERDY is queued. A request that succeeds before then does
 not clear it, so the ERDY may still follow. Each NRDY for a
 stream is followed by at most one ERDY for it, and an ERDY is never sent for a
@@ -544,23 +558,26 @@ Its first byte goes to byte lane ``pointer[3:0]`` of the first beat, and the
 following bytes fill the lanes in order, so the byte enables of the first beat
 start at that lane and those of the last beat end at the last byte. The CRC
 bytes are not forwarded. A zero-length payload is not forwarded at all. The
-ACK of a forwarded packet is queued once its CRC-32 result is known, after its
-last payload beat has arrived; every other response is queued when the
-header is handled. The payload is forwarded cut-through, so ``m_axis`` may
+ACK of a forwarded packet is queued once its CRC-32 result is known, at most
+16 cycles after its last payload beat has arrived; every other response is
+queued when the header is handled. The payload is forwarded cut-through, so ``m_axis`` may
 see its first beats before the last beat arrives on ``link_rx``.
 
 IN pipe
 -------
 
 IN data comes from the DMA fabric on ``s_axis`` in chunks. A chunk is a
-sequence of beats with one ``s_axis_tid``, ending at ``s_axis_tlast`` or at
-its 64th beat, whichever comes first. The fabric keeps ``s_axis_tid`` constant
-within a chunk. The byte enables of the first beat may start at any lane and
-end at lane 15, the middle beats have all enables high, and the last beat's
-enables start at lane 0. A single-beat chunk has contiguous enables, and a
-chunk of one beat with no enable high is a zero-length packet. The engine
-packs the bytes of a chunk from byte 0 and holds the chunk as one IN packet in
-its buffer of 8 entries. A chunk is accepted only into a free entry, so
+sequence of beats with one ``s_axis_tid``, ending at ``s_axis_tlast`` or with
+the beat that brings it to 1,024 bytes, whichever comes first. The fabric
+keeps ``s_axis_tid`` constant within a chunk. The byte enables of the first
+beat may start at any lane and end at lane 15, the middle beats have all
+enables high, and the last beat's enables start at lane 0. A single-beat chunk
+has contiguous enables, and a chunk of one beat with no enable high is a
+zero-length packet. A chunk of 1,024 bytes whose first beat starts at lane
+``k`` greater than 0 takes 65 beats, the last with enables on lanes 0 to
+``k - 1``. The engine packs the bytes of a chunk from byte 0 before they are
+stored, so every packet fits the 64 beats of one entry, and it holds the
+chunk as one IN packet in its buffer of 8 entries. A chunk is accepted only into a free entry, so
 ``s_axis_tready`` is low at the start of a chunk while all 8 entries are
 taken. ``s_axis_tready`` is also low in the cycle after the last beat of each
 chunk. The packets of one stream are sent in the order in which their chunks
@@ -649,6 +666,10 @@ When the stream's pipe is primed, an ERDY follows.
 Where requests meet
 -------------------
 
+- The ACK of a forwarded OUT packet is sent ahead of every other response
+  that waits in the queue, but never between a DPH and its DPP. ACKs keep
+  their order among themselves, and the other responses keep theirs, so an
+  OUT acknowledgment waits for at most the data packet being sent.
 - An ERDY is queued between two other responses at a point that the engine
   chooses. Its order against responses for other streams is free. Its order
   against responses for its own stream follows the rule above.
@@ -657,6 +678,10 @@ Where requests meet
   ERDY. Both are correct.
 - A header on ``link_rx`` and a completion on ``s_axis`` never wait for each
   other, except through the ready outputs.
+- A request for a stream whose context is being written back to make room,
+  from the cycle in which that context is read on, is answered NRDY. The
+  stream is fetched again after its write-back, is primed when the fetch is
+  stored, and gets an ERDY.
 - A request sees a fill when its header is transferred on ``link_rx`` at least
   3 cycles after the second beat of that fetch's response on ``ctx_rsp``. An
   earlier request is answered NRDY and its stream is primed, as if the fill
@@ -774,7 +799,8 @@ ignored. ``s_axil_wstrb`` selects the bytes written.
 only. ``COMMAND`` bits act once each, in the core, when the write completes.
 ``START`` makes the engine accept traffic (``RUNNING`` set) and has no effect
 while it runs. A ``START`` that completes while the core logic is in reset,
-including the two synchronizer cycles after ``rst_n`` rises, has no effect,
+up to and including the third rising edge of ``clk`` after ``rst_n`` rises,
+has no effect,
 so firmware writes it after the core reset has ended and can poll
 ``STATUS.RUNNING`` to see it taken. ``CLEAR_COUNTERS`` sets every counter to 0; an event in the
 same core cycle is lost. The counters count core events in the core clock
@@ -799,35 +825,70 @@ Clocks and resets
 of every second ``clk`` cycle. The AXI4-Lite slave is clocked by it, and its
 signals are timed against ``axil_clk`` at the pin.
 
-Both resets are asserted asynchronously and released through two-flop
-synchronizers in their own clock domains, so the logic behind a reset leaves
-it on the second rising edge of its clock after the reset input rises.
+Each reset input is sampled by a two-flop synchronizer, so a reset acts on
+clock edges both when it is asserted and when it is released. ``clk`` must run
+while either reset is asserted, and a reset input must be held low for at
+least 8 ``clk`` cycles. The table counts rising edges from the first edge that
+samples the new level of the input as edge 1. An input that changes within
+the setup time of an edge may be sampled one edge later.
 
-While the core reset is asserted, ``link_rx_ready``, ``s_axis_tready`` and
+.. list-table:: Reset timing
+   :header-rows: 1
+
+   * - step
+     - core reset, edges of ``clk`` after ``rst_n`` changes
+     - control reset, edges of ``axil_clk`` after ``ctl_rst_n`` changes
+   * - after the fall, the values that the other domain reads take their
+       reset values
+     - 2
+     - 2
+   * - after the fall, the logic is in reset
+     - 3
+     - 3
+   * - after the rise, the logic leaves reset
+     - 3
+     - 3
+
+Until its logic is in reset a port keeps working, so a beat transferred on
+one of the first three edges after a reset input falls may be lost. After
+power-up the outputs are unknown until the logic is in reset, which takes 3
+``clk`` edges for the core and at most 6 ``clk`` edges for the control logic.
+
+While the core logic is in reset, ``link_rx_ready``, ``s_axis_tready`` and
 ``ctx_rsp_ready`` are low and ``link_tx_valid``, ``m_axis_tvalid`` and
-``ctx_req_valid`` are low. The core reset ends every stream: slots, the
-context cache, the miss queue, swaps in flight, buffered IN packets, the
-primed marks and the counters are cleared, and ``RUNNING`` is 0. The control
-registers and the AXI4-Lite slave keep working. After the release the engine
-keeps ``ctx_rsp_ready`` high and drops every response beat, and it accepts no
-link or DMA beat until firmware writes ``COMMAND.START``. The first beat that
-it then takes on ``link_rx`` starts a packet, and the first beat on
-``s_axis`` starts a chunk. Firmware restores the descriptor
-memory before ``START``, since the contexts that were in the engine are lost.
+``ctx_req_valid`` are low. From edge 2, ``STATUS`` bits 3 to 0 and the
+counters read as 0. The core reset ends every stream: slots, the context
+cache, the miss queue, swaps in flight, buffered IN packets, the primed marks
+and the counters are cleared, and ``RUNNING`` is 0. The control registers and
+the AXI4-Lite slave keep working. ``ctx_rsp_ready`` rises on edge 4 after
+``rst_n`` rises. From then on the engine keeps it high and drops every response
+beat, and it accepts no link or DMA beat until firmware writes
+``COMMAND.START``. Beats on ``link_rx``
+without ``link_rx_header`` are then taken and discarded until a header starts
+the first packet, and the first beat on ``s_axis`` starts a chunk. Firmware
+restores the descriptor memory before ``START``, since the contexts that were
+in the engine are lost.
 
-While the control reset is asserted, ``s_axil_awready``, ``s_axil_wready`` and
+While the control logic is in reset, ``s_axil_awready``, ``s_axil_wready`` and
 ``s_axil_arready`` are low and ``s_axil_bvalid`` and ``s_axil_rvalid`` are low.
-``CTRL`` and ``DEVICE`` return to 0, so both pipes are disabled and their
-headers are dropped and counted, while the core keeps its streams and runs
-on. A transfer that was open on the AXI4-Lite port is abandoned, so the
-AXI4-Lite master is reset with ``ctl_rst_n``. The slave takes a transfer in
-the first ``axil_clk`` cycle after its reset ends.
+From edge 2 the core sees ``CTRL`` and ``DEVICE`` as 0 and no longer acts on
+``COMMAND``, so both pipes are disabled and their headers are dropped and
+counted, while the core keeps its streams and runs on. A transfer that was open
+on the AXI4-Lite port is abandoned, so the AXI4-Lite master is reset with
+``ctl_rst_n``. The slave takes a transfer in the first ``axil_clk`` cycle after
+its reset ends, on edge 4 after ``ctl_rst_n`` rises.
 
-``axil_clk`` stops, low, only while both resets are asserted. When one reset
-input is released while the other is asserted, or both together, the first
-rising edge of ``axil_clk`` comes on the fourth rising edge of ``clk``.
+``axil_clk`` stops, low, only while both resets are asserted. Its last rising
+edge comes no later than the third rising edge of ``clk`` after the second
+reset input falls, and the control logic is then in reset no later than the
+sixth rising edge of ``clk`` after ``ctl_rst_n`` falls. When one reset input is
+released while the other is asserted, or both together, the first rising edge
+of ``axil_clk`` comes on the fifth rising edge of ``clk``. The control
+logic counts its edges from that first rising edge of ``axil_clk``, so after
+both resets it leaves reset on the ninth rising edge of ``clk`` and takes a
+transfer on the eleventh.
 
 In functional use ``scan_en`` and ``scan_mode`` are low. With ``scan_mode``
-high the reset synchronizers, the divider's included, are bypassed, and with
-``scan_en`` high every clock gate is open, so ``ctl_clk`` and ``axil_clk``
-follow ``clk`` during scan shift.
+high the reset synchronizers, the divider's included, are bypassed and each
+reset input acts on its logic at once. With ``scan_en`` high every clock gate
+is open, so ``ctl_clk`` and ``axil_clk`` follow ``clk`` during scan shift.

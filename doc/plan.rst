@@ -39,8 +39,8 @@ Units and data flow
      - stream lookup
      - stream ID to slot through the stream tables, slot to context through
        the context cache, tag check, miss detection
-     - two stream tables, four context macros, valid, in-slot and primed bits
-       of the 256 cache entries
+     - two stream tables, four context macros, valid, in-slot, primed and
+       fresh bits of the 256 cache entries
    * - ``u_slots``
      - active slots
      - contexts of the streams that are interleaving now
@@ -92,8 +92,11 @@ good CRC, and later packets of that stream are dropped while its retry is
 outstanding.
 
 IN data enter on the east edge as completions tagged by TID. The DMA fabric
-keeps TID constant for 64 beats or until TLAST, so completions of different
-streams arrive in any order but only one buffer entry fills at a time. The
+keeps TID constant for 1,024 bytes or until TLAST, so completions of
+different streams arrive in any order but only one buffer entry fills at a
+time. The bytes of a chunk are packed from byte 0 before the buffer write, so
+a 1,024-byte chunk that arrives in 65 beats from an unaligned address still
+fills the 64 beats of one entry. The
 buffer holds 8 packet entries of 64 beats (8 KB). A new chunk waits for a free
 entry, and an entry is freed when the host acknowledges its packet, because a
 retry is resent from the buffer. The scheduler sends buffered packets of
@@ -206,27 +209,42 @@ pipeline model run by ``make model`` holds the same set.
    receive path does not stall on a miss, but ``link_rx_ready`` is low
    whenever the miss queue could not take every header already in the
    pipeline. No miss is lost.
-5. A victim is chosen only among entries that are valid, not in-slot and not
-   primed, in turn around the cache from the last victim, so a context just
-   fetched is not the next one written back. Entries never used since reset
-   are taken first. A victim read starts only when no slot write-back is
+5. The victim is taken from the entries never used since reset, then those
+   that are valid, not in-slot, not primed and not fresh, then primed ones,
+   then fresh ones, each group in turn around the cache from the last
+   victim, so a context just fetched is not the next one written back. An
+   entry is fresh from its fill until its stream first takes a slot or the
+   entry is read as a victim, so two uncached streams cannot evict each other
+   before the host comes back for them. A primed candidate is held while the
+   scheduler queues its ERDY (in room beyond the reservations of hazard 7)
+   and clears its primed bit, and only then is it read. At most 16 entries
+   are in-slot, so a victim always exists and a cache full of primed entries
+   never holds ``link_rx_ready`` low. A victim read starts only when no slot write-back is
    waiting, and an entry whose write-back is pending is still in-slot, so it
    is not a candidate. The victim's valid bit is cleared in the cycle of the
    victim read, so a header for the victim misses, and its fetch queues
    behind the victim's write-back on the in-order context port. When
    the victim read and stage R name the same entry in one cycle, stage R
-   treats the entry as gone and the header misses. The pipeline model found
-   this case (a context in two places without a guard); its guard keeps the
-   victim read off stage R's entry instead, and both leave the context in one
-   place.
+   treats the entry as gone and the header misses. Its stream joins the miss
+   queue, whose check compares against fetches only, and its fetch follows
+   its own write-back. The pipeline model holds this guard and gives a
+   context in two places without it.
 6. A stream answered NRDY, because it missed or because no slot was idle, is
    marked primed. For a cached stream this is the primed bit of its cache
    entry, and for a missing one the bit is set at the fill. The scheduler
-   sends ERDY for primed streams as slots become idle. Slot eviction picks an
-   idle slot (no packet in flight, no acknowledgment pending).
+   sends ERDY for primed streams as slots become idle. It visits an entry
+   that the swap engine needs as a victim, and then entries just filled,
+   ahead of its round-robin, alternating with round-robin visits. Slot
+   eviction picks an idle slot (no packet in flight, no acknowledgment
+   pending).
 7. Every response, ERDY included, goes through the one response queue of 16
    entries ahead of the transmit output, so an ERDY cannot overtake an NRDY
-   for the same stream. An empty queue is bypassed, and an uncontended
+   for the same stream. The ACKs of forwarded OUT packets stay in the queue,
+   with their positions listed in arrival order. The oldest is shown ahead of
+   the head whenever the transmitter is not inside a DPP, and a sent ACK
+   leaves a gap that the head skips in one cycle. The room rule counts gaps,
+   so the reservations below are unchanged, and a host that keeps to one OUT
+   packet in flight is not held behind queued IN data headers. An empty queue is bypassed, and an uncontended
    response still leaves in cycle 6. The lookup pipeline does not stall, and
    ``link_rx_ready`` is low whenever the queue could not take all the headers
    already in the pipeline together with one acknowledgment for each OUT
@@ -377,14 +395,21 @@ asserted only while both resets are asserted and is bypassed in
 ``axil_clk`` stop while both resets are held, and a reset of one domain alone
 does not stop them.
 
-Resets are ``rst_n`` (core) and ``ctl_rst_n`` (control). Both are asserted
-asynchronously and released through two-flop synchronizers
-(``upe_reset_sync``) in their own domains. What each reset does at the ports
+Resets are ``rst_n`` (core) and ``ctl_rst_n`` (control). Each is sampled by
+a two-flop synchronizer on ``clk`` (``upe_reset_sync``), so it is asserted and
+released on clock edges. The synchronizer forces the signals that its domain
+sends to the other domain to their reset values one edge before a third flop
+resets the domain's own flops, so no flop of the other domain sees an
+asynchronous change, and recovery and removal are timed from that third
+flop. The control synchronizer's input is held low with the divider, so
+after both resets the control logic leaves reset only after three
+``ctl_clk`` edges. What each reset does at the ports
 is specified in Limpkin-UPE interface, section Clocks and resets. In short, a
 core reset ends all streams and the engine takes no link or DMA traffic until
 firmware writes ``COMMAND.START``, while a control reset clears ``CTRL`` and
-``DEVICE`` and the core runs on. The descriptor memory's port is reset with
-``rst_n``, and stale responses are dropped by their index. The AXI4-Lite master
+``DEVICE`` and the core runs on. The descriptor memory's port and the DMA
+fabric's two stream ports are reset with ``rst_n``, and stale responses are
+dropped by their index. The AXI4-Lite master
 is reset with ``ctl_rst_n``, because AXI4-Lite has no one-sided reset.
 
 The modes are ``func`` and ``shift``. Scan is full. All flops are mux-D scan
