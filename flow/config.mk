@@ -31,6 +31,11 @@ export POST_SYNTH_TCL = $(UPE_HOOKS)/post_synth.tcl
 export POST_FLOORPLAN_TCL = $(UPE_ROOT)/flow/scan_replace.tcl
 export POST_MACRO_PLACE_TCL = $(UPE_HOOKS)/post_macro_place.tcl
 export POST_PDN_TCL = $(UPE_HOOKS)/post_pdn.tcl
+export UPE_MOUTH_WIDTH = 40
+export UPE_UNIT_REGIONS = 1
+export UPE_REGION_EDGE = 12
+export UPE_REGION_GAP = 30
+export UPE_REGION_MAX_FANOUT = 40
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
@@ -45,6 +50,10 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(UPE_HOOKS)/post_place_repair.tcl
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(UPE_HOOKS)/pad_tie_cells.tcl
+export CTS_CLUSTER_SIZE = 32
+export CTS_CLUSTER_DIAMETER = 200
+export CTS_BUF_LIST = $(foreach cell,buf_16 buf_12 buf_8 buf_6 buf_4 clkbuf_16 clkbuf_8 clkbuf_4 clkinv_16 clkinv_8 \
+  clkinv_4 inv_16 inv_12 inv_8 inv_6 inv_4,sky130_fd_sc_hd__$(cell))
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(UPE_HOOKS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
@@ -52,7 +61,7 @@ export HOLD_SLACK_MARGIN = 0.15
 # ROUTING
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
-export MIN_CLK_ROUTING_LAYER = met3
+export MIN_CLK_ROUTING_LAYER = met2
 export PRE_GLOBAL_ROUTE_TCL = $(UPE_HOOKS)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(UPE_HOOKS)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
@@ -63,4 +72,5 @@ export UPE_ECO_SLEW_MARGIN = 25
 export UPE_ECO_CAP_MARGIN = 20
 export UPE_ECO_CLOCK_SLEW = 0.25
 export UPE_ECO_MAX_SLEW = 0.75
-export UPE_ECO_ROUNDS = 1
+export UPE_ECO_ROUNDS = 3
+export UPE_ECO_SETUP_MARGIN = 0.4

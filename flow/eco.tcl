@@ -133,6 +133,13 @@ for {set round 1} {$round <= $::env(UPE_ECO_ROUNDS)} {incr round} {
   repair_design -slew_margin $::env(UPE_ECO_SLEW_MARGIN) -cap_margin $::env(UPE_ECO_CAP_MARGIN)
   set_case_analysis 0 $test_ports
 
+  # TIMING AFTER THE REPAIR
+  # A buffer on a long routed net adds delay to its paths and a larger driver speeds others up, so setup is
+  # repaired again to the margin kept for the kit update, and hold to the flow's margin. Hold is judged here
+  # on the slow extraction, so the margin also covers the fast corner's shorter wires.
+  repair_timing -setup -setup_margin $::env(UPE_ECO_SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
   # LEGALIZE NEW AND RESIZED CELLS
   # Every other cell is locked while the placer runs, so routed wires stay where they are.
   set locked {}

@@ -18,3 +18,32 @@ foreach inst [$block getInsts] {
   }
   $blockage setSoft
 }
+
+# CHANNEL MOUTHS
+# Every net that enters a macro channel passes its two ends, and cells placed there take the tracks that the
+# channel is fed by. A soft blockage of UPE_MOUTH_WIDTH on either side of each end, over the channel's height,
+# keeps global placement away from them.
+set mouth [ord::microns_to_dbu $::env(UPE_MOUTH_WIDTH)]
+foreach cluster {u_lookup.* u_inp.*} {
+  set west [$core xMax]
+  set east [$core xMin]
+  set channel_low [$core yMin]
+  set channel_high [$core yMax]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match $cluster [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set west [expr {min($west, [$box xMin])}]
+    set east [expr {max($east, [$box xMax])}]
+    if {[$box yMin] > $middle} {
+      set channel_high [expr {min($channel_high, [$box yMin])}]
+    } else {
+      set channel_low [expr {max($channel_low, [$box yMax])}]
+    }
+  }
+  foreach end [list $west $east] {
+    set blockage [odb::dbBlockage_create $block [expr {$end - $mouth}] $channel_low [expr {$end + $mouth}] $channel_high]
+    $blockage setSoft
+  }
+}

@@ -49,9 +49,9 @@ PLACE_STEPS = do-yosys do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3
   do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
   do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
 
-PLACE_SCRIPTS = flow/macro_place.tcl flow/pdn.tcl flow/edge_blockages.tcl flow/pins.tcl flow/scan_replace.tcl \
-  flow/scan_stitch.tcl $(addprefix flow/hooks/,post_synth.tcl post_macro_place.tcl post_pdn.tcl post_global_place.tcl \
-  post_place_repair.tcl pad_tie_cells.tcl)
+PLACE_SCRIPTS = flow/macro_place.tcl flow/pdn.tcl flow/edge_blockages.tcl flow/unit_regions.tcl flow/pins.tcl \
+  flow/scan_replace.tcl flow/scan_stitch.tcl $(addprefix flow/hooks/,post_synth.tcl post_macro_place.tcl post_pdn.tcl \
+  post_global_place.tcl post_place_repair.tcl pad_tie_cells.tcl)
 
 $(FLOW_DIR)/placed/upe.def: $(FLOW_DIR)/floorplan/floorplan.mk $(FLOW_DIR)/upe.sdc $(FLOW_SDC_FILES) $(PLACE_SCRIPTS) flow/config.mk
 	rm -rf $(addprefix $(ORFS_WORK)/,results logs reports objects) $(dir $@)
@@ -82,10 +82,10 @@ $(ROUTED_DB): $(GRT_DB)
 	for step in do-5_2_route do-5_3_fillcell; do $(ORFS) $$step || exit 1; done
 
 # ECO ON THE ROUTED DATABASE
-# With FLOW_ECO=1, slew and load are repaired again on extracted wires, and the clock nets that are slow once
-# routed get a second driver; the result takes the place of the router's database for fill and the final
-# report. It stays off by default until its detailed route converges reliably at the lookup channel's hot spot.
-FLOW_ECO ?= 0
+# Slew and load are repaired again on extracted wires, setup and hold after them, and the clock nets that are
+# slow once routed get a second driver; the result takes the place of the router's database for fill and the
+# final report. FLOW_ECO=0 keeps the router's database.
+FLOW_ECO ?= 1
 
 $(ROUTE_DB): $(ROUTED_DB) flow/eco.tcl flow/hooks/pre_global_route.tcl
 	rm -f $@
@@ -104,9 +104,10 @@ FLOW_LYT = $(PLATFORM_COPY)/sky130hd.lyt
 $(FLOW_LYT): flow/prepare_lyt.py
 	$(PYTHON) flow/prepare_lyt.py --lyt $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt --out $@
 
-$(FINAL_GDS): $(FINAL_DEF) $(FLOW_LYT) flow/gds_pins.py
+$(FINAL_GDS): $(FINAL_DEF) $(FLOW_LYT) flow/gds_pins.py flow/gds_holes.py
 	$(ORFS) KLAYOUT_TECH_FILE=$(abspath $(FLOW_LYT)) do-gds
 	klayout -zz -r flow/gds_pins.py -rd gds=$@ -rd top=upe || { rm -f $@; exit 1; }
+	klayout -zz -r flow/gds_holes.py -rd gds=$@ -rd top=upe || { rm -f $@; exit 1; }
 
 .PHONY: flow-cts flow-grt flow-route flow-eco flow-final flow-gds
 flow-cts: $(CTS_DB)

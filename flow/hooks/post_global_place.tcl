@@ -1,3 +1,14 @@
+# UNIT REGIONS
+# The bands guide global placement only. Repair and tree buffers belong to no band, so later steps place
+# every cell freely from where global placement left it.
+foreach group [[ord::get_db_block] getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+  }
+}
+
 # CONSTRAINED ENDPOINTS
 tee -variable setup_messages { check_setup -verbose }
 if {[regexp -nocase {warning} $setup_messages]} {

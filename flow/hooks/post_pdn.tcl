@@ -6,5 +6,8 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 source $::env(UPE_ROOT)/flow/edge_blockages.tcl
+if {$::env(UPE_UNIT_REGIONS)} {
+  source $::env(UPE_ROOT)/flow/unit_regions.tcl
+}
 
 write_def $::env(UPE_FLOW_DIR)/placed/floorplan.def
