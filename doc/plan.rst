@@ -815,36 +815,43 @@ Budgets
 - Static IR drop at most 3% per rail with 6 mW per SRAM. We plan for 2% and
   estimate 0.9% (see Power grid).
 
-.. list-table:: Cell budget (estimate)
+.. list-table:: Cell budget
    :header-rows: 1
 
    * - unit
-     - flops
-     - cells
+     - flops planned
+     - flops synthesized
    * - ``u_rx``, ``u_hdr``
      - 1,300
-     - 6,500
+     - 502
    * - ``u_lookup``
      - 700
-     - 4,000
+     - 1,287
    * - ``u_slots``, ``u_sched``, ``u_rspq`` (8 slots per pipe)
      - 2,600
-     - 9,000
+     - 3,127
    * - ``u_swap``
      - 600
-     - 2,500
+     - 2,143
    * - ``u_outp``
      - 1,000
-     - 5,000
+     - 1,433
    * - ``u_inp``, ``u_tx``
      - 1,300
-     - 6,500
-   * - ``u_ctl``
+     - 1,935
+   * - ``u_ctl``, ``u_clocks``, reset synchronizers
      - 900
-     - 3,500
+     - 352
    * - total
      - 8,400
-     - 37,000
+     - 10,779
+
+The plan gave 37,000 cells for 8,400 flops. The frozen RTL synthesizes to
+42,969 cells with 10,779 flops. The lookup's planned 700 flops left out its
+768 entry bits (valid, in-slot and primed for 256 entries), the swap engine
+holds the 256 fresh bits, and the victim groups and the ACK order added
+about 3,400 cells late in the design. Synthesis names the logic cells
+by the whole block, so the figures by unit count flops only.
 
 Kit update
 ----------
@@ -904,12 +911,15 @@ cycles after it ends.
 Status
 ------
 
-RTL freeze has not been declared. The design review of the changes made
-after the first review left four serious findings open (DR-26, DR-29, DR-30
-and DR-31 in the review table), and each needs an RTL change. The outline
-is still derived from the synthesized netlist at 45% utilization. For the
-current netlist (424,965 um2 of cells with 10 macros of 2,307,551 um2) the
-die is 5,006.64 by 1,270.24 um, 6,359,639 um2, with the core 10.12 um inside
-the west and east edges and 10.88 um inside the north and south edges. At
-freeze the cell area is fixed in the flow, so the outline no longer moves,
-and it joins the specification's limits.
+RTL freeze is declared at the RTL of commit ``1116322``. The review findings
+DR-26, DR-29, DR-30 and DR-31 and the cases of the second review of the plan
+(DR-33 to DR-36) were fixed there, and the bench passes its 12 runs. Later
+RTL changes need a reason from a report, a review or a failing test, named in
+the commit.
+
+The outline is fixed from 45% starting utilization of the frozen netlist
+(455,755 um2 of cells with 10 macros of 2,307,551 um2, taps counted). The
+flow takes that cell area as ``FLOW_CELL_AREA``, so the outline no longer
+moves with the netlist. The die is 5,034.70 by 1,275.68 um, 6,422,666 um2,
+with the core 10.12 um inside the west and east edges and 10.88 um inside the
+north and south edges (core 5,014.46 by 1,253.92 um).

@@ -8,8 +8,9 @@ FLOW_THREADS ?= 8
 FLOW_SEED ?= 17
 PYTHON ?= python3
 
-# Core size from the netlist's own cell area unless a planned figure is given.
-FLOW_CELL_AREA ?=
+# Core size from the cell area of the netlist at RTL freeze, so that the outline stays fixed. Empty takes
+# the netlist's own area.
+FLOW_CELL_AREA ?= 455754.6
 
 KIT = $(PDK_ROOT)/sky130A/libs.ref
 KIT_SLOW_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib

@@ -17,17 +17,21 @@ sdc = ["constraints/upe_func.sdc"]
 name = "shift"
 sdc = ["constraints/upe_shift.sdc"]
 
+# The flow's run-time copies of the macro LEFs carry the input gate area that the kit's leave out.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 model = ["macros/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
+lef = "build/platform/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["macros/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+lef = "build/platform/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["macros/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef = "build/platform/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[crossing]]
 scheme = "reset"
