@@ -27,6 +27,7 @@ signoff-early: $(FLOW_DIR)/placed/upe.def
 ci:
 	@$(PYTHON) scripts/ci_steps.py \
 	  "function: $(MAKE) --no-print-directory signoff-function" \
+	  "bench in the four-state simulator: $(MAKE) --no-print-directory sim-bench" \
 	  "place: $(MAKE) --no-print-directory flow-place" \
 	  "floorplan targets: $(MAKE) --no-print-directory flow-check" \
 	  "floorplan check on a bad case: $(MAKE) --no-print-directory flow-check-bad" \
@@ -43,6 +44,7 @@ own-checks: flow-gds
 	  "scan shift on a broken chain: $(MAKE) --no-print-directory flow-scan-shift-bad" \
 	  "four-state simulation: $(MAKE) --no-print-directory sim-four-state" \
 	  "four-state simulation without reset: $(MAKE) --no-print-directory sim-four-state-bad" \
+	  "bench in the four-state simulator: $(MAKE) --no-print-directory sim-bench" \
 	  "clock insertion and skew: $(MAKE) --no-print-directory flow-clock-report" \
 	  "clock report on a lowered limit: $(MAKE) --no-print-directory flow-clock-report-bad"
 
