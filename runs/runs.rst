@@ -120,3 +120,43 @@ count, area the standard-cell area. Figures on SRAM paths are estimates.
      -
      - ``route_02.rst``
 
+   * - synth_02
+     - ``1116322``
+     - synthesis (frozen RTL)
+     - +0.06 (estimate)
+     -
+     -
+     -
+     -
+     - 455,755
+     - ``synth_02.rst``
+   * - route_03 (old netlist)
+     - ``d50780d`` flow, ``c0e8e90`` RTL
+     - GDS
+     - +0.749 (slack)
+     - 0
+     - +0.146
+     - 1,333
+     - 0 (KLayout)
+     -
+     - ``route_03.rst``
+   * - route_03 (frozen netlist)
+     - ``6c2f7fb``
+     - GDS
+     - +0.475 (flow)
+     - 0
+     - +0.178
+     - 4,533
+     - 0 (router)
+     - 774,087
+     - ``route_03.rst``
+   * - signoff_03
+     - ``6c2f7fb`` layout, ``eefa0e3`` configuration
+     - whole sign-off
+     - +0.560 (slack)
+     - 0
+     - +0.172
+     - 4,533
+     - 0 (KLayout)
+     - 707,413
+     - ``signoff_03.rst``

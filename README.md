@@ -8,40 +8,46 @@ SRAM macros, full scan and clock gating.
 
 ![layout of upe](doc/upe.png)
 
-The block is **not signed off**. The latest whole sign-off run ends in SIGNOFF
-FAIL (26 checks passed, DRC failed on one marker, electrical and clocks open),
-with every miss listed in `signoff/pending` and below.
+The block is **not signed off**. RTL freeze is declared (RTL of commit
+`1116322`, outline fixed). The latest whole sign-off run (`runs/signoff_03.rst`)
+passes 25 checks. Electrical stays open on 4 slew pins at ss, and clocks and
+DRC fail only on rows of `signoff/pending` that this layout made obsolete.
+Those rows are removed since, and the layout has not been judged again with
+the shorter list. The clock
+insertion delay and skew, which the project's own script measures, miss their
+limits at ss. Every miss is listed in `signoff/pending` and below.
 
 ## Targets and results
 
-Figures come from the whole sign-off run `runs/signoff_02.rst` (layout of
-the RTL at commit `c0e8e90` and the flow at `ddb66f6`, configuration and bench
-at `fecdeeb`) and from the project's own scripts on that layout
-(`runs/route_01.rst`). SRAM timing rests on typical-only views derated 10%, so
-every SRAM path figure is an estimate.
+Figures come from the whole sign-off run `runs/signoff_03.rst` (layout of the
+frozen RTL with the flow of `6c2f7fb`, bench and configuration of `eefa0e3`)
+and from the project's own scripts on that layout (`runs/route_03.rst`). SRAM
+timing rests on typical-only views derated 10%, so every SRAM path figure is an
+estimate.
 
 | target | limit | measured | met |
 |---|---|---|---|
-| core clock at ss, 1.60 V, 100 C (setup, both modes, all corners) | 12.8 ns, 0.38 ns uncertainty, 5% OCV | worst slack +1.266 ns | yes |
-| hold (both modes, all corners) | 0.05 ns uncertainty | worst slack +0.092 ns | yes |
+| core clock at ss, 1.60 V, 100 C (setup, both modes, all corners) | 12.8 ns, 0.38 ns uncertainty, 5% OCV | worst slack +0.560 ns | yes |
+| hold (both modes, all corners) | 0.05 ns uncertainty | worst slack +0.172 ns | yes |
 | control clock, scan shift | 25.6 ns, 50 ns | timed in the same run, no miss | yes |
-| port budgets (link 5.8, stream 5.1, context 7.0, AXI4-Lite 12.8 ns) | against the mean arrival | sdc and slack checks pass | yes |
-| port registers from the mean arrival | 0.5 ns | 0.40 ns at ss | yes |
-| clock insertion delay | 3.5 ns | 4.89 ns at ss (own script), 4.20 ns latency (sign-off) | **no** |
-| clock skew | 0.7 ns | 1.19 ns at ss (own script), 1.30 ns (sign-off) | **no** |
-| clock-pin slew at tt | 150 ps | 158.6 ps on 3 pins | **no** |
-| slew, capacitance (Liberty and SDC 0.75 ns) | none over | 413 slew and 8 capacitance misses at ss | **no** |
-| static IR drop | 3% per rail, 6 mW per SRAM | 0.05% (0.91 mV) at 164.8 mW, grid fed over its top straps | yes |
-| OUT and IN payload rate (workload) | at least 1,000 MB/s each | 1,144 and 1,091 MB/s | yes |
+| port budgets (link 5.8, stream 5.1, context 7.0, AXI4-Lite 12.8 ns) | against the mean arrival | sdc, constrained and slack checks pass | yes |
+| port registers from the mean arrival | 0.5 ns | 0.374 ns at ss (own script) | yes |
+| clock insertion delay | 3.5 ns | 4.334 ns at ss, 2.367 at tt, 1.580 at ff (own script) | **no** |
+| clock skew | 0.7 ns | 0.731 ns at ss, 0.378 at tt, 0.245 at ff (own script) | **no** |
+| clock-pin slew at tt | 150 ps | no pin over (sign-off clocks check) | yes |
+| slew, capacitance (Liberty and SDC 0.75 ns) | none over | 4 slew pins at ss (worst 1.103 ns), no capacitance miss | **no** |
+| static IR drop | 3% per rail, 6 mW per SRAM | 0.05% (0.91 mV) at 169.7 mW, grid fed over its top straps | yes |
+| OUT and IN payload rate (workload) | at least 1,000 MB/s each | 1,149 and 1,045 MB/s | yes |
 | uncontended stream switch | at most 6 cycles | 6 | yes |
 | miss swap, memory at 32 cycles | at most 64 cycles | 50 (upper bound, probe spacing) | yes |
-| mutants (all / control) | 85% of 30 / 70% of 20 | 100% / 95% | yes |
+| mutants (all / control) | 85% of 30 / 70% of 20 | 96.7% / 95% | yes |
 | coverage (lines, branches) | 90% | passes | yes |
-| DRC, LVS | clean | 1 marker (m3.7) / clean | **no** / yes |
-| equivalence, RTL, crossings, gate-level simulation | pass | pass | yes |
-| scan | full scan, 8 chains within 1% | 10,104 flops in 8 chains of 1,263 to 1,265; shift simulation passes | yes |
-| starting utilization, outline | 45%, 4:1 strip | 46.0% at floorplan, die 5,006.64 x 1,270.24 um | yes |
-| standard cells | about 37,000 | 39,585 at 8 slots per pipe | **no** (7% over) |
+| DRC, LVS | clean | clean / clean | yes |
+| equivalence, RTL, crossings, gate-level simulation, antennas | pass | pass | yes |
+| scan | full scan, 8 chains within 1% | 10,779 flops in 8 chains of 1,347 to 1,348; shift simulation passes | yes |
+| four-state simulation | no control output unknown after reset | passes; all 12 bench runs pass in the four-state simulator | yes |
+| starting utilization, outline | 45%, 4:1 strip | die 5,034.70 x 1,275.68 um (6,422,666 um2), fixed at freeze | yes |
+| standard cells | about 37,000 | 42,969 at 8 slots per pipe | **no** (16% over) |
 
 ## Status
 
@@ -49,35 +55,38 @@ What is closed and open, as of this commit. Figures are from the runs named
 above.
 
 Closed:
-- Specification (`doc/plan.rst`, `doc/interface.rst`), integration notes,
-  and the review table with 32 findings and the test or run for each.
+- Specification (`doc/plan.rst`, `doc/interface.rst`), integration notes, and
+  the review table with 36 findings and the test or run for each, including
+  the second review of the plan (DR-33 to DR-36).
 - Protocol models: `make model` passes, and each model gives its
-  counterexample when a fault is switched in.
-- Full RTL with all ten SRAM macros at `SLOTS_PER_PIPE` = 8; the bench passes
-  its 10 runs and prints the four figures; coverage and mutants pass.
-- Flow through placement in CI with the floorplan, scan, equivalence and
-  early sign-off checks; placed timing met at ss (`runs/place_01.rst`).
-- Scan swap and stitching, the scan shift simulation, the four-state run
-  after reset, the clock insertion and skew report, routing, fill and GDS,
-  and a whole sign-off run.
+  counterexample or deadlock when a fault is switched in.
+- RTL freeze at `1116322`, with DR-26, DR-29, DR-30 and DR-31 fixed. The
+  bench passes its 12 runs in Verilator, from random start states and in the
+  four-state simulator; coverage and mutants pass (two survivors listed
+  below).
+- CI: the function checks, the bench in the four-state simulator, the flow
+  through placement, the floorplan and scan check and its bad case,
+  equivalence of the placed netlist and the early sign-off.
+- Layout: units fenced to their bands, the clock tree and the post-route ECO
+  (`runs/route_03.rst`); routing, fill, GDS and a whole sign-off run; the
+  scan shift simulation, the four-state run and the clock report.
 
 Open:
-- RTL freeze is not declared. Four serious findings of the review of the
-  post-review changes need RTL changes first: DR-26 (stage R's victim guard
-  is not the one the pipeline model checks), DR-29 (victim livelock with one
-  candidate), DR-30 (deadlock with no candidate) and DR-31 (OUT
-  acknowledgments queued behind IN data headers).
-- Clock insertion and skew at ss, clock-pin slew at tt, slew and capacitance
-  after routing, and one DRC marker (`signoff/pending`). The post-route ECO
-  (`FLOW_ECO=1`, `runs/eco_01.rst`) cut the slew misses to 36 but does not
-  yet route reliably, so it is off by default; repairing the scan enable
-  trees after placement (`runs/route_02.rst`, in the flow since `e505670`)
-  cut them to 359. The whole sign-off run judged the layout before both.
-- The cell count is 7% over the requirements' figure at the lowest slot count
-  that holds the workload's 8 streams per pipe (`runs/synth_01.rst`). The
-  locked limits give `cells = 74000`, which misstates the requirements' 37,000.
-- The bench fails in the four-state simulator, where the first lookup of a
-  stream-table word that no fill has written gives an unknown index.
+- Clock insertion delay (4.334 ns) and skew (0.731 ns) at ss against 3.5 and
+  0.7 ns. The slot counters behind their clock gates are the deepest part of
+  the tree, and no tree setting came near 3.5 ns (`runs/route_03.rst`).
+- Slew over 0.75 ns on 4 pins at ss after the post-route ECO.
+- The cell count is 16% over the requirements' figure at the lowest slot
+  count that holds the workload's 8 streams per pipe (`runs/synth_02.rst`).
+  The locked limits give `cells = 74000`, which misstates the requirements'
+  37,000.
+- Surviving mutants: `u_ctl` reads of the counters through the crossing
+  mask stuck at 1 (it differs only in the one cycle in which the
+  specification allows the old value), and the unreset
+  `u_outp.out_crc_valid`, which no port shows.
+- The pipeline model checks the plan's port-0 history, which the RTL builds
+  in another form, and the ERDY of a stream in a cache full of primed IN
+  streams can take up to 1,402 cycles (doc/design_review.rst).
 - The kit-update ECO is not started.
 
 There are no hardened partitions, so no flat timing script across a
@@ -110,8 +119,9 @@ sign-off. `make model` also needs the Debian package `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (CI calls it): the function checks of the sign-off command (lock, design, bench, coverage, mutants), the flow through placement, the floorplan and scan check and its bad case, the equivalence of the placed netlist with the RTL, and the early sign-off on the placed design; about 10 minutes |
-| `make model` | the protocol models, outside CI (about 4 minutes) |
+| `make ci` | the test command (CI calls it): the function checks of the sign-off command (lock, design, bench, coverage, mutants), the bench in the four-state simulator, the flow through placement, the floorplan and scan check and its bad case, the equivalence of the placed netlist with the RTL, and the early sign-off on the placed design; about 10 minutes |
+| `make model` | the protocol models, outside CI (about 5 minutes) |
+| `make sim-bench` | every bench run in the four-state simulator (about 30 s) |
 | `make flow-place`, `make flow-gds` | the flow into `build/flow/`, through placement or to GDS |
 | `make own-checks` | the project's own checks on the layout, each beside the bad case it must reject |
 | `make signoff` | GDS, the project's own checks, then the whole sign-off run (about an hour) |
