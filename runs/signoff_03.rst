@@ -35,9 +35,14 @@ into ``runs/signoff.csv``. ``make own-checks`` ran on the same layout.
 
 The two failures are rows of ``signoff/pending`` that the layout no longer
 needs: every clock item (clock-pin slew at tt 125.16 ps, port skew) and every
-DRC rule now passes. The rows were removed after the run. The layout was not
-judged again with the shorter list, which leaves electrical as the one open
-row of the sign-off command. The antenna check
+DRC rule now passes. The rows were removed after the run (``d1df397``), and
+``signoff run signoff/upe.toml --only clocks,electrical`` on the same layout
+then gave::
+
+    OPEN  electrical   17 of 19 items passed
+    PASS  clocks       22 of 22 items passed
+
+DRC was not run again with the shorter list. The antenna check
 now covers the SRAM inputs through the flow's LEF copies with gate area,
 which the previous run could not check.
 
