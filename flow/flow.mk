@@ -10,7 +10,7 @@ PYTHON ?= python3
 
 # Core size from the cell area of the netlist at RTL freeze, so that the outline stays fixed. Empty takes
 # the netlist's own area.
-FLOW_CELL_AREA ?= 455754.6
+FLOW_CELL_AREA ?= 400623.0
 
 KIT = $(PDK_ROOT)/sky130A/libs.ref
 KIT_SLOW_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
