@@ -9,6 +9,7 @@ SIGNOFF_CONFIG = signoff/upe.toml
 all: flow-place flow-check
 
 include flow/flow.mk
+include flow/kit.mk
 include protocol/model.mk
 include tools/sim.mk
 

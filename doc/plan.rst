@@ -874,6 +874,103 @@ Two margins are designed in for this ECO.
   ``sdfrtp_1``. Replacing all 8,400 flops adds 8,400 x 1.25 = 10,500 um2,
   0.17% of the core. The channels are kept at low cell density for this.
 
+Updated views
+~~~~~~~~~~~~~
+
+``make kit`` applies the update to the installed kit and writes the changed
+views under ``build/kit``. Nothing of the kit is committed. The views are
+the three sign-off Liberty files without the banned cells, the flow's
+technology LEF, its layer RC settings, the three extraction rule files and a
+list of the banned cells (``dont_use.txt``).
+
+The banned cells are found by rules over the cell names of each Liberty
+file, written once in the script:
+
+- a scan flop of drive strength 1 is ``sdf*_1`` or ``sedf*_1``
+- the delay cell is ``dlygate4sd1`` at any drive
+- a four-input AND-OR-invert cell is ``a<groups>oi`` and a four-input
+  OR-AND-invert cell is ``o<groups>ai``, at any drive, where the digits of the
+  groups add up to four (``a2bb2oi`` counts 2 + 2)
+
+The input count that a name gives is held against the input pins of the
+cell in the Liberty, and the script stops if the two disagree. Each of the
+three Liberty files gives the same 36 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - cells per Liberty
+     - cells
+   * - drive-strength-1 scan flops
+     - 11
+     - ``sdfbbn_1``, ``sdfbbp_1``, ``sdfrbp_1``, ``sdfrtn_1``, ``sdfrtp_1``,
+       ``sdfsbp_1``, ``sdfstp_1``, ``sdfxbp_1``, ``sdfxtp_1``,
+       ``sedfxbp_1``, ``sedfxtp_1``
+   * - delay cell
+     - 1
+     - ``dlygate4sd1_1``
+   * - four-input AND-OR-invert
+     - 12
+     - ``a211oi``, ``a22oi``, ``a2bb2oi``, ``a31oi``, each at drives 1, 2
+       and 4
+   * - four-input OR-AND-invert
+     - 12
+     - ``o211ai``, ``o22ai``, ``o2bb2ai``, ``o31ai``, each at drives 1, 2
+       and 4
+
+The 5-input cells of the same families (``a41oi``, ``a2111oi``, ``o311ai``
+and others) and the 3-input ones (``a21boi``, ``o21bai``) stay legal.
+
+The capacitance of a met1 to met4 wire is raised by exactly 1.15 in each
+model that the tools read, and nothing else changes. Resistance, li1, met5
+and the vias keep the kit's values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - values scaled
+   * - technology LEF
+     - ``CAPACITANCE CPERSQDIST`` and ``EDGECAPACITANCE`` of met1 to met4
+   * - layer RC settings
+     - ``set_layer_rc -capacitance`` of met1 to met4. ``set_wire_rc`` takes
+       its values from a layer, so it follows without a change
+   * - extraction rules
+     - the coupling and fringe columns of every table whose wire lies on met1
+       to met4
+
+The extraction rules need a decision. Their layers are numbered from li1,
+so met1 is ``Metal 2`` and met4 is ``Metal 5``. The script takes this order
+from the technology LEF and checks each table's width against that layer's
+minimum width. Every table describes one wire on its own layer (``Metal N``)
+against the ground planes named after it (``OVER``, ``UNDER``, both, or a
+diagonal neighbour above with ``DIAGUNDER``). Each row gives the spacing to
+the neighbouring wire, the coupling and fringe capacitance per unit length,
+and the resistance. We scale both capacitance columns of every table whose
+wire is on met1 to met4, including the met1 to met4 rows over li1 and under
+met5. A table of a li1 or met5 wire stays as it is, even where its plane is
+met1 to met4, because its capacitance is counted per unit length of the li1
+or met5 wire, as in the LEF and the layer RC settings. The ``RESOVER``
+tables hold only resistance (their second and third columns are distances),
+so they are not touched. Each of the three rule files has 1,316 values
+scaled.
+
+The script checks its own output and exits with 1 on any fault: every
+scaled value must be exactly 1.15 times the kit's value, every other line
+must equal the kit's, no banned cell may be left in a Liberty file, each
+banned cell must exist in the kit, and each rule must find a cell.
+``make kit-check-bad`` gives it the kit's layer RC settings in place of the
+updated ones and puts ``sdfxtp_1`` back into the typical Liberty, and
+requires both faults and no other.
+
+Sign-off extracts with the kit's rules unless told otherwise: for sky130hd
+it reads ``$PDK_ROOT/sky130A/libs.tech/openlane/rules.openrcx.sky130A.*.calibre``
+(max at the slow corner, nom at the typical one, min at the fast one). The
+ECO's configuration therefore lists the three corners with ``rcx`` and ``lib``
+set to the updated views. The file names keep ``.max.``, ``.nom.`` and
+``.min.``, which sign-off matches against each corner's RC.
+
 Names fixed for sign-off
 ------------------------
 
