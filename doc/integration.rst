@@ -325,3 +325,41 @@ the block's. The chip's own share is therefore its total budget less the
 block's 3%. With a chip budget of 5%, for example, the chip's grid may drop at most 2% at
 the block's strap ends. The chip should plan with the block's limit, not with
 our estimate, which rests on an estimated cell power.
+
+Hand-off views
+--------------
+
+The views are built from the final database by ``make views``, and from the
+ECO's database by ``make views-eco`` (file list in the README). Each corner's
+timing model and SPEF are written in a session that has only that corner's
+libraries loaded, with the corner's own extraction rules (max RC at ss, nominal
+at tt, min at ff). Each SDC is written from a session with all three corners
+and their parasitics, so its port delays name the register nearest the mean
+clock arrival at every corner. The ECO's views take the updated kit: the
+Liberty without the banned cells, and met1 to met4 capacitance raised by 15%
+in the extraction rules.
+
+The views leave out or simplify the following.
+
+- The SRAMs have a typical view only. Their delays at ss and ff are the
+  typical ones with a 10% derate, so every path through an SRAM in the slow
+  and fast timing models, and in any chip timing with these SPEF files, is an
+  estimate.
+- The timing models are of the functional mode. Scan shift is given only by
+  ``upe_shift.sdc``, and ``scan_in`` and ``scan_out`` have no arcs in the
+  models because ``scan_en`` is held low.
+- The models are written without the block's ``set_driving_cell`` on the
+  inputs, so their arcs follow the input transition that the chip gives. The
+  SDC files keep the ``sky130_fd_sc_hd__buf_2`` driver of the port timing.
+- The models include the block's clock tree, so their clock-to-output arcs
+  and checks count from the ``clk`` pin, and the chip's tree must not
+  balance the block's registers a second time.
+- The LEF abstract blocks every layer that the block uses (met1 to met5) over
+  its whole area, so the chip routes nothing across the block.
+- ``upe.v`` leaves out the cells that have no Liberty view (taps, fill and
+  decap). ``upe_pwr.v`` holds every cell with its supply pins, for LVS at the
+  chip.
+- The SPEF files take via resistance from the flow's layer RC settings and
+  capacitance from the kit's extraction rules. The sign-off's own extraction
+  takes via resistance from the kit's technology data, so the two differ
+  slightly on via-heavy nets.
