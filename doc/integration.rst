@@ -359,7 +359,7 @@ The views leave out or simplify the following.
 - ``upe.v`` leaves out the cells that have no Liberty view (taps, fill and
   decap). ``upe_pwr.v`` holds every cell with its supply pins, for LVS at the
   chip.
-- The SPEF files take via resistance from the flow's layer RC settings and
-  capacitance from the kit's extraction rules. The sign-off's own extraction
-  takes via resistance from the kit's technology data, so the two differ
-  slightly on via-heavy nets.
+- The SPEF files take wire resistance and capacitance from the kit's
+  extraction rules, and the resistance of each cut from the kit's nominal
+  technology LEF, because the flow's technology LEF gives cuts none. This is
+  how the sign-off extracts as well.

@@ -112,7 +112,8 @@ def strip_liberty(source, target):
     for name, (start, end) in cells.items():
         if name in banned:
             kept.append(text[position:start])
-            position = TRAILING_SPACE.match(text, end).end() if TRAILING_SPACE.match(text, end) else end
+            spacing = TRAILING_SPACE.match(text, end)
+            position = spacing.end() if spacing else end
     kept.append(text[position:])
     target.parent.mkdir(parents=True, exist_ok=True)
     target.write_text("".join(kept))

@@ -7,14 +7,15 @@ VIEWS_GDS ?= $(FINAL_GDS)
 VIEWS_MODES ?= func=constraints/upe_func.sdc shift=constraints/upe_shift.sdc
 VIEWS = $(PYTHON) flow/views.py --tool "$(LAYOUT_TCL)" --macro-libs $(SRAM_LIBS) $(VIEWS_MODES:%=--mode %) \
   --jobs $(FLOW_THREADS)
+VIEWS_CUT_LEF = $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 VIEWS_SOURCES = flow/views.py flow/views.tcl $(FLOW_SDC_FILES) $(SRAM_LIBS)
 
 .PHONY: views views-eco
 views: $(VIEWS_GDS) $(VIEWS_SOURCES)
 	$(VIEWS) --db $(VIEWS_DB) --gds $(VIEWS_GDS) --cell-libs $(KIT)/sky130_fd_sc_hd/lib --rules $(RC_RULES) \
-	  --set-rc $(KIT_PLATFORM)/setRC.tcl --out $(VIEWS_DIR) | tee $(VIEWS_DIR).log; exit $${PIPESTATUS[0]}
+	  --cut-lef $(VIEWS_CUT_LEF) --out $(VIEWS_DIR) | tee $(VIEWS_DIR).log; exit $${PIPESTATUS[0]}
 
-# The ECO's views take the updated Liberty, extraction rules and layer RC settings.
+# The ECO's views take the updated Liberty and extraction rules. The update leaves the cuts' resistance alone.
 VIEWS_ECO_DIR ?= build/views-eco
 VIEWS_ECO_DB ?= $(ECO_RESULTS)/6_final.odb
 VIEWS_ECO_GDS ?= $(ECO_RESULTS)/6_final.gds
@@ -22,7 +23,7 @@ VIEWS_ECO_GDS ?= $(ECO_RESULTS)/6_final.gds
 views-eco: $(if $(ECO_RESULTS),$(VIEWS_ECO_GDS)) $(KIT_UPDATE_VIEWS) $(VIEWS_SOURCES)
 	@test -n "$(ECO_RESULTS)" || { echo "ECO_RESULTS names no ECO database"; exit 1; }
 	$(VIEWS) --db $(VIEWS_ECO_DB) --gds $(VIEWS_ECO_GDS) --cell-libs $(KIT_UPDATE_DIR)/lib \
-	  --rules $(KIT_UPDATE_RC_RULES) --set-rc $(KIT_UPDATE_SET_RC) --out $(VIEWS_ECO_DIR) | tee $(VIEWS_ECO_DIR).log; \
+	  --rules $(KIT_UPDATE_RC_RULES) --cut-lef $(VIEWS_CUT_LEF) --out $(VIEWS_ECO_DIR) | tee $(VIEWS_ECO_DIR).log; \
 	  exit $${PIPESTATUS[0]}
 
 # The order check must reject a fast model that took the slow corner's delays, the fault of a session with

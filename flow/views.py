@@ -23,6 +23,16 @@ def run_session(tool, script, log, settings):
     return status, time.time() - start
 
 
+def cut_resistances(lef):
+    """Tcl dict of ohms per cut layer, from a technology LEF that gives them."""
+    text = re.sub(r"#.*", "", Path(lef).read_text())
+    found = re.findall(r"^LAYER\s+(\S+)\s*\n\s*TYPE\s+CUT\s*;(?:(?!^END).)*?^\s*RESISTANCE\s+([\d.eE+-]+)\s*;", text,
+                       re.M | re.S)
+    if not found:
+        raise SystemExit(f"{lef} gives no cut resistance")
+    return " ".join(f"{layer} {ohms}" for layer, ohms in found)
+
+
 def model_sdc(source, target):
     """A copy of the constraints without set_driving_cell, which write_timing_model would count into every arc."""
     target.mkdir(parents=True, exist_ok=True)
@@ -73,7 +83,7 @@ def main():
     parser.add_argument("--cell-libs", help="folder of the standard-cell Liberty files")
     parser.add_argument("--macro-libs", nargs="+", default=[])
     parser.add_argument("--rules", help="extraction rules without .min.calibre and the like")
-    parser.add_argument("--set-rc")
+    parser.add_argument("--cut-lef", help="technology LEF that gives the resistance of each cut")
     parser.add_argument("--mode", action="append", default=[], metavar="NAME=SDC")
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=4)
@@ -81,7 +91,7 @@ def main():
     arguments = parser.parse_args()
     if arguments.check_only:
         return 0 if check_corner_order(Path(arguments.out)) else 1
-    needed = ("tool", "db", "gds", "cell_libs", "rules", "set_rc", "mode")
+    needed = ("tool", "db", "gds", "cell_libs", "rules", "cut_lef", "mode")
     if absent := [name for name in needed if not getattr(arguments, name)]:
         parser.error(f"writing views needs --{', --'.join(name.replace('_', '-') for name in absent)}")
 
@@ -96,7 +106,7 @@ def main():
             for corner in CORNERS}
     modes = dict(entry.split("=", 1) for entry in arguments.mode)
     common = {"UPE_VIEW_DB": str(Path(arguments.db).resolve()), "UPE_VIEW_OUT": str(out),
-              "UPE_VIEW_SET_RC": str(Path(arguments.set_rc).resolve())}
+              "UPE_VIEW_CUTS": cut_resistances(arguments.cut_lef)}
 
     # Sessions of each corner, and the layout views
     first_mode = next(iter(modes))

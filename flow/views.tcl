@@ -26,7 +26,9 @@ if {$step eq "layout"} {
 # clock-to-output delays.
 if {$step eq "corner"} {
   foreach lib $::env(UPE_VIEW_LIBS) { read_liberty $lib }
-  source $::env(UPE_VIEW_SET_RC)
+
+  # The flow's technology LEF gives cuts no resistance, so they take the kit's nominal values, as in sign-off.
+  dict for {layer ohms} $::env(UPE_VIEW_CUTS) { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(UPE_VIEW_RULES)
   write_spef $::env(UPE_VIEW_SPEF)
@@ -37,7 +39,6 @@ if {$step eq "corner"} {
   dict for {corner libs} $::env(UPE_VIEW_CORNERS) {
     foreach lib $libs { read_liberty -corner $corner $lib }
   }
-  source $::env(UPE_VIEW_SET_RC)
   foreach corner $corners { read_spef -corner $corner $::env(UPE_VIEW_OUT)/upe_$corner.spef }
 }
 
