@@ -16,12 +16,14 @@ views: $(VIEWS_GDS) $(VIEWS_SOURCES)
 	  --cut-lef $(VIEWS_CUT_LEF) --out $(VIEWS_DIR) | tee $(VIEWS_DIR).log; exit $${PIPESTATUS[0]}
 
 # The ECO's views take the updated Liberty and extraction rules. The update leaves the cuts' resistance alone.
+# The ECO's database is made by a second make call, so that this file may come before the ECO's own.
 VIEWS_ECO_DIR ?= build/views-eco
 VIEWS_ECO_DB ?= $(ECO_RESULTS)/6_final.odb
 VIEWS_ECO_GDS ?= $(ECO_RESULTS)/6_final.gds
 
-views-eco: $(if $(ECO_RESULTS),$(VIEWS_ECO_GDS)) $(KIT_UPDATE_VIEWS) $(VIEWS_SOURCES)
+views-eco: $(KIT_UPDATE_VIEWS) $(VIEWS_SOURCES)
 	@test -n "$(ECO_RESULTS)" || { echo "ECO_RESULTS names no ECO database"; exit 1; }
+	$(MAKE) --no-print-directory $(VIEWS_ECO_DB) $(VIEWS_ECO_GDS)
 	$(VIEWS) --db $(VIEWS_ECO_DB) --gds $(VIEWS_ECO_GDS) --cell-libs $(KIT_UPDATE_DIR)/lib \
 	  --rules $(KIT_UPDATE_RC_RULES) --cut-lef $(VIEWS_CUT_LEF) --out $(VIEWS_ECO_DIR) | tee $(VIEWS_ECO_DIR).log; \
 	  exit $${PIPESTATUS[0]}

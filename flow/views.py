@@ -128,6 +128,13 @@ def main():
                     for mode, sdc in modes.items()}
         failed = run_all(arguments, script, logs, sessions)
 
+    # The writer names the first corner's library in set_driving_cell, which no session at another corner has.
+    # Without it each corner takes its own buf_2.
+    for mode in modes:
+        sdc = out / f"upe_{mode}.sdc"
+        if sdc.exists():
+            sdc.write_text(re.sub(r"^(set_driving_cell) -library \S+ ", r"\1 ", sdc.read_text(), flags=re.M))
+
     shutil.copyfile(arguments.gds, out / "upe.gds")
     expected = ["upe.gds", "upe.lef", "upe.v", "upe_pwr.v"] + [f"upe_{corner}.{kind}" for corner in CORNERS
                                                               for kind in ("lib", "spef")]
