@@ -892,8 +892,10 @@ file, written once in the script:
   OR-AND-invert cell is ``o<groups>ai``, at any drive, where the digits of the
   groups add up to four (``a2bb2oi`` counts 2 + 2)
 
-The input count that a name gives is held against the input pins of the
-cell in the Liberty, and the script stops if the two disagree. Each of the
+The script holds each rule against the Liberty and stops where they
+disagree: the input count that a name gives must equal the cell's input
+pins, and a cell must match the scan flop rule exactly when it has a
+``test_cell`` group and drive strength 1. Each of the
 three Liberty files gives the same 36 cells.
 
 .. list-table::

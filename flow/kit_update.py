@@ -31,7 +31,8 @@ BANNED = [
     ("four-input OR-AND-invert", four_input(r"o([\db]+)ai_\d+")),
 ]
 
-# The families whose input count the names give, held against the Liberty pins.
+# The families whose input count the names give, held against the Liberty pins. Scan flops are likewise held
+# against the Liberty's test_cell groups.
 GATE_FAMILY = re.compile(r"(?:a([\db]+)oi|o([\db]+)ai)_\d+")
 
 
@@ -90,14 +91,19 @@ def input_pins(group):
 
 def query_banned(text, cells, where):
     banned = {}
+    scan_rule = BANNED[0][1]
     for name, (start, end) in cells.items():
         title = banned_rule(name)
-        family = GATE_FAMILY.fullmatch(name.removeprefix(PREFIX))
+        stem = name.removeprefix(PREFIX)
+        family = GATE_FAMILY.fullmatch(stem)
         if family:
             named = inputs_in_name(family[1] or family[2])
             pins = input_pins(text[start:end])
             if named != pins:
                 raise ValueError(f"{where}: {name} has {pins} input pins, its name says {named}")
+        scan = bool(re.search(r"\btest_cell\s*\(", text[start:end]))
+        if (scan and stem.endswith("_1")) != scan_rule(stem):
+            raise ValueError(f"{where}: the scan flop rule and the cell's test_cell group disagree on {name}")
         if title:
             banned[name] = title
     return banned
