@@ -212,20 +212,27 @@ class Case:
 
 # CASES
 
-OUT_STREAMS = [3, 100, 257, 511, 600, 777, 900, 1023]
-IN_STREAMS = [5, 64, 130, 300, 450, 700, 850, 1000]
+# The engine reports SLOTS_PER_PIPE in STATUS, and the bench loads the slot cases written for that value
+SLOT_COUNTS = range(4, 13)
+
+OUT_STREAMS = [3, 100, 257, 511, 600, 777, 900, 1023, 45, 333, 689, 950]
+IN_STREAMS = [5, 64, 130, 300, 450, 700, 850, 1000, 222, 517, 640, 915]
+
+# Packets per pipe in the workload, enough to fill the bench's measuring window at any slot count
+WORKLOAD_PACKETS = 256
 
 
-def workload():
+def workload(slots):
     case = Case()
-    for round_number in range(32):
-        for position in range(8):
+    rounds = -(-WORKLOAD_PACKETS // slots)
+    for round_number in range(rounds):
+        for position in range(slots):
             case.out(OUT_STREAMS[position], 1024)
-            case.inp(IN_STREAMS[position], 1024, final=(round_number == 31))
+            case.inp(IN_STREAMS[position], 1024, final=(round_number == rounds - 1))
     return case
 
 
-def crc():
+def crc(slots):
     case = Case()
     # bad CRC on the first packet of a burst, and on a middle one
     for stream in (10, 11):
@@ -235,9 +242,9 @@ def crc():
             case.out(stream, 200 + number, bad_crc=(number == 1))
             if number == 1:
                 case.out(stream, 201)
-    # On eight streams, one for each OUT slot: a header repeated while its packet is in flight,
+    # On one stream for each OUT slot: a header repeated while its packet is in flight,
     # a repeat, a wrong number, a later packet while the retry is open, then the resend
-    for stream in range(10, 18):
+    for stream in range(10, 10 + slots):
         case.out(stream, 64)
         case.out(stream, 160 + 16 * (stream - 10), gap=20, duplicate=True)
         expected = case.engine.context(stream).sequence
@@ -284,9 +291,10 @@ def edge():
     return case
 
 
-def slots():
+def slots(slot_count):
+    """Four IN streams more than the pipe has slots, so that some wait for one."""
     case = Case()
-    streams = [200 + offset for offset in range(12)]
+    streams = [200 + offset for offset in range(slot_count + 4)]
     for round_number in range(3):
         for stream in streams:
             case.inp(stream, 512 + 16 * round_number, final=(round_number == 2))
@@ -313,8 +321,8 @@ def thrash():
     return case
 
 
-CASES = {"workload": workload, "crc": crc, "edge": edge, "slots": slots,
-         "backpressure": backpressure, "thrash": thrash}
+CASES = {"edge": edge, "backpressure": backpressure, "thrash": thrash}
+SLOT_CASES = {"workload": workload, "crc": crc, "slots": slots}
 
 
 def main():
@@ -336,6 +344,9 @@ def main():
 
     for name, build in CASES.items():
         build().write(os.path.join(arguments.out, name + ".hex"))
+    for name, build in SLOT_CASES.items():
+        for count in SLOT_COUNTS:
+            build(count).write(os.path.join(arguments.out, "%s_%d.hex" % (name, count)))
 
 
 if __name__ == "__main__":
