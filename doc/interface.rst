@@ -465,7 +465,7 @@ descriptor memory at index {pipe, stream ID}.
 
 A stream is cached when its context is in the engine's context cache (256
 contexts for both pipes together) and active when it holds one of the pipe's
-slots (``SLOTS_PER_PIPE``, 8 in this build). Only an active stream moves
+slots (``SLOTS_PER_PIPE``, 4 in this build). Only an active stream moves
 data. An active stream is busy while a data packet of it is in flight (an OUT
 packet whose CRC-32 result is not yet known, or an IN packet that awaits
 acknowledgment), and idle otherwise. A request for a cached stream that is not

@@ -902,11 +902,13 @@ Names fixed for sign-off
 
 The bench figures become the sign-off goals ``bench_out_mbytes_per_s``,
 ``bench_in_mbytes_per_s``, ``bench_max_switch_cycles`` and
-``bench_max_swap_cycles``. The workload loads both pipes with 8 interleaving
-streams each, drives ``link_rx`` every cycle and holds ``link_tx_ready`` and
-``m_axis_tready`` high, so it measures the engine's capacity, which must
-exceed the link's 1,000 MB/s. The host model acknowledges each IN packet 100
-cycles after it ends.
+``bench_max_swap_cycles``. The workload loads both pipes with
+``SLOTS_PER_PIPE`` interleaving streams each (4 in this build), drives
+``link_rx`` every cycle and holds ``link_tx_ready`` and ``m_axis_tready``
+high, so it measures the engine's capacity, which must exceed the link's
+1,000 MB/s. The host model acknowledges each IN packet 100 cycles after it
+ends. The testbench reads the slot count from ``STATUS``, and every test that
+fills or overfills the slots is sized by it.
 
 Status
 ------
