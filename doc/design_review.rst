@@ -34,7 +34,7 @@ The last column names the bench run (``+test=NAME``), the model run
      - The DMA fabric keeps TID constant for 64 beats or until TLAST, so at
        most one entry fills at a time. A new packet waits for a free entry,
        which is freed at acknowledgment.
-     - ``+test=workload`` with 8 IN streams (``in_mbytes_per_s``),
+     - ``+test=workload`` with ``SLOTS_PER_PIPE`` IN streams (``in_mbytes_per_s``),
        ``+test=slots`` with more IN streams than slots and the buffer full
    * - DR-2
      - The ACK for an OUT data packet was built at stage R, about 60 cycles
@@ -421,3 +421,32 @@ Two weaknesses remain open and are not faults against the specification.
   has just arrived can take up to 1,402 cycles (``+test=cache``), because the
   scheduler's round-robin visits about 250 entries at about 6 cycles each.
   The interface sets no bound on ERDY latency.
+
+Surviving mutants
+-----------------
+
+Two mutants of the sign-off's draw survive the bench, and no port can show
+either of them. Both act only between edges 3 and 4 of a core reset, the
+cycles in which the core logic enters reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - mutant
+     - why no port shows it
+     - nearest test
+   * - ``u_ctl``: the mask that reads the counters as 0 from edge 2 of a
+       core reset stuck at 1
+     - A read whose data is taken on edge 3 returns the count of the cycle
+       before edge 3 instead of 0. A design that counts each event one cycle
+       earlier and samples the counter in the cycle in which the read address
+       is accepted returns the same value for every read, inside and outside
+       a core reset, and the specification allows that design.
+     - ``+test=resets`` (counter reads across a core reset and on its edges
+       2 and 3)
+   * - ``u_outp.out_crc_valid`` without its reset
+     - A CRC-32 result due on edge 3 stays valid until edge 4. Every flop that
+       reads it is then in reset, except the sequence and retry bits of an OUT
+       slot, which the slot loads again before its next use.
+     - ``+test=resets`` (core resets that cut an OUT packet)
