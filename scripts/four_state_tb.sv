@@ -4,6 +4,7 @@ module four_state_tb;
 
   localparam realtime PERIOD = 12.8;
   localparam int CHECK_CYCLES = 300;
+  localparam int SRAM_QUIET_CYCLES = 16;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -132,6 +133,21 @@ module four_state_tb;
     end
   end
 
+  // SRAM CONTROLS
+  // Each macro's input registers are checked at the falling edge, so the
+  // check sees exactly what the macro took on the rising edge. No SRAM may
+  // be selected, or take an unknown select or write enable, from the first
+  // edge until SRAM_QUIET_CYCLES after the reset is released.
+  logic sram_window = 1'b1;
+  int sram_faults = 0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1) begin
+      repeat (SRAM_QUIET_CYCLES) @(posedge clk);
+      sram_window = 1'b0;
+    end
+  end
+
   // The reset is held for 8 cycles unless +no_reset asks for the bad case.
   initial begin
     if (!$test$plusargs("no_reset")) begin
@@ -160,7 +176,34 @@ module four_state_tb;
     repeat (CHECK_CYCLES) @(posedge clk);
     if (unknown_cycles > 0) $error("%0d cycles with an unknown control output after reset", unknown_cycles);
     else $display("no unknown control output in %0d cycles after reset", CHECK_CYCLES);
+    if (sram_faults > 0) $error("%0d SRAM port samples selected or unknown in reset", sram_faults);
+    else $display("no SRAM selected or unknown from the first edge to %0d cycles after reset", SRAM_QUIET_CYCLES);
     $finish;
   end
 
 endmodule
+
+module four_state_sram_check (
+  input logic clk,
+  input logic csb0,
+  input logic web0,
+  input logic csb1
+);
+
+  always @(negedge clk) begin
+    if (four_state_tb.sram_window && ($isunknown({csb0, web0, csb1}) || !csb0 || !csb1)) begin
+      four_state_tb.sram_faults++;
+      if (four_state_tb.sram_faults <= 10) begin
+        $display("SRAM %m took csb0 %b web0 %b csb1 %b at %0.1f ns", csb0, web0, csb1, $realtime);
+      end
+    end
+  end
+
+endmodule
+
+bind sky130_sram_1kbyte_1rw1r_8x1024_8 four_state_sram_check u_four_state_check (
+  .clk (clk0), .csb0 (csb0_reg), .web0 (web0_reg), .csb1 (csb1_reg));
+bind sky130_sram_1kbyte_1rw1r_32x256_8 four_state_sram_check u_four_state_check (
+  .clk (clk0), .csb0 (csb0_reg), .web0 (web0_reg), .csb1 (csb1_reg));
+bind sky130_sram_2kbyte_1rw1r_32x512_8 four_state_sram_check u_four_state_check (
+  .clk (clk0), .csb0 (csb0_reg), .web0 (web0_reg), .csb1 (csb1_reg));
