@@ -1,25 +1,49 @@
 # FOUR-STATE SIMULATION
-# The simulator runs the design from unknown flops through reset and START, and fails on an unknown
-# control output. The second rule holds the resets unknown, which must fail.
+# The simulator runs the design from unknown flops through reset and START. It fails on an unknown control
+# output after reset, and on any SRAM select or write enable that is active or unknown from the first edge to
+# 16 cycles after release. It runs on the RTL and on the placed netlist. The bad case holds the resets
+# unknown and must fail both checks.
 POPPY ?= poppy
 KIT_VERILOG = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 FOUR_STATE_DIR = build/four_state
-FOUR_STATE_FILES = $(abspath rtl/upe_pkg.sv $(filter-out rtl/upe_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
-  $(wildcard macros/*.v) scripts/four_state_tb.sv)
-FOUR_STATE_SIM = $(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY= -v $(KIT_VERILOG)/primitives.v \
-  -v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(FOUR_STATE_FILES) --top four_state_tb
+FOUR_STATE_RTL = $(abspath rtl/upe_pkg.sv $(filter-out rtl/upe_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+FOUR_STATE_NETLIST = $(abspath $(FLOW_DIR)/placed/upe.v)
+FOUR_STATE_BENCH = $(abspath $(wildcard macros/*.v) scripts/four_state_tb.sv)
 
-.PHONY: sim-four-state sim-four-state-bad
+# log name, design files, plusargs
+four_state_sim = mkdir -p $(FOUR_STATE_DIR) && cd $(FOUR_STATE_DIR) && $(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY= \
+  -v $(KIT_VERILOG)/primitives.v -v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(2) $(FOUR_STATE_BENCH) --top four_state_tb \
+  $(3) >$(1).log 2>&1
+
+# log name, design files
+define four_state_good
+	$(call four_state_sim,$(1),$(2)) || { grep -E "^(SRAM|unknown|ERROR)" $(1).log | head -12; exit 1; }
+	grep "no unknown control output" $(FOUR_STATE_DIR)/$(1).log
+	grep "no SRAM selected or unknown" $(FOUR_STATE_DIR)/$(1).log
+endef
+
+define four_state_bad
+	$(call four_state_sim,$(1),$(2),+no_reset); test $$? -eq 1
+	grep -q "cycles with an unknown control output" $(FOUR_STATE_DIR)/$(1).log
+	grep -q "SRAM port samples selected or unknown" $(FOUR_STATE_DIR)/$(1).log
+	@echo "four-state simulation ($(1)) rejects the run without reset"
+endef
+
+.PHONY: sim-four-state sim-four-state-bad sim-four-state-placed sim-four-state-placed-bad
 sim-four-state:
-	mkdir -p $(FOUR_STATE_DIR)
-	cd $(FOUR_STATE_DIR) && $(FOUR_STATE_SIM) >good.log 2>&1 || { tail -5 good.log; exit 1; }
-	grep "no unknown control output" $(FOUR_STATE_DIR)/good.log
+	$(call four_state_good,good,$(FOUR_STATE_RTL))
 
 sim-four-state-bad:
-	mkdir -p $(FOUR_STATE_DIR)
-	cd $(FOUR_STATE_DIR) && $(FOUR_STATE_SIM) +no_reset >bad.log 2>&1; test $$? -eq 1
-	grep -q "cycles with an unknown control output" $(FOUR_STATE_DIR)/bad.log
-	@echo "four-state simulation rejects the run without reset"
+	$(call four_state_bad,bad,$(FOUR_STATE_RTL))
+
+# The placed netlist is taken as it stands in FLOW_DIR and never rebuilt here.
+sim-four-state-placed:
+	@test -f $(FOUR_STATE_NETLIST) || { echo "four-state simulation: no netlist $(FOUR_STATE_NETLIST)"; exit 1; }
+	$(call four_state_good,placed,$(FOUR_STATE_NETLIST))
+
+sim-four-state-placed-bad:
+	@test -f $(FOUR_STATE_NETLIST) || { echo "four-state simulation: no netlist $(FOUR_STATE_NETLIST)"; exit 1; }
+	$(call four_state_bad,placed_bad,$(FOUR_STATE_NETLIST))
 
 # TESTBENCH IN THE FOUR-STATE SIMULATOR
 # Every run of design.json's bench, from the project's root so that the runs find tests/cases. A run fails
