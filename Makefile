@@ -46,6 +46,8 @@ own-checks: flow-gds
 	  "scan shift on a broken chain: $(MAKE) --no-print-directory flow-scan-shift-bad" \
 	  "four-state simulation: $(MAKE) --no-print-directory sim-four-state" \
 	  "four-state simulation without reset: $(MAKE) --no-print-directory sim-four-state-bad" \
+	  "four-state simulation of the placed netlist: $(MAKE) --no-print-directory sim-four-state-placed" \
+	  "four-state simulation of the placed netlist without reset: $(MAKE) --no-print-directory sim-four-state-placed-bad" \
 	  "bench in the four-state simulator: $(MAKE) --no-print-directory sim-bench" \
 	  "clock insertion and skew: $(MAKE) --no-print-directory flow-clock-report" \
 	  "clock report on a lowered limit: $(MAKE) --no-print-directory flow-clock-report-bad"
