@@ -21,69 +21,75 @@ a missing tool fails the target. The runs are outside CI.
      - pass
      - 259,234
      - 732,144
-     - 2.4
+     - 2.9
    * - streams, IN pipe
      - pass
      - 664,100
      - 2,273,014
-     - 11
+     - 14
    * - streams, ERDY sent ahead of the response queue
      - counterexample
-     - about 100
-     - about 150
+     - about 80
+     - about 120
      - under 0.1
    * - streams, primed victim evicted without its ERDY
      - counterexample
-     - about 70
-     - about 90
+     - about 60
+     - about 80
      - under 0.1
    * - pipeline
      - pass
-     - 8,475,621
-     - 27,452,494
-     - 150
+     - 3,203,096
+     - 10,392,693
+     - 85
    * - pipeline, cache full of primed streams (4 streams, miss queue of 2)
      - pass
-     - 643,675
-     - 1,588,075
-     - 28
-   * - pipeline, no history
+     - 435,695
+     - 1,050,528
+     - 27
+   * - pipeline, no fill or victim history
      - counterexample
-     - about 11,000
+     - about 10,000
      - about 12,000
-     - 0.1
+     - 0.2
+   * - pipeline, fills kept for one cycle instead of two
+     - counterexample
+     - about 55,000
+     - about 100,000
+     - 0.8
    * - pipeline, no slot write-back check
      - counterexample
-     - about 40,000
-     - about 70,000
-     - 0.4
+     - about 15,000
+     - about 24,000
+     - 0.3
    * - pipeline, victim valid bit not cleared
      - counterexample
-     - about 18,000
-     - about 25,000
-     - 0.2
+     - about 9,000
+     - about 12,000
+     - 0.1
    * - pipeline, stage R uses the victim's entry
      - counterexample
-     - about 12,000
-     - about 15,000
+     - about 7,000
+     - about 10,000
      - 0.1
    * - pipeline, a stream being written back counts as being fetched (protocol-keeping host only)
      - counterexample
-     - 395,628
-     - 956,338
-     - 21
+     - 256,736
+     - 608,761
+     - 20
    * - pipeline, primed entries never victims (4 streams, miss queue of 2)
      - counterexample (deadlock)
-     - about 9,000
-     - about 16,000
-     - 0.1
+     - about 1,800
+     - about 3,000
+     - under 0.1
 
 A run that stops on a counterexample explores the states on 4 threads in an
 order that varies, so its counts vary from run to run.
 
-The whole target takes about 5 minutes, compilation included. The pipeline
-run is the long one, at 150 to 170 s on a shared machine, which is a little
-over half of its limit.
+The figures are from one run of ``make model`` on the models as they stand,
+which took 5 minutes 11 s, compilation included, on a machine whose 15 cores
+were shared at a load of 20 to 30. The pipeline run is the long one, at 75
+to 106 s in four runs at that load, about a third of its limit.
 
 Message model
 -------------
@@ -143,8 +149,8 @@ Pipeline model
 The pipeline model steps the lookup pipeline one clock at a time: stages T,
 TD, C, CD and R, the stream table, context cache entries with valid,
 in-slot, primed and fresh bits, one slot, the slot write-back register, the
-history, a miss queue, swaps in flight, the fetch and write-back order on
-the context port, an in-order descriptor memory with a latency of 2 cycles,
+port 0 history in the RTL's form, a miss queue, swaps in flight, the fetch
+and write-back order on the context port, an in-order descriptor memory with a latency of 2 cycles,
 and the response queue. In each cycle the host sends a header for any
 stream, a Prime Pipe header or none, and the packet of a busy slot may
 complete.
@@ -160,12 +166,36 @@ scheduler then queues no other ERDY in that cycle. Stage R treats an entry
 that the victim read takes in the same cycle as gone, so the header misses,
 and a miss joins the miss queue unless a fetch of its stream is queued or
 under way. Port 0 writes land at the edge that ends the cycle that makes
-them, and a port 1 read on the same edge sees the write.
+them. The stream tables forward a fill to a read on the same edge. The valid
+bits and the context macros are read on the edge that ends stage C, so they
+see no port 0 event of that cycle, and a context read on the edge of a port
+0 write to its entry is unknown.
+
+Port 0 events behind the header's reads are checked as the RTL checks them
+(hazard 3 of the plan):
+
+- at stage CD, the entry that the context read named is compared with the
+  victim reads of the last and the current cycle, and with a slot write-back
+  that left in the last cycle or waits in the register;
+- at stage CD, the stream is compared with the miss queue, the swaps not yet
+  filled and the fills of the last two cycles (the swap engine's check of
+  pending streams);
+- at stage R, the entry is compared with this cycle's victim read and the
+  write-back register, and the stream with the miss that stage R queued in
+  the cycle before.
+
+A victim read makes the header miss. A write-back makes the answer NRDY with
+the entry primed. A pending stream is answered NRDY and is not queued again,
+and the entry of its fill is primed when it is known.
 
 Two hosts are explored. One sends any request in any cycle on a primed pipe.
 The other keeps the protocol (one request for each stream, and nothing for
 it between NRDY and ERDY), starts with the pipe not primed and sends Prime
 Pipe when it chooses, so data headers can arrive before the Prime.
+
+To keep the state count down, each cycle clears the history that no header
+in the pipeline can still match, and the first host keeps no record of open
+NRDYs, which only the checks of the second host read.
 
 The model runs in two sizes:
 
@@ -237,16 +267,16 @@ Decisions for the specification
 These points were not settled by the specification or the plan. The models
 use the rule given, and each is proposed as specification text.
 
-1. History contents. Proposed text for hazard 3: "The history holds, for each
-   recent cycle, the port 0 event with its stream and index: a fill, a slot
-   write-back or a victim read. At stage R the newest event for the header's
-   stream decides. A victim read makes the header miss. A fill or a
-   write-back means that the context read is out of date, so the header is
-   answered NRDY and its entry is marked primed. A header whose entry has a
-   write-back waiting in the register is answered the same way." Three
-   entries cover the edges from the table read to stage R in the model.
-   With only two the model fails: a header sent 2 cycles before the fill
-   misses and fetches the stream a second time.
+1. History contents. The plan first kept a list of the last port 0 events
+   with stream, index and kind, checked at stage R. The RTL splits the check
+   by what each event can change: victim reads and slot write-backs are
+   matched by index against the entry that the context read named, and
+   fills by stream against the miss queue, the swaps not yet filled and the
+   fills of the two cycles after the table read. The model holds that form,
+   and hazard 3 of the plan now states it. With fills kept for one cycle
+   instead of two, the model fails: a header whose table read came just
+   before the fill misses and fetches the stream a second time, so its
+   context is in two places.
 2. Response queue room. An ERDY is chosen on the flops at the start of the
    cycle and queued behind stage R's response of that cycle, at most one in
    a cycle. Proposed text for hazard 7: "The scheduler queues an ERDY only

@@ -20,6 +20,7 @@ MODEL_RUNS := \
   pipeline:pipeline:-:pass \
   pipeline_primed:pipeline:$(PIPELINE_PRIMED):pass \
   pipeline_no_history:pipeline:NO_HISTORY:fail \
+  pipeline_one_fill_cycle:pipeline:FILL_HISTORY=1:fail \
   pipeline_no_write_back_check:pipeline:NO_WRITE_BACK_CHECK:fail \
   pipeline_no_valid_clear:pipeline:NO_VALID_CLEAR:fail \
   pipeline_no_victim_guard:pipeline:NO_VICTIM_GUARD:fail \

@@ -3,7 +3,7 @@
 const
   STREAMS        : 3;  -- streams of one pipe
   ENTRIES        : 2;  -- context cache entries
-  HISTORY        : 3;  -- port 0 events kept, one a cycle
+  FILL_HISTORY   : 2;  -- cycles of fills kept by the swap engine
   MISS_QUEUE     : 3;  -- 4 in the design, cut down to keep the run short
   SWAPS          : 2;  -- swaps in flight
   RESPONSE_QUEUE : 8;
@@ -12,7 +12,7 @@ const
   FREE_HOST      : true;  -- also explore a host that breaks the protocol
 
   -- Faults, each expected to give a counterexample when set
-  NO_HISTORY          : false;  -- stage R ignores the port 0 history
+  NO_HISTORY          : false;  -- stage R ignores recent fills and the last victim read
   NO_WRITE_BACK_CHECK : false;  -- stage R ignores slot write-backs, waiting or done
   NO_VALID_CLEAR      : false;  -- a victim stays valid until its entry is filled
   NO_VICTIM_GUARD     : false;  -- stage R uses an entry that the victim read takes
@@ -26,11 +26,8 @@ type
   entry_t  : 0..ENTRIES-1;
   data_t   : 0..DATA_MOD-1;
 
-  event_kind_t : enum { FILL, WRITE_BACK, EVICT };
-
-  -- Every field is undefined in a cycle without a port 0 event.
-  event_t : record
-    kind   : event_kind_t;
+  -- Every field is undefined in a cycle without a fill.
+  fill_event_t : record
     stream : stream_t;
     entry  : entry_t;
   end;
@@ -90,7 +87,20 @@ var
   stage_cd     : stage_t;
   stage_r      : stage_t;
 
-  history      : array [0..HISTORY-1] of event_t;  -- 0 is the newest
+  -- Port 0 history as the RTL keeps it. Each is undefined when nothing
+  -- happened in that cycle.
+  fill_history : array [0..FILL_HISTORY-1] of fill_event_t;  -- 0 is the last cycle
+  victim_last  : entry_t;   -- victim read of the last cycle
+  written_last : entry_t;   -- slot write-back that left in the last cycle
+  last_push    : stream_t;  -- miss queued by stage R in the last cycle
+
+  -- Checks made at stage CD and registered into stage R. A victim read
+  -- found there clears the hit of stage R. The write-back flag is undefined
+  -- unless stage R holds a hit, and the pending ones unless it holds a
+  -- request.
+  r_wb_stale      : boolean;
+  r_pending       : boolean;
+  r_pending_entry : entry_t;  -- undefined: no entry known
 
   miss_queue   : array [0..MISS_QUEUE-1] of stream_t;
   miss_count   : 0..MISS_QUEUE;
@@ -124,6 +134,23 @@ begin
     return false;
   end;
   return stage.stream = s;
+end;
+
+-- A var parameter, so that an undefined one is never read
+function holds(stage : stage_t; var s : stream_t) : boolean;
+begin
+  if isundefined(s) | isundefined(stage.stream) then
+    return false;
+  end;
+  return stage.stream = s;
+end;
+
+function cd_hit_on(var k : entry_t) : boolean;
+begin
+  if isundefined(k) | isundefined(stage_cd.stream) then
+    return false;
+  end;
+  return stage_cd.hit & stage_cd.entry = k;
 end;
 
 function is_prime(stage : stage_t) : boolean;
@@ -272,7 +299,10 @@ procedure clock(arriving : stage_t; complete : boolean);
   var
     s           : stream_t;
     hit         : boolean;
-    stale       : boolean;  -- hit named by a port 0 write, so the context read is old
+    cache_ok    : boolean;  -- hit that no victim read has taken
+    stale       : boolean;  -- entry written on port 0 after its context read
+    pending     : boolean;  -- stream queued, being fetched or just filled
+    pushed      : boolean;
     entry       : entry_t;
     data        : data_t;
     k           : entry_t;
@@ -281,7 +311,8 @@ procedure clock(arriving : stage_t; complete : boolean);
     wb_leaves   : boolean;
     evicted     : context_t;  -- slot given up by stage R
     evicted_entry : entry_t;
-    port0       : event_t;  -- event recorded this cycle
+    filled      : fill_event_t;  -- fill of this cycle
+    written     : entry_t;  -- slot write-back of this cycle
     victim      : entry_t;
     victim_read : boolean;
     victim_tag  : stream_t;
@@ -291,19 +322,50 @@ procedure clock(arriving : stage_t; complete : boolean);
     answered    : request_t;
     head        : context_t;
     new_stage   : stage_t;
+    c_read      : stage_t;  -- stage C's read, before this cycle's port 0 write
+    cd_victim_stale : boolean;
+    cd_wb_stale     : boolean;
+    cd_pending      : boolean;
+    cd_pending_entry : entry_t;
     found       : boolean;
+    position    : 0..FILL_HISTORY-1;
   begin
     undefine evicted;
     undefine evicted_entry;
-    undefine port0;
+    undefine filled;
+    undefine written;
+    undefine cd_victim_stale;
+    undefine cd_wb_stale;
+    undefine cd_pending;
+    undefine cd_pending_entry;
     undefine victim;
     undefine victim_tag;
     undefine erdy_entry;
     undefine erdy_tag;
     undefine request;
     responses := 0;
+    pushed := false;
     fill_now := fill_count > 0;
     wb_leaves := !isundefined(wb_stream) & !fill_now;
+
+    -- STAGE C READ
+    -- The valid bits and the context macros are read on the edge that ends
+    -- the cycle, so neither sees a port 0 event of this cycle.
+    c_read := stage_c;
+    if !isundefined(stage_c.stream) then
+      if isundefined(stage_c.entry) then
+        c_read.hit := false;
+      elsif cache[stage_c.entry].valid & !isundefined(cache[stage_c.entry].tag) then
+        c_read.hit := cache[stage_c.entry].tag = stage_c.stream;
+      else
+        c_read.hit := false;
+      end;
+      if c_read.hit then
+        c_read.data := cache[stage_c.entry].data;
+      else
+        undefine c_read.entry;
+      end;
+    end;
 
     -- VICTIM CHOICE
     -- A swap starts only while port 0 has no fill and no write-back waiting.
@@ -340,6 +402,50 @@ procedure clock(arriving : stage_t; complete : boolean);
       end;
     end;
 
+    -- STAGE CD CHECKS
+    -- The valid bit was read before a victim read of stage C's cycle or
+    -- later cleared it, and the context before a slot write-back of that
+    -- cycle or later landed. Both are matched by entry. A fill since the
+    -- table read is matched by stream, together with the miss queue and the
+    -- swaps not yet filled.
+    if !isundefined(stage_cd.stream) then
+      if stage_cd.hit then
+        cd_victim_stale := false;
+        if !NO_HISTORY & !isundefined(victim_last) then
+          cd_victim_stale := victim_last = stage_cd.entry;
+        end;
+        if victim_read then
+          cd_victim_stale := cd_victim_stale | victim = stage_cd.entry;
+        end;
+        cd_wb_stale := false;
+        if !NO_WRITE_BACK_CHECK then
+          if !isundefined(written_last) then
+            cd_wb_stale := written_last = stage_cd.entry;
+          end;
+          cd_wb_stale := cd_wb_stale | slot_write_back(stage_cd.entry);
+        end;
+      end;
+      cd_pending := queued(stage_cd.stream);
+      for k : entry_t do
+        if !isundefined(cache[k].fill_for) then
+          if cache[k].fill_for = stage_cd.stream then
+            cd_pending := true;
+            cd_pending_entry := k;
+          end;
+        end;
+      end;
+      if !NO_HISTORY then
+        for age := 0 to FILL_HISTORY-1 do
+          if !isundefined(fill_history[age].stream) then
+            if fill_history[age].stream = stage_cd.stream then
+              cd_pending := true;
+              cd_pending_entry := fill_history[age].entry;
+            end;
+          end;
+        end;
+      end;
+    end;
+
     -- SCHEDULER
     -- A primed victim sends its ERDY now, whether or not the pipe is
     -- primed. Otherwise an ERDY is chosen on this cycle's flops and queued
@@ -372,48 +478,28 @@ procedure clock(arriving : stage_t; complete : boolean);
         hit := stage_r.hit;
         if hit then
           entry := stage_r.entry;
-          data := stage_r.data;
+          if isundefined(stage_r.data) then
+            undefine data;
+          else
+            data := stage_r.data;
+          end;
         else
           undefine entry;
           undefine data;
         end;
 
-        -- History replaces the SRAM results, oldest event first
+        -- A victim read of this cycle takes the entry too.
+        cache_ok := hit;
+        if cache_ok & victim_read & !NO_VICTIM_GUARD then
+          cache_ok := victim != entry;
+        end;
         stale := false;
-        if !NO_HISTORY then
-          for age := HISTORY-1 to 0 by -1 do
-            if !isundefined(history[age].kind) then
-              if history[age].stream = s then
-                if history[age].kind = EVICT then
-                  hit := false;
-                  stale := false;
-                  undefine entry;
-                  undefine data;
-                elsif history[age].kind = FILL | !NO_WRITE_BACK_CHECK then
-                  hit := true;
-                  stale := true;
-                  entry := history[age].entry;
-                  undefine data;
-                end;
-              end;
-            end;
-          end;
+        if hit then
+          stale := r_wb_stale | (!NO_WRITE_BACK_CHECK & slot_write_back(entry));
         end;
-        if hit & !NO_WRITE_BACK_CHECK then
-          if slot_write_back(entry) then
-            stale := true;
-            undefine data;
-          end;
-        end;
-
-        -- An entry that the victim read takes in this cycle is gone.
-        if hit & victim_read & !NO_VICTIM_GUARD then
-          if entry = victim then
-            hit := false;
-            stale := false;
-            undefine entry;
-            undefine data;
-          end;
+        pending := r_pending;
+        if !isundefined(last_push) then
+          pending := pending | last_push = s;
         end;
 
         if !isundefined(slot_stream) & slot_stream = s then
@@ -428,16 +514,11 @@ procedure clock(arriving : stage_t; complete : boolean);
             slot_busy := true;
           end;
 
-        elsif hit & stale then
-          -- Filled or written back behind the read, answered as not ready
-          nrdy_open[s] := true;
-          cache[entry].primed := true;
-
-        elsif hit then
-          if isundefined(slot_stream)
-             | (!slot_busy & (isundefined(wb_stream) | wb_leaves)) then
+        elsif cache_ok then
+          if !stale & (isundefined(slot_stream)
+             | (!slot_busy & (isundefined(wb_stream) | wb_leaves))) then
             -- Slot load, with the idle stream going to the write-back register
-            assert data = reference[s] "cached context out of date";
+            assert !isundefined(data) & data = reference[s] "cached context out of date";
             if !isundefined(slot_stream) then
               evicted.stream := slot_stream;
               evicted.data := slot_data;
@@ -456,10 +537,17 @@ procedure clock(arriving : stage_t; complete : boolean);
             cache[entry].primed := true;
           end;
 
-        else
-          -- Miss, queued unless a fetch of the stream is queued or under way
+        elsif pending then
+          -- Queued, being fetched or just filled. A known entry is primed.
           nrdy_open[s] := true;
-          found := queued(s) | swapping(s);
+          if !isundefined(r_pending_entry) then
+            cache[r_pending_entry].primed := true;
+          end;
+
+        else
+          -- Miss, queued unless a write-back of the stream counts as a fetch
+          nrdy_open[s] := true;
+          found := false;
           if WRITE_BACK_PENDING then
             found := found | write_back_waiting(s) | write_back_on_port(s);
             if victim_read then
@@ -470,6 +558,7 @@ procedure clock(arriving : stage_t; complete : boolean);
             assert miss_count < MISS_QUEUE "miss queue overflow";
             miss_queue[miss_count] := s;
             miss_count := miss_count + 1;
+            pushed := true;
           end;
         end;
       end;
@@ -529,23 +618,17 @@ procedure clock(arriving : stage_t; complete : boolean);
         end;
       end;
       stream_table[head.stream] := k;
-      port0.kind := FILL;
-      port0.stream := head.stream;
-      port0.entry := k;
+      filled.stream := head.stream;
+      filled.entry := k;
 
     elsif !isundefined(wb_stream) then
       cache[wb_entry].data := wb_data;
-      port0.kind := WRITE_BACK;
-      port0.stream := wb_stream;
-      port0.entry := wb_entry;
+      written := wb_entry;
       undefine wb_stream;
       undefine wb_entry;
       undefine wb_data;
 
     elsif victim_read then
-      port0.kind := EVICT;
-      port0.stream := victim_tag;
-      port0.entry := victim;
       write_back_wait[write_back_count].stream := victim_tag;
       write_back_wait[write_back_count].data := cache[victim].data;
       write_back_count := write_back_count + 1;
@@ -632,32 +715,68 @@ procedure clock(arriving : stage_t; complete : boolean);
     end;
 
     -- HISTORY
-    for age := HISTORY-1 to 1 by -1 do
-      history[age] := history[age-1];
+    position := FILL_HISTORY - 1;
+    while position > 0 do
+      fill_history[position] := fill_history[position-1];
+      position := position - 1;
     end;
-    history[0] := port0;
+    fill_history[0] := filled;
+    if victim_read then
+      victim_last := victim;
+    else
+      undefine victim_last;
+    end;
+    if isundefined(written) then
+      undefine written_last;
+    else
+      written_last := written;
+    end;
+    if pushed then
+      last_push := s;
+    else
+      undefine last_push;
+    end;
 
     -- LOOKUP PIPELINE
-    -- Reads are taken after this cycle's port 0 write, which is the
-    -- same-edge forwarding of both tables.
+    -- The stream tables are read after this cycle's fill, which is their
+    -- same-edge forwarding. A context read on the edge of a port 0 write of
+    -- its entry is unknown.
     stage_r := stage_cd;
-
-    new_stage := stage_c;
-    if !isundefined(stage_c.stream) then
-      if isundefined(stage_c.entry) then
-        new_stage.hit := false;
-      elsif cache[stage_c.entry].valid & !isundefined(cache[stage_c.entry].tag) then
-        new_stage.hit := cache[stage_c.entry].tag = stage_c.stream;
-      else
-        new_stage.hit := false;
-      end;
-      if new_stage.hit then
-        new_stage.data := cache[stage_c.entry].data;
-      else
-        undefine new_stage.entry;
+    undefine r_wb_stale;
+    undefine r_pending;
+    undefine r_pending_entry;
+    if isundefined(cd_victim_stale) then
+    elsif cd_victim_stale then
+      stage_r.hit := false;
+      undefine stage_r.entry;
+      undefine stage_r.data;
+    else
+      r_wb_stale := cd_wb_stale;
+      if cd_wb_stale then
+        undefine stage_r.data;
       end;
     end;
-    stage_cd := new_stage;
+    if !isundefined(cd_pending) then
+      r_pending := cd_pending;
+    end;
+    if !isundefined(cd_pending_entry) then
+      r_pending_entry := cd_pending_entry;
+    end;
+
+    if isundefined(c_read.hit) then
+    elsif c_read.hit then
+      if !isundefined(filled.entry) then
+        if filled.entry = c_read.entry then
+          undefine c_read.data;
+        end;
+      end;
+      if !isundefined(written) then
+        if written = c_read.entry then
+          undefine c_read.data;
+        end;
+      end;
+    end;
+    stage_cd := c_read;
 
     stage_c := stage_td;
 
@@ -670,6 +789,34 @@ procedure clock(arriving : stage_t; complete : boolean);
     stage_td := new_stage;
 
     stage_t1 := arriving;
+
+    -- IDLE STATE
+    -- History that no header will match is cleared, to keep the state
+    -- count down. The older fill is matched only by stage CD, the newer one
+    -- by stages CD and C, and the rest by the stage after them.
+    if !holds(stage_cd, fill_history[FILL_HISTORY-1].stream) then
+      undefine fill_history[FILL_HISTORY-1];
+    end;
+    if !holds(stage_cd, fill_history[0].stream) & !holds(stage_c, fill_history[0].stream) then
+      undefine fill_history[0];
+    end;
+    if !cd_hit_on(victim_last) then
+      undefine victim_last;
+    end;
+    if !cd_hit_on(written_last) then
+      undefine written_last;
+    end;
+    if !holds(stage_r, last_push) then
+      undefine last_push;
+    end;
+
+    -- Only the order checks of the host that keeps the protocol read the
+    -- open NRDYs, so the other host keeps none.
+    if !host_waits then
+      for t : stream_t do
+        nrdy_open[t] := false;
+      end;
+    end;
   end;
 
 ruleset complete : boolean do
@@ -740,7 +887,13 @@ begin
   undefine stage_c;
   undefine stage_cd;
   undefine stage_r;
-  undefine history;
+  undefine fill_history;
+  undefine victim_last;
+  undefine written_last;
+  undefine last_push;
+  undefine r_wb_stale;
+  undefine r_pending;
+  undefine r_pending_entry;
   undefine miss_queue;
   miss_count := 0;
   undefine fetch_wait;
