@@ -197,13 +197,15 @@ pipeline model run by ``make model`` holds the same set.
    at the cost of one NRDY and ERDY exchange for a stream whose slot was given
    up by one of the two headers before it.
 3. A port-0 event that lands after a header's table or context read, while
-   the header is in stages TD to CD, is caught by a history of the last 5
-   port-0 events (stream, index and kind: fill, slot write-back or victim
-   read) checked at stage R. Five entries cover the cycles from the table
-   read to stage R, and the pipeline model shows that three are needed. A
-   victim read behind the header makes it miss. A fill or write-back behind
-   it makes the answer NRDY with the stream primed, so a header never starts
-   a second swap for a stream that was filled behind it.
+   the header is in stages TD to CD, is caught at stages CD and R. Victim
+   reads and slot write-backs are matched by index against the entry that
+   the context read named, from the cycle of that read to stage R. Fills
+   are matched by stream against the miss queue, the swaps not yet filled
+   and the fills of the two cycles after the table read. A victim read
+   behind the header makes it miss. A fill or write-back behind it makes the
+   answer NRDY with the stream primed, so a header never starts a second
+   swap for a stream that was filled behind it. The pipeline model holds
+   this form and fails when fills are kept for one cycle only.
 4. A header whose stream misses is answered NRDY at stage R, and its stream
    joins the miss queue unless it is already queued or being swapped. The
    receive path does not stall on a miss, but ``link_rx_ready`` is low
