@@ -410,17 +410,55 @@ the budget now gives the synthesized figures.
      - ``+test=resets`` (cut packets on ``link_rx``, ``m_axis`` and
        ``s_axis``)
 
-Two weaknesses remain open and are not faults against the specification.
+Weaknesses left at RTL freeze
+-----------------------------
 
-- The pipeline model checks the plan's history of port-0 events. The RTL
-  builds the same check from the fills of the last two cycles in the swap
-  engine, the last slot write-back and victim read in the lookup, and the
-  fetch records. The directed bench cases pass on the RTL, but no proof ties
-  the two forms together.
-- With a cache full of primed IN streams, the ERDY for a stream whose chunk
-  has just arrived can take up to 1,402 cycles (``+test=cache``), because the
-  scheduler's round-robin visits about 250 entries at about 6 cycles each.
-  The interface sets no bound on ERDY latency.
+Three weaknesses were left open at RTL freeze, none a fault against the
+specification. Two now have a covering run, in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-37
+     - The pipeline model checked the plan's history of port 0 events. The
+       RTL builds the same check from the fills of the last two cycles in the
+       swap engine, the last slot write-back and victim read in the lookup,
+       and the swap records. The directed bench cases passed on the RTL, but
+       nothing tied the two forms together.
+     - moderate
+     - The pipeline model now holds the RTL's form, with the valid bits and
+       contexts read on the same edges as in the RTL. It passes, and fails
+       with the fills kept for one cycle instead of two, without the fill and
+       victim history, or without the write-back check.
+     - ``make model`` (pipeline and its fault runs)
+   * - DR-38
+     - Synthesis warns that some SRAM inputs can be unknown in a run from
+       power-up, through the device address register. The four-state
+       simulation shows that every macro takes an unknown select, and the
+       stream tables and context macros an unknown write enable, on the first
+       three clock edges of a power-up reset, before the synchronized reset
+       reaches the core's flops. A write can happen then. From the fourth
+       edge to 16 cycles after release every select and write enable is known
+       and inactive, on the RTL and on the placed netlist.
+     - minor
+     - None. Such a write lands in memory that holds no state yet, because
+       the valid bits and packet entries are flops cleared by the reset. A
+       select gated by the unsynchronized reset would bring back the
+       asynchronous assertion that DR-34 removed. The check fails and is
+       listed as pending.
+     - ``make sim-four-state`` (RTL), ``make sim-four-state-placed`` (placed
+       netlist), each with its bad case (resets held unknown)
+
+One weakness remains open. With a cache full of primed IN streams, the ERDY
+for a stream whose chunk has just arrived can take up to 1,402 cycles
+(``+test=cache``), because the scheduler's round-robin visits about 250
+entries at about 6 cycles each. The interface sets no bound on ERDY latency.
 
 Surviving mutants
 -----------------

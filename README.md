@@ -85,9 +85,12 @@ Open:
   mask stuck at 1 (it differs only in the one cycle in which the
   specification allows the old value), and the unreset
   `u_outp.out_crc_valid`, which no port shows.
-- The pipeline model checks the plan's port-0 history, which the RTL builds
-  in another form, and the ERDY of a stream in a cache full of primed IN
-  streams can take up to 1,402 cycles (doc/design_review.rst).
+- The ERDY of a stream in a cache full of primed IN streams can take up to
+  1,402 cycles (doc/design_review.rst).
+- Every SRAM takes unknown selects on the first three clock edges of a
+  power-up reset, before the synchronized reset reaches the core's flops,
+  so the four-state simulation fails its SRAM check on the RTL and on the
+  placed netlist (DR-38 in doc/design_review.rst, `signoff/pending`).
 - The kit-update ECO is not started.
 
 There are no hardened partitions, so no flat timing script across a
