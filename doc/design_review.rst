@@ -444,8 +444,10 @@ specification. Two now have a covering run, in the table below.
        stream tables and context macros an unknown write enable, on the first
        three clock edges of a power-up reset, before the synchronized reset
        reaches the core's flops. A write can happen then. From the fourth
-       edge to 16 cycles after release every select and write enable is known
-       and inactive, on the RTL and on the placed netlist.
+       edge to 16 cycles after release every select is known and inactive and
+       every write enable is known, on the RTL and on the placed netlist. The
+       packet buffers' port 0 only writes, so its write enable is tied active
+       and its select alone starts a write.
      - minor
      - None. Such a write lands in memory that holds no state yet, because
        the valid bits and packet entries are flops cleared by the reset. A
