@@ -7,7 +7,7 @@ EQCHECK ?= eqcheck
 LAYOUT_TCL = $(LAYPNR) -exit
 
 # Variables that the layout tool reads beside the stock flow's.
-PNR_TOOL_VARIABLES = OPENROAD_EXE=$(LAYPNR) PNR_TOOL=laypnr PNR_SEED=$(FLOW_SEED)
+PNR_TOOL_VARIABLES = OPENROAD_EXE=$(LAYPNR) PNR_TOOL=laypnr PNR_SEED=$(FLOW_SEED) UPE_ECO_TOOL_TCL=$(abspath tools/eco.tcl)
 
 # SYNTHESIS
 SYNTH_DIR = $(FLOW_DIR)/synth
