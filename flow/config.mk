@@ -56,6 +56,8 @@ export CTS_BUF_LIST = $(foreach cell,buf_16 buf_12 buf_8 buf_6 buf_4 clkbuf_16 c
   clkinv_4 inv_16 inv_12 inv_8 inv_6 inv_4,sky130_fd_sc_hd__$(cell))
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(UPE_HOOKS)/post_cts.tcl
+# On the same layout, sign-off read hold up to 0.11 ns below the flow's final figure, and 15% more wire
+# capacitance took up to 0.012 ns more, so the margin stays at 0.15 ns.
 export HOLD_SLACK_MARGIN = 0.15
 
 # ROUTING
@@ -73,4 +75,7 @@ export UPE_ECO_CAP_MARGIN = 20
 export UPE_ECO_CLOCK_SLEW = 0.25
 export UPE_ECO_MAX_SLEW = 0.75
 export UPE_ECO_ROUNDS = 3
-export UPE_ECO_SETUP_MARGIN = 0.4
+export UPE_ECO_SLEW_ROUNDS = 3
+# Sign-off read setup at ss 0.09 ns below the flow's final figure at 4 slots (+0.258 against +0.35 ns), and the
+# last routing takes about 0.05 ns, so the repair aims at 0.5 ns to keep the 0.3 ns for the kit update.
+export UPE_ECO_SETUP_MARGIN = 0.5

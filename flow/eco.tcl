@@ -21,12 +21,110 @@ proc extract_and_report {spef report} {
   tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 }
 
+# TOOL SETTINGS
+# The hold repair and the length bound of rerouted nets take the layout tool's own options from a script in
+# tools/ where UPE_ECO_TOOL_TCL names one. Without it the plain commands run and nets are not bounded.
+proc repair_hold {} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
+proc bound_route {net length} {}
+if {[info exists ::env(UPE_ECO_TOOL_TCL)] && $::env(UPE_ECO_TOOL_TCL) ne ""} {
+  source $::env(UPE_ECO_TOOL_TCL)
+}
+
+# The kit update bans the delay cell dlygate4sd1, so hold repair leaves it out.
+set_dont_use [get_lib_cells */sky130_fd_sc_hd__dlygate4sd1_1]
+
+# Nets of the pins that the last report gives over the slew limit.
+proc slew_violator_nets {block} {
+  tee -variable text {report_check_types -max_slew -violators}
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet [list $name]]
+    if {[llength $pin]} {
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
 proc cell_places {block} {
   set places [dict create]
   foreach inst [$block getInsts] {
     dict set places [$inst getName] [list [$inst getMaster] {*}[$inst getLocation] [$inst getPlacementStatus]]
   }
   return $places
+}
+
+# Every other cell is locked while the placer runs, so routed wires stay where they are.
+proc legalize_changes {block before} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  source $::env(UPE_HOOKS)/pad_tie_cells.tcl
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Nets of new, moved and resized cells, and the extra nets given, lose their wires and are routed again.
+# Each is held to twice its pin box, or that and 100 um, whichever is longer, so that it goes first through
+# the crowded middle of the die. Unbounded, new nets of 0.1 mm between their pins were routed over 2 mm round
+# it and broke the slew limit in every round.
+proc route_changes {block before extra_nets} {
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set moved 1
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master x y
+      set moved [expr {$master ne [$inst getMaster] || [list $x $y] ne [$inst getLocation]}]
+    }
+    if {$moved} {
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net $extra_nets {
+    dict set touched [$net getName] $net
+  }
+  set microns [expr {double([$block getDbUnitsPerMicron])}]
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set box [$net getTermBBox]
+    set span [expr {([$box dx] + [$box dy]) / $microns}]
+    bound_route $net [format %.1f [expr {max(2 * $span, $span + 100)}]]
+  }
+  puts "nets rerouted: [dict size $touched]"
+
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+  if {[check_antennas]} {
+    repair_antennas -ratio_margin 30
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.rpt
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
 }
 
 # Each round repairs on the wires that the round before routed.
@@ -138,65 +236,36 @@ for {set round 1} {$round <= $::env(UPE_ECO_ROUNDS)} {incr round} {
   # repaired again to the margin kept for the kit update, and hold to the flow's margin. Hold is judged here
   # on the slow extraction, so the margin also covers the fast corner's shorter wires.
   repair_timing -setup -setup_margin $::env(UPE_ECO_SETUP_MARGIN)
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  repair_hold
 
-  # LEGALIZE NEW AND RESIZED CELLS
-  # Every other cell is locked while the placer runs, so routed wires stay where they are.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  source $::env(UPE_HOOKS)/pad_tie_cells.tcl
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  # LEGALIZE AND ROUTE
+  legalize_changes $block $before
+  route_changes $block $before $split_nets
+}
 
-  # WIRES OF TOUCHED NETS
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set moved 1
-    if {[dict exists $before $name]} {
-      lassign [dict get $before $name] master x y
-      set moved [expr {$master ne [$inst getMaster] || [list $x $y] ne [$inst getLocation]}]
-    }
-    if {$moved} {
-      foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          dict set touched [$net getName] $net
-        }
-      }
-    }
+# SLEW AND HOLD AFTER THE LAST ROUND
+# The nets that the last round's routing left over the slew limit lose their wires and are routed again, and
+# the repair buffers those that still miss. Routing can also take a little hold slack from ends that the
+# repair left at the margin. Both are repaired in up to UPE_ECO_SLEW_ROUNDS more rounds.
+for {set round 1} {$round <= $::env(UPE_ECO_SLEW_ROUNDS)} {incr round} {
+  extract_and_report $spef $report
+  set slow_nets [slew_violator_nets $block]
+  set hold [sta::worst_slack -min]
+  puts "nets over the slew limit: [llength $slow_nets], worst hold slack [format %.3f $hold] ns"
+  if {![llength $slow_nets] && $hold >= $::env(HOLD_SLACK_MARGIN)} {
+    break
   }
-  foreach net $split_nets {
-    dict set touched [$net getName] $net
-  }
-  foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "nets rerouted: [dict size $touched]"
-
-  # ROUTING
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
-  if {[check_antennas]} {
-    repair_antennas -ratio_margin 30
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
-  }
-  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.rpt
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
+  set before [cell_places $block]
+  remove_fillers
+  global_route -start_incremental
+  set test_ports [get_ports {scan_en scan_mode}]
+  unset_case_analysis $test_ports
+  repair_design -slew_margin $::env(UPE_ECO_SLEW_MARGIN) -cap_margin $::env(UPE_ECO_CAP_MARGIN)
+  set_case_analysis 0 $test_ports
+  repair_timing -setup -setup_margin $::env(UPE_ECO_SETUP_MARGIN)
+  repair_hold
+  legalize_changes $block $before
+  route_changes $block $before $slow_nets
 }
 
 # RESULT
