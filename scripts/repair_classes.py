@@ -17,7 +17,7 @@ CLOCK_TREE = re.compile(r"^(clkbuf_|clkload|delaybuf_|.*_split\d+$)")
 PORT = re.compile(r"^(input|output)\d+$")
 HOLD = re.compile(r"^hold\d+$")
 SLEW_LOAD = re.compile(r"^(load_slew|max_cap|max_length|wire|fanout)\d+$")
-SETUP = re.compile(r"^(rebuffer|split|clone|remap|place|buffer)\d+")
+SETUP = re.compile(r"^(rebuffer|split|clone|remap)\d+$")
 PREFIX = re.compile(r"^(load_slew|max_cap|max_length|[a-z]+)")
 
 CLASSES = [
