@@ -1,5 +1,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
+
+# CONSTRAINTS ON THE TREE AS IT STANDS
+# Port delays count from the mean clock arrival, which the router has moved since the tree was built, so the
+# constraints are read again here, as sign-off reads them.
+set ::clock_tree_built 1
+source $::env(UPE_SDC)
 set_propagated_clock [all_clocks]
 source $::env(UPE_HOOKS)/pre_global_route.tcl
 set block [ord::get_db_block]
@@ -80,8 +86,8 @@ proc legalize_changes {block before} {
 }
 
 # Nets of new, moved and resized cells, and the extra nets given, lose their wires and are routed again.
-# Each is held to twice its pin box, or that and 100 um, whichever is longer, so that it goes first through
-# the crowded middle of the die. Unbounded, new nets of 0.1 mm between their pins were routed over 2 mm round
+# Each is bounded to twice the half perimeter of its pins, or that plus 100 um where longer, so that it goes
+# first through the crowded middle of the die. Unbounded, new nets of 0.1 mm between their pins were routed over 2 mm round
 # it and broke the slew limit in every round.
 proc route_changes {block before extra_nets} {
   set touched [dict create]
@@ -125,6 +131,7 @@ proc route_changes {block before extra_nets} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
+  return [dict size $touched]
 }
 
 # Each round repairs on the wires that the round before routed.
@@ -246,13 +253,15 @@ for {set round 1} {$round <= $::env(UPE_ECO_ROUNDS)} {incr round} {
 # SLEW AND HOLD AFTER THE LAST ROUND
 # The nets that the last round's routing left over the slew limit lose their wires and are routed again, and
 # the repair buffers those that still miss. Routing can also take a little hold slack from ends that the
-# repair left at the margin. Both are repaired in up to UPE_ECO_SLEW_ROUNDS more rounds.
+# repair left at the margin. Both are repaired in up to UPE_ECO_SLEW_ROUNDS more rounds, which end early
+# once a round changes nothing.
+set rerouted -1
 for {set round 1} {$round <= $::env(UPE_ECO_SLEW_ROUNDS)} {incr round} {
   extract_and_report $spef $report
   set slow_nets [slew_violator_nets $block]
   set hold [sta::worst_slack -min]
   puts "nets over the slew limit: [llength $slow_nets], worst hold slack [format %.3f $hold] ns"
-  if {![llength $slow_nets] && $hold >= $::env(HOLD_SLACK_MARGIN)} {
+  if {![llength $slow_nets] && ($hold >= $::env(HOLD_SLACK_MARGIN) || $rerouted == 0)} {
     break
   }
   set before [cell_places $block]
@@ -265,11 +274,12 @@ for {set round 1} {$round <= $::env(UPE_ECO_SLEW_ROUNDS)} {incr round} {
   repair_timing -setup -setup_margin $::env(UPE_ECO_SETUP_MARGIN)
   repair_hold
   legalize_changes $block $before
-  route_changes $block $before $slow_nets
+  set rerouted [route_changes $block $before $slow_nets]
 }
 
 # RESULT
 extract_and_report $spef $report
 tee -file $report -append report_wns
-tee -file $report -append {report_worst_slack -min}
+tee -file $report -append {report_worst_slack -max -digits 3}
+tee -file $report -append {report_worst_slack -min -digits 3}
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
