@@ -87,8 +87,8 @@ proc legalize_changes {block before} {
 
 # Nets of new, moved and resized cells, and the extra nets given, lose their wires and are routed again.
 # Each is bounded to twice the half perimeter of its pins, or that plus 100 um where longer, so that it goes
-# first through the crowded middle of the die. Unbounded, new nets of 0.1 mm between their pins were routed over 2 mm round
-# it and broke the slew limit in every round.
+# first through the crowded middle of the die. Unbounded, new nets of 0.1 mm between their pins were routed
+# over 2 mm round it and broke the slew limit in every round.
 proc route_changes {block before extra_nets} {
   set touched [dict create]
   foreach inst [$block getInsts] {
