@@ -24,7 +24,9 @@ Runs
      - the ECO of this change on the routed database of ``main4``
        (``5_3_fillcell.odb``), with everything before it kept. ``eco3`` ran
        the committed script before its extra rounds learned to stop when idle,
-       so it ran one idle round more. Sign-off ran as
+       so it ran one idle round more. The committed script, run again on the
+       same database, added the same cells and reported setup +0.564 ns and
+       hold +0.124 ns. Sign-off ran as
        ``build/signoff/slack_main4`` and ``slack_eco3`` (``--only
        slack,electrical``).
 
