@@ -9,6 +9,9 @@ LAYOUT_TCL = $(LAYPNR) -exit
 # Variables that the layout tool reads beside the stock flow's.
 PNR_TOOL_VARIABLES = OPENROAD_EXE=$(LAYPNR) PNR_TOOL=laypnr PNR_SEED=$(FLOW_SEED) UPE_ECO_TOOL_TCL=$(abspath tools/eco.tcl)
 
+# Scripts of the layout tool that the flow sources, for make to follow.
+PNR_TOOL_SCRIPTS = tools/eco.tcl
+
 # SYNTHESIS
 SYNTH_DIR = $(FLOW_DIR)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/upe.v
