@@ -88,7 +88,7 @@ $(ROUTED_DB): $(GRT_DB)
 # final report. FLOW_ECO=0 keeps the router's database.
 FLOW_ECO ?= 1
 
-$(ROUTE_DB): $(ROUTED_DB) flow/eco.tcl flow/hooks/pre_global_route.tcl
+$(ROUTE_DB): $(ROUTED_DB) flow/eco.tcl $(PNR_TOOL_SCRIPTS) flow/hooks/pre_global_route.tcl
 	rm -f $@
 	if [ "$(FLOW_ECO)" = 1 ]; then \
 	  $(ORFS) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run && test -f $@; \
