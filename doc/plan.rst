@@ -527,7 +527,9 @@ and 463 rows of 2.72 um). The taps take (6.345 - 2.308) / 60 = 0.067 mm2, about
 54,000 cells, and the utilization comes to
 (0.480 + 0.067 + 2.308) / 6.345 = 45.0%. The die adds a margin of 22 sites
 (10.1 um) east and west and 4 rows (10.9 um) north and south for the pins and
-the strap ends. The positions below are from the core's south-west corner.
+the strap ends. The floorplan generator sizes the core of the frozen netlist
+(400,623 um2 of cells) at 4,963.40 by 1,243.04 um. The positions below are from
+the core's south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -535,22 +537,30 @@ the strap ends. The positions below are from the core's south-west corner.
    * - x (um)
      - region
      - contents
-   * - 0 to 300
+   * - 0 to 260
      - west band
-     - link registers, ``u_rx``, header decode, link transmit output
-   * - 300 to 1,819
-     - lookup cluster
-     - two rows of macros. Between them the lookup pipeline, the slots, stage
-       R (state machines, response builder, response queue) and the
-       scheduler. The swap engine's cache side beside port 0
-   * - 1,819 to 3,382
-     - middle
-     - control, mid-strip pipeline registers, the swap engine's queue.
-       AXI4-Lite pins north, scan pins south
-   * - 3,382 to 4,788
-     - buffer cluster
-     - two rows of packet buffer macros with the buffer control between them
-   * - 4,788 to 5,038
+     - link input registers, ``u_rx``, header decode, clock divider, above
+       ``u_context_0``
+   * - 260 to 400
+     - link transmit
+     - ``u_tx`` and the link output registers
+   * - 400 to 1,611
+     - lookup band
+     - above the four contexts: the lookup pipeline, stage R, the slots, the
+       scheduler, the response queue, the swap engine's cache side and queue,
+       and the packet entry table
+   * - 1,611 to 2,071
+     - control
+     - ``u_ctl`` under the AXI4-Lite pins, the OUT path below it
+   * - 2,071 to 3,070
+     - overlap channel
+     - stream tables south, ``u_packet_0`` and ``u_packet_1`` north, their
+       read capture registers, the mid-strip registers, the clock corridor
+   * - 3,110 to 4,703
+     - buffer band
+     - under the packet row: the write packer, the read side and the CRC
+       of each packet entry. Scan pins south
+   * - 4,713 to 4,963
      - east band
      - ``m_axis``, ``s_axis`` and context port registers, the swap engine's
        port side
@@ -558,145 +568,173 @@ the strap ends. The positions below are from the core's south-west corner.
 Macro rows
 ~~~~~~~~~~
 
-Macros stand in a north row and a south row, 40 um or more from the core edge
-so that port 0 can be routed along the edge. North macros are mirrored (MX)
-and south ones are placed R0, so port 1 of each macro faces the centre
-channel and port 0 faces the die edge.
+Each cluster stands in one row along one edge. The lookup macros stand in the
+south row from the west end, placed R0, and the packet buffers in the north
+row up to the east end, mirrored (MX). Port 1 of every macro faces the middle
+of the strip and port 0 faces the die edge, 40 um or more from the core edge
+so that port 0 can be routed along it.
 
 .. list-table::
    :header-rows: 1
 
-   * - cluster
-     - north row (MX), west to east
-     - south row (R0), west to east
+   * - row
+     - macros, west to east
+     - x (um)
      - width (um)
-   * - lookup
-     - ``u_stream_table_out``, ``u_context_0``, ``u_context_1``
-     - ``u_context_2``, ``u_stream_table_in``, ``u_context_3``
-     - 3 x 479.78 + 2 x 40 = 1,519.3
-   * - buffer
-     - ``u_packet_0``, ``u_packet_1``
-     - ``u_packet_2``, ``u_packet_3``
-     - 2 x 683.1 + 40 = 1,406.2
+   * - south (R0)
+     - ``u_context_0`` to ``u_context_3``, ``u_stream_table_out``,
+       ``u_stream_table_in``
+     - 40.0 to 3,069.9
+     - 4 x 479.78 + 2 x 455.3 + 5 x 40 = 3,029.7
+   * - north (MX)
+     - ``u_packet_0`` to ``u_packet_3``
+     - 2,070.9 to 4,923.4
+     - 4 x 683.1 + 3 x 40 = 2,852.4
 
-The lookup macros stand in three columns of the wider macro's width
-(479.78 um). The north and south macros of a column line up, and each stream
-table faces a context macro. ``u_context_0`` and ``u_context_1`` hold context
-bits 63 to 0 and stand in the north row, which forms each 64-bit beat of the
-context port on one side of the channel. Macros keep 40 um apart, and each gap
-holds tapped rows. Most port-1 address pins lie on a macro's
-east side near its die-edge end, and the others near its east corners. The
-address drivers are therefore placed in the gap east of each macro, and the
-wires to them are counted in that gap.
+The two rows are 5,882 um long together, so in a core of 4,963 um with 40 um
+at each end they must overlap by at least 999 um. The overlap lies in the
+middle of the strip. The tall stream tables take it, because their port 0
+carries only the swap fills (21 nets each), while a context's port 0 carries
+78. The stream tables then sit next to each other at about 2.3 mm from the
+header decode, and the contexts stay within about 2 mm of the link transmit
+output, which stage R loads. Macros keep 40 um apart, and each gap holds
+tapped rows. Most port-1 address pins lie on a macro's east side, so the
+address drivers are placed in the gap east of each macro.
+
+The read capture registers of every macro are left out of the unit bands, so
+that global placement puts each beside its port-1 data pins. Read data come
+after the falling edge and no logic stands between the pins and the capture
+registers. Port 0 has a full cycle.
 
 Channels and routing capacity
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each channel is the core height less the two 40 um edge strips and the two
-macros of its column.
-
-- Stream table over context macro (lookup columns 1 and 2):
-  1,259.4 - 80 - 446.5 - 397.5 = 335.4 um.
-- Context over context macro (lookup column 3):
-  1,259.4 - 80 - 2 x 397.5 = 384.4 um.
-- Packet buffer: 1,259.4 - 80 - 2 x 416.5 = 346.3 um.
-
-Placing the macros' top edges on the routing grid can take up to about 7 um
-from a channel on each side.
-
 Horizontal layers are met1, met3 and met5, and vertical ones met2 and met4.
 Met5 carries the grid and the macros block met1 to met4, so a signal that
-crosses a cluster runs on met1 or met3 in the channel or in one of the two
-40 um edge strips. The met1 pitch is 0.34 um and met3's 0.68 um. A cell row of
-2.72 um holds 8 met1 tracks. The two next to the 0.48 um rails are blocked,
-which leaves 6 in 8 free. The router's default layer adjustment of 20%
-comes on top of the counts below.
+crosses a vertical cut runs on met1 or met3 in a span that no macro covers.
+The met3 pitch is 0.68 um, and met1's 0.34 um gives 8 tracks in a 2.72 um row,
+of which the two next to the rails are blocked. The router keeps back 30% of
+met1 and 10% of met3 (layer adjustments before global routing), so a span of
+height h holds h x (6 / 8 / 0.34 x 0.7 + 1 / 0.68 x 0.9) = 2.87 h tracks. The
+floorplan generator writes these spans and track counts for one cut through
+the middle of each macro into ``floorplan.json``.
 
 .. list-table::
    :header-rows: 1
 
-   * - cross-section
-     - width (um)
-     - met3 tracks
-     - met1 tracks free of rails
-     - nets crossing
-     - share of met1 and met3
-   * - west band, east edge (x = 300)
-     - 1,259.4
-     - 1,852
-     - 2,778
-     - about 530
-     - 11%
-   * - lookup channel, columns 1 and 2
-     - 335.4
-     - 493
-     - 739
-     - about 580
-     - 47%
-   * - lookup channel, column 3
-     - 384.4
-     - 565
-     - 847
-     - about 580
-     - 41%
-   * - middle region
-     - 1,259.4
-     - 1,852
-     - 2,778
-     - about 590
-     - 13%
-   * - buffer channel
-     - 346.3
-     - 509
-     - 763
-     - about 440
-     - 35%
-   * - buffer edge strip, each side
-     - 40
-     - 58
-     - 88
-     - about 85
-     - 58%
+   * - cut
+     - spans (um from the core's south edge)
+     - tracks
+   * - through a context
+     - 0 to 40.9 (port 0 strip), 438.4 to 1,243.0
+     - 117 + 2,307 = 2,424
+   * - through the overlap (stream table under a packet buffer)
+     - 0 to 40.3, 486.7 to 780.9 (channel), 1,197.4 to 1,243.0
+     - 115 + 843 + 130 = 1,088
+   * - through ``u_packet_1`` to ``u_packet_3``, east of the lookup row
+     - 0 to 780.9, 1,197.4 to 1,243.0 (port 0 strip)
+     - 2,239 + 130 = 2,369
 
-The lookup channel carries these groups, counted at its narrowest point:
+The nets that cross each cut come from the unit ports and the bands above.
+Groups are counted where they cross, from the module ports of the frozen RTL:
+
+- OUT payload from ``u_rx`` to the OUT aligner (data 128, byte enables 16,
+  count 5, first, last, end, valid, advance): 154 at every cut.
+- IN payload from the buffer read side to ``u_tx`` (data 128, byte enables
+  16, index 7, tag, last, valid) and its read commands (start 4, rewind 9,
+  done 1): 168 west of the buffer band. The capture registers of
+  ``u_packet_0`` and ``u_packet_1`` send 64 more east through the channel.
+- Context port between the swap engine's queue and the east band (request
+  79, response 78): 157 east of the lookup band's middle.
+- Packet entry table updates and read-side lookups (stream 10, length 11,
+  entry 3, states 16, claims and frees 8, start length 11, entry 3): 62
+  between the lookup and buffer bands.
+- Stage R decisions to the OUT aligner (20) and CRC-32 results back (6): 26
+  east of the lookup band.
+- Stream table access (address 11 from the header decode, slot index 9 to
+  the contexts, fills of both tables 38): 20 to 58.
+- Headers to the lookup pipeline (33) and responses to ``u_tx`` (102, with
+  the rest of the queue handshake): 139 at the west band's edge.
+- Control (configuration 18, counter events 8, status 3, enable 1): 30 west
+  of the control block, 5 east of it.
 
 .. list-table::
    :header-rows: 1
 
-   * - group
-     - nets
-   * - OUT payload east (data 128, byte enables 16, last, valid, CRC result)
-       and its ready
-     - 148
-   * - IN payload west from the buffer (data 128, byte enables 16, last,
-       valid) and its read request (entry 3, beat 6, enable)
-     - 156
-   * - context port beats between the cache side and the east band (request
-       78, response 77, two readies)
-     - 157
-   * - stage R decisions to the OUT aligner (20) and CRC-32 results back (6)
-     - 26
-   * - packet entry completions (25), claims and frees (8)
-     - 33
-   * - miss queue and fill handshakes with the swap engine's queue
-     - about 30
-   * - control (configuration 18, counter events 8, status 3)
-     - 29
-   * - total
-     - about 580
+   * - cut
+     - x (um)
+     - planned nets
+     - tracks
+     - share
+   * - ``u_context_0``
+     - 280
+     - 154 + 168 + 139 + 20 + 30 = 511
+     - 2,424
+     - 21%
+   * - ``u_context_1``
+     - 800
+     - 154 + 168 + 20 + 30 = 372, and the lookup band's own wiring
+     - 2,424
+     - 15%
+   * - ``u_context_2``
+     - 1,320
+     - 154 + 168 + 157 + 20 + 30 = 529, and the lookup band's own wiring
+     - 2,424
+     - 22%
+   * - ``u_context_3``
+     - 1,839
+     - 154 + 168 + 157 + 62 + 26 + 58 + 30 = 655
+     - 2,424
+     - 27%
+   * - ``u_stream_table_out``, ``u_packet_0``
+     - 2,347, 2,413
+     - 154 + 232 + 157 + 62 + 26 + 40 + 5 = 676, and port 0 of the two
+       macros (69)
+     - 1,088
+     - 69%
+   * - ``u_stream_table_in``
+     - 2,842
+     - 154 + 232 + 157 + 62 + 26 + 20 + 5 = 656, and port 0 (69)
+     - 1,088
+     - 67%
+   * - ``u_packet_1``
+     - 3,136
+     - 154 + 168 + 157 + 62 + 26 + 5 = 572
+     - 2,369
+     - 24%
+   * - ``u_packet_2``
+     - 3,859
+     - 154 + 64 + 157 + 26 + 5 = 406, and the buffer band's own wiring
+     - 2,369
+     - 17%
+   * - ``u_packet_3``
+     - 4,582
+     - 154 + 32 + 157 + 26 = 369
+     - 2,369
+     - 16%
 
-The buffer channel carries the OUT payload (148), the read data of the east
-pair of packet macros with their read request (74), the context port (157),
-the aligner decisions (20) and the packet completions and frees (33). Each
-buffer edge strip carries the write side of its row (data 64, masks 8,
-address 9, selects 4). The west band's east edge carries the two payloads,
-the response headers (101) and the received headers (97).
+Every cut has at least 30% of its tracks to spare. The overlap is the
+binding cut, and its channel alone (843 tracks) would be 80% full, so the
+through nets also take the two edge strips, where port 0 leaves about 170
+tracks free. Three placement rules keep it so:
 
-The count assumes that the packet entry table (stream, length and age of each
-entry, 240 bits) is placed beside stage R, which reads all of it. Only
-completions, claims and frees then cross the strip. Left beside the buffer it
-would add about 210 nets to the lookup channel. Global routing confirms these
-counts on the congestion map.
+- No unit band covers the overlap, and soft placement blockages 40 um wide
+  at both ends of its channel keep cells away from where nets enter it.
+- The packet entry table (240 register outputs that the scheduler reads
+  every cycle) is fenced with the scheduler in the lookup band, so that only
+  its updates (62) cross the overlap. Left in the buffer band it would add
+  about 180 nets there.
+- The swap engine's queue is fenced with its cache side in the lookup band,
+  and only the context port beats (157) cross the overlap.
+
+The clock corridor, kept free of macros along the whole strip for the clock
+trunk, is y = 571.5 to 671.5 um from the core's south edge (the centre line,
+50 um to each side). It lies inside the overlap channel with 85 um to the
+stream tables and 109 um to the packet buffers, and well inside the open
+space elsewhere. The floorplan generator writes it as ``clock_corridor_um``
+in core coordinates. ``make flow-cuts`` counts the nets whose routing guides
+span each cut on the global route result, and fails when a cut uses more than
+80% of its tracks or a span more than all of its own.
 
 Power grid
 ~~~~~~~~~~

@@ -16,21 +16,34 @@ TAP_WIDTH = 0.46
 TAP_DISTANCE = 14.0
 
 # MACRO ROWS
-EDGE_KEEPOUT = 40.0  # macro to core edge, room for port 0 wiring and tapped rows
+EDGE_KEEPOUT = 40.0  # macro to the north or south core edge, room for port 0 wiring and tapped rows
+END_KEEPOUT = 40.0  # macro row to the west or east core edge
 MACRO_GAP = 40.0  # between neighbours in a row
-WEST_BAND = 300.0  # link registers, receive and header decode
-EAST_BAND = 250.0  # DMA and context port registers
 
 # Top edges of the SRAMs sit this far above a multiple of the grid pitch, where their pins routed cleanly.
 TOP_EDGE_PITCH = 6.9
 TOP_EDGE_OFFSET = 0.8
 
-# Instance patterns, in column order from west to east. A wrapper may stand alone or in a generate loop. The north row is mirrored so that port 1 of every
-# macro faces the centre channel. The tall stream tables face context macros across the channel.
-LOOKUP_NORTH = (r"stream_table_out", r"context(_0|\[0\])", r"context(_1|\[1\])")
-LOOKUP_SOUTH = (r"context(_2|\[2\])", r"stream_table_in", r"context(_3|\[3\])")
-BUFFER_NORTH = (r"packet(_0|\[0\])", r"packet(_1|\[1\])")
-BUFFER_SOUTH = (r"packet(_2|\[2\])", r"packet(_3|\[3\])")
+# Instance patterns, in row order from west to east. A wrapper may stand alone or in a generate loop. The lookup
+# macros stand in one south row from the west end, the packet buffers in one north row to the east end, so that
+# the two rows face each other only where they overlap in the middle. The tall stream tables take that overlap,
+# next to the header decode, and the contexts stay near the link transmit output.
+LOOKUP_ROW = (r"context(_0|\[0\])", r"context(_1|\[1\])", r"context(_2|\[2\])", r"context(_3|\[3\])",
+              r"stream_table_out", r"stream_table_in")
+BUFFER_ROW = (r"packet(_0|\[0\])", r"packet(_1|\[1\])", r"packet(_2|\[2\])", r"packet(_3|\[3\])")
+
+# CLOCK CORRIDOR
+# A macro-free band about the centre line of the whole strip, kept for the clock trunk.
+CORRIDOR_HEIGHT = 100.0
+CORRIDOR_MARGIN = 20.0  # least distance from the corridor to a macro
+
+# ROUTING CAPACITY
+# Horizontal tracks per um of height once the rails and the router's layer adjustments are taken off.
+MET1_PITCH = 0.34
+MET3_PITCH = 0.68
+MET1_FREE = 6 / 8  # two of the eight tracks in a row lie next to the rails
+MET1_ADJUSTMENT = 0.3
+MET3_ADJUSTMENT = 0.1
 
 
 def snap(value, step, origin=0.0, up=False):
@@ -120,34 +133,43 @@ def main():
         top = snap(core_uy - EDGE_KEEPOUT - TOP_EDGE_OFFSET, TOP_EDGE_PITCH) + TOP_EDGE_OFFSET
         return round(top - height, 4)
 
-    lookup_x = snap(core_lx + WEST_BAND, SITE_WIDTH, up=True)
-    buffer_width = max(row_width(macros, sizes, BUFFER_NORTH), row_width(macros, sizes, BUFFER_SOUTH))
-    buffer_x = snap(core_ux - EAST_BAND - buffer_width, SITE_WIDTH)
-
-    # Columns line up across the channel, so each column takes the wider of its two macros.
-    lookup_columns = []
-    x = lookup_x
-    for north, south in zip(LOOKUP_NORTH, LOOKUP_SOUTH):
-        lookup_columns.append(x)
-        width = max(sizes[macros[find_macro(macros, key)]][0] for key in (north, south))
-        x = snap(x + width + MACRO_GAP, SITE_WIDTH, up=True)
-
-    placed = []
-    for index, (north, south) in enumerate(zip(LOOKUP_NORTH, LOOKUP_SOUTH)):
-        placed += place_row(macros, sizes, [north], lookup_columns[index], north_y, "MX")
-        placed += place_row(macros, sizes, [south], lookup_columns[index], south_y, "R0")
-    placed += place_row(macros, sizes, BUFFER_NORTH, buffer_x, north_y, "MX")
-    placed += place_row(macros, sizes, BUFFER_SOUTH, buffer_x, south_y, "R0")
-
-    channel = min(entry["y"] for entry in placed if entry["orientation"] == "MX") - max(
-        entry["y"] + entry["height"] for entry in placed if entry["orientation"] == "R0")
-    lookup_end = max(entry["x"] + entry["width"] for entry in placed if entry["key"] in LOOKUP_NORTH + LOOKUP_SOUTH)
-    if channel <= 0 or lookup_end + MACRO_GAP > buffer_x:
-        raise SystemExit(f"the macro rows do not fit a core of {core_width} x {core_height} um")
+    lookup_x = snap(core_lx + END_KEEPOUT, SITE_WIDTH, up=True)
+    buffer_x = snap(core_ux - END_KEEPOUT - row_width(macros, sizes, BUFFER_ROW), SITE_WIDTH)
+    placed = place_row(macros, sizes, LOOKUP_ROW, lookup_x, south_y, "R0")
+    placed += place_row(macros, sizes, BUFFER_ROW, buffer_x, north_y, "MX")
 
     unplaced = sorted(set(macros) - {entry["instance"] for entry in placed})
     if unplaced:
         raise SystemExit(f"macros without a place: {unplaced}")
+    lookup_end = max(entry["x"] + entry["width"] for entry in placed if entry["orientation"] == "R0")
+    if lookup_end > core_ux - END_KEEPOUT or buffer_x < core_lx + END_KEEPOUT:
+        raise SystemExit(f"the macro rows do not fit a core of {core_width} x {core_height} um")
+
+    # Corridor in core coordinates, centred between the core's south and north edges.
+    south_top = max(entry["y"] + entry["height"] for entry in placed if entry["orientation"] == "R0")
+    north_bottom = min(entry["y"] for entry in placed if entry["orientation"] == "MX")
+    corridor = (round(core_height / 2 - CORRIDOR_HEIGHT / 2, 3), round(core_height / 2 + CORRIDOR_HEIGHT / 2, 3))
+    if corridor[0] + core_ly - CORRIDOR_MARGIN < south_top or corridor[1] + core_ly + CORRIDOR_MARGIN > north_bottom:
+        raise SystemExit(f"no macro-free clock corridor at {corridor} um between {south_top} and {north_bottom}")
+
+    # CUTS
+    # One vertical cut through the middle of each macro. Every horizontal wire that passes it runs on met1 or
+    # met3 in one of the spans that no macro covers.
+    tracks_per_um = (MET1_FREE / MET1_PITCH * (1 - MET1_ADJUSTMENT) + 1 / MET3_PITCH * (1 - MET3_ADJUSTMENT))
+    cuts = []
+    for entry in sorted(placed, key=lambda entry: entry["x"]):
+        x = round(entry["x"] + entry["width"] / 2, 3)
+        covers = sorted((macro["y"], macro["y"] + macro["height"]) for macro in placed
+                        if macro["x"] < x < macro["x"] + macro["width"])
+        spans = []
+        low = core_ly
+        for bottom, top in covers:
+            spans.append((round(low, 3), round(bottom, 3)))
+            low = top
+        spans.append((round(low, 3), round(core_uy, 3)))
+        cuts.append({"name": entry["instance"].split(".")[-2], "x": x,
+                     "macros": [macro["instance"] for macro in placed if macro["x"] < x < macro["x"] + macro["width"]],
+                     "spans": spans, "tracks": [int((top - bottom) * tracks_per_um) for bottom, top in spans]})
 
     # OUTPUT
     out = pathlib.Path(args.out)
@@ -161,8 +183,12 @@ def main():
         "macro_area_um2": round(macro_area, 1),
         "utilization": UTILIZATION,
         "edge_keepout_um": EDGE_KEEPOUT,
+        "end_keepout_um": END_KEEPOUT,
         "macro_gap_um": MACRO_GAP,
+        "clock_corridor_um": list(corridor),
+        "tracks_per_um": round(tracks_per_um, 4),
         "macros": placed,
+        "cuts": cuts,
     }
     (out / "floorplan.json").write_text(json.dumps(summary, indent=2) + "\n")
     (out / "floorplan.mk").write_text(
@@ -172,7 +198,11 @@ def main():
     (out / "floorplan.tcl").write_text("set macro_places {\n  " + "\n  ".join(lines) + "\n}\n")
 
     print(f"core {core_width:.2f} x {core_height:.2f} um, cells {cell_area / 1e6:.3f} mm2, "
-          f"macros {macro_area / 1e6:.3f} mm2, {len(placed)} macros placed")
+          f"macros {macro_area / 1e6:.3f} mm2, {len(placed)} macros placed, clock corridor {corridor[0]:.1f} to "
+          f"{corridor[1]:.1f} um")
+    for cut in cuts:
+        print(f"cut {cut['name']:18s} x {cut['x']:8.1f}  spans " +
+              ", ".join(f"{bottom:.1f}-{top:.1f}" for bottom, top in cut["spans"]) + f"  tracks {cut['tracks']}")
 
 
 if __name__ == "__main__":

@@ -1,63 +1,86 @@
 # UNIT REGIONS
-# Left alone, global placement packs most of the design into one column east of the lookup macros, link
-# registers and port registers included. Fences hold the units that have a fixed home to the floorplan's bands,
-# found by the register names that synthesis keeps, and take their unnamed logic along by connection.
+# Left alone, global placement packs most of the design into one column, link registers and port registers
+# included. Fences hold the units that have a fixed home to the floorplan's bands, found by the register names
+# that synthesis keeps, and take their unnamed logic along by connection.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+set edge [ord::microns_to_dbu $::env(UPE_REGION_EDGE)]
+set gap [ord::microns_to_dbu $::env(UPE_REGION_GAP)]
+set clearance [ord::microns_to_dbu 40]
 
-# Band edges come from the macro rows of the two clusters.
-set lookup_west [$core xMax]
+# Band edges come from the two macro rows: the lookup row along the south edge and the buffer row along the
+# north edge.
+set context_top [$core yMin]
 set lookup_east [$core xMin]
 set buffer_west [$core xMax]
-set buffer_east [$core xMin]
+set buffer_bottom [$core yMax]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
+  if {[string match u_lookup.u_context* [$inst getName]]} {
+    set context_top [expr {max($context_top, [$box yMax])}]
+  }
   if {[string match u_lookup.* [$inst getName]]} {
-    set lookup_west [expr {min($lookup_west, [$box xMin])}]
     set lookup_east [expr {max($lookup_east, [$box xMax])}]
   } elseif {[string match u_inp.* [$inst getName]]} {
     set buffer_west [expr {min($buffer_west, [$box xMin])}]
-    set buffer_east [expr {max($buffer_east, [$box xMax])}]
+    set buffer_bottom [expr {min($buffer_bottom, [$box yMin])}]
   }
 }
-if {$lookup_west >= $lookup_east || $buffer_west >= $buffer_east} {
+if {$context_top == [$core yMin] || $buffer_west == [$core xMax]} {
   error "unit_regions: the lookup or buffer macros were not found"
 }
 
 # BANDS
-# Control takes a block of the middle under the AXI4-Lite pins on the north edge. The rest of the middle stays
-# open to the units that the placer places.
-set control_x [expr {($lookup_east + $buffer_west) / 2}]
-set control_half_width [ord::microns_to_dbu 250]
+# Each band is a box in x and y. The west band holds the link side above the first contexts, the lookup band
+# the stream core above the contexts, the control block sits under the AXI4-Lite pins west of the buffer row,
+# and the buffer and east bands lie under the buffer row east of the lookup row. The strip between the west
+# and lookup bands, the corner under the control block and the channel where the rows overlap stay open to the
+# link transmit side, the OUT path and the mid-strip registers.
+set upper_low [expr {$context_top + $clearance}]
+set upper_high [expr {[$core yMax] - $edge}]
+set lower_low [expr {[$core yMin] + $edge}]
+set lower_high [expr {$buffer_bottom - $clearance}]
+set control_high_x [expr {$buffer_west - [ord::microns_to_dbu 50]}]
+set control_low_x [expr {$control_high_x - [ord::microns_to_dbu 400]}]
+set control_low_y [expr {$upper_high - [ord::microns_to_dbu 300]}]
+set west_high_x [expr {[$core xMin] + [ord::microns_to_dbu 260]}]
+set lookup_low_x [expr {[$core xMin] + [ord::microns_to_dbu 400]}]
+set lookup_high_x [expr {$control_low_x - $gap}]
+set east_low_x [expr {[$core xMax] - [ord::microns_to_dbu 250]}]
+set buffer_low_x [expr {$lookup_east + $clearance}]
 set bands [dict create \
-  west   [list [$core xMin] $lookup_west] \
-  middle [list [expr {$control_x - $control_half_width}] [expr {$control_x + $control_half_width}]] \
-  buffer [list $buffer_west $buffer_east] \
-  east   [list $buffer_east [$core xMax]]]
-set control_depth [ord::microns_to_dbu 400]
+  west    [list [expr {[$core xMin] + $edge}] $upper_low $west_high_x $upper_high] \
+  lookup  [list $lookup_low_x $upper_low $lookup_high_x $upper_high] \
+  control [list $control_low_x $control_low_y $control_high_x $upper_high] \
+  buffer  [list $buffer_low_x $lower_low [expr {$east_low_x - $gap}] $lower_high] \
+  east    [list $east_low_x $lower_low [expr {[$core xMax] - $edge}] $lower_high]]
 
 # MEMBERS
-# Link input, header decode and the clock divider sit at the west edge by the clock pin, control in the middle
-# under its pins, the packet buffer control between its macros, and the DMA and context port registers at the
-# east edge. The lookup pipeline, stage R, the slots and the swap engine are left to the placer, because the
-# lookup channel routes only a few hundred nets across and overflows when it is filled. The link transmit
-# registers follow stage R, whose response reaches them in the same cycle through the empty response queue.
+# Link input, header decode and the clock divider sit at the west edge by the clock pin, control under its
+# pins, the DMA and context port registers at the east edge, and the packet buffer control beside its macros.
+# Stage R, the slots, the scheduler, the response queue and the swap engine's cache side sit above the
+# contexts. The packet entry table, which the scheduler reads in full every cycle, joins them, so that only its
+# updates cross the strip. The read capture registers of every macro stay free, so that each is placed beside
+# its pins.
 set members {
+  free {*.u_context_*.port1_rdata* *.u_stream_table_*.port1_rdata* *.u_packet_*.port1_rdata*}
   west {u_rx.* u_hdr.* u_clocks.*}
-  middle {u_ctl.*}
+  control {u_ctl.*}
   east {u_outp.m_axis_* u_outp.output_skid_* u_outp.hold_* u_outp.east_* u_outp.u_output_gate.* u_outp.u_skid_gate.*
     u_outp.u_hold_gate.* u_outp.u_east_gate.* u_inp.input_* u_inp.s_axis_tready* u_swap.g_port_entry* u_swap.port_*
     u_swap.ctx_rsp_ready*}
+  lookup {u_lookup.* u_slots.* u_sched.* u_rspq.* u_swap.* u_inp.g_entry*.stream_value* u_inp.g_entry*.length_value*
+    u_inp.g_entry*.g_order* u_inp.entry_state*}
   buffer {u_inp.*}
 }
 
 # SEEDS
 # The first band whose patterns match a register takes it, so the east band goes ahead of the buffer band's
 # catch-all.
-set order {west middle east buffer}
+set order {free west control east lookup buffer}
 set labels [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -134,19 +157,14 @@ puts "unit regions: [llength [dict keys [dict filter $labels value free]]] cells
 # A region holds only its own cells, and buffers added later belong to none, so the bands leave a strip free
 # along every core edge (port buffers) and between neighbours. The fences guide global placement only, and
 # post_global_place.tcl removes them before repair and legalization.
-set edge [ord::microns_to_dbu $::env(UPE_REGION_EDGE)]
-set gap [ord::microns_to_dbu $::env(UPE_REGION_GAP)]
+set fenced [lrange $order 1 end]
 set groups [dict create]
-foreach band $order {
-  lassign [dict get $bands $band] x_low x_high
-  set x_low [expr {$x_low == [$core xMin] ? $x_low + $edge : $x_low + $gap / 2}]
-  set x_high [expr {$x_high == [$core xMax] ? $x_high - $edge : $x_high - $gap / 2}]
-  set y_low [expr {$band eq "middle" ? [$core yMax] - $edge - $control_depth : [$core yMin] + $edge}]
+foreach band $fenced {
+  lassign [dict get $bands $band] x_low y_low x_high y_high
   set region [odb::dbRegion_create $block unit_$band]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region $x_low $y_low $x_high [expr {[$core yMax] - $edge}]
+  odb::dbBox_create $region $x_low $y_low $x_high $y_high
   dict set groups $band [odb::dbGroup_create $region unit_$band]
-  dict set bands $band [list $x_low $x_high]
 }
 
 set counts [dict create]
@@ -164,11 +182,12 @@ foreach {inst band} $labels {
   dict set areas $band [expr {[dict get $areas $band] + [$master getWidth] * double([$master getHeight])}]
 }
 
-foreach band $order {
+foreach band $fenced {
   if {![dict exists $counts $band]} {
     error "unit_regions: no cell in the $band band"
   }
-  lassign [dict get $bands $band] x_low x_high
-  puts [format "unit region %-6s %6d cells, %6.0f um2, x %7.1f to %7.1f um" $band [dict get $counts $band] \
-    [expr {[dict get $areas $band] / [ord::microns_to_dbu 1] ** 2}] [ord::dbu_to_microns $x_low] [ord::dbu_to_microns $x_high]]
+  lassign [lmap value [dict get $bands $band] { ord::dbu_to_microns $value }] x_low y_low x_high y_high
+  set area [expr {[dict get $areas $band] / [ord::microns_to_dbu 1] ** 2}]
+  puts [format "unit region %-7s %6d cells, %6.0f um2, x %6.1f to %6.1f, y %6.1f to %6.1f um, %4.1f%% filled" $band \
+    [dict get $counts $band] $area $x_low $x_high $y_low $y_high [expr {100 * $area / (($x_high - $x_low) * ($y_high - $y_low))}]]
 }
