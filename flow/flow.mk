@@ -160,7 +160,7 @@ flow-congestion-picture: $(FLOW_DIR)/placed/upe.def
 	  -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(abspath $(SRAM_LEFS))" \
 	  -rd congestion=$(ORFS_WORK)/reports/sky130hd/upe/base/congestion.rpt -rd out=$(FLOW_DIR)/congestion.png
 
-.PHONY: flow-synth flow-floorplan flow-place flow-check flow-check-bad
+.PHONY: flow-synth flow-floorplan flow-place flow-check flow-check-bad flow-cuts flow-cuts-bad
 flow-synth: $(SYNTH_NETLIST)
 flow-floorplan: $(FLOW_DIR)/floorplan/floorplan.mk
 flow-place: $(FLOW_DIR)/placed/upe.def
@@ -182,6 +182,23 @@ flow-check-bad: $(SRAM_LEFS)
 	grep -q "FAIL .*from the north core edge" $(FLOW_DIR)/check_bad.log
 	grep -q "FAIL link_rx_valid on the east edge" $(FLOW_DIR)/check_bad.log
 	@echo "floorplan check rejects the bad case"
+
+# NETS ACROSS THE CUTS
+# Nets whose routing guides span each cut of the floorplan, against the tracks left there.
+flow-cuts: $(GRT_DB)
+	mkdir -p $(FLOW_DIR)/cuts
+	$(PYTHON) scripts/cut_count.py --floorplan $(FLOW_DIR)/floorplan/floorplan.json --db $(GRT_DB) \
+	  --tool "$(LAYOUT_TCL)" --crossings $(FLOW_DIR)/cuts/crossings.csv | tee $(FLOW_DIR)/cuts/cuts.txt; \
+	  exit $${PIPESTATUS[0]}
+
+# A cut that carries more nets than its tracks allow must fail the count by its own check.
+flow-cuts-bad:
+	mkdir -p $(FLOW_DIR)
+	$(PYTHON) scripts/cut_count.py --floorplan tests/cases/cut_count_bad/floorplan.json \
+	  --crossings tests/cases/cut_count_bad/crossings.csv >$(FLOW_DIR)/cuts_bad.log; test $$? -eq 1
+	grep -q "^FAIL cut u_stream_table_out: 5 nets over 80% of 5 tracks" $(FLOW_DIR)/cuts_bad.log
+	grep -q "^FAIL cut u_stream_table_out span 10.0-12.0 um: 4 nets over all of its 2 tracks" $(FLOW_DIR)/cuts_bad.log
+	@echo "cut count rejects an overfull cut"
 
 # SCAN SHIFT SIMULATION
 flow-scan-shift: $(FLOW_DIR)/placed/upe.def
