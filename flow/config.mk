@@ -36,11 +36,13 @@ export UPE_UNIT_REGIONS = 1
 export UPE_REGION_EDGE = 12
 export UPE_REGION_GAP = 30
 export UPE_REGION_MAX_FANOUT = 40
+export UPE_STREAM_CORE_WIDTH = 1100
 
 # PLACEMENT
-export PLACE_DENSITY = 0.55
-export GPL_TIMING_DRIVEN = 0
-export GPL_ROUTABILITY_DRIVEN = 0
+# At 0.55 the stream core packed into the lookup channel's east end and overflowed on its own wiring.
+export PLACE_DENSITY = 0.40
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_IO_PLACEMENT_TCL = $(UPE_ROOT)/flow/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(UPE_ROOT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(UPE_HOOKS)/post_global_place.tcl
@@ -64,6 +66,8 @@ export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met2
 export PRE_GLOBAL_ROUTE_TCL = $(UPE_HOOKS)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(UPE_HOOKS)/post_global_route.tcl
+# The router still lowered the overflow at the stock limit of 30 congestion iterations.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 25 -verbose
 export SKIP_ANTENNA_REPAIR = 1
 export USE_FILL = 1
 

@@ -20,44 +20,30 @@ foreach inst [$block getInsts] {
 }
 
 # CHANNEL MOUTHS
-# The two rows face each other only where they overlap in x, and every net that crosses the strip there enters
-# that channel at one of its ends. Cells placed at the ends take the tracks that feed it, so a soft blockage of
-# UPE_MOUTH_WIDTH on either side of each end, over the channel's height, keeps global placement away.
+# Every net that enters the lookup channel passes its two ends, and cells placed there take the tracks that
+# the channel is fed by. A soft blockage of UPE_MOUTH_WIDTH on either side of each end, over the channel's
+# height, keeps global placement away from them. The buffer row has no channel.
 set mouth [ord::microns_to_dbu $::env(UPE_MOUTH_WIDTH)]
-set south_east [$core xMin]
-set north_west [$core xMax]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+foreach cluster {u_lookup.*} {
+  set west [$core xMax]
+  set east [$core xMin]
+  set channel_low [$core yMin]
+  set channel_high [$core yMax]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match $cluster [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set west [expr {min($west, [$box xMin])}]
+    set east [expr {max($east, [$box xMax])}]
+    if {[$box yMin] > $middle} {
+      set channel_high [expr {min($channel_high, [$box yMin])}]
+    } else {
+      set channel_low [expr {max($channel_low, [$box yMax])}]
+    }
   }
-  set box [$inst getBBox]
-  if {[$box yMin] > $middle} {
-    set north_west [expr {min($north_west, [$box xMin])}]
-  } else {
-    set south_east [expr {max($south_east, [$box xMax])}]
-  }
-}
-if {$north_west >= $south_east} {
-  error "edge_blockages: the macro rows do not overlap"
-}
-set channel_low [$core yMin]
-set channel_high [$core yMax]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$box xMax] <= $north_west || [$box xMin] >= $south_east} {
-    continue
-  }
-  if {[$box yMin] > $middle} {
-    set channel_high [expr {min($channel_high, [$box yMin])}]
-  } else {
-    set channel_low [expr {max($channel_low, [$box yMax])}]
+  foreach end [list $west $east] {
+    set blockage [odb::dbBlockage_create $block [expr {$end - $mouth}] $channel_low [expr {$end + $mouth}] $channel_high]
+    $blockage setSoft
   }
 }
-foreach end [list $north_west $south_east] {
-  set blockage [odb::dbBlockage_create $block [expr {$end - $mouth}] $channel_low [expr {$end + $mouth}] $channel_high]
-  $blockage setSoft
-}
-puts "channel x [ord::dbu_to_microns $north_west] to [ord::dbu_to_microns $south_east], y [ord::dbu_to_microns $channel_low] to [ord::dbu_to_microns $channel_high] um"

@@ -17,19 +17,20 @@ TAP_DISTANCE = 14.0
 
 # MACRO ROWS
 EDGE_KEEPOUT = 40.0  # macro to the north or south core edge, room for port 0 wiring and tapped rows
-END_KEEPOUT = 40.0  # macro row to the west or east core edge
-MACRO_GAP = 40.0  # between neighbours in a row
+END_KEEPOUT = 40.0  # buffer row to the east core edge
+MACRO_GAP = 60.0  # between neighbours in a row, which carries port 0 wiring to the edge strip
+WEST_BAND = 250.0  # link registers, receive and header decode
 
 # Top edges of the SRAMs sit this far above a multiple of the grid pitch, where their pins routed cleanly.
 TOP_EDGE_PITCH = 6.9
 TOP_EDGE_OFFSET = 0.8
 
-# Instance patterns, in row order from west to east. A wrapper may stand alone or in a generate loop. The lookup
-# macros stand in one south row from the west end, the packet buffers in one north row to the east end, so that
-# the two rows face each other only where they overlap in the middle. The tall stream tables take that overlap,
-# next to the header decode, and the contexts stay near the link transmit output.
-LOOKUP_ROW = (r"context(_0|\[0\])", r"context(_1|\[1\])", r"context(_2|\[2\])", r"context(_3|\[3\])",
-              r"stream_table_out", r"stream_table_in")
+# Instance patterns, west to east. A wrapper may stand alone or in a generate loop. The lookup macros stand in
+# two rows around the stream core, north mirrored, so that port 1 of every macro faces the channel between
+# them, and the tall stream tables face context macros. The packet buffers stand in one north row up to the
+# east end, so that the buffer control and everything that passes it have the full height below them.
+LOOKUP_NORTH = (r"stream_table_out", r"context(_0|\[0\])", r"context(_1|\[1\])")
+LOOKUP_SOUTH = (r"context(_2|\[2\])", r"stream_table_in", r"context(_3|\[3\])")
 BUFFER_ROW = (r"packet(_0|\[0\])", r"packet(_1|\[1\])", r"packet(_2|\[2\])", r"packet(_3|\[3\])")
 
 # CLOCK CORRIDOR
@@ -133,16 +134,30 @@ def main():
         top = snap(core_uy - EDGE_KEEPOUT - TOP_EDGE_OFFSET, TOP_EDGE_PITCH) + TOP_EDGE_OFFSET
         return round(top - height, 4)
 
-    lookup_x = snap(core_lx + END_KEEPOUT, SITE_WIDTH, up=True)
+    lookup_x = snap(core_lx + WEST_BAND, SITE_WIDTH, up=True)
     buffer_x = snap(core_ux - END_KEEPOUT - row_width(macros, sizes, BUFFER_ROW), SITE_WIDTH)
-    placed = place_row(macros, sizes, LOOKUP_ROW, lookup_x, south_y, "R0")
-    placed += place_row(macros, sizes, BUFFER_ROW, buffer_x, north_y, "MX")
+
+    # Columns line up across the channel, so each column takes the wider of its two macros.
+    placed = []
+    x = lookup_x
+    for north, south in zip(LOOKUP_NORTH, LOOKUP_SOUTH):
+        placed += place_row(macros, sizes, [north], x, north_y, "MX")
+        placed += place_row(macros, sizes, [south], x, south_y, "R0")
+        width = max(sizes[macros[find_macro(macros, key)]][0] for key in (north, south))
+        x = snap(x + width + MACRO_GAP, SITE_WIDTH, up=True)
+    lookup_end = x - MACRO_GAP
+
+    # Each macro of the buffer row starts on a site, so the row may grow by a few sites and is moved back.
+    buffer_row = place_row(macros, sizes, BUFFER_ROW, buffer_x, north_y, "MX")
+    excess = buffer_row[-1]["x"] + buffer_row[-1]["width"] - (core_ux - END_KEEPOUT)
+    if excess > 0:
+        buffer_row = place_row(macros, sizes, BUFFER_ROW, buffer_x - snap(excess, SITE_WIDTH, up=True), north_y, "MX")
+    placed += buffer_row
 
     unplaced = sorted(set(macros) - {entry["instance"] for entry in placed})
     if unplaced:
         raise SystemExit(f"macros without a place: {unplaced}")
-    lookup_end = max(entry["x"] + entry["width"] for entry in placed if entry["orientation"] == "R0")
-    if lookup_end > core_ux - END_KEEPOUT or buffer_x < core_lx + END_KEEPOUT:
+    if lookup_end + MACRO_GAP > buffer_x:
         raise SystemExit(f"the macro rows do not fit a core of {core_width} x {core_height} um")
 
     # Corridor in core coordinates, centred between the core's south and north edges.
@@ -153,12 +168,14 @@ def main():
         raise SystemExit(f"no macro-free clock corridor at {corridor} um between {south_top} and {north_bottom}")
 
     # CUTS
-    # One vertical cut through the middle of each macro. Every horizontal wire that passes it runs on met1 or
+    # One vertical cut through the middle of each macro column. Every horizontal wire that passes it runs on met1 or
     # met3 in one of the spans that no macro covers.
     tracks_per_um = (MET1_FREE / MET1_PITCH * (1 - MET1_ADJUSTMENT) + 1 / MET3_PITCH * (1 - MET3_ADJUSTMENT))
     cuts = []
     for entry in sorted(placed, key=lambda entry: entry["x"]):
         x = round(entry["x"] + entry["width"] / 2, 3)
+        if any(entry["x"] < cut["x"] < entry["x"] + entry["width"] for cut in cuts):
+            continue
         covers = sorted((macro["y"], macro["y"] + macro["height"]) for macro in placed
                         if macro["x"] < x < macro["x"] + macro["width"])
         spans = []

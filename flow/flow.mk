@@ -171,8 +171,8 @@ flow-check: $(FLOW_DIR)/placed/upe.def
 	  --config flow/config.mk --lef $(KIT_CELL_LEF) $(SRAM_LEFS) --placed-at-floorplan $(FLOW_DIR)/placed/floorplan.def \
 	  --chain-list $(FLOW_DIR)/placed/scan_chains.txt --chains 8
 
-# The check must reject a placed design with a north macro unmirrored and inside its keep-out, and a link
-# pin on the east edge. Only its own failure counts, not a crash.
+# The check must reject a placed design with a north macro unmirrored and inside its keep-out, a south macro
+# in the clock corridor and a link pin on the east edge. Only its own failure counts, not a crash.
 flow-check-bad: $(SRAM_LEFS)
 	mkdir -p $(FLOW_DIR)
 	$(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad/upe.def \
@@ -180,6 +180,7 @@ flow-check-bad: $(SRAM_LEFS)
 	  >$(FLOW_DIR)/check_bad.log; test $$? -eq 1
 	grep -q "FAIL .*north row has orientation N" $(FLOW_DIR)/check_bad.log
 	grep -q "FAIL .*from the north core edge" $(FLOW_DIR)/check_bad.log
+	grep -q "FAIL .*u_context_2.u_macro enters the clock corridor" $(FLOW_DIR)/check_bad.log
 	grep -q "FAIL link_rx_valid on the east edge" $(FLOW_DIR)/check_bad.log
 	@echo "floorplan check rejects the bad case"
 

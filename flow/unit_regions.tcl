@@ -8,9 +8,9 @@ set edge [ord::microns_to_dbu $::env(UPE_REGION_EDGE)]
 set gap [ord::microns_to_dbu $::env(UPE_REGION_GAP)]
 set clearance [ord::microns_to_dbu 40]
 
-# Band edges come from the two macro rows: the lookup row along the south edge and the buffer row along the
-# north edge.
-set context_top [$core yMin]
+# Band edges come from the macros: the lookup cluster's two rows at the west and the buffer row along the
+# north edge at the east.
+set lookup_west [$core xMax]
 set lookup_east [$core xMin]
 set buffer_west [$core xMax]
 set buffer_bottom [$core yMax]
@@ -19,68 +19,56 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  if {[string match u_lookup.u_context* [$inst getName]]} {
-    set context_top [expr {max($context_top, [$box yMax])}]
-  }
   if {[string match u_lookup.* [$inst getName]]} {
+    set lookup_west [expr {min($lookup_west, [$box xMin])}]
     set lookup_east [expr {max($lookup_east, [$box xMax])}]
   } elseif {[string match u_inp.* [$inst getName]]} {
     set buffer_west [expr {min($buffer_west, [$box xMin])}]
     set buffer_bottom [expr {min($buffer_bottom, [$box yMin])}]
   }
 }
-if {$context_top == [$core yMin] || $buffer_west == [$core xMax]} {
+if {$lookup_west >= $lookup_east || $buffer_west == [$core xMax]} {
   error "unit_regions: the lookup or buffer macros were not found"
 }
 
 # BANDS
-# Each band is a box in x and y. The west band holds the link side above the first contexts, the lookup band
-# the stream core above the contexts, the control block sits under the AXI4-Lite pins west of the buffer row,
-# and the buffer and east bands lie under the buffer row east of the lookup row. The strip between the west
-# and lookup bands, the corner under the control block and the channel where the rows overlap stay open to the
-# link transmit side, the OUT path and the mid-strip registers.
-set upper_low [expr {$context_top + $clearance}]
-set upper_high [expr {[$core yMax] - $edge}]
-set lower_low [expr {[$core yMin] + $edge}]
-set lower_high [expr {$buffer_bottom - $clearance}]
-set control_high_x [expr {$buffer_west - [ord::microns_to_dbu 50]}]
-set control_low_x [expr {$control_high_x - [ord::microns_to_dbu 400]}]
-set control_low_y [expr {$upper_high - [ord::microns_to_dbu 300]}]
-set west_high_x [expr {[$core xMin] + [ord::microns_to_dbu 260]}]
-set lookup_low_x [expr {[$core xMin] + [ord::microns_to_dbu 400]}]
-set lookup_high_x [expr {$control_low_x - $gap}]
+# Each band is a box. The west band holds the link side, control stands under the AXI4-Lite pins between
+# the lookup cluster and the buffer row, and the buffer control and the port registers stand under the east
+# part of the buffer row. The lookup channel and the space under the west end of the buffer row stay open to
+# the stream core, the OUT path and the link transmit side, which the placer places. A fence only keeps other
+# cells out, so the buffer band is kept to about a third of the strip.
+set low [expr {[$core yMin] + $edge}]
+set high [expr {[$core yMax] - $edge}]
+set under_buffer [expr {$buffer_bottom - $clearance}]
 set east_low_x [expr {[$core xMax] - [ord::microns_to_dbu 250]}]
-set buffer_low_x [expr {$lookup_east + $clearance}]
+set buffer_low_x [expr {$lookup_east + [ord::microns_to_dbu $::env(UPE_STREAM_CORE_WIDTH)]}]
 set bands [dict create \
-  west    [list [expr {[$core xMin] + $edge}] $upper_low $west_high_x $upper_high] \
-  lookup  [list $lookup_low_x $upper_low $lookup_high_x $upper_high] \
-  control [list $control_low_x $control_low_y $control_high_x $upper_high] \
-  buffer  [list $buffer_low_x $lower_low [expr {$east_low_x - $gap}] $lower_high] \
-  east    [list $east_low_x $lower_low [expr {[$core xMax] - $edge}] $lower_high]]
+  west    [list [expr {[$core xMin] + $edge}] $low [expr {$lookup_west - $gap}] $high] \
+  control [list [expr {$lookup_east + $gap}] [expr {$high - [ord::microns_to_dbu 400]}] [expr {$buffer_west - $gap}] $high] \
+  buffer  [list $buffer_low_x $low [expr {$east_low_x - $gap}] $under_buffer] \
+  east    [list $east_low_x $low [expr {[$core xMax] - $edge}] $under_buffer]]
 
 # MEMBERS
 # Link input, header decode and the clock divider sit at the west edge by the clock pin, control under its
-# pins, the DMA and context port registers at the east edge, and the packet buffer control beside its macros.
-# Stage R, the slots, the scheduler, the response queue and the swap engine's cache side sit above the
-# contexts. The packet entry table, which the scheduler reads in full every cycle, joins them, so that only its
-# updates cross the strip. The read capture registers of every macro stay free, so that each is placed beside
-# its pins.
+# pins, the DMA and context port registers at the east edge, and the packet buffer control under its macros.
+# The read capture registers of every macro and the packet entry table, which the scheduler reads in full
+# every cycle, stay free: the former are placed beside their pins, the latter between the buffer and the
+# scheduler.
 set members {
-  free {*.u_context_*.port1_rdata* *.u_stream_table_*.port1_rdata* *.u_packet_*.port1_rdata*}
+  free {*.u_context_*.port1_rdata* *.u_stream_table_*.port1_rdata* *.u_packet_*.port1_rdata*
+    u_inp.g_entry*.stream_value* u_inp.g_entry*.length_value* u_inp.g_entry*.g_order* u_inp.entry_state*}
   west {u_rx.* u_hdr.* u_clocks.*}
   control {u_ctl.*}
   east {u_outp.m_axis_* u_outp.output_skid_* u_outp.hold_* u_outp.east_* u_outp.u_output_gate.* u_outp.u_skid_gate.*
     u_outp.u_hold_gate.* u_outp.u_east_gate.* u_inp.input_* u_inp.s_axis_tready* u_swap.g_port_entry* u_swap.port_*
     u_swap.ctx_rsp_ready*}
-  lookup {u_lookup.* u_slots.* u_sched.* u_rspq.* u_swap.* u_inp.g_entry*.stream_value* u_inp.g_entry*.length_value*
-    u_inp.g_entry*.g_order* u_inp.entry_state*}
   buffer {u_inp.*}
 }
 
 # SEEDS
 # The first band whose patterns match a register takes it, so the east band goes ahead of the buffer band's
 # catch-all.
-set order {free west control east lookup buffer}
+set order {free west control east buffer}
 set labels [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

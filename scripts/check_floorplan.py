@@ -170,12 +170,18 @@ def check_utilization(floorplan_def, floorplan, sizes, faults, notes):
 def check_macros(components, floorplan, sizes, faults, notes):
     core = floorplan["core"]
     keepout = floorplan["edge_keepout_um"]
+    end_keepout = floorplan.get("end_keepout_um", keepout)
     gap = floorplan["macro_gap_um"]
     middle = (core[1] + core[3]) / 2
     macros = [component for component in components if component["master"].startswith("sky130_sram_")]
     expected = {entry["instance"]: entry for entry in floorplan["macros"]}
     if len(macros) != len(expected):
         faults.append(f"{len(macros)} macros in the layout, {len(expected)} in the floorplan")
+    corridor = floorplan.get("clock_corridor_um")
+    if corridor is None:
+        faults.append("the floorplan has no clock corridor")
+    else:
+        corridor = (core[1] + corridor[0], core[1] + corridor[1])
 
     boxes = []
     for macro in macros:
@@ -194,8 +200,10 @@ def check_macros(components, floorplan, sizes, faults, notes):
             faults.append(f"{name} is {box[1] - core[1]:.2f} um from the south core edge, under {keepout}")
         if row == "north" and core[3] - box[3] < keepout - 1e-3:
             faults.append(f"{name} is {core[3] - box[3]:.2f} um from the north core edge, under {keepout}")
-        if box[0] - core[0] < keepout - 1e-3 or core[2] - box[2] < keepout - 1e-3:
-            faults.append(f"{name} is within {keepout} um of the west or east core edge")
+        if box[0] - core[0] < end_keepout - 1e-3 or core[2] - box[2] < end_keepout - 1e-3:
+            faults.append(f"{name} is within {end_keepout} um of the west or east core edge")
+        if corridor and box[1] < corridor[1] and corridor[0] < box[3]:
+            faults.append(f"{name} enters the clock corridor ({corridor[0]:.1f} to {corridor[1]:.1f} um)")
         plan = expected.get(name)
         if plan is None:
             faults.append(f"{name} is not in the floorplan")
@@ -208,7 +216,8 @@ def check_macros(components, floorplan, sizes, faults, notes):
             apart_y = max(other_box[1] - box[3], box[1] - other_box[3])
             if max(apart_x, apart_y) < gap - 1e-3:
                 faults.append(f"{name} and {other} are {max(apart_x, apart_y):.2f} um apart, under {gap}")
-    notes.append(f"{len(boxes)} macros fixed in two rows")
+    notes.append(f"{len(boxes)} macros fixed in two rows, clock corridor "
+                 + (f"{corridor[0]:.1f} to {corridor[1]:.1f} um" if corridor else "missing"))
 
 
 def check_pins(pins, die, faults, notes):
