@@ -537,42 +537,37 @@ the core's south-west corner.
    * - x (um)
      - region
      - contents
-   * - 0 to 260
+   * - 0 to 250
      - west band
-     - link input registers, ``u_rx``, header decode, clock divider, above
-       ``u_context_0``
-   * - 260 to 400
-     - link transmit
-     - ``u_tx`` and the link output registers
-   * - 400 to 1,611
-     - lookup band
-     - above the four contexts: the lookup pipeline, stage R, the slots, the
-       scheduler, the response queue, the swap engine's cache side and queue,
-       and the packet entry table
-   * - 1,611 to 2,071
-     - control
-     - ``u_ctl`` under the AXI4-Lite pins, the OUT path below it
-   * - 2,071 to 3,070
-     - overlap channel
-     - stream tables south, ``u_packet_0`` and ``u_packet_1`` north, their
-       read capture registers, the mid-strip registers, the clock corridor
-   * - 3,110 to 4,703
-     - buffer band
-     - under the packet row: the write packer, the read side and the CRC
-       of each packet entry. Scan pins south
+     - link registers, ``u_rx``, header decode, clock divider
+   * - 250 to 1,810
+     - lookup cluster
+     - two rows of macros. Between them the lookup pipeline, the slots,
+       stage R (state machines, response builder, response queue), the
+       scheduler and the swap engine's cache side, which the placer places
+   * - 1,810 to 2,010
+     - middle
+     - control under the AXI4-Lite pins, the east end of the stream core
+   * - 2,010 to 4,923
+     - buffer row
+     - four packet buffers along the north edge. Under the west part the
+       stream core and the OUT path, under the east part the buffer
+       control (from x = 2,910). Scan pins south
    * - 4,713 to 4,963
      - east band
-     - ``m_axis``, ``s_axis`` and context port registers, the swap engine's
-       port side
+     - ``m_axis``, ``s_axis`` and context port registers under the buffer
+       row, the swap engine's port side
 
 Macro rows
 ~~~~~~~~~~
 
-Each cluster stands in one row along one edge. The lookup macros stand in the
-south row from the west end, placed R0, and the packet buffers in the north
-row up to the east end, mirrored (MX). Port 1 of every macro faces the middle
-of the strip and port 0 faces the die edge, 40 um or more from the core edge
-so that port 0 can be routed along it.
+The lookup cluster keeps two rows, because its ports 1 feed the stream core
+that lies between them. North macros are mirrored (MX) and south ones are
+placed R0, so port 1 of each macro faces the centre channel and port 0 faces
+the die edge, 40 um from the core edge so that port 0 can be routed along it.
+The packet buffers stand in one north row up to the east end, mirrored, so
+that port 1 faces south into open space and nothing has to pass between two
+rows of them.
 
 .. list-table::
    :header-rows: 1
@@ -580,26 +575,25 @@ so that port 0 can be routed along it.
    * - row
      - macros, west to east
      - x (um)
-     - width (um)
-   * - south (R0)
-     - ``u_context_0`` to ``u_context_3``, ``u_stream_table_out``,
-       ``u_stream_table_in``
-     - 40.0 to 3,069.9
-     - 4 x 479.78 + 2 x 455.3 + 5 x 40 = 3,029.7
-   * - north (MX)
+   * - lookup, north (MX)
+     - ``u_stream_table_out``, ``u_context_0``, ``u_context_1``
+     - 250.2 to 1,810.1
+   * - lookup, south (R0)
+     - ``u_context_2``, ``u_stream_table_in``, ``u_context_3``
+     - 250.2 to 1,810.1
+   * - buffer, north (MX)
      - ``u_packet_0`` to ``u_packet_3``
-     - 2,070.9 to 4,923.4
-     - 4 x 683.1 + 3 x 40 = 2,852.4
+     - 2,010.2 to 4,923.4
 
-The two rows are 5,882 um long together, so in a core of 4,963 um with 40 um
-at each end they must overlap by at least 999 um. The overlap lies in the
-middle of the strip. The tall stream tables take it, because their port 0
-carries only the swap fills (21 nets each), while a context's port 0 carries
-78. The stream tables then sit next to each other at about 2.3 mm from the
-header decode, and the contexts stay within about 2 mm of the link transmit
-output, which stage R loads. Macros keep 40 um apart, and each gap holds
-tapped rows. Most port-1 address pins lie on a macro's east side, so the
-address drivers are placed in the gap east of each macro.
+The lookup macros stand in three columns of the wider macro's width
+(479.78 um), 3 x 479.78 + 2 x 60 = 1,559.3 um, and each stream table faces a
+context macro. The buffer row is 4 x 683.1 + 3 x 60 = 2,912.4 um and ends
+40 um from the east core edge. That leaves 200 um between the two clusters.
+Macros keep 60 um apart. Each gap holds tapped rows, the
+port 1 address drivers of the macro west of it (most port-1 address pins lie
+on a macro's east side) and the port 0 wiring of the macro east of it, which
+climbs the gap to the edge strip. With 40 um gaps that wiring overflowed the
+gaps on every context.
 
 The read capture registers of every macro are left out of the unit bands, so
 that global placement puts each beside its port-1 data pins. Read data come
@@ -616,8 +610,8 @@ The met3 pitch is 0.68 um, and met1's 0.34 um gives 8 tracks in a 2.72 um row,
 of which the two next to the rails are blocked. The router keeps back 30% of
 met1 and 10% of met3 (layer adjustments before global routing), so a span of
 height h holds h x (6 / 8 / 0.34 x 0.7 + 1 / 0.68 x 0.9) = 2.87 h tracks. The
-floorplan generator writes these spans and track counts for one cut through
-the middle of each macro into ``floorplan.json``.
+floorplan generator writes the spans and track counts of one cut through the
+middle of each macro column into ``floorplan.json``.
 
 .. list-table::
    :header-rows: 1
@@ -625,116 +619,119 @@ the middle of each macro into ``floorplan.json``.
    * - cut
      - spans (um from the core's south edge)
      - tracks
-   * - through a context
-     - 0 to 40.9 (port 0 strip), 438.4 to 1,243.0
-     - 117 + 2,307 = 2,424
-   * - through the overlap (stream table under a packet buffer)
-     - 0 to 40.3, 486.7 to 780.9 (channel), 1,197.4 to 1,243.0
-     - 115 + 843 + 130 = 1,088
-   * - through ``u_packet_1`` to ``u_packet_3``, east of the lookup row
+   * - lookup column 1 (``u_stream_table_out`` over ``u_context_2``)
+     - 0 to 40.9, 438.4 to 751.0 (channel), 1,197.4 to 1,243.0
+     - 117 + 896 + 130 = 1,143
+   * - lookup column 2 (``u_context_0`` over ``u_stream_table_in``)
+     - 0 to 40.3, 486.7 to 799.9 (channel), 1,197.4 to 1,243.0
+     - 115 + 898 + 130 = 1,143
+   * - lookup column 3 (``u_context_1`` over ``u_context_3``)
+     - 0 to 40.9, 438.4 to 799.9 (channel), 1,197.4 to 1,243.0
+     - 117 + 1,036 + 130 = 1,283
+   * - through a packet buffer
      - 0 to 780.9, 1,197.4 to 1,243.0 (port 0 strip)
      - 2,239 + 130 = 2,369
 
-The nets that cross each cut come from the unit ports and the bands above.
-Groups are counted where they cross, from the module ports of the frozen RTL:
+The nets that cross each cut come from the unit ports and the bands above,
+counted from the module ports of the frozen RTL:
 
 - OUT payload from ``u_rx`` to the OUT aligner (data 128, byte enables 16,
   count 5, first, last, end, valid, advance): 154 at every cut.
 - IN payload from the buffer read side to ``u_tx`` (data 128, byte enables
   16, index 7, tag, last, valid) and its read commands (start 4, rewind 9,
-  done 1): 168 west of the buffer band. The capture registers of
-  ``u_packet_0`` and ``u_packet_1`` send 64 more east through the channel.
-- Context port between the swap engine's queue and the east band (request
-  79, response 78): 157 east of the lookup band's middle.
-- Packet entry table updates and read-side lookups (stream 10, length 11,
-  entry 3, states 16, claims and frees 8, start length 11, entry 3): 62
-  between the lookup and buffer bands.
+  done 1): 168 west of the buffer control, and the 32 read bits of each
+  packet buffer west of its read side.
+- Headers to the lookup pipeline (33 and the table address 11) and
+  responses to ``u_tx`` (102 with the queue handshake): 146 between the
+  west band and the stream core.
+- Context port between the swap engine and the east band (request 79,
+  response 78): 157 east of the swap engine.
+- Packet entry table (ready 8, stream 80, length 88, order 64, claims and
+  frees 8): 248 between the buffer control and the scheduler, wherever the
+  placer puts the table between them.
 - Stage R decisions to the OUT aligner (20) and CRC-32 results back (6): 26
-  east of the lookup band.
-- Stream table access (address 11 from the header decode, slot index 9 to
-  the contexts, fills of both tables 38): 20 to 58.
-- Headers to the lookup pipeline (33) and responses to ``u_tx`` (102, with
-  the rest of the queue handshake): 139 at the west band's edge.
-- Control (configuration 18, counter events 8, status 3, enable 1): 30 west
-  of the control block, 5 east of it.
+  east of the stream core.
+- Control (configuration 18, counter events 8, status 3, enable 1): 30.
+- The stream core's own wiring, wherever it lies. It cannot be counted from
+  the ports, and the global route gives it.
 
 .. list-table::
    :header-rows: 1
 
    * - cut
      - x (um)
-     - planned nets
+     - planned nets (without the stream core's own)
      - tracks
-     - share
-   * - ``u_context_0``
-     - 280
-     - 154 + 168 + 139 + 20 + 30 = 511
-     - 2,424
-     - 21%
-   * - ``u_context_1``
-     - 800
-     - 154 + 168 + 20 + 30 = 372, and the lookup band's own wiring
-     - 2,424
-     - 15%
-   * - ``u_context_2``
-     - 1,320
-     - 154 + 168 + 157 + 20 + 30 = 529, and the lookup band's own wiring
-     - 2,424
-     - 22%
-   * - ``u_context_3``
-     - 1,839
-     - 154 + 168 + 157 + 62 + 26 + 58 + 30 = 655
-     - 2,424
-     - 27%
-   * - ``u_stream_table_out``, ``u_packet_0``
-     - 2,347, 2,413
-     - 154 + 232 + 157 + 62 + 26 + 40 + 5 = 676, and port 0 of the two
-       macros (69)
-     - 1,088
-     - 69%
-   * - ``u_stream_table_in``
-     - 2,842
-     - 154 + 232 + 157 + 62 + 26 + 20 + 5 = 656, and port 0 (69)
-     - 1,088
-     - 67%
-   * - ``u_packet_1``
-     - 3,136
-     - 154 + 168 + 157 + 62 + 26 + 5 = 572
+     - planned share
+     - measured (run)
+   * - lookup column 1
+     - 478
+     - 154 + 168 + 146 + 30 = 498
+     - 1,143
+     - 44%
+     - 546 (48%, run 9)
+   * - lookup column 2
+     - 1,030
+     - 154 + 168 + 146 + 30 = 498
+     - 1,143
+     - 44%
+     - 639 (56%)
+   * - lookup column 3
+     - 1,570
+     - 154 + 168 + 157 + 30 = 509
+     - 1,283
+     - 40%
+     - 1,035 (81%)
+   * - ``u_packet_0``
+     - 2,352
+     - 154 + 168 + 157 + 248 + 26 + 32 = 785
      - 2,369
-     - 24%
+     - 33%
+     - 1,002 (42%)
+   * - ``u_packet_1``
+     - 3,095
+     - 154 + 96 + 157 + 26 = 433
+     - 2,369
+     - 18%
+     - 784 (33%)
    * - ``u_packet_2``
-     - 3,859
-     - 154 + 64 + 157 + 26 + 5 = 406, and the buffer band's own wiring
+     - 3,838
+     - 154 + 64 + 157 + 26 = 401
      - 2,369
      - 17%
+     - 587 (25%)
    * - ``u_packet_3``
      - 4,582
      - 154 + 32 + 157 + 26 = 369
      - 2,369
      - 16%
+     - 762 (32%)
 
-Every cut has at least 30% of its tracks to spare. The overlap is the
-binding cut, and its channel alone (843 tracks) would be 80% full, so the
-through nets also take the two edge strips, where port 0 leaves about 170
-tracks free. Three placement rules keep it so:
+The lookup channel is the binding cut, because the stream core places most of
+its own wiring there, next to the port-1 pins that it reads. The measured
+column comes from ``make flow-cuts`` on run 9 of the run record Macro rows and
+global route overflow. Every cut is within 80% of its tracks except lookup
+column 3, at 81%. There the stream core's own wiring takes about 526 tracks,
+and 80% of the cut leaves it 517. That run still ends global routing with 577
+tracks of overflow, most of it at the foot of the gap between ``u_context_0``
+and ``u_context_1``, where the slot registers and the write-back wiring to
+port 0 of those two macros meet. Zero overflow is not reached yet.
 
-- No unit band covers the overlap, and soft placement blockages 40 um wide
-  at both ends of its channel keep cells away from where nets enter it.
-- The packet entry table (240 register outputs that the scheduler reads
-  every cycle) is fenced with the scheduler in the lookup band, so that only
-  its updates (62) cross the overlap. Left in the buffer band it would add
-  about 180 nets there.
-- The swap engine's queue is fenced with its cache side in the lookup band,
-  and only the context port beats (157) cross the overlap.
+We also tried one row per cluster, the lookup macros along the south edge
+and the packet buffers along the north edge (runs 1 and 2 of that record).
+The two rows are 5,882 um long together and must overlap by at least 999 um in the middle
+of the strip, so every net that crosses the strip met both clusters' own
+wiring in one channel of 294 um (1,088 tracks with the edge strips). It
+carried 873 to 1,049 nets there and overflowed, where the plan had counted
+about 750.
 
 The clock corridor, kept free of macros along the whole strip for the clock
 trunk, is y = 571.5 to 671.5 um from the core's south edge (the centre line,
-50 um to each side). It lies inside the overlap channel with 85 um to the
-stream tables and 109 um to the packet buffers, and well inside the open
-space elsewhere. The floorplan generator writes it as ``clock_corridor_um``
-in core coordinates. ``make flow-cuts`` counts the nets whose routing guides
-span each cut on the global route result, and fails when a cut uses more than
-80% of its tracks or a span more than all of its own.
+50 um to each side). It lies inside every lookup channel (at least 79 um from
+a macro) and 109 um below the buffer row. The floorplan generator writes it as
+``clock_corridor_um`` in core coordinates. ``make flow-cuts`` counts the nets
+whose routing guides span each cut on the global route result, and fails when
+a cut uses more than 80% of its tracks or a span more than all of its own.
 
 Power grid
 ~~~~~~~~~~

@@ -160,3 +160,33 @@ count, area the standard-cell area. Figures on SRAM paths are estimates.
      - 0 (KLayout)
      - 707,413
      - ``signoff_03.rst``
+   * - place_02 run 0
+     - ``846d7d7``
+     - global route
+     - +0.51 (slack)
+     - 0
+     - +0.15
+     - 3,454
+     -
+     - 673,559
+     - ``place_02.rst``
+   * - place_02 run 1
+     - one row per cluster, staggered
+     - global route
+     - -2.73
+     - -6.72
+     - +0.14
+     - 12,996
+     -
+     - 692,989
+     - ``place_02.rst``
+   * - place_02 run 9
+     - ``73d1b3e``
+     - global route
+     - +0.93 (slack)
+     - 0
+     - +0.15
+     - 577
+     -
+     - 681,019
+     - ``place_02.rst``

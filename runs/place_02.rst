@@ -1,0 +1,176 @@
+Macro rows and global route overflow
+====================================
+
+All runs take the netlist of ``846d7d7`` (``SLOTS_PER_PIPE`` = 4, 37,356
+cells) through synthesis, placement, the clock tree and global routing
+(``make flow-grt``, 4 threads, seed 17, on a shared machine). Overflow is
+the sum of tracks over the adjusted capacity on every gcell edge, first after
+the router's own iterations and then after the repairs that follow them,
+which is what detailed routing would get. Slack is the worst setup slack at
+ss with global-route parasitics (no run had a negative one unless listed).
+Nets per cut come from ``make flow-cuts``.
+
+Cause
+-----
+
+On the floorplan of ``846d7d7`` (run 0) the lookup and buffer channels were
+not full: the lookup columns carried 44% to 63% of their tracks and the
+buffer channel 53% to 65%. The overflow (3,454 tracks) lay in two places.
+Global placement packed the free stream core (lookup pipeline, slots,
+scheduler, response queue, swap engine) at a density of 0.55 into a ball in
+the middle region near x = 2,400 um, and the west mouth of the buffer
+channel carried every net of the fenced buffer control (entry table, read
+data, OUT payload and context port passing through) at once.
+
+Fix
+---
+
+- One row per cluster, staggered (runs 1 and 2), put all traffic through the
+  999 um where the two rows must overlap. Its channel of 294 um (1,088
+  tracks with the edge strips) carried 873 to 1,049 nets, and overflow rose
+  to 13,000 to 25,000 tracks. Fencing the stream core above the contexts
+  packed it into one blob. Dropped.
+- The lookup cluster keeps its two rows, and the four packet buffers stand in
+  one north row up to the east end (run 3). The buffer channel and its mouth
+  are gone, and the buffer control has 781 um of height under its macros.
+- The stream core stays free, but at a density of 0.40 instead of 0.55 it
+  spreads over the lookup channel, the middle and the space under the west
+  half of the buffer row (run 4). Gaps of 60 um between macros carry each
+  context's port 0 wiring, which overflowed the 40 um gaps on every context in
+  run 1.
+- Placement is timing- and routability-driven. On the old floorplan that
+  doubled the overflow (runs 0 and 0b) but gained 0.5 ns of slack; on the new
+  one it cut the overflow by a quarter to a third and gained 0.06 to 0.09 ns
+  (runs 3 and 4), so both are on.
+- The router was still lowering the overflow at its 30th congestion
+  iteration. With 100 it ended at 494 instead of 677 on the same placement
+  (runs 4b and 8a).
+
+Tried and dropped, each worse at global route on the same settings: the link
+transmit registers fenced in the west band (3,562 against 1,300 without
+them, and the stream core moved east), soft blockages in the gaps between macros (1,300 and 1,324 where the
+same run without them had 876 and 721), the stream core fenced east of the
+lookup cluster (5,267 to 63,435, stopped), a density of 0.30 (3,333), the
+control block moved to the west band (1,454) and gaps of 80 um in the lookup
+cluster (936).
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - floorplan and settings
+     - overflow, first / final
+     - fullest lookup cut
+     - fullest buffer cut
+     - slack at global route (ns)
+     - design area (um2)
+     - placement (s)
+   * - 0
+     - ``846d7d7``: two rows per cluster, density 0.55
+     - 3,174 / 3,454
+     - 802 of 1,283 (63%)
+     - 768 of 1,174 (65%)
+     - +0.51
+     - 2,981,110
+     - 131 to 191
+   * - 0b
+     - as 0, timing- and routability-driven
+     - 6,711 / 6,771
+     -
+     -
+     - +1.01
+     - 3,002,210
+     - 322
+   * - 1
+     - one row per cluster, staggered, stream core fenced above the contexts
+     - 14,572 / 12,996
+     - 1,374 of 2,424 (57%)
+     - overlap 914 of 1,088 (84%)
+     - -2.73 (TNS -6.72)
+     - 3,000,540
+     - 123
+   * - 2
+     - as 1 with the OUT path and link transmit fenced, gaps of 60 um, flags
+       off / on
+     - 26,278 / 24,557 and 21,646 / 18,677
+     - 2,309 of 2,424 (95%)
+     - overlap 1,049 of 1,088 (96%)
+     - -4.16 and -1.22
+     - 3,028,210
+     - 193 and 284
+   * - 3a
+     - lookup in two rows, buffers in one north row, density 0.55
+     - 4,476 / 4,441
+     - 793 of 1,283 (62%)
+     - 961 of 2,369 (41%)
+     - +1.05
+     - 2,969,750
+     - 163
+   * - 3b
+     - as 3a, timing- and routability-driven
+     - 2,913 / 2,860
+     - 1,141 of 1,283 (89%)
+     - 923 of 2,369 (39%)
+     - +1.14
+     - 2,977,880
+     - 244
+   * - 4a
+     - as 3a with gaps of 60 um, density 0.40
+     - 1,108 / 1,212
+     - 1,069 of 1,283 (83%)
+     - 1,104 of 2,369 (47%)
+     - +0.88
+     - 2,990,490
+     - 155
+   * - 4b
+     - as 4a, timing- and routability-driven
+     - 677 / 876
+     - 1,059 of 1,283 (83%)
+     - 1,020 of 2,369 (43%)
+     - +0.94
+     - 2,986,840
+     - 180
+   * - 9
+     - ``73d1b3e``: as 4b with 100 congestion iterations
+     - 508 / 577
+     - 1,035 of 1,283 (81%)
+     - 1,002 of 2,369 (42%)
+     - +0.93 (TNS 0)
+     - 2,988,570
+     - 124
+
+Run 9 is the deciding run, on the committed scripts. Its design area
+includes the 2,307,551 um2 of macros, so the standard cells with taps and
+repair take 681,019 um2 against 673,559 um2 in run 0. Its cut count reads::
+
+    u_stream_table_out      488.0              all    546   1143    48%
+    u_context_0            1040.3              all    639   1143    56%
+    u_context_1            1580.3              all   1035   1283    81%
+    u_packet_0             2361.9              all   1002   2369    42%
+    u_packet_1             3105.2              all    784   2369    33%
+    u_packet_2             3848.6              all    587   2369    25%
+    u_packet_3             4591.9              all    762   2369    32%
+    FAIL cut u_context_1: 1035 nets over 80% of 1283 tracks
+
+Its congestion map is ``place_02_congestion.png``. Orange and red boxes are
+gcell edges over capacity.
+
+What is left
+------------
+
+Zero overflow is not reached. Of the 577 tracks, most lie at the foot of the
+gap between ``u_context_0`` and ``u_context_1`` (x = 1,330 um, y = 800 um),
+where slot registers sit in the gap and the write-back wiring to port 0 of
+those two macros climbs it, and the rest in lookup column 3 below
+``u_context_1``. That cut carries 1,035 nets, 81% of its tracks. Blocking
+the gaps removed that spot but pushed the stream core under the buffer row
+and raised the total. Detailed routing was not run on any of these
+layouts, and the clock tree of each run is the stock one, which the clock
+distribution work replaces.
+
+The final overflow moved from 721 to 577 when the buffer row moved west by
+one site (0.46 um, runs 8a and 9), so single differences under about 30% are
+not taken as results.
