@@ -49,10 +49,15 @@ Fix
 Tried and dropped, each worse at global route on the same settings: the link
 transmit registers fenced in the west band (3,562 against 1,300 without
 them, and the stream core moved east), soft blockages in the gaps between macros (1,300 and 1,324 where the
-same run without them had 876 and 721), the stream core fenced east of the
-lookup cluster (5,267 to 63,435, stopped), a density of 0.30 (3,333), the
-control block moved to the west band (1,454) and gaps of 80 um in the lookup
-cluster (936).
+same run without them had 876 and 721), partial blockages holding the gaps to
+a quarter of their area (1,901 and 1,904 after the router's iterations,
+against 508), the stream core fenced east of the lookup cluster (5,267 to
+63,435, stopped), a density of 0.30 (3,333), the control block moved to the
+west band (1,454), gaps of 80 um in the lookup cluster (936), a west band of
+150 um (1,914 after the router's iterations) and 1,600 um instead of 1,100 um
+left free for the stream core under the buffer row (1,437 after the router's
+iterations). Every blockage that cleared the foot of the gap pushed the stream
+core into lookup column 3 and raised the total.
 
 Figures
 -------
