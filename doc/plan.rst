@@ -736,64 +736,154 @@ keep the platform's strap widths.
 Clock tree
 ~~~~~~~~~~
 
-The clock enters at the middle of the west edge, and the farthest sinks are
-5,038 + 1,259 / 2 = 5,668 um away along the wires. The trunk runs on wide met3
-with double spacing along the centre line of the strip (y = 630 um), which lies
-inside all the channels. It is a ``clkbuf_16`` root followed by six stages of
-two paralleled ``clkinv_16`` cells, one every 0.84 mm, and an even number of
-inversions keeps the polarity. Each region has a tap, a pair of ``clkbuf_16``
-cells that drives the clock gates of the region directly, and each gate drives
-one level of leaf buffers. The SRAM clock pins are sinks of these trees and are
-balanced with their capture flops. ``ctl_clk`` is gated near the root and its
-tree is balanced with ``clk``.
+The clock enters at the middle of the west edge. The core is 4,963.4 um long,
+so the farthest sinks, in the east corners, lie about 4,963 + 1,243 / 2 =
+5,585 um from the pin along the wires. The stock tree builder reached them in
+10 to 16 levels and 4.33 ns at ss. We build the tree in three parts instead:
+a trunk along the strip, a tap for each part of the core, and a leaf tree
+under each tap. The limits are 3.5 ns of insertion delay and 0.7 ns of skew
+at every corner, macro clock pins included. We aim at 3.2 ns and 0.55 ns at
+ss, so that the kit update's 15% of extra capacitance on met1 to met4 can be
+reclosed by the ECO without moving a macro.
 
-We estimate the insertion delay to the farthest sink from the slow-corner
-Liberty tables (ss, 1.60 V, 100 C), with each wire as a lumped load of
-0.2 fF/um and 32 flops on a leaf.
+Structure
+^^^^^^^^^
+
+- Trunk. The core is cut into five regions of 992.7 um along x. The trunk
+  runs on the centre line of the channels (y = 621.5 um from the core's
+  south edge), which lies inside the lookup channel, the middle and the
+  buffer channel, so it crosses no macro. A root of two paralleled
+  ``clkbuf_16`` cells beside the pin drives the trunk to the centre of region
+  0. At the centre of each region a node holds the next trunk stage, three
+  paralleled ``clkinv_16`` cells driving 992.7 um to the next centre. Four
+  stages reach region 4. The trunk nets are routed first, on met3 and met4
+  at twice the width and spacing (a non-default rule), which halves their
+  resistance.
+- Taps. Each region is cut into four quadrants (west and east half, north
+  and south of the centre line), each 496 by 621 um with about 500 sinks.
+  Every node drives four taps, one per quadrant, each a pair of paralleled
+  ``clkbuf_16`` cells at the trunk. The trunk inverts at every stage, so the
+  taps of regions 1 and 3 are pairs of ``clkinv_16`` cells and restore the
+  polarity.
+- Leaf trees. Every register clock pin, SRAM clock pin and clock gate input
+  is moved to the tap of its quadrant, and the tree builder builds one tree
+  under each tap net and under each gate output. Leaves are ``clkbuf_16`` to
+  ``clkbuf_4`` cells driving at most 32 sinks within 200 um.
+- Clock gates. A gate whose registers spread over more than one quadrant or
+  more than 64 sinks is cloned, one copy per cluster of at most 64 sinks in
+  one quadrant, and each copy is placed at its cluster's centre. A gate then
+  has one leaf level below it, or none for a small cluster. The copies keep
+  the original's name with a number appended. The gates of ``ctl_clk`` and
+  of the control reset synchronizer carry generated clocks and are moved to
+  their registers but never copied.
+- Balancing. Region 0 is about 1 ns earlier than region 4 on the trunk. Once
+  the leaf trees stand, a script measures the mean arrival under each tap,
+  inserts ``clkbuf`` cells in front of the early taps and then sizes the
+  last one until every tap's mean is within 50 ps of the latest tap's. Delay
+  is added with the same cells as the trunk, so the taps track each other
+  across corners.
+
+Insertion budget
+^^^^^^^^^^^^^^^^
+
+We estimate the path to the farthest sink, a gated register in the east
+corner of region 4, from the slow-corner Liberty tables (ss, 1.60 V, 100 C),
+stage by stage, with the input slew of each stage taken from the one before.
+Each wire is a lumped load with its Elmore delay added. The trunk's wide met3
+is taken at 0.26 fF/um and 0.078 ohm/um, and other clock wires at 0.2 fF/um
+and 0.157 ohm/um. Pin loads are 38.3 fF for a ``clkinv_16``, 7.5 fF for a
+``clkbuf_16`` and 2.3 fF for a scan flop's clock pin.
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - load
+   * - stage
+     - cells
+     - wire (um)
+     - load (pF)
      - delay at ss (ns)
-   * - input pin and ``clkbuf_16`` root
-     - 20 um and the first pair
-     - 0.36
-   * - six ``clkinv_16`` pairs, 0.84 mm each
-     - 0.17 pF each
-     - 1.24
-   * - region tap, ``clkbuf_16`` pair
-     - 630 um branch and 12 gates
-     - 0.34
-   * - clock gate ``sdlclkp_4``
-     - 150 um and 4 leaf buffers
-     - 0.50
-   * - leaf ``clkbuf_16``
-     - 120 um and 32 flops
-     - 0.37
-   * - wire resistance (Elmore)
-     - trunk and branch
-     - 0.04
-   * - total
-     -
+     - arrival (ns)
+   * - root to node 0
+     - 2 x ``clkbuf_16``
+     - 490
+     - 0.302
+     - 0.46
+     - 0.46
+   * - trunk stage 1
+     - 3 x ``clkinv_16``
+     - 993
+     - 0.432
+     - 0.27
+     - 0.74
+   * - trunk stages 2 to 4
+     - 3 x ``clkinv_16`` each
+     - 993 each
+     - 0.432 each
+     - 0.24, 0.24, 0.23
+     - 1.44
+   * - tap of region 4, quadrant tree
+     - 2 x ``clkbuf_16``
+     - 1,500
+     - 0.412
+     - 0.54
+     - 1.98
+   * - clock gate
+     - ``sdlclkp_4``
+     - 80
+     - 0.031
+     - 0.49
+     - 2.47
+   * - leaf, 32 flops
+     - ``clkbuf_16``
+     - 150
+     - 0.105
+     - 0.38
      - 2.85
 
-This is under the 3.1 ns that we plan for and the 3.5 ns limit. With the kit
-update's 15% more capacitance on met1 to met4 the same tree gives 2.97 +
-0.05 = 3.02 ns, still 0.48 ns under the limit. Five stages of paired
-``clkbuf_16`` cells 1 mm apart take 0.43 ns each and give 3.50 ns (3.71 ns
-after the update), so the trunk uses inverters. The leaf slew is 0.16 ns at
-ss and about 0.10 ns at the typical corner, under the 150 ps limit at the
-clock pins. Skew is held to 0.7 ns by delaying the near sinks, and the port
-registers must arrive within 0.5 ns of the mean.
+The farthest gated register arrives at 2.85 ns. A register without a gate
+skips the gate and arrives at 2.43 ns, so the tree builder adds about 0.4 ns
+in front of those leaves. At the update's capacitance the same tree gives
+2.93 ns. The margin to the 3.2 ns aim is 0.35 ns, held for the routed wires
+(0.26 ns on average in the stock tree, less with the trunk routed first on
+its own rule), for leaf trees deeper than one level, and for the last steps
+of balancing. The leaf slew is 0.19 ns at ss and about 0.12 ns at tt, under
+the 150 ps limit at the clock pins.
+
+Balancing and skew budget
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The nodes of regions 0 to 3 arrive 0.98, 0.71, 0.47 and 0.23 ns ahead of
+region 4, and their taps get that much delay. A ``clkbuf_4`` driving the next
+cell's input gives about 0.3 ns at ss, so region 0 takes three or four cells
+and region 3 one. We share the 0.55 ns of skew at ss as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - skew at ss (ns)
+   * - tap means after balancing
+     - 0.10
+   * - spread inside a quadrant tree, gated and free leaves
+     - 0.25
+   * - routed wires against the estimate, not the same for every tap
+     - 0.15
+   * - margin
+     - 0.05
+   * - total
+     - 0.55
+
+The port registers must arrive within 0.5 ns of the mean, which this budget
+holds. Both ends of a path in one quadrant share the trunk and the tap, so
+the kit update's extra capacitance moves them together, and the ECO has to
+recover only the difference between quadrant trees.
 
 Budgets
 -------
 
 - Clock insertion at most 3.5 ns and skew at most 0.7 ns, macro clock pins
-  included. We plan for at most 3.1 ns at ss at the farthest sink, so that the
-  kit update still leaves the tree under 3.5 ns. Port budgets count from the
+  included. We plan for at most 3.2 ns and 0.55 ns of skew at ss (see Clock
+  tree), so that the kit update still leaves the tree under 3.5 ns. Port budgets count from the
   mean clock arrival, and the insertion itself does not eat into them.
 - SRAM read. The falling edge comes 6.4 ns into the cycle, and data follow
   about 0.6 ns later (0.34 to 0.53 ns in the typical views, before the 10%
@@ -868,7 +958,7 @@ Two margins are designed in for this ECO.
 
 - Setup slack of 0.3 ns at sign-off. The 2.5 mm leg above takes 2.34 ns at
   the new capacitance, 0.19 ns more, which the reserve covers, and repair
-  covers the rest. The clock tree grows by 0.16 ns (see Clock tree), but the
+  covers the rest. The clock tree grows by 0.08 ns (see Clock tree), but the
   launching and capturing registers of a path share most of that growth.
 - Room for wider cells. A ``sdfrtp_2`` is one site (1.25 um2) wider than a
   ``sdfrtp_1``. Replacing all 8,400 flops adds 8,400 x 1.25 = 10,500 um2,
