@@ -49,11 +49,19 @@ export PRE_DETAIL_PLACE_TCL = $(UPE_HOOKS)/pad_tie_cells.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(UPE_HOOKS)/post_place_repair.tcl
 
 # CLOCK TREE
-export PRE_CTS_TCL = $(UPE_HOOKS)/pad_tie_cells.tcl
+# The trunk and taps are built by script ahead of the tree builder, which then builds the trees under the taps
+# and the clock gates. Only clock cells are used, so that every stage has a balanced rise and fall.
+export PRE_CTS_TCL = $(UPE_HOOKS)/pre_cts.tcl
+export UPE_CLOCK_REGIONS = 5
+export UPE_CLOCK_GATE_CLUSTER = 32
+export UPE_CLOCK_TAP_FANOUT = 16
+export UPE_CLOCK_BRANCH_SIZE = 8
+export UPE_CLOCK_BALANCE_STEP = 0.12
 export CTS_CLUSTER_SIZE = 32
 export CTS_CLUSTER_DIAMETER = 200
-export CTS_BUF_LIST = $(foreach cell,buf_16 buf_12 buf_8 buf_6 buf_4 clkbuf_16 clkbuf_8 clkbuf_4 clkinv_16 clkinv_8 \
-  clkinv_4 inv_16 inv_12 inv_8 inv_6 inv_4,sky130_fd_sc_hd__$(cell))
+# Inverters are left out below the taps, because the tree builder uses them in pairs, which makes a level
+# two cells deep.
+export CTS_BUF_LIST = $(foreach cell,clkbuf_16 clkbuf_8 clkbuf_4,sky130_fd_sc_hd__$(cell))
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(UPE_HOOKS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
@@ -61,7 +69,9 @@ export HOLD_SLACK_MARGIN = 0.15
 # ROUTING
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
-export MIN_CLK_ROUTING_LAYER = met2
+# Trunk, tap and branch nets stay on met3 and met4, the layers of the trunk rule. Leaf nets, which reach
+# register and macro clock pins, may use every signal layer.
+export MIN_CLK_ROUTING_LAYER = met3
 export PRE_GLOBAL_ROUTE_TCL = $(UPE_HOOKS)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(UPE_HOOKS)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1

@@ -71,7 +71,9 @@ ROUTE_DB = $(ORFS_RESULTS)/5_route.odb
 FINAL_DEF = $(ORFS_RESULTS)/6_final.def
 FINAL_GDS = $(ORFS_RESULTS)/6_final.gds
 
-$(CTS_DB): $(FLOW_DIR)/placed/upe.def flow/hooks/post_cts.tcl
+CTS_SCRIPTS = flow/clock_trunk.tcl flow/clock_balance.tcl flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl
+
+$(CTS_DB): $(FLOW_DIR)/placed/upe.def $(CTS_SCRIPTS)
 	cp $(ORFS_RESULTS)/3_6_place_repair_timing.odb $(ORFS_RESULTS)/3_place.odb
 	$(ORFS) do-4_1_cts
 	$(ORFS) do-4_cts

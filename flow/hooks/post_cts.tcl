@@ -6,6 +6,9 @@ source $::env(UPE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# TAP BALANCE
+source $::env(UPE_ROOT)/flow/clock_balance.tcl
+
 # TREE AS BUILT
 set tree_report $::env(REPORTS_DIR)/4_1_cts_tree.rpt
 tee -file $tree_report {report_clock_skew -digits 3}
