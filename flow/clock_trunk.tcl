@@ -269,6 +269,7 @@ dict for {quadrant terms} $free_sinks {
 # clkbuf_4 in front of each pair keeps the trunk's load light and the same before and after balancing, which
 # later puts its delay cells between the two.
 set tap_count 0
+set parallel_nets $trunk_nets
 dict for {quadrant terms} $tap_loads {
   set region [lindex [split $quadrant _] 0]
   set tap_master [expr {$region % 2 ? "clkinv_16" : "clkbuf_16"}]
@@ -286,6 +287,7 @@ dict for {quadrant terms} $tap_loads {
     for {set copy 0} {$copy < 2} {incr copy} {
       clock_cell $tap_master clk_tap_${quadrant}_${index}_$copy $input_net $net $x $y
     }
+    lappend parallel_nets $net
     incr index
   }
   incr tap_count $index
@@ -295,6 +297,11 @@ puts "clock tree by script: $tap_count taps, $branch_count branches, $leaf_count
 # The later steps would otherwise resize or rebuild the cells placed here, and the clock inverter repair would
 # move the inverting taps to their sinks.
 set_dont_touch [get_cells {clk_root_* clk_trunk_* clk_tap_* clk_branch_* clk_leaf_*}]
+
+# Repair refuses a net with several drivers unless it is left alone, so the trunk and tap nets are kept as well.
+foreach net $parallel_nets {
+  $net setDoNotTouch 1
+}
 
 # ROUTING RULE
 # The trunk nets get twice the width and spacing on met3 and met4, which halves their resistance and keeps
