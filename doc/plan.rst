@@ -756,32 +756,40 @@ Structure
   ``clkbuf_16`` cells beside the pin drives the trunk to the centre of region
   0. At the centre of each region a node holds the next trunk stage, three
   paralleled ``clkinv_16`` cells driving 992.7 um to the next centre. Four
-  stages reach region 4. The trunk nets are routed first, on met3 and met4
-  at twice the width and spacing (a non-default rule), which halves their
-  resistance.
+  stages reach region 4.
 - Taps. Each region is cut into four quadrants (west and east half, north
-  and south of the centre line), each 496 by 621 um with about 500 sinks.
-  Every node drives four taps, one per quadrant, each a pair of paralleled
-  ``clkbuf_16`` cells at the trunk. The trunk inverts at every stage, so the
-  taps of regions 1 and 3 are pairs of ``clkinv_16`` cells and restore the
-  polarity.
-- Leaf trees. Every register clock pin, SRAM clock pin and clock gate input
-  is moved to the tap of its quadrant, and the tree builder builds one tree
-  under each tap net and under each gate output. Leaves are ``clkbuf_16`` to
-  ``clkbuf_4`` cells driving at most 32 sinks within 200 um.
-- Clock gates. A gate whose registers spread over more than one quadrant or
-  more than 64 sinks is cloned, one copy per cluster of at most 64 sinks in
-  one quadrant, and each copy is placed at its cluster's centre. A gate then
-  has one leaf level below it, or none for a small cluster. The copies keep
-  the original's name with a number appended. The gates of ``ctl_clk`` and
-  of the control reset synchronizer carry generated clocks and are moved to
-  their registers but never copied.
+  and south of the centre line), each 496 by 621 um. The loads of a quadrant
+  (its clock gates and branches) are shared among taps of at most 16 loads.
+  A tap is a ``clkbuf_4`` on the trunk driving a pair of paralleled
+  ``clkbuf_16`` cells at the centre of its loads. The trunk inverts at every
+  stage, so the taps of regions 1 and 3 are pairs of ``clkinv_16`` cells and
+  restore the polarity. The ``clkbuf_4`` keeps the trunk's load light and
+  holds the delay cells of the balancing step.
+- Leaves and branches. Registers and SRAM clock pins without a gate are
+  gathered into leaves of one ``clkbuf_16`` (at most 32 sinks within a
+  half-perimeter of 200 um), and leaves into branches of one ``clkbuf_16`` (at
+  most 8 leaves) under the taps. The script builds these levels itself, so
+  that a free register is three cells below the trunk (tap, branch, leaf),
+  as a gated one is (tap, gate, leaf).
+- Clock gates. A gate is cloned once for each cluster of at most 32 of its
+  sinks within 200 um and one quadrant, and each copy is placed at its
+  cluster's centre and hangs on a tap directly. The tree builder then builds
+  the one leaf level under each gate. The copies keep the original's name
+  with a number appended. The gates of ``ctl_clk`` and of the control reset
+  synchronizer carry generated clocks and are moved to their registers but
+  never copied.
 - Balancing. Region 0 is about 1 ns earlier than region 4 on the trunk. Once
-  the leaf trees stand, a script measures the mean arrival under each tap,
-  inserts ``clkbuf`` cells in front of the early taps and then sizes the
-  last one until every tap's mean is within 50 ps of the latest tap's. Delay
-  is added with the same cells as the trunk, so the taps track each other
-  across corners.
+  the trees stand, a script finds the latest sink and puts ``clkbuf_1`` delay
+  cells behind the ``clkbuf_4`` of every tap whose latest sink is early by
+  more than 0.2 ns, then sizes the last of them. It then puts ``clkbuf_2``
+  cells, about 0.15 ns each at ss, in front of every leaf driver whose
+  sinks are early by more than 0.12 ns. Nothing is delayed past the latest
+  sink, so balancing adds no insertion delay. Delay is added with clock
+  cells, so the taps track each other across corners.
+- Routing. The trunk nets carry a rule of twice the width and spacing on met3
+  and met4. Trunk, tap and branch nets are held to met3 and met4, and only the
+  leaf nets, which reach register and macro clock pins, use the lower layers.
+  The trunk and tap nets have parallel drivers and are kept out of repair.
 
 Insertion budget
 ^^^^^^^^^^^^^^^^
@@ -806,65 +814,70 @@ and 0.157 ohm/um. Pin loads are 38.3 fF for a ``clkinv_16``, 7.5 fF for a
    * - root to node 0
      - 2 x ``clkbuf_16``
      - 490
-     - 0.302
-     - 0.46
-     - 0.46
+     - 0.268
+     - 0.44
+     - 0.44
    * - trunk stage 1
      - 3 x ``clkinv_16``
      - 993
-     - 0.432
-     - 0.27
-     - 0.74
+     - 0.398
+     - 0.25
+     - 0.70
    * - trunk stages 2 to 4
      - 3 x ``clkinv_16`` each
      - 993 each
-     - 0.432 each
-     - 0.24, 0.24, 0.23
-     - 1.44
-   * - tap of region 4, quadrant tree
+     - 0.398 each
+     - 0.22, 0.22, 0.22
+     - 1.35
+   * - tap input
+     - ``clkbuf_4``
+     - 10
+     - 0.017
+     - 0.31
+     - 1.66
+   * - tap, 16 gates
      - 2 x ``clkbuf_16``
-     - 1,500
-     - 0.412
-     - 0.54
-     - 1.98
+     - 800
+     - 0.224
+     - 0.37
+     - 2.02
    * - clock gate
      - ``sdlclkp_4``
      - 80
-     - 0.031
-     - 0.49
-     - 2.47
+     - 0.023
+     - 0.42
+     - 2.44
    * - leaf, 32 flops
      - ``clkbuf_16``
      - 150
      - 0.105
-     - 0.38
-     - 2.85
+     - 0.36
+     - 2.80
 
-The farthest gated register arrives at 2.85 ns. A register without a gate
-skips the gate and arrives at 2.43 ns, so the tree builder adds about 0.4 ns
-in front of those leaves. At the update's capacitance the same tree gives
-2.93 ns. The margin to the 3.2 ns aim is 0.35 ns, held for the routed wires
-(0.26 ns on average in the stock tree, less with the trunk routed first on
-its own rule), for leaf trees deeper than one level, and for the last steps
-of balancing. The leaf slew is 0.19 ns at ss and about 0.12 ns at tt, under
-the 150 ps limit at the clock pins.
+The farthest gated register arrives at 2.80 ns. A free register passes a
+branch ``clkbuf_16`` (about 0.35 ns) in place of the gate, so both kinds of
+register arrive within about 0.1 ns of each other before balancing. At the
+update's capacitance the same tree gives 2.88 ns. The margin to the 3.2 ns
+aim is 0.4 ns, held for the routed wires (0.26 ns on average in the stock
+tree, less with the trunk on its own rule), for detours round the macros,
+and for the last steps of balancing. The leaf slew is 0.19 ns at ss and
+about 0.12 ns at tt, under the 150 ps limit at the clock pins.
 
 Balancing and skew budget
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The nodes of regions 0 to 3 arrive 0.98, 0.71, 0.47 and 0.23 ns ahead of
-region 4, and their taps get that much delay. A ``clkbuf_4`` driving the next
-cell's input gives about 0.3 ns at ss, so region 0 takes three or four cells
-and region 3 one. We share the 0.55 ns of skew at ss as follows.
+The nodes of regions 0 to 3 arrive 0.91, 0.66, 0.44 and 0.22 ns ahead of
+region 4, and their taps get that much delay, about 0.15 to 0.35 ns a
+``clkbuf_1`` cell at ss. We share the 0.55 ns of skew at ss as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - source
      - skew at ss (ns)
-   * - tap means after balancing
+   * - latest sinks of the taps after balancing
      - 0.10
-   * - spread inside a quadrant tree, gated and free leaves
+   * - leaves early by up to one ``clkbuf_2`` step, and spread inside a leaf
      - 0.25
    * - routed wires against the estimate, not the same for every tap
      - 0.15

@@ -91,6 +91,8 @@ proc clock_delay_before {inst size} {
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$size] $name]
+  set upper_kept [$upper isDoNotTouch]
+  $upper setDoNotTouch 0
   [$cell findITerm A] connect $upper
   [$cell findITerm X] connect $net
   foreach term [$output_net getITerms] {
@@ -105,6 +107,7 @@ proc clock_delay_before {inst size} {
     $input connect $net
     $driver setDoNotTouch $kept
   }
+  $upper setDoNotTouch $upper_kept
   $cell setLocation {*}[$inst getLocation]
   $cell setPlacementStatus PLACED
   return $cell
