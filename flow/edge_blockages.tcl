@@ -2,12 +2,13 @@
 # The strips between the macro rows and the core edge carry the macros' port 0 wiring and the nets that pass
 # a cluster along its edge. Cells placed there trap their nets between the macros and the edge, so global
 # placement keeps out of the strips. The blockages are soft because the strips hold tapped rows, and repair may
-# still put a buffer there. The gaps between macros stay open for the address drivers.
+# still put a buffer there. The gaps between macros stay open for the address drivers. The strips of the
+# context macros hold the fences of their port 0 capture registers instead, which keep other cells out.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock] || [string match u_lookup.u_context_*.u_macro [$inst getName]]} {
     continue
   }
   set box [$inst getBBox]

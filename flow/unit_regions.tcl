@@ -65,10 +65,45 @@ set members {
   buffer {u_inp.*}
 }
 
+# PORT 0 CAPTURE
+# Port 0 read data settle after the falling edge too, so each context's port 0 capture registers and their clock
+# gate are fenced into the edge strip over the span of the macro's port 0 data pins. Left free, the placer pulled them towards
+# the swap engine, 580 to 2,190 um from the pins.
+set captures {}
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach inst [$block getInsts] {
+  if {![regexp {^u_lookup\.u_context_(\d+)\.u_macro$} [$inst getName] -> index]} {
+    continue
+  }
+  set pins_low [$core xMax]
+  set pins_high [$core xMin]
+  foreach iterm [$inst getITerms] {
+    if {[string match dout0* [[$iterm getMTerm] getName]]} {
+      set pin [$iterm getBBox]
+      set pins_low [expr {min($pins_low, [$pin xMin])}]
+      set pins_high [expr {max($pins_high, [$pin xMax])}]
+    }
+  }
+  set box [$inst getBBox]
+  set strip_low [expr {max([$box xMin], $pins_low - $gap)}]
+  set strip_high [expr {min([$box xMax], $pins_high + $gap)}]
+  if {[$box yMin] > $core_middle} {
+    set strip [list $strip_low [$box yMax] $strip_high [$core yMax]]
+  } else {
+    set strip [list $strip_low [$core yMin] $strip_high [$box yMin]]
+  }
+  dict set bands capture_$index $strip
+  dict set members capture_$index [list u_lookup.u_context_$index.port0_rdata* u_lookup.u_context_$index.u_port0_gate.*]
+  lappend captures capture_$index
+}
+if {[llength $captures] != 4} {
+  error "unit_regions: found [llength $captures] context macros, not 4"
+}
+
 # SEEDS
 # The first band whose patterns match a register takes it, so the east band goes ahead of the buffer band's
 # catch-all.
-set order {free west control east buffer}
+set order [list {*}$captures free west control east buffer]
 set labels [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -145,7 +180,7 @@ puts "unit regions: [llength [dict keys [dict filter $labels value free]]] cells
 # A region holds only its own cells, and buffers added later belong to none, so the bands leave a strip free
 # along every core edge (port buffers) and between neighbours. The fences guide global placement only, and
 # post_global_place.tcl removes them before repair and legalization.
-set fenced [lrange $order 1 end]
+set fenced [lsearch -all -inline -not -exact $order free]
 set groups [dict create]
 foreach band $fenced {
   lassign [dict get $bands $band] x_low y_low x_high y_high
