@@ -19,6 +19,8 @@ TAP_DISTANCE = 14.0
 EDGE_KEEPOUT = 40.0  # macro to the north or south core edge, room for port 0 wiring and tapped rows
 END_KEEPOUT = 40.0  # buffer row to the east core edge
 MACRO_GAP = 60.0  # between neighbours in a row, which carries port 0 wiring to the edge strip
+# The gap west of lookup column 3 also holds the foot of the slots, whose write-back climbs it to port 0.
+LOOKUP_GAPS = (40.0, 140.0)
 WEST_BAND = 250.0  # link registers, receive and header decode
 
 # Top edges of the SRAMs sit this far above a multiple of the grid pitch, where their pins routed cleanly.
@@ -140,12 +142,13 @@ def main():
     # Columns line up across the channel, so each column takes the wider of its two macros.
     placed = []
     x = lookup_x
-    for north, south in zip(LOOKUP_NORTH, LOOKUP_SOUTH):
+    for column, (north, south) in enumerate(zip(LOOKUP_NORTH, LOOKUP_SOUTH)):
         placed += place_row(macros, sizes, [north], x, north_y, "MX")
         placed += place_row(macros, sizes, [south], x, south_y, "R0")
         width = max(sizes[macros[find_macro(macros, key)]][0] for key in (north, south))
-        x = snap(x + width + MACRO_GAP, SITE_WIDTH, up=True)
-    lookup_end = x - MACRO_GAP
+        lookup_end = x + width
+        if column < len(LOOKUP_GAPS):
+            x = snap(lookup_end + LOOKUP_GAPS[column], SITE_WIDTH, up=True)
 
     # Each macro of the buffer row starts on a site, so the row may grow by a few sites and is moved back.
     buffer_row = place_row(macros, sizes, BUFFER_ROW, buffer_x, north_y, "MX")
