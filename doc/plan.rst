@@ -304,9 +304,11 @@ every answer within 32 cycles of its own request is faster than that, and
 then no fill lands later than 47 cycles after its header. The victims' eight
 write-back beats follow the fetches on ``ctx_req``.
 
-The swap engine's cache side (victim capture, fill register, port-0
-multiplexers) is placed beside port 0 of the context macros. Its queue sits
-in the middle region and its port registers in the east band. Contexts cross
+A victim read is captured by the port-0 capture registers of the four
+context wrappers, which stand beside the macros' port-0 data pins (see Macro
+rows), and the swap engine's record buffers take the words from there one
+cycle later. The rest of the cache side (fill register, port-0 multiplexers)
+and the queue are placed freely, and the port registers stand in the east band. Contexts cross
 the strip in 64-bit beats.
 
 Memories
@@ -344,7 +346,9 @@ Each macro sits behind a wrapper (``upe_sram_table``, ``upe_sram_context``,
 ``upe_sram_packet``). Because read data appear after the falling edge, each
 read is captured by flops placed beside the data pins, with no logic between
 the pins and those flops. The port-1 data pins face the centre channel for that
-reason. Port 0 carries writes, which have a full cycle, and faces the die edge.
+reason. Port 0 faces the die edge. Its reads (victim reads, and tag reads
+on ``u_context_3``) are half-cycle paths too, so their capture registers are
+fenced beside the port-0 data pins. Port 0 writes have a full cycle.
 
 The Liberty views of the macros are typical-only and carry a 10% derate, so
 all figures on SRAM paths are estimates. Their 40 ps transition limit on
@@ -414,8 +418,8 @@ is reset with ``ctl_rst_n``, because AXI4-Lite has no one-sided reset.
 
 The modes are ``func`` and ``shift``. Scan is full. All flops are mux-D scan
 flops, in 8 chains balanced to within 1% and stitched by placement. At the
-planned 8,400 flops a chain holds about 8,400 / 8 = 1,050 flops, and one load
-takes 1,050 x 50 ns = 52.5 us. The ports ``scan_en``, ``scan_mode``,
+9,723 flops of the frozen netlist a chain holds about 9,723 / 8 = 1,216 flops, and one load
+takes 1,216 x 50 ns = 60.8 us. The ports ``scan_en``, ``scan_mode``,
 ``scan_in[7:0]`` and ``scan_out[7:0]`` are declared in the RTL, with the
 outputs tied low until stitching. Clock gates are
 ``sky130_fd_sc_hd__sdlclkp`` cells behind ``upe_clock_gate``, with the test
@@ -499,10 +503,22 @@ Interfaces and pins
 
 The edges hold 299 pins on the west side, 472 on the east, 99 on the north and
 18 on the south, 888 in all. Pins on the west and east edges use met3, which
-has 1,259 / 0.68 = 1,852 tracks along a 1,259 um edge. The east edge then needs one
-pin every 1,852 / 472 = 3.9 tracks (2.7 um) and the west edge one every 6.2
-tracks (4.2 um). The north pins sit over the middle region, where the control
-unit is placed.
+has 1,243 / 0.68 = 1,828 tracks along the core's 1,243 um height. The east
+pins are kept below the buffer row (y = 20 to 772 um from the die's south
+edge), which leaves 1,105 tracks, one pin every 2.3 tracks (1.6 um). The west
+edge needs one every 6.1 tracks (4.2 um). The north pins sit over the middle
+region, where the control unit is placed, and the scan pins on the south edge
+east of the lookup cluster.
+
+A pin in a macro's shadow (within the macro's span along the edge) must turn
+along the edge on vertical tracks before it can pass the macro, and a 40 um
+edge gap holds too few of them. No pin needs that. In run G of the run record
+Macro rows and global route overflow the east pins end 20 um below the buffer
+row, and the north and south pins lie between or beyond the macro rows. The
+west pins span y = 404 to 1,207 um, and 70 of them lie in the shadow of
+``u_stream_table_out``, but that
+macro stands 260 um from the edge, behind the west band, whose cells and
+vertical tracks take those wires.
 
 Floorplan
 ---------
@@ -513,23 +529,24 @@ data flow.
 
 - Macros: 2 x 455.3 x 446.46 + 4 x 479.78 x 397.5 + 4 x 683.1 x 416.54 =
   406,546 + 762,850 + 1,138,154 = 2,307,550 um2, that is M = 2.308 mm2.
-- Cells: C = 0.48 mm2, the estimate from the cell budget below. The first
-  synthesis figure replaces it.
-- Taps: one ``tapvpwrvgnd_1`` (0.46 um wide) every 27.6 um in each row, which
-  is the platform's 14 um checkerboard. Taps therefore take 1/60 of the row
-  area, and rows cover the core outside the macros.
+- Cells: C = 0.401 mm2, the 400,623 um2 of the frozen netlist
+  (``SLOTS_PER_PIPE`` = 4, 37,356 cells). The build passes this figure to the
+  floorplan generator, so the outline does not move with later netlists.
+- Taps: one ``tapvpwrvgnd_1`` (0.46 um wide) every 28 um in each row, which
+  is the platform's 14 um checkerboard. Taps therefore take s = 0.46 / 28 =
+  1/60.9 of the row area, and rows cover the core outside the macros.
 
-The core area A then satisfies 0.45 A = C + M + (A - M) / 60, so
-A = (C + M x 59/60) / (0.45 - 1/60) = (0.480 + 2.269) / 0.4333 = 6.344 mm2.
-A 4:1 strip of that area is 2 x sqrt(A) = 5,037 um by 1,259 um. Rounded up to
-whole sites and rows it is 5,037.92 by 1,259.36 um (10,952 sites of 0.46 um
-and 463 rows of 2.72 um). The taps take (6.345 - 2.308) / 60 = 0.067 mm2, about
-54,000 cells, and the utilization comes to
-(0.480 + 0.067 + 2.308) / 6.345 = 45.0%. The die adds a margin of 22 sites
-(10.1 um) east and west and 4 rows (10.9 um) north and south for the pins and
-the strap ends. The floorplan generator sizes the core of the frozen netlist
-(400,623 um2 of cells) at 4,963.40 by 1,243.04 um. The positions below are from
-the core's south-west corner.
+The core area A then satisfies 0.45 A = C + M + s (A - M), so
+A = (C + M (1 - s)) / (0.45 - s) = (0.401 + 2.270) / 0.4336 = 6.159 mm2.
+A 4:1 strip of that area is 2 x sqrt(A) = 4,963 um by 1,241 um. Rounded up to
+whole sites and rows it is 4,963.40 by 1,243.04 um (10,790 sites of 0.46 um
+and 457 rows of 2.72 um), 6.170 mm2. The taps take
+(6.170 - 2.308) / 60.9 = 0.063 mm2, about 50,700 cells, and the utilization
+comes to (0.401 + 0.063 + 2.308) / 6.170 = 44.9%. The die adds a margin of
+22 sites (10.1 um) east and west and 4 rows (10.9 um) north and south for the
+pins and the strap ends, so it is 4,983.64 by 1,264.80 um. Every figure below
+is taken from this one outline, and positions are from the core's south-west
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -540,19 +557,19 @@ the core's south-west corner.
    * - 0 to 250
      - west band
      - link registers, ``u_rx``, header decode, clock divider
-   * - 250 to 1,810
+   * - 250 to 1,870
      - lookup cluster
      - two rows of macros. Between them the lookup pipeline, the slots,
        stage R (state machines, response builder, response queue), the
        scheduler and the swap engine's cache side, which the placer places
-   * - 1,810 to 2,010
+   * - 1,870 to 2,010
      - middle
      - control under the AXI4-Lite pins, the east end of the stream core
    * - 2,010 to 4,923
      - buffer row
      - four packet buffers along the north edge. Under the west part the
        stream core and the OUT path, under the east part the buffer
-       control (from x = 2,910). Scan pins south
+       control (from x = 2,970). Scan pins south
    * - 4,713 to 4,963
      - east band
      - ``m_axis``, ``s_axis`` and context port registers under the buffer
@@ -577,28 +594,40 @@ rows of them.
      - x (um)
    * - lookup, north (MX)
      - ``u_stream_table_out``, ``u_context_0``, ``u_context_1``
-     - 250.2 to 1,810.1
+     - 250.2 to 1,869.9
    * - lookup, south (R0)
      - ``u_context_2``, ``u_stream_table_in``, ``u_context_3``
-     - 250.2 to 1,810.1
+     - 250.2 to 1,869.9
    * - buffer, north (MX)
      - ``u_packet_0`` to ``u_packet_3``
      - 2,010.2 to 4,923.4
 
 The lookup macros stand in three columns of the wider macro's width
-(479.78 um), 3 x 479.78 + 2 x 60 = 1,559.3 um, and each stream table faces a
-context macro. The buffer row is 4 x 683.1 + 3 x 60 = 2,912.4 um and ends
-40 um from the east core edge. That leaves 200 um between the two clusters.
-Macros keep 60 um apart. Each gap holds tapped rows, the
-port 1 address drivers of the macro west of it (most port-1 address pins lie
-on a macro's east side) and the port 0 wiring of the macro east of it, which
-climbs the gap to the edge strip. With 40 um gaps that wiring overflowed the
-gaps on every context.
+(479.78 um), 3 x 479.78 + 40 + 140 = 1,619.7 um, and each stream table faces
+a context macro. The buffer row is 4 x 683.1 + 3 x 60 = 2,912.4 um and ends
+40 um from the east core edge. That leaves 140 um between the two clusters.
+Each gap holds tapped rows, the port 1 address drivers of the macro west of
+it (most port-1 address pins lie on a macro's east side) and the port 0
+wiring of the macro east of it, which climbs the gap to the edge strip. The
+buffer row keeps gaps of 60 um. In the lookup cluster the first gap is 40 um
+and the second 140 um, because the slots sit at the foot of the second gap
+and the write-back wiring of ``u_context_0`` and ``u_context_1`` climbs it on
+both sides. With 60 um in both, that foot was the worst spot of global
+routing.
 
-The read capture registers of every macro are left out of the unit bands, so
-that global placement puts each beside its port-1 data pins. Read data come
-after the falling edge and no logic stands between the pins and the capture
-registers. Port 0 has a full cycle.
+The read capture registers of every macro take the pins with no logic in
+between, because read data come after the falling edge, so both ports' reads
+are half-cycle paths. Port 1 capture registers are left out of the unit
+bands, and global placement puts each beside its port-1 data pins. The port 0
+capture registers of the context macros (victim and tag reads) are fenced
+into the edge strip over the span of the port-0 data pins, which keeps the
+context strips free of other cells. Left free, global placement had pulled
+them 580 to 2,190 um away towards the swap engine. The fences are used for
+global placement only, like the unit bands. In run G of the run record Macro
+rows and global route overflow they stand 7 to 227 um from their pins, no
+``dout0`` net is above 23.6 fF (the pin allows 27.56 fF), and the worst setup
+slack from a ``dout0`` pin (launched on the falling edge) is +3.82 ns at
+global route.
 
 Channels and routing capacity
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -652,6 +681,13 @@ counted from the module ports of the frozen RTL:
 - Stage R decisions to the OUT aligner (20) and CRC-32 results back (6): 26
   east of the stream core.
 - Control (configuration 18, counter events 8, status 3, enable 1): 30.
+- Port 0 of ``u_packet_0`` (select, write, mask 4 from tie cells, address
+  9, data 32: 47) and its port 1 select and address (10): 57 between the
+  buffer control and that macro, at the ``u_packet_0`` and ``u_packet_1``
+  cuts. The other buffers'
+  ports stay east of their own cuts.
+- Scan chains (8 in, 8 out): 16 at every cut, because the chains are
+  stitched by placement and each may cross a cut on its way out and back.
 - The stream core's own wiring, wherever it lies. It cannot be counted from
   the ports, and the global route gives it.
 
@@ -666,56 +702,58 @@ counted from the module ports of the frozen RTL:
      - measured (run)
    * - lookup column 1
      - 478
-     - 154 + 168 + 146 + 30 = 498
+     - 154 + 168 + 146 + 30 + 16 = 514
      - 1,143
-     - 44%
-     - 546 (48%, run 9)
+     - 45%
+     - 562 (49%, run G)
    * - lookup column 2
-     - 1,030
-     - 154 + 168 + 146 + 30 = 498
+     - 1,010
+     - 154 + 168 + 146 + 30 + 16 = 514
      - 1,143
-     - 44%
-     - 639 (56%)
+     - 45%
+     - 598 (52%)
    * - lookup column 3
-     - 1,570
-     - 154 + 168 + 157 + 30 = 509
+     - 1,630
+     - 154 + 168 + 157 + 30 + 16 = 525
      - 1,283
-     - 40%
-     - 1,035 (81%)
+     - 41%
+     - 1,038 (81%)
    * - ``u_packet_0``
      - 2,352
-     - 154 + 168 + 157 + 248 + 26 + 32 = 785
+     - 154 + 168 + 157 + 248 + 26 + 32 + 57 + 16 = 858
      - 2,369
-     - 33%
-     - 1,002 (42%)
+     - 36%
+     - 1,504 (63%)
    * - ``u_packet_1``
      - 3,095
-     - 154 + 96 + 157 + 26 = 433
+     - 154 + 96 + 157 + 26 + 57 + 16 = 506
      - 2,369
-     - 18%
-     - 784 (33%)
+     - 21%
+     - 832 (35%)
    * - ``u_packet_2``
      - 3,838
-     - 154 + 64 + 157 + 26 = 401
+     - 154 + 64 + 157 + 26 + 16 = 417
      - 2,369
-     - 17%
-     - 587 (25%)
+     - 18%
+     - 576 (24%)
    * - ``u_packet_3``
      - 4,582
-     - 154 + 32 + 157 + 26 = 369
+     - 154 + 32 + 157 + 26 + 16 = 385
      - 2,369
      - 16%
-     - 762 (32%)
+     - 652 (28%)
 
 The lookup channel is the binding cut, because the stream core places most of
 its own wiring there, next to the port-1 pins that it reads. The measured
-column comes from ``make flow-cuts`` on run 9 of the run record Macro rows and
-global route overflow. Every cut is within 80% of its tracks except lookup
-column 3, at 81%. There the stream core's own wiring takes about 526 tracks,
-and 80% of the cut leaves it 517. That run still ends global routing with 577
-tracks of overflow, most of it at the foot of the gap between ``u_context_0``
-and ``u_context_1``, where the slot registers and the write-back wiring to
-port 0 of those two macros meet. Zero overflow is not reached yet.
+column comes from ``make flow-cuts`` on run G of the run record Macro rows and
+global route overflow, with the clock tree built. Every cut is within 80% of
+its tracks except lookup column 3, at 81%, where the stream core's own wiring
+takes about 513 tracks. The ``u_packet_0`` cut carries more than planned
+(63%), because the narrower middle region pushes part of the stream core
+under the west end of the buffer row. That run ends global routing with 297
+tracks of overflow, at most 3 on any gcell edge, most of it in the channel
+just west of lookup column 3. Zero overflow is not reached yet, and the result
+moves by a factor of seven when one lookup gap changes by 10 um.
 
 We also tried one row per cluster, the lookup macros along the south edge
 and the packet buffers along the north edge (runs 1 and 2 of that record).
@@ -750,22 +788,25 @@ The static drop limit is 3% per rail, which is 54 mV of 1.8 V at the typical
 corner where sign-off measures it, and we plan
 for 2% (36 mV) with about 100 mW in total: 10 x 6 mW = 60 mW in the SRAMs and
 about 40 mW in the cells (an estimate until the workload's power is known).
-Each net has 1,259 / 27.2 = 46 met5 straps, each of
-0.0285 ohm/sq x 5,038 / 1.6 = 89.7 ohm from end to end.
+Each net has 1,243 / 27.2 = 45 met5 straps, each of
+0.0285 ohm/sq x 4,984 / 1.6 = 88.8 ohm from die edge to die edge.
 
-- Cells: 40 mW / 1.8 V = 22.2 mA over 46 straps is 0.48 mA a strap, spread
-  evenly. A strap fed at both ends drops I R / 8 = 0.48 mA x 89.7 / 8 =
-  5.4 mV in the middle.
-- SRAMs: 6 mW / 1.8 V = 3.3 mA a macro, shared by the 15 or 16 straps that
-  cross it, is about 0.21 mA a strap at each macro. A strap crosses five
-  macros, three in the lookup cluster and two in the buffer cluster.
+- Cells: 40 mW / 1.8 V = 22.2 mA over 45 straps is 0.49 mA a strap, spread
+  evenly. A strap fed at both ends drops I R / 8 = 0.49 mA x 88.8 / 8 =
+  5.5 mV in the middle.
+- SRAMs: 6 mW / 1.8 V = 3.3 mA a macro, shared by the 15 to 16 straps that
+  cross it, is 0.20 to 0.23 mA a strap at each macro. A strap over the north
+  rows crosses seven macros, three in the lookup cluster and all four packet
+  buffers. One over the south row crosses the three south lookup macros, and
+  one over the channel crosses none.
 
-Solving one strap as a resistor ladder with both loads gives a worst drop of
-15.7 mV (0.87%) near x = 1.9 mm, the east end of the lookup cluster. The
-SRAM loads alone give 10.7 mV and the cells alone 5.4 mV, and their worst
-points lie close together. With twice the cell power it is 20.9 mV (1.16%). The
+Solving a north strap as a resistor ladder, each macro's share spread over
+its width, gives a worst drop of 22.6 mV (1.26%) near x = 2.4 mm, the west
+end of the buffer row. The SRAM loads alone give 17.1 mV and the cells alone
+5.5 mV. A south strap drops 12.8 mV. With twice the cell power the north
+strap drops 28.1 mV (1.56%). The
 met4 straps add parallel paths and are left out. The rails and vias add well
-under a millivolt at these currents. The estimate is well inside 2%, and we
+under a millivolt at these currents. The estimate is inside 2%, and we
 keep the platform's strap widths.
 
 Clock tree
@@ -951,7 +992,7 @@ Budgets
   before the design goes on to the clock tree. Sign-off closes with at least
   0.3 ns of setup slack at the slow corner, kept for the kit update.
 - Static IR drop at most 3% per rail with 6 mW per SRAM. We plan for 2% and
-  estimate 0.9% (see Power grid).
+  estimate 1.3% (see Power grid).
 
 .. list-table:: Cell budget
    :header-rows: 1
@@ -1009,8 +1050,8 @@ Two margins are designed in for this ECO.
   covers the rest. The clock tree grows by 0.08 ns (see Clock tree), but the
   launching and capturing registers of a path share most of that growth.
 - Room for wider cells. A ``sdfrtp_2`` is one site (1.25 um2) wider than a
-  ``sdfrtp_1``. Replacing all 8,400 flops adds 8,400 x 1.25 = 10,500 um2,
-  0.17% of the core. The channels are kept at low cell density for this.
+  ``sdfrtp_1``. Replacing all 9,723 flops of the frozen netlist adds
+  9,723 x 1.25 = 12,154 um2, 0.20% of the core. The channels are kept at low cell density for this.
 
 Names fixed for sign-off
 ------------------------
@@ -1055,9 +1096,10 @@ DR-26, DR-29, DR-30 and DR-31 and the cases of the second review of the plan
 RTL changes need a reason from a report, a review or a failing test, named in
 the commit.
 
-The outline is fixed from 45% starting utilization of the frozen netlist
-(455,755 um2 of cells with 10 macros of 2,307,551 um2, taps counted). The
-flow takes that cell area as ``FLOW_CELL_AREA``, so the outline no longer
-moves with the netlist. The die is 5,034.70 by 1,275.68 um, 6,422,666 um2,
-with the core 10.12 um inside the west and east edges and 10.88 um inside the
-north and south edges (core 5,014.46 by 1,253.92 um).
+The outline is fixed from 45% starting utilization of the frozen netlist at
+``SLOTS_PER_PIPE`` = 4 (400,623 um2 of cells with 10 macros of 2,307,551 um2,
+taps counted), as derived under Floorplan. The flow takes that cell area as
+``FLOW_CELL_AREA``, so the outline no longer moves with the netlist. The die
+is 4,983.64 by 1,264.80 um, 6,303,308 um2, with the core 10.12 um inside the
+west and east edges and 10.88 um inside the north and south edges (core
+4,963.40 by 1,243.04 um).

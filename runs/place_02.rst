@@ -8,7 +8,9 @@ the sum of tracks over the adjusted capacity on every gcell edge, first after
 the router's own iterations and then after the repairs that follow them,
 which is what detailed routing would get. Slack is the worst setup slack at
 ss with global-route parasitics (no run had a negative one unless listed).
-Nets per cut come from ``make flow-cuts``.
+Nets per cut come from ``make flow-cuts``. Runs 0 to 9 use the stock clock
+tree. From run C on, the clock tree of the clock distribution work (trunk,
+taps and branches built by script) is built in every run.
 
 Cause
 -----
@@ -146,10 +148,83 @@ Figures
      - +0.93 (TNS 0)
      - 2,988,570
      - 124
+   * - A
+     - as 9 with the clock tree, lookup columns reordered (``u_context_0``
+       over ``u_context_1`` next to the stream core, ``u_context_3`` over
+       ``u_stream_table_in``)
+     - 1,629 / 2,343
+     -
+     -
+     - +0.31
+     - 3,059,283
+     - 182
+   * - B
+     - as A with ``u_context_2`` and ``u_context_3`` exchanged
+     - 3,324 / 3,246
+     -
+     -
+     -
+     -
+     -
+   * - C
+     - as 9 with the clock tree
+     - 748 / 1,017
+     -
+     -
+     - +0.57
+     - 3,051,717
+     - 112
+   * - D
+     - as C, port 0 capture registers fenced along each context's edge strip
+     - 886 / 829
+     -
+     -
+     - +1.03
+     - 3,037,364
+     - 114
+   * - E
+     - as C, met1 and met2 adjustments of 0.1 over the lookup cluster
+       (global route only)
+     - 2,809 / 3,151
+     -
+     -
+     - +0.83
+     -
+     -
+   * - F
+     - as D, fences over the pins' span, lookup gaps 60 and 120 um
+     - 2,166 / 2,210
+     -
+     -
+     - +0.55
+     - 3,035,012
+     - 128
+   * - G
+     - ``236c3f2``: as F with lookup gaps 40 and 140 um
+     - 319 / 297
+     - 1,038 of 1,283 (81%)
+     - 1,504 of 2,369 (63%)
+     - +0.79 (TNS 0)
+     - 3,039,382
+     - 129
+   * - H
+     - as G with lookup gaps 40 and 150 um
+     - 2,238 / 2,165
+     -
+     -
+     - +1.22
+     - 3,033,526
+     -
+   * - I
+     - as G with seed 18
+     - 319 / 297
+     -
+     -
+     - +0.79
+     - 3,039,382
+     -
 
-Run 9 is the deciding run, on the committed scripts. Its design area
-includes the 2,307,551 um2 of macros, so the standard cells with taps and
-repair take 681,019 um2 against 673,559 um2 in run 0. Its cut count reads::
+Run 9's cut count reads::
 
     u_stream_table_out      488.0              all    546   1143    48%
     u_context_0            1040.3              all    639   1143    56%
@@ -160,22 +235,76 @@ repair take 681,019 um2 against 673,559 um2 in run 0. Its cut count reads::
     u_packet_3             4591.9              all    762   2369    32%
     FAIL cut u_context_1: 1035 nets over 80% of 1283 tracks
 
-Its congestion map is ``place_02_congestion.png``. Orange and red boxes are
-gcell edges over capacity.
+After run 9
+-----------
+
+In run 9 most of the 577 tracks lay at the foot of the gap between
+``u_context_0`` and ``u_context_1`` (x = 1,330 um, y = 800 um), on vertical
+gcell edges. The slot registers sit there, and the port 0 wiring of both
+macros (write-back data and address, and the read data) climbs that one gap
+to the north edge strip. Building the real clock tree on the same floorplan
+(run C) raised the total to 1,017, with the same spot first, because tap and
+branch nets cross the channel there.
+
+- Port 0 reads are half-cycle paths, like port 1 reads. The port 0 capture
+  registers had been left free, and in run 9 they stood 580 to 2,190 um from
+  their pins, pulled towards the swap engine. They are now fenced in the edge
+  strip over the span of each context's port 0 data pins, for global
+  placement only (run D). Overflow stayed within the noise (829 against
+  1,017), and the worst slack from a ``dout0`` pin rose from +2.58 to
+  +3.79 ns.
+- The gap at the foot of the slots is widened and the other lookup gap
+  narrowed, so the cluster grows by 60 um into the middle region: 40 and
+  140 um (run G) ended with 297 tracks, where 60 and 120 um (run F) and 40 and
+  150 um (run H) ended above 2,100. The remaining overflow is horizontal, in
+  the channel west of ``u_context_1`` and ``u_context_3`` (x = 1,400 to
+  1,500 um), with a few edges under the west end of ``u_packet_0``.
+
+Dropped after run 9: moving ``u_context_0`` and ``u_context_1`` into one
+column next to the stream core, with both stream tables nearer the west
+edge (runs A and B, 2,343 and 3,246 tracks). The slots stayed at the same
+place in the channel and the write-back wiring then crossed it. Holding back
+less of met1 and met2 over the lookup cluster by a region adjustment (run E)
+raised the overflow to 3,151 on the same placement, and it was left out.
+
+Deciding run
+------------
+
+Run G is the deciding run, on the committed scripts (``236c3f2``, which
+holds the clock tree scripts merged from the clock distribution work). Its
+design area includes the 2,307,551 um2 of macros, so the standard cells with
+taps, repair and the clock tree take 731,831 um2. Setup slack at global route
+is +0.79 ns (TNS 0) and hold +0.16 ns. Its cut count reads::
+
+    u_stream_table_out      488.0              all    562   1143    49%
+    u_context_0            1020.0              all    598   1143    52%
+    u_context_1            1640.1              all   1038   1283    81%
+    u_packet_0             2361.9              all   1504   2369    63%
+    u_packet_1             3105.2              all    832   2369    35%
+    u_packet_2             3848.6              all    576   2369    24%
+    u_packet_3             4591.9              all    652   2369    28%
+    FAIL cut u_context_1: 1038 nets over 80% of 1283 tracks
+
+The clock report on its clock tree database (``make flow-clock-report
+CLOCK_STAGE=cts``, estimated wires) reads::
+
+    corner    sinks    min   mean    max   skew        macros  ports
+    slow       9746  3.216  3.334  3.485  0.270  3.236- 3.421  0.102
+    typical    9746  1.754  1.891  2.035  0.281  1.802- 1.994  0.125
+    fast       9746  1.175  1.305  1.435  0.260  1.225- 1.416  0.111
+    PASS clock tree within the limits at every corner
+
+Its congestion map, drawn from the router's report after its own iterations
+by ``make flow-congestion-picture``, is ``place_02_congestion.png``. Orange
+and red boxes are gcell edges over capacity.
 
 What is left
 ------------
 
-Zero overflow is not reached. Of the 577 tracks, most lie at the foot of the
-gap between ``u_context_0`` and ``u_context_1`` (x = 1,330 um, y = 800 um),
-where slot registers sit in the gap and the write-back wiring to port 0 of
-those two macros climbs it, and the rest in lookup column 3 below
-``u_context_1``. That cut carries 1,035 nets, 81% of its tracks. Blocking
-the gaps removed that spot but pushed the stream core under the buffer row
-and raised the total. Detailed routing was not run on any of these
-layouts, and the clock tree of each run is the stock one, which the clock
-distribution work replaces.
-
-The final overflow moved from 721 to 577 when the buffer row moved west by
-one site (0.46 um, runs 8a and 9), so single differences under about 30% are
-not taken as results.
+Zero overflow is not reached: run G ends global routing with 297 tracks on
+280 gcell edges, at most 3 tracks over on any edge, and lookup column 3 still
+uses 81% of its tracks, over the cut count's 80% limit. Run I, the same
+scripts with another seed, gave the same result exactly, so the seed does not
+move it, but the gap widths do: 10 um more in the second gap (run H) gave
+2,165. Run G's figure is therefore a point on a rough surface, not a margin.
+Detailed routing was not run on any of these layouts.

@@ -190,3 +190,13 @@ count, area the standard-cell area. Figures on SRAM paths are estimates.
      -
      - 681,019
      - ``place_02.rst``
+   * - place_02 run G
+     - ``236c3f2``
+     - global route, with the clock tree
+     - +0.79 (slack)
+     - 0
+     - +0.16
+     - 297
+     -
+     - 731,831
+     - Macro rows and global route overflow
