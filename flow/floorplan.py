@@ -204,7 +204,7 @@ def main():
         "utilization": UTILIZATION,
         "edge_keepout_um": EDGE_KEEPOUT,
         "end_keepout_um": END_KEEPOUT,
-        "macro_gap_um": MACRO_GAP,
+        "macro_gap_um": min(MACRO_GAP, *LOOKUP_GAPS),
         "clock_corridor_um": list(corridor),
         "tracks_per_um": round(tracks_per_um, 4),
         "macros": placed,
