@@ -223,6 +223,38 @@ Figures
      - +0.79
      - 3,039,382
      -
+   * - J
+     - as G with lookup gaps 30 and 150 um
+     - 336 / 329
+     -
+     -
+     - +0.95
+     - 3,035,913
+     - 122
+   * - K
+     - as G with lookup gaps 50 and 130 um
+     - 1,454 / 1,488
+     -
+     -
+     - +1.20
+     - 3,033,172
+     - 124
+   * - L
+     - as G with 200 congestion iterations (global route only)
+     - 319 / 297
+     -
+     -
+     - +0.79
+     -
+     -
+   * - M
+     - as G with 25% of met1 held back instead of 30% (global route only)
+     - 857 / 867
+     -
+     -
+     - +0.73
+     -
+     -
 
 Run 9's cut count reads::
 
@@ -255,8 +287,9 @@ branch nets cross the channel there.
   +3.79 ns.
 - The gap at the foot of the slots is widened and the other lookup gap
   narrowed, so the cluster grows by 60 um into the middle region: 40 and
-  140 um (run G) ended with 297 tracks, where 60 and 120 um (run F) and 40 and
-  150 um (run H) ended above 2,100. The remaining overflow is horizontal, in
+  140 um (run G) ended with 297 tracks and 30 and 150 um (run J) with 329,
+  where 60 and 120 um (run F) and 40 and 150 um (run H) ended above 2,100 and
+  50 and 130 um (run K) at 1,488. The remaining overflow is horizontal, in
   the channel west of ``u_context_1`` and ``u_context_3`` (x = 1,400 to
   1,500 um), with a few edges under the west end of ``u_packet_0``.
 
@@ -265,7 +298,9 @@ column next to the stream core, with both stream tables nearer the west
 edge (runs A and B, 2,343 and 3,246 tracks). The slots stayed at the same
 place in the channel and the write-back wiring then crossed it. Holding back
 less of met1 and met2 over the lookup cluster by a region adjustment (run E)
-raised the overflow to 3,151 on the same placement, and it was left out.
+raised the overflow to 3,151 on the same placement, and it was left out. The router stops its congestion iterations early on this placement, so
+200 in place of 100 (run L) changed nothing, and holding back 25% of met1 in
+place of 30% (run M) gave 867.
 
 Deciding run
 ------------
@@ -306,5 +341,8 @@ Zero overflow is not reached: run G ends global routing with 297 tracks on
 uses 81% of its tracks, over the cut count's 80% limit. Run I, the same
 scripts with another seed, gave the same result exactly, so the seed does not
 move it, but the gap widths do: 10 um more in the second gap (run H) gave
-2,165. Run G's figure is therefore a point on a rough surface, not a margin.
-Detailed routing was not run on any of these layouts.
+2,165. Run G's figure is therefore a point on a rough surface, not a margin,
+and runs G and J are the only two of the five gap pairs tried that came
+under 400. Detailed routing was not run on any of these layouts. The
+floorplan check (``make flow-check``) passes on run G with the least macro
+gap taken as 40 um, and still rejects its bad case.
