@@ -306,9 +306,11 @@ every answer within 32 cycles of its own request is faster than that, and
 then no fill lands later than 47 cycles after its header. The victims' eight
 write-back beats follow the fetches on ``ctx_req``.
 
-The swap engine's cache side (victim capture, fill register, port-0
-multiplexers) is placed beside port 0 of the context macros. Its queue sits
-in the middle region and its port registers in the east band. Contexts cross
+A victim read is captured by the port-0 capture registers of the four
+context wrappers, which stand beside the macros' port-0 data pins (see Macro
+rows), and the swap engine's record buffers take the words from there one
+cycle later. The rest of the cache side (fill register, port-0 multiplexers)
+and the queue are placed freely, and the port registers stand in the east band. Contexts cross
 the strip in 64-bit beats.
 
 Memories
@@ -346,7 +348,9 @@ Each macro sits behind a wrapper (``upe_sram_table``, ``upe_sram_context``,
 ``upe_sram_packet``). Because read data appear after the falling edge, each
 read is captured by flops placed beside the data pins, with no logic between
 the pins and those flops. The port-1 data pins face the centre channel for that
-reason. Port 0 carries writes, which have a full cycle, and faces the die edge.
+reason. Port 0 faces the die edge. Its reads (victim reads, and tag reads
+on ``u_context_3``) are half-cycle paths too, so their capture registers are
+fenced beside the port-0 data pins. Port 0 writes have a full cycle.
 
 The Liberty views of the macros are typical-only and carry a 10% derate, so
 all figures on SRAM paths are estimates. Their 40 ps transition limit on
@@ -416,8 +420,8 @@ is reset with ``ctl_rst_n``, because AXI4-Lite has no one-sided reset.
 
 The modes are ``func`` and ``shift``. Scan is full. All flops are mux-D scan
 flops, in 8 chains balanced to within 1% and stitched by placement. At the
-planned 8,400 flops a chain holds about 8,400 / 8 = 1,050 flops, and one load
-takes 1,050 x 50 ns = 52.5 us. The ports ``scan_en``, ``scan_mode``,
+9,723 flops of the frozen netlist a chain holds about 9,723 / 8 = 1,216 flops, and one load
+takes 1,216 x 50 ns = 60.8 us. The ports ``scan_en``, ``scan_mode``,
 ``scan_in[7:0]`` and ``scan_out[7:0]`` are declared in the RTL, with the
 outputs tied low until stitching. Clock gates are
 ``sky130_fd_sc_hd__sdlclkp`` cells behind ``upe_clock_gate``, with the test
@@ -501,10 +505,22 @@ Interfaces and pins
 
 The edges hold 299 pins on the west side, 472 on the east, 99 on the north and
 18 on the south, 888 in all. Pins on the west and east edges use met3, which
-has 1,259 / 0.68 = 1,852 tracks along a 1,259 um edge. The east edge then needs one
-pin every 1,852 / 472 = 3.9 tracks (2.7 um) and the west edge one every 6.2
-tracks (4.2 um). The north pins sit over the middle region, where the control
-unit is placed.
+has 1,243 / 0.68 = 1,828 tracks along the core's 1,243 um height. The east
+pins are kept below the buffer row (y = 20 to 772 um from the die's south
+edge), which leaves 1,105 tracks, one pin every 2.3 tracks (1.6 um). The west
+edge needs one every 6.1 tracks (4.2 um). The north pins sit over the middle
+region, where the control unit is placed, and the scan pins on the south edge
+east of the lookup cluster.
+
+A pin in a macro's shadow (within the macro's span along the edge) must turn
+along the edge on vertical tracks before it can pass the macro, and a 40 um
+edge gap holds too few of them. No pin needs that. In run G of the run record
+Macro rows and global route overflow the east pins end 20 um below the buffer
+row, and the north and south pins lie between or beyond the macro rows. The
+west pins span y = 404 to 1,207 um, and 70 of them lie in the shadow of
+``u_stream_table_out``, but that
+macro stands 260 um from the edge, behind the west band, whose cells and
+vertical tracks take those wires.
 
 Floorplan
 ---------
@@ -515,21 +531,24 @@ data flow.
 
 - Macros: 2 x 455.3 x 446.46 + 4 x 479.78 x 397.5 + 4 x 683.1 x 416.54 =
   406,546 + 762,850 + 1,138,154 = 2,307,550 um2, that is M = 2.308 mm2.
-- Cells: C = 0.48 mm2, the estimate from the cell budget below. The first
-  synthesis figure replaces it.
-- Taps: one ``tapvpwrvgnd_1`` (0.46 um wide) every 27.6 um in each row, which
-  is the platform's 14 um checkerboard. Taps therefore take 1/60 of the row
-  area, and rows cover the core outside the macros.
+- Cells: C = 0.401 mm2, the 400,623 um2 of the frozen netlist
+  (``SLOTS_PER_PIPE`` = 4, 37,356 cells). The build passes this figure to the
+  floorplan generator, so the outline does not move with later netlists.
+- Taps: one ``tapvpwrvgnd_1`` (0.46 um wide) every 28 um in each row, which
+  is the platform's 14 um checkerboard. Taps therefore take s = 0.46 / 28 =
+  1/60.9 of the row area, and rows cover the core outside the macros.
 
-The core area A then satisfies 0.45 A = C + M + (A - M) / 60, so
-A = (C + M x 59/60) / (0.45 - 1/60) = (0.480 + 2.269) / 0.4333 = 6.344 mm2.
-A 4:1 strip of that area is 2 x sqrt(A) = 5,037 um by 1,259 um. Rounded up to
-whole sites and rows it is 5,037.92 by 1,259.36 um (10,952 sites of 0.46 um
-and 463 rows of 2.72 um). The taps take (6.345 - 2.308) / 60 = 0.067 mm2, about
-54,000 cells, and the utilization comes to
-(0.480 + 0.067 + 2.308) / 6.345 = 45.0%. The die adds a margin of 22 sites
-(10.1 um) east and west and 4 rows (10.9 um) north and south for the pins and
-the strap ends. The positions below are from the core's south-west corner.
+The core area A then satisfies 0.45 A = C + M + s (A - M), so
+A = (C + M (1 - s)) / (0.45 - s) = (0.401 + 2.270) / 0.4336 = 6.159 mm2.
+A 4:1 strip of that area is 2 x sqrt(A) = 4,963 um by 1,241 um. Rounded up to
+whole sites and rows it is 4,963.40 by 1,243.04 um (10,790 sites of 0.46 um
+and 457 rows of 2.72 um), 6.170 mm2. The taps take
+(6.170 - 2.308) / 60.9 = 0.063 mm2, about 50,700 cells, and the utilization
+comes to (0.401 + 0.063 + 2.308) / 6.170 = 44.9%. The die adds a margin of
+22 sites (10.1 um) east and west and 4 rows (10.9 um) north and south for the
+pins and the strap ends, so it is 4,983.64 by 1,264.80 um. Every figure below
+is taken from this one outline, and positions are from the core's south-west
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -537,168 +556,222 @@ the strap ends. The positions below are from the core's south-west corner.
    * - x (um)
      - region
      - contents
-   * - 0 to 300
+   * - 0 to 250
      - west band
-     - link registers, ``u_rx``, header decode, link transmit output
-   * - 300 to 1,819
+     - link registers, ``u_rx``, header decode, clock divider
+   * - 250 to 1,870
      - lookup cluster
-     - two rows of macros. Between them the lookup pipeline, the slots, stage
-       R (state machines, response builder, response queue) and the
-       scheduler. The swap engine's cache side beside port 0
-   * - 1,819 to 3,382
+     - two rows of macros. Between them the lookup pipeline, the slots,
+       stage R (state machines, response builder, response queue), the
+       scheduler and the swap engine's cache side, which the placer places
+   * - 1,870 to 2,010
      - middle
-     - control, mid-strip pipeline registers, the swap engine's queue.
-       AXI4-Lite pins north, scan pins south
-   * - 3,382 to 4,788
-     - buffer cluster
-     - two rows of packet buffer macros with the buffer control between them
-   * - 4,788 to 5,038
+     - control under the AXI4-Lite pins, the east end of the stream core
+   * - 2,010 to 4,923
+     - buffer row
+     - four packet buffers along the north edge. Under the west part the
+       stream core and the OUT path, under the east part the buffer
+       control (from x = 2,970). Scan pins south
+   * - 4,713 to 4,963
      - east band
-     - ``m_axis``, ``s_axis`` and context port registers, the swap engine's
-       port side
+     - ``m_axis``, ``s_axis`` and context port registers under the buffer
+       row, the swap engine's port side
 
 Macro rows
 ~~~~~~~~~~
 
-Macros stand in a north row and a south row, 40 um or more from the core edge
-so that port 0 can be routed along the edge. North macros are mirrored (MX)
-and south ones are placed R0, so port 1 of each macro faces the centre
-channel and port 0 faces the die edge.
+The lookup cluster keeps two rows, because its ports 1 feed the stream core
+that lies between them. North macros are mirrored (MX) and south ones are
+placed R0, so port 1 of each macro faces the centre channel and port 0 faces
+the die edge, 40 um from the core edge so that port 0 can be routed along it.
+The packet buffers stand in one north row up to the east end, mirrored, so
+that port 1 faces south into open space and nothing has to pass between two
+rows of them.
 
 .. list-table::
    :header-rows: 1
 
-   * - cluster
-     - north row (MX), west to east
-     - south row (R0), west to east
-     - width (um)
-   * - lookup
+   * - row
+     - macros, west to east
+     - x (um)
+   * - lookup, north (MX)
      - ``u_stream_table_out``, ``u_context_0``, ``u_context_1``
+     - 250.2 to 1,869.9
+   * - lookup, south (R0)
      - ``u_context_2``, ``u_stream_table_in``, ``u_context_3``
-     - 3 x 479.78 + 2 x 40 = 1,519.3
-   * - buffer
-     - ``u_packet_0``, ``u_packet_1``
-     - ``u_packet_2``, ``u_packet_3``
-     - 2 x 683.1 + 40 = 1,406.2
+     - 250.2 to 1,869.9
+   * - buffer, north (MX)
+     - ``u_packet_0`` to ``u_packet_3``
+     - 2,010.2 to 4,923.4
 
 The lookup macros stand in three columns of the wider macro's width
-(479.78 um). The north and south macros of a column line up, and each stream
-table faces a context macro. ``u_context_0`` and ``u_context_1`` hold context
-bits 63 to 0 and stand in the north row, which forms each 64-bit beat of the
-context port on one side of the channel. Macros keep 40 um apart, and each gap
-holds tapped rows. Most port-1 address pins lie on a macro's
-east side near its die-edge end, and the others near its east corners. The
-address drivers are therefore placed in the gap east of each macro, and the
-wires to them are counted in that gap.
+(479.78 um), 3 x 479.78 + 40 + 140 = 1,619.7 um, and each stream table faces
+a context macro. The buffer row is 4 x 683.1 + 3 x 60 = 2,912.4 um and ends
+40 um from the east core edge. That leaves 140 um between the two clusters.
+Each gap holds tapped rows, the port 1 address drivers of the macro west of
+it (most port-1 address pins lie on a macro's east side) and the port 0
+wiring of the macro east of it, which climbs the gap to the edge strip. The
+buffer row keeps gaps of 60 um. In the lookup cluster the first gap is 40 um
+and the second 140 um, because the slots sit at the foot of the second gap
+and the write-back wiring of ``u_context_0`` and ``u_context_1`` climbs it on
+both sides. With 60 um in both, that foot was the worst spot of global
+routing.
+
+The read capture registers of every macro take the pins with no logic in
+between, because read data come after the falling edge, so both ports' reads
+are half-cycle paths. Port 1 capture registers are left out of the unit
+bands, and global placement puts each beside its port-1 data pins. The port 0
+capture registers of the context macros (victim and tag reads) are fenced
+into the edge strip over the span of the port-0 data pins, which keeps the
+context strips free of other cells. Left free, global placement had pulled
+them 580 to 2,190 um away towards the swap engine. The fences are used for
+global placement only, like the unit bands. In run G of the run record Macro
+rows and global route overflow they stand 7 to 227 um from their pins, no
+``dout0`` net is above 23.6 fF (the pin allows 27.56 fF), and the worst setup
+slack from a ``dout0`` pin (launched on the falling edge) is +3.82 ns at
+global route.
 
 Channels and routing capacity
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each channel is the core height less the two 40 um edge strips and the two
-macros of its column.
-
-- Stream table over context macro (lookup columns 1 and 2):
-  1,259.4 - 80 - 446.5 - 397.5 = 335.4 um.
-- Context over context macro (lookup column 3):
-  1,259.4 - 80 - 2 x 397.5 = 384.4 um.
-- Packet buffer: 1,259.4 - 80 - 2 x 416.5 = 346.3 um.
-
-Placing the macros' top edges on the routing grid can take up to about 7 um
-from a channel on each side.
-
 Horizontal layers are met1, met3 and met5, and vertical ones met2 and met4.
 Met5 carries the grid and the macros block met1 to met4, so a signal that
-crosses a cluster runs on met1 or met3 in the channel or in one of the two
-40 um edge strips. The met1 pitch is 0.34 um and met3's 0.68 um. A cell row of
-2.72 um holds 8 met1 tracks. The two next to the 0.48 um rails are blocked,
-which leaves 6 in 8 free. The router's default layer adjustment of 20%
-comes on top of the counts below.
+crosses a vertical cut runs on met1 or met3 in a span that no macro covers.
+The met3 pitch is 0.68 um, and met1's 0.34 um gives 8 tracks in a 2.72 um row,
+of which the two next to the rails are blocked. The router keeps back 30% of
+met1 and 10% of met3 (layer adjustments before global routing), so a span of
+height h holds h x (6 / 8 / 0.34 x 0.7 + 1 / 0.68 x 0.9) = 2.87 h tracks. The
+floorplan generator writes the spans and track counts of one cut through the
+middle of each macro column into ``floorplan.json``.
 
 .. list-table::
    :header-rows: 1
 
-   * - cross-section
-     - width (um)
-     - met3 tracks
-     - met1 tracks free of rails
-     - nets crossing
-     - share of met1 and met3
-   * - west band, east edge (x = 300)
-     - 1,259.4
-     - 1,852
-     - 2,778
-     - about 530
-     - 11%
-   * - lookup channel, columns 1 and 2
-     - 335.4
-     - 493
-     - 739
-     - about 580
-     - 47%
-   * - lookup channel, column 3
-     - 384.4
-     - 565
-     - 847
-     - about 580
+   * - cut
+     - spans (um from the core's south edge)
+     - tracks
+   * - lookup column 1 (``u_stream_table_out`` over ``u_context_2``)
+     - 0 to 40.9, 438.4 to 751.0 (channel), 1,197.4 to 1,243.0
+     - 117 + 896 + 130 = 1,143
+   * - lookup column 2 (``u_context_0`` over ``u_stream_table_in``)
+     - 0 to 40.3, 486.7 to 799.9 (channel), 1,197.4 to 1,243.0
+     - 115 + 898 + 130 = 1,143
+   * - lookup column 3 (``u_context_1`` over ``u_context_3``)
+     - 0 to 40.9, 438.4 to 799.9 (channel), 1,197.4 to 1,243.0
+     - 117 + 1,036 + 130 = 1,283
+   * - through a packet buffer
+     - 0 to 780.9, 1,197.4 to 1,243.0 (port 0 strip)
+     - 2,239 + 130 = 2,369
+
+The nets that cross each cut come from the unit ports and the bands above,
+counted from the module ports of the frozen RTL:
+
+- OUT payload from ``u_rx`` to the OUT aligner (data 128, byte enables 16,
+  count 5, first, last, end, valid, advance): 154 at every cut.
+- IN payload from the buffer read side to ``u_tx`` (data 128, byte enables
+  16, index 7, tag, last, valid) and its read commands (start 4, rewind 9,
+  done 1): 168 west of the buffer control, and the 32 read bits of each
+  packet buffer west of its read side.
+- Headers to the lookup pipeline (33 and the table address 11) and
+  responses to ``u_tx`` (102 with the queue handshake): 146 between the
+  west band and the stream core.
+- Context port between the swap engine and the east band (request 79,
+  response 78): 157 east of the swap engine.
+- Packet entry table (ready 8, stream 80, length 88, order 64, claims and
+  frees 8): 248 between the buffer control and the scheduler, wherever the
+  placer puts the table between them.
+- Stage R decisions to the OUT aligner (20) and CRC-32 results back (6): 26
+  east of the stream core.
+- Control (configuration 18, counter events 8, status 3, enable 1): 30.
+- Port 0 of ``u_packet_0`` (select, write, mask 4 from tie cells, address
+  9, data 32: 47) and its port 1 select and address (10): 57 between the
+  buffer control and that macro, at the ``u_packet_0`` and ``u_packet_1``
+  cuts. The other buffers'
+  ports stay east of their own cuts.
+- Scan chains (8 in, 8 out): 16 at every cut, because the chains are
+  stitched by placement and each may cross a cut on its way out and back.
+- The stream core's own wiring, wherever it lies. It cannot be counted from
+  the ports, and the global route gives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - x (um)
+     - planned nets (without the stream core's own)
+     - tracks
+     - planned share
+     - measured (run)
+   * - lookup column 1
+     - 478
+     - 154 + 168 + 146 + 30 + 16 = 514
+     - 1,143
+     - 45%
+     - 562 (49%, run G)
+   * - lookup column 2
+     - 1,010
+     - 154 + 168 + 146 + 30 + 16 = 514
+     - 1,143
+     - 45%
+     - 598 (52%)
+   * - lookup column 3
+     - 1,630
+     - 154 + 168 + 157 + 30 + 16 = 525
+     - 1,283
      - 41%
-   * - middle region
-     - 1,259.4
-     - 1,852
-     - 2,778
-     - about 590
-     - 13%
-   * - buffer channel
-     - 346.3
-     - 509
-     - 763
-     - about 440
-     - 35%
-   * - buffer edge strip, each side
-     - 40
-     - 58
-     - 88
-     - about 85
-     - 58%
+     - 1,038 (81%)
+   * - ``u_packet_0``
+     - 2,352
+     - 154 + 168 + 157 + 248 + 26 + 32 + 57 + 16 = 858
+     - 2,369
+     - 36%
+     - 1,504 (63%)
+   * - ``u_packet_1``
+     - 3,095
+     - 154 + 96 + 157 + 26 + 57 + 16 = 506
+     - 2,369
+     - 21%
+     - 832 (35%)
+   * - ``u_packet_2``
+     - 3,838
+     - 154 + 64 + 157 + 26 + 16 = 417
+     - 2,369
+     - 18%
+     - 576 (24%)
+   * - ``u_packet_3``
+     - 4,582
+     - 154 + 32 + 157 + 26 + 16 = 385
+     - 2,369
+     - 16%
+     - 652 (28%)
 
-The lookup channel carries these groups, counted at its narrowest point:
+The lookup channel is the binding cut, because the stream core places most of
+its own wiring there, next to the port-1 pins that it reads. The measured
+column comes from ``make flow-cuts`` on run G of the run record Macro rows and
+global route overflow, with the clock tree built. Every cut is within 80% of
+its tracks except lookup column 3, at 81%, where the stream core's own wiring
+takes about 513 tracks. The ``u_packet_0`` cut carries more than planned
+(63%), because the narrower middle region pushes part of the stream core
+under the west end of the buffer row. That run ends global routing with 297
+tracks of overflow, at most 3 on any gcell edge, most of it in the channel
+just west of lookup column 3. Zero overflow is not reached yet, and the result
+moves by a factor of seven when one lookup gap changes by 10 um.
 
-.. list-table::
-   :header-rows: 1
+We also tried one row per cluster, the lookup macros along the south edge
+and the packet buffers along the north edge (runs 1 and 2 of that record).
+The two rows are 5,882 um long together and must overlap by at least 999 um in the middle
+of the strip, so every net that crosses the strip met both clusters' own
+wiring in one channel of 294 um (1,088 tracks with the edge strips). It
+carried 873 to 1,049 nets there and overflowed, where the plan had counted
+about 750.
 
-   * - group
-     - nets
-   * - OUT payload east (data 128, byte enables 16, last, valid, CRC result)
-       and its ready
-     - 148
-   * - IN payload west from the buffer (data 128, byte enables 16, last,
-       valid) and its read request (entry 3, beat 6, enable)
-     - 156
-   * - context port beats between the cache side and the east band (request
-       78, response 77, two readies)
-     - 157
-   * - stage R decisions to the OUT aligner (20) and CRC-32 results back (6)
-     - 26
-   * - packet entry completions (25), claims and frees (8)
-     - 33
-   * - miss queue and fill handshakes with the swap engine's queue
-     - about 30
-   * - control (configuration 18, counter events 8, status 3)
-     - 29
-   * - total
-     - about 580
-
-The buffer channel carries the OUT payload (148), the read data of the east
-pair of packet macros with their read request (74), the context port (157),
-the aligner decisions (20) and the packet completions and frees (33). Each
-buffer edge strip carries the write side of its row (data 64, masks 8,
-address 9, selects 4). The west band's east edge carries the two payloads,
-the response headers (101) and the received headers (97).
-
-The count assumes that the packet entry table (stream, length and age of each
-entry, 240 bits) is placed beside stage R, which reads all of it. Only
-completions, claims and frees then cross the strip. Left beside the buffer it
-would add about 210 nets to the lookup channel. Global routing confirms these
-counts on the congestion map.
+The clock corridor, kept free of macros along the whole strip for the clock
+trunk, is y = 571.5 to 671.5 um from the core's south edge (the centre line,
+50 um to each side). It lies inside every lookup channel (at least 79 um from
+a macro) and 109 um below the buffer row. The floorplan generator writes it as
+``clock_corridor_um`` in core coordinates. ``make flow-cuts`` counts the nets
+whose routing guides span each cut on the global route result, and fails when
+a cut uses more than 80% of its tracks or a span more than all of its own.
 
 Power grid
 ~~~~~~~~~~
@@ -717,85 +790,191 @@ The static drop limit is 3% per rail, which is 54 mV of 1.8 V at the typical
 corner where sign-off measures it, and we plan
 for 2% (36 mV) with about 100 mW in total: 10 x 6 mW = 60 mW in the SRAMs and
 about 40 mW in the cells (an estimate until the workload's power is known).
-Each net has 1,259 / 27.2 = 46 met5 straps, each of
-0.0285 ohm/sq x 5,038 / 1.6 = 89.7 ohm from end to end.
+Each net has 1,243 / 27.2 = 45 met5 straps, each of
+0.0285 ohm/sq x 4,984 / 1.6 = 88.8 ohm from die edge to die edge.
 
-- Cells: 40 mW / 1.8 V = 22.2 mA over 46 straps is 0.48 mA a strap, spread
-  evenly. A strap fed at both ends drops I R / 8 = 0.48 mA x 89.7 / 8 =
-  5.4 mV in the middle.
-- SRAMs: 6 mW / 1.8 V = 3.3 mA a macro, shared by the 15 or 16 straps that
-  cross it, is about 0.21 mA a strap at each macro. A strap crosses five
-  macros, three in the lookup cluster and two in the buffer cluster.
+- Cells: 40 mW / 1.8 V = 22.2 mA over 45 straps is 0.49 mA a strap, spread
+  evenly. A strap fed at both ends drops I R / 8 = 0.49 mA x 88.8 / 8 =
+  5.5 mV in the middle.
+- SRAMs: 6 mW / 1.8 V = 3.3 mA a macro, shared by the 15 to 16 straps that
+  cross it, is 0.20 to 0.23 mA a strap at each macro. A strap over the north
+  rows crosses seven macros, three in the lookup cluster and all four packet
+  buffers. One over the south row crosses the three south lookup macros, and
+  one over the channel crosses none.
 
-Solving one strap as a resistor ladder with both loads gives a worst drop of
-15.7 mV (0.87%) near x = 1.9 mm, the east end of the lookup cluster. The
-SRAM loads alone give 10.7 mV and the cells alone 5.4 mV, and their worst
-points lie close together. With twice the cell power it is 20.9 mV (1.16%). The
+Solving a north strap as a resistor ladder, each macro's share spread over
+its width, gives a worst drop of 22.6 mV (1.26%) near x = 2.4 mm, the west
+end of the buffer row. The SRAM loads alone give 17.1 mV and the cells alone
+5.5 mV. A south strap drops 12.8 mV. With twice the cell power the north
+strap drops 28.1 mV (1.56%). The
 met4 straps add parallel paths and are left out. The rails and vias add well
-under a millivolt at these currents. The estimate is well inside 2%, and we
+under a millivolt at these currents. The estimate is inside 2%, and we
 keep the platform's strap widths.
 
 Clock tree
 ~~~~~~~~~~
 
-The clock enters at the middle of the west edge, and the farthest sinks are
-5,038 + 1,259 / 2 = 5,668 um away along the wires. The trunk runs on wide met3
-with double spacing along the centre line of the strip (y = 630 um), which lies
-inside all the channels. It is a ``clkbuf_16`` root followed by six stages of
-two paralleled ``clkinv_16`` cells, one every 0.84 mm, and an even number of
-inversions keeps the polarity. Each region has a tap, a pair of ``clkbuf_16``
-cells that drives the clock gates of the region directly, and each gate drives
-one level of leaf buffers. The SRAM clock pins are sinks of these trees and are
-balanced with their capture flops. ``ctl_clk`` is gated near the root and its
-tree is balanced with ``clk``.
+The clock enters at the middle of the west edge. The core is 4,963.4 um long,
+so the farthest sinks, in the east corners, lie about 4,963 + 1,243 / 2 =
+5,585 um from the pin along the wires. The stock tree builder reached them in
+10 to 16 levels and 4.33 ns at ss. We build the tree in three parts instead:
+a trunk along the strip, a tap for each part of the core, and a leaf tree
+under each tap. The limits are 3.5 ns of insertion delay and 0.7 ns of skew
+at every corner, macro clock pins included. We aim at 3.2 ns and 0.55 ns at
+ss, so that the kit update's 15% of extra capacitance on met1 to met4 can be
+reclosed by the ECO without moving a macro.
 
-We estimate the insertion delay to the farthest sink from the slow-corner
-Liberty tables (ss, 1.60 V, 100 C), with each wire as a lumped load of
-0.2 fF/um and 32 flops on a leaf.
+Structure
+^^^^^^^^^
+
+- Trunk. The core is cut into five regions of 992.7 um along x. The trunk
+  runs on the centre line of the channels (y = 621.5 um from the core's
+  south edge), which lies inside the lookup channel, the middle and the
+  buffer channel, so it crosses no macro. A root of two paralleled
+  ``clkbuf_16`` cells beside the pin drives the trunk to the centre of region
+  0. At the centre of each region a node holds the next trunk stage, three
+  paralleled ``clkinv_16`` cells driving 992.7 um to the next centre. Four
+  stages reach region 4.
+- Taps. Each region is cut into four quadrants (west and east half, north
+  and south of the centre line), each 496 by 621 um. The loads of a quadrant
+  (its clock gates and branches) are shared among taps of at most 16 loads.
+  A tap is a ``clkbuf_4`` on the trunk driving a pair of paralleled
+  ``clkbuf_16`` cells at the centre of its loads. The trunk inverts at every
+  stage, so the taps of regions 1 and 3 are pairs of ``clkinv_16`` cells and
+  restore the polarity. The ``clkbuf_4`` keeps the trunk's load light and
+  holds the delay cells of the balancing step.
+- Leaves and branches. Registers and SRAM clock pins without a gate are
+  gathered into leaves of one ``clkbuf_16`` (at most 32 sinks within a
+  half-perimeter of 200 um), and leaves into branches of one ``clkbuf_16`` (at
+  most 8 leaves) under the taps. The script builds these levels itself, so
+  that a free register is three cells below the trunk (tap, branch, leaf),
+  as a gated one is (tap, gate, leaf).
+- Clock gates. A gate is cloned once for each cluster of at most 32 of its
+  sinks within 200 um and one quadrant, and each copy is placed at its
+  cluster's centre and hangs on a tap directly. The tree builder then builds
+  the one leaf level under each gate. The copies keep the original's name
+  with a number appended. The gates of ``ctl_clk`` and of the control reset
+  synchronizer carry generated clocks and are moved to their registers but
+  never copied.
+- Balancing. Region 0 is about 1 ns earlier than region 4 on the trunk. Once
+  the trees stand, a script finds the latest sink and puts ``clkbuf_1`` delay
+  cells behind the ``clkbuf_4`` of every tap whose latest sink is early by
+  more than 0.2 ns, then sizes the last of them. It then puts ``clkbuf_2``
+  cells, about 0.15 ns each at ss, in front of every leaf driver whose
+  sinks are early by more than 0.12 ns. Nothing is delayed past the latest
+  sink, so balancing adds no insertion delay. Delay is added with clock
+  cells, so the taps track each other across corners.
+- Routing. The trunk nets carry a rule of twice the width and spacing on met3
+  and met4. Trunk, tap and branch nets are held to met3 and met4, and only the
+  leaf nets, which reach register and macro clock pins, use the lower layers.
+  The trunk and tap nets have parallel drivers and are kept out of repair.
+
+Insertion budget
+^^^^^^^^^^^^^^^^
+
+We estimate the path to the farthest sink, a gated register in the east
+corner of region 4, from the slow-corner Liberty tables (ss, 1.60 V, 100 C),
+stage by stage, with the input slew of each stage taken from the one before.
+Each wire is a lumped load with its Elmore delay added. The trunk's wide met3
+is taken at 0.26 fF/um and 0.078 ohm/um, and other clock wires at 0.2 fF/um
+and 0.157 ohm/um. Pin loads are 38.3 fF for a ``clkinv_16``, 7.5 fF for a
+``clkbuf_16`` and 2.3 fF for a scan flop's clock pin.
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - load
+   * - stage
+     - cells
+     - wire (um)
+     - load (pF)
      - delay at ss (ns)
-   * - input pin and ``clkbuf_16`` root
-     - 20 um and the first pair
-     - 0.36
-   * - six ``clkinv_16`` pairs, 0.84 mm each
-     - 0.17 pF each
-     - 1.24
-   * - region tap, ``clkbuf_16`` pair
-     - 630 um branch and 12 gates
-     - 0.34
-   * - clock gate ``sdlclkp_4``
-     - 150 um and 4 leaf buffers
-     - 0.50
-   * - leaf ``clkbuf_16``
-     - 120 um and 32 flops
+     - arrival (ns)
+   * - root to node 0
+     - 2 x ``clkbuf_16``
+     - 490
+     - 0.268
+     - 0.44
+     - 0.44
+   * - trunk stage 1
+     - 3 x ``clkinv_16``
+     - 993
+     - 0.398
+     - 0.25
+     - 0.70
+   * - trunk stages 2 to 4
+     - 3 x ``clkinv_16`` each
+     - 993 each
+     - 0.398 each
+     - 0.22, 0.22, 0.22
+     - 1.35
+   * - tap input
+     - ``clkbuf_4``
+     - 10
+     - 0.017
+     - 0.31
+     - 1.66
+   * - tap, 16 gates
+     - 2 x ``clkbuf_16``
+     - 800
+     - 0.224
      - 0.37
-   * - wire resistance (Elmore)
-     - trunk and branch
-     - 0.04
-   * - total
-     -
-     - 2.85
+     - 2.02
+   * - clock gate
+     - ``sdlclkp_4``
+     - 80
+     - 0.023
+     - 0.42
+     - 2.44
+   * - leaf, 32 flops
+     - ``clkbuf_16``
+     - 150
+     - 0.105
+     - 0.36
+     - 2.80
 
-This is under the 3.1 ns that we plan for and the 3.5 ns limit. With the kit
-update's 15% more capacitance on met1 to met4 the same tree gives 2.97 +
-0.05 = 3.02 ns, still 0.48 ns under the limit. Five stages of paired
-``clkbuf_16`` cells 1 mm apart take 0.43 ns each and give 3.50 ns (3.71 ns
-after the update), so the trunk uses inverters. The leaf slew is 0.16 ns at
-ss and about 0.10 ns at the typical corner, under the 150 ps limit at the
-clock pins. Skew is held to 0.7 ns by delaying the near sinks, and the port
-registers must arrive within 0.5 ns of the mean.
+The farthest gated register arrives at 2.80 ns. A free register passes a
+branch ``clkbuf_16`` (about 0.35 ns) in place of the gate, so both kinds of
+register arrive within about 0.1 ns of each other before balancing. At the
+update's capacitance the same tree gives 2.88 ns. The margin to the 3.2 ns
+aim is 0.4 ns, held for the routed wires (0.26 ns on average in the stock
+tree, less with the trunk on its own rule), for detours round the macros,
+and for the last steps of balancing. The leaf slew is 0.19 ns at ss and
+about 0.12 ns at tt, under the 150 ps limit at the clock pins.
+
+Balancing and skew budget
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The nodes of regions 0 to 3 arrive 0.91, 0.66, 0.44 and 0.22 ns ahead of
+region 4, and their taps get that much delay, about 0.15 to 0.35 ns a
+``clkbuf_1`` cell at ss. We share the 0.55 ns of skew at ss as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - skew at ss (ns)
+   * - latest sinks of the taps after balancing
+     - 0.10
+   * - leaves early by up to one ``clkbuf_2`` step, and spread inside a leaf
+     - 0.25
+   * - routed wires against the estimate, not the same for every tap
+     - 0.15
+   * - margin
+     - 0.05
+   * - total
+     - 0.55
+
+The port registers must arrive within 0.5 ns of the mean, which this budget
+holds. Both ends of a path in one quadrant share the trunk and the tap, so
+the kit update's extra capacitance moves them together, and the ECO has to
+recover only the difference between quadrant trees.
 
 Budgets
 -------
 
 - Clock insertion at most 3.5 ns and skew at most 0.7 ns, macro clock pins
-  included. We plan for at most 3.1 ns at ss at the farthest sink, so that the
-  kit update still leaves the tree under 3.5 ns. Port budgets count from the
+  included. We plan for at most 3.2 ns and 0.55 ns of skew at ss (see Clock
+  tree), so that the kit update still leaves the tree under 3.5 ns. Port budgets count from the
   mean clock arrival, and the insertion itself does not eat into them.
 - SRAM read. The falling edge comes 6.4 ns into the cycle, and data follow
   about 0.6 ns later (0.34 to 0.53 ns in the typical views, before the 10%
@@ -815,7 +994,7 @@ Budgets
   before the design goes on to the clock tree. Sign-off closes with at least
   0.3 ns of setup slack at the slow corner, kept for the kit update.
 - Static IR drop at most 3% per rail with 6 mW per SRAM. We plan for 2% and
-  estimate 0.9% (see Power grid).
+  estimate 1.3% (see Power grid).
 
 .. list-table:: Cell budget
    :header-rows: 1
@@ -870,11 +1049,11 @@ Two margins are designed in for this ECO.
 
 - Setup slack of 0.3 ns at sign-off. The 2.5 mm leg above takes 2.34 ns at
   the new capacitance, 0.19 ns more, which the reserve covers, and repair
-  covers the rest. The clock tree grows by 0.16 ns (see Clock tree), but the
+  covers the rest. The clock tree grows by 0.08 ns (see Clock tree), but the
   launching and capturing registers of a path share most of that growth.
 - Room for wider cells. A ``sdfrtp_2`` is one site (1.25 um2) wider than a
-  ``sdfrtp_1``. Replacing all 8,400 flops adds 8,400 x 1.25 = 10,500 um2,
-  0.17% of the core. The channels are kept at low cell density for this.
+  ``sdfrtp_1``. Replacing all 9,723 flops of the frozen netlist adds
+  9,723 x 1.25 = 12,154 um2, 0.20% of the core. The channels are kept at low cell density for this.
 
 Updated views
 ~~~~~~~~~~~~~
@@ -1020,9 +1199,10 @@ DR-26, DR-29, DR-30 and DR-31 and the cases of the second review of the plan
 RTL changes need a reason from a report, a review or a failing test, named in
 the commit.
 
-The outline is fixed from 45% starting utilization of the frozen netlist
-(455,755 um2 of cells with 10 macros of 2,307,551 um2, taps counted). The
-flow takes that cell area as ``FLOW_CELL_AREA``, so the outline no longer
-moves with the netlist. The die is 5,034.70 by 1,275.68 um, 6,422,666 um2,
-with the core 10.12 um inside the west and east edges and 10.88 um inside the
-north and south edges (core 5,014.46 by 1,253.92 um).
+The outline is fixed from 45% starting utilization of the frozen netlist at
+``SLOTS_PER_PIPE`` = 4 (400,623 um2 of cells with 10 macros of 2,307,551 um2,
+taps counted), as derived under Floorplan. The flow takes that cell area as
+``FLOW_CELL_AREA``, so the outline no longer moves with the netlist. The die
+is 4,983.64 by 1,264.80 um, 6,303,308 um2, with the core 10.12 um inside the
+west and east edges and 10.88 um inside the north and south edges (core
+4,963.40 by 1,243.04 um).

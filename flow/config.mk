@@ -36,11 +36,13 @@ export UPE_UNIT_REGIONS = 1
 export UPE_REGION_EDGE = 12
 export UPE_REGION_GAP = 30
 export UPE_REGION_MAX_FANOUT = 40
+export UPE_STREAM_CORE_WIDTH = 1100
 
 # PLACEMENT
-export PLACE_DENSITY = 0.55
-export GPL_TIMING_DRIVEN = 0
-export GPL_ROUTABILITY_DRIVEN = 0
+# At 0.55 the stream core packed into the lookup channel's east end and overflowed on its own wiring.
+export PLACE_DENSITY = 0.40
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_IO_PLACEMENT_TCL = $(UPE_ROOT)/flow/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(UPE_ROOT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(UPE_HOOKS)/post_global_place.tcl
@@ -49,11 +51,19 @@ export PRE_DETAIL_PLACE_TCL = $(UPE_HOOKS)/pad_tie_cells.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(UPE_HOOKS)/post_place_repair.tcl
 
 # CLOCK TREE
-export PRE_CTS_TCL = $(UPE_HOOKS)/pad_tie_cells.tcl
+# The trunk and taps are built by script ahead of the tree builder, which then builds the trees under the taps
+# and the clock gates. Only clock cells are used, so that every stage has a balanced rise and fall.
+export PRE_CTS_TCL = $(UPE_HOOKS)/pre_cts.tcl
+export UPE_CLOCK_REGIONS = 5
+export UPE_CLOCK_GATE_CLUSTER = 32
+export UPE_CLOCK_TAP_FANOUT = 16
+export UPE_CLOCK_BRANCH_SIZE = 8
+export UPE_CLOCK_BALANCE_STEP = 0.12
 export CTS_CLUSTER_SIZE = 32
 export CTS_CLUSTER_DIAMETER = 200
-export CTS_BUF_LIST = $(foreach cell,buf_16 buf_12 buf_8 buf_6 buf_4 clkbuf_16 clkbuf_8 clkbuf_4 clkinv_16 clkinv_8 \
-  clkinv_4 inv_16 inv_12 inv_8 inv_6 inv_4,sky130_fd_sc_hd__$(cell))
+# Inverters are left out below the taps, because the tree builder uses them in pairs, which makes a level
+# two cells deep.
+export CTS_BUF_LIST = $(foreach cell,clkbuf_16 clkbuf_8 clkbuf_4,sky130_fd_sc_hd__$(cell))
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(UPE_HOOKS)/post_cts.tcl
 # On the same layout, sign-off read hold up to 0.11 ns below the flow's final figure, and 15% more wire
@@ -63,9 +73,13 @@ export HOLD_SLACK_MARGIN = 0.15
 # ROUTING
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
-export MIN_CLK_ROUTING_LAYER = met2
+# Trunk, tap and branch nets stay on met3 and met4, the layers of the trunk rule. Leaf nets, which reach
+# register and macro clock pins, may use every signal layer.
+export MIN_CLK_ROUTING_LAYER = met3
 export PRE_GLOBAL_ROUTE_TCL = $(UPE_HOOKS)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(UPE_HOOKS)/post_global_route.tcl
+# The router still lowered the overflow at the stock limit of 30 congestion iterations.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 25 -verbose
 export SKIP_ANTENNA_REPAIR = 1
 export USE_FILL = 1
 

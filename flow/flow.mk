@@ -71,7 +71,9 @@ ROUTE_DB = $(ORFS_RESULTS)/5_route.odb
 FINAL_DEF = $(ORFS_RESULTS)/6_final.def
 FINAL_GDS = $(ORFS_RESULTS)/6_final.gds
 
-$(CTS_DB): $(FLOW_DIR)/placed/upe.def flow/hooks/post_cts.tcl
+CTS_SCRIPTS = flow/clock_trunk.tcl flow/clock_balance.tcl flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl
+
+$(CTS_DB): $(FLOW_DIR)/placed/upe.def $(CTS_SCRIPTS)
 	cp $(ORFS_RESULTS)/3_6_place_repair_timing.odb $(ORFS_RESULTS)/3_place.odb
 	$(ORFS) do-4_1_cts
 	$(ORFS) do-4_cts
@@ -160,7 +162,7 @@ flow-congestion-picture: $(FLOW_DIR)/placed/upe.def
 	  -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(abspath $(SRAM_LEFS))" \
 	  -rd congestion=$(ORFS_WORK)/reports/sky130hd/upe/base/congestion.rpt -rd out=$(FLOW_DIR)/congestion.png
 
-.PHONY: flow-synth flow-floorplan flow-place flow-check flow-check-bad
+.PHONY: flow-synth flow-floorplan flow-place flow-check flow-check-bad flow-cuts flow-cuts-bad
 flow-synth: $(SYNTH_NETLIST)
 flow-floorplan: $(FLOW_DIR)/floorplan/floorplan.mk
 flow-place: $(FLOW_DIR)/placed/upe.def
@@ -171,8 +173,8 @@ flow-check: $(FLOW_DIR)/placed/upe.def
 	  --config flow/config.mk --lef $(KIT_CELL_LEF) $(SRAM_LEFS) --placed-at-floorplan $(FLOW_DIR)/placed/floorplan.def \
 	  --chain-list $(FLOW_DIR)/placed/scan_chains.txt --chains 8
 
-# The check must reject a placed design with a north macro unmirrored and inside its keep-out, and a link
-# pin on the east edge. Only its own failure counts, not a crash.
+# The check must reject a placed design with a north macro unmirrored and inside its keep-out, a south macro
+# in the clock corridor and a link pin on the east edge. Only its own failure counts, not a crash.
 flow-check-bad: $(SRAM_LEFS)
 	mkdir -p $(FLOW_DIR)
 	$(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad/upe.def \
@@ -180,8 +182,26 @@ flow-check-bad: $(SRAM_LEFS)
 	  >$(FLOW_DIR)/check_bad.log; test $$? -eq 1
 	grep -q "FAIL .*north row has orientation N" $(FLOW_DIR)/check_bad.log
 	grep -q "FAIL .*from the north core edge" $(FLOW_DIR)/check_bad.log
+	grep -q "FAIL .*u_context_2.u_macro enters the clock corridor" $(FLOW_DIR)/check_bad.log
 	grep -q "FAIL link_rx_valid on the east edge" $(FLOW_DIR)/check_bad.log
 	@echo "floorplan check rejects the bad case"
+
+# NETS ACROSS THE CUTS
+# Nets whose routing guides span each cut of the floorplan, against the tracks left there.
+flow-cuts: $(GRT_DB)
+	mkdir -p $(FLOW_DIR)/cuts
+	$(PYTHON) scripts/cut_count.py --floorplan $(FLOW_DIR)/floorplan/floorplan.json --db $(GRT_DB) \
+	  --tool "$(LAYOUT_TCL)" --crossings $(FLOW_DIR)/cuts/crossings.csv | tee $(FLOW_DIR)/cuts/cuts.txt; \
+	  exit $${PIPESTATUS[0]}
+
+# A cut that carries more nets than its tracks allow must fail the count by its own check.
+flow-cuts-bad:
+	mkdir -p $(FLOW_DIR)
+	$(PYTHON) scripts/cut_count.py --floorplan tests/cases/cut_count_bad/floorplan.json \
+	  --crossings tests/cases/cut_count_bad/crossings.csv >$(FLOW_DIR)/cuts_bad.log; test $$? -eq 1
+	grep -q "^FAIL cut u_stream_table_out: 5 nets over 80% of 5 tracks" $(FLOW_DIR)/cuts_bad.log
+	grep -q "^FAIL cut u_stream_table_out span 10.0-12.0 um: 4 nets over all of its 2 tracks" $(FLOW_DIR)/cuts_bad.log
+	@echo "cut count rejects an overfull cut"
 
 # SCAN SHIFT SIMULATION
 flow-scan-shift: $(FLOW_DIR)/placed/upe.def
