@@ -153,7 +153,8 @@ for {set round 1} {$round <= $::env(UPE_ECO_ROUNDS)} {incr round} {
   set buffer_slew_limit [expr {$::env(UPE_ECO_MAX_SLEW) * (100 - $::env(UPE_ECO_SLEW_MARGIN)) / 100.0}]
   set split_nets {}
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
+    # The trunk, tap and branch nets of the clock tree are built and balanced by script and kept whole.
+    if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} {
       continue
     }
     set driver ""
