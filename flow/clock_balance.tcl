@@ -1,5 +1,12 @@
 set block [ord::get_db_block]
 
+# ROUTED ESTIMATE
+# The trunk's detours round the macros and the layers it takes are seen only once it is routed, and they made
+# the far regions about 0.5 ns later than the placement estimate. The tree is therefore judged on a global
+# route, and the delay cells added later sit beside the cell that they feed, so their short nets count
+# little.
+global_route -allow_congestion
+
 # SINKS BY TAP
 # Each register and macro clock pin is traced up through the tree to the tap net above it.
 proc clock_tap_of {term} {
@@ -121,7 +128,7 @@ proc clock_delay_before {inst size} {
 proc clock_balance_groups {groups latest size step trim} {
   set added {}
   for {set round 1} {$round <= 8} {incr round} {
-    estimate_parasitics -placement
+    estimate_parasitics -global_routing
     set early {}
     dict for {name group} $groups {
       if {$latest - [clock_latest [lindex $group 1]] > $step} {
@@ -136,7 +143,7 @@ proc clock_balance_groups {groups latest size step trim} {
       break
     }
   }
-  estimate_parasitics -placement
+  estimate_parasitics -global_routing
   if {!$trim} {
     return [dict size $added]
   }
@@ -157,7 +164,7 @@ proc clock_balance_groups {groups latest size step trim} {
   return [dict size $added]
 }
 
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 set all_sinks [concat {*}[dict values $tap_sinks]]
 set latest [clock_latest $all_sinks]
 puts [format "clock tree before balancing: %.3f to %.3f ns" [clock_earliest $all_sinks] $latest]
@@ -203,7 +210,7 @@ foreach inst [$block getInsts] {
 }
 
 # RESULT BY TAP
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 dict for {tap pins} $tap_sinks {
   puts [format "%-28s %5d sinks  %.3f to %.3f ns" $tap [llength $pins] [clock_earliest $pins] [clock_latest $pins]]
 }

@@ -240,7 +240,7 @@ set branch_count 0
 dict for {quadrant terms} $free_sinks {
   set leaf_inputs {}
   set index 0
-  foreach cluster [clock_split $terms $::env(CTS_CLUSTER_SIZE) $cluster_span] {
+  foreach cluster [clock_split $terms $::env(UPE_CLOCK_LEAF_SIZE) $cluster_span] {
     set net [clock_net clk_leaf_${quadrant}_$index]
     foreach term $cluster {
       $term connect $net
@@ -251,7 +251,7 @@ dict for {quadrant terms} $free_sinks {
   }
   incr leaf_count $index
   set index 0
-  foreach cluster [clock_split $leaf_inputs $::env(UPE_CLOCK_BRANCH_SIZE) [expr {4 * $cluster_span}]] {
+  foreach cluster [clock_split $leaf_inputs $::env(UPE_CLOCK_BRANCH_SIZE) [expr {2 * $cluster_span}]] {
     set net [clock_net clk_branch_${quadrant}_$index]
     foreach term $cluster {
       $term connect $net
@@ -266,7 +266,7 @@ dict for {quadrant terms} $free_sinks {
 # TAPS
 # The gates and branches of a quadrant are shared among taps of at most UPE_CLOCK_TAP_FANOUT loads. A tap is a
 # pair of clkbuf_16, or of clkinv_16 where the node is inverted, on the trunk at the middle of its loads. A
-# clkbuf_4 in front of each pair keeps the trunk's load light and the same before and after balancing, which
+# clkbuf_8 in front of each pair keeps the trunk's load light and the same before and after balancing, which
 # later puts its delay cells between the two.
 set tap_count 0
 set parallel_nets $trunk_nets
@@ -283,7 +283,7 @@ dict for {quadrant terms} $tap_loads {
     }
     set x [lindex [clock_centre $cluster] 0]
     set input_net [clock_net clk_tap_${quadrant}_${index}_input]
-    clock_cell clkbuf_4 clk_tap_${quadrant}_${index}_input [lindex $trunk_nets $region] $input_net $x $y
+    clock_cell clkbuf_8 clk_tap_${quadrant}_${index}_input [lindex $trunk_nets $region] $input_net $x $y
     for {set copy 0} {$copy < 2} {incr copy} {
       clock_cell $tap_master clk_tap_${quadrant}_${index}_$copy $input_net $net $x $y
     }
