@@ -168,11 +168,11 @@ estimate_parasitics -global_routing
 set all_sinks [concat {*}[dict values $tap_sinks]]
 set latest [clock_latest $all_sinks]
 puts [format "clock tree before balancing: %.3f to %.3f ns" [clock_earliest $all_sinks] $latest]
-foreach pin $all_sinks {
-  if {[clock_latest [list $pin]] > $latest - 0.3} {
-    puts [format "  late sink %-60s %.3f ns" [get_full_name $pin] [clock_latest [list $pin]]]
-  }
-}
+
+# The global route's estimate is later than the extracted tree, most of all where delay cells were added, so
+# the groups are delayed only up to a reserve below the latest sink. The reserve trades skew, which has room,
+# for insertion delay.
+set latest [expr {$latest - $::env(UPE_CLOCK_BALANCE_RESERVE)}]
 
 # TAPS
 # The taps near the root skip trunk stages, so they take the largest delays.

@@ -198,8 +198,9 @@ foreach gate $gates {
 puts "clock gates: [llength $gates], copies added: $gate_copies"
 
 # TRUNK
-# Two clkbuf_16 beside the pin drive the trunk to the first node, and three clkinv_16 at each node drive the
-# next. Every stage inverts, so the nets of odd nodes carry the inverted clock.
+# Two clkbuf_16 beside the pin drive the trunk through region 0, and three clkinv_16 at the west edge of each
+# further region drive it through that region, so no trunk net reaches beyond its own region. Every stage
+# inverts, so the nets of odd regions carry the inverted clock.
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set root_x [expr {[$core xMin] + 10 * $micron}]
 set root_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -209,9 +210,9 @@ for {set copy 0} {$copy < 2} {incr copy} {
 }
 for {set region 1} {$region < $region_count} {incr region} {
   set net [clock_net clk_trunk_$region]
+  set x [expr {round([$core xMin] + $region * $region_width)}]
   for {set copy 0} {$copy < 3} {incr copy} {
-    clock_cell clkinv_16 clk_trunk_${region}_$copy [lindex $trunk_nets end] $net \
-      [lindex $node_x [expr {$region - 1}]] $trunk_y
+    clock_cell clkinv_16 clk_trunk_${region}_$copy [lindex $trunk_nets end] $net $x $trunk_y
   }
   lappend trunk_nets $net
 }
