@@ -183,11 +183,6 @@ dict for {tap pins} $tap_sinks {
 set count [clock_balance_groups $groups $latest clkbuf_1 0.2 1]
 puts "clock taps delayed: $count"
 
-# The delay cells in front of the taps take the taps' load off the trunk, which makes the free taps earlier,
-# so the latest sink is found again.
-estimate_parasitics -global_routing
-set latest [expr {[clock_latest $all_sinks] - $::env(UPE_CLOCK_BALANCE_RESERVE)}]
-
 # LEAVES
 # Registers without a gate, and small gates that drive their registers directly, sit a level or two above
 # the gated leaves, so their drivers are delayed in turn.

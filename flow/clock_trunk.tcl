@@ -266,7 +266,9 @@ dict for {quadrant terms} $free_sinks {
 
 # TAPS
 # The gates and branches of a quadrant are shared among taps of at most UPE_CLOCK_TAP_FANOUT loads. A tap is a
-# pair of clkbuf_16, or of clkinv_16 where the node is inverted, on the trunk at the middle of its loads.
+# pair of clkbuf_16, or of clkinv_16 where the node is inverted, on the trunk at the middle of its loads. A
+# clkbuf_8 in front of each pair keeps the trunk's load light and the same before and after balancing, which
+# later puts its delay cells between the two.
 set tap_count 0
 set parallel_nets $trunk_nets
 dict for {quadrant terms} $tap_loads {
@@ -281,8 +283,10 @@ dict for {quadrant terms} $tap_loads {
       $term connect $net
     }
     set x [lindex [clock_centre $cluster] 0]
+    set input_net [clock_net clk_tap_${quadrant}_${index}_input]
+    clock_cell clkbuf_8 clk_tap_${quadrant}_${index}_input [lindex $trunk_nets $region] $input_net $x $y
     for {set copy 0} {$copy < 2} {incr copy} {
-      clock_cell $tap_master clk_tap_${quadrant}_${index}_$copy [lindex $trunk_nets $region] $net $x $y
+      clock_cell $tap_master clk_tap_${quadrant}_${index}_$copy $input_net $net $x $y
     }
     lappend parallel_nets $net
     incr index
