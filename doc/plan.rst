@@ -753,22 +753,23 @@ Structure
   runs on the centre line of the channels (y = 621.5 um from the core's
   south edge), which lies inside the lookup channel, the middle and the
   buffer channel, so it crosses no macro. A root of two paralleled
-  ``clkbuf_16`` cells beside the pin drives the trunk to the centre of region
-  0. At the centre of each region a node holds the next trunk stage, three
-  paralleled ``clkinv_16`` cells driving 992.7 um to the next centre. Four
-  stages reach region 4.
+  ``clkbuf_16`` cells beside the pin drives the trunk through region 0. At
+  the west edge of each further region a stage of three paralleled
+  ``clkinv_16`` cells drives the trunk through that region, so no trunk net
+  reaches beyond its own 992.7 um. Four stages reach region 4.
 - Taps. Each region is cut into four quadrants (west and east half, north
   and south of the centre line), each 496 by 621 um. The loads of a quadrant
   (its clock gates and branches) are shared among taps of at most 16 loads.
-  A tap is a ``clkbuf_4`` on the trunk driving a pair of paralleled
+  A tap is a ``clkbuf_8`` on the trunk driving a pair of paralleled
   ``clkbuf_16`` cells at the centre of its loads. The trunk inverts at every
   stage, so the taps of regions 1 and 3 are pairs of ``clkinv_16`` cells and
-  restore the polarity. The ``clkbuf_4`` keeps the trunk's load light and
-  holds the delay cells of the balancing step.
+  restore the polarity. The ``clkbuf_8`` keeps the trunk's load light and the
+  same before and after balancing, and the delay cells of the balancing step
+  go between it and the pair.
 - Leaves and branches. Registers and SRAM clock pins without a gate are
-  gathered into leaves of one ``clkbuf_16`` (at most 32 sinks within a
+  gathered into leaves of one ``clkbuf_16`` (at most 28 sinks within a
   half-perimeter of 200 um), and leaves into branches of one ``clkbuf_16`` (at
-  most 8 leaves) under the taps. The script builds these levels itself, so
+  most 6 leaves within 400 um) under the taps. The script builds these levels itself, so
   that a free register is three cells below the trunk (tap, branch, leaf),
   as a gated one is (tap, gate, leaf).
 - Clock gates. A gate is cloned once for each cluster of at most 32 of its
@@ -779,13 +780,15 @@ Structure
   synchronizer carry generated clocks and are moved to their registers but
   never copied.
 - Balancing. Region 0 is about 1 ns earlier than region 4 on the trunk. Once
-  the trees stand, a script finds the latest sink and puts ``clkbuf_1`` delay
-  cells behind the ``clkbuf_4`` of every tap whose latest sink is early by
-  more than 0.2 ns, then sizes the last of them. It then puts ``clkbuf_2``
-  cells, about 0.15 ns each at ss, in front of every leaf driver whose
-  sinks are early by more than 0.12 ns. Nothing is delayed past the latest
-  sink, so balancing adds no insertion delay. Delay is added with clock
-  cells, so the taps track each other across corners.
+  the trees stand, the design is routed globally and a script finds the
+  latest sink on that estimate. It puts ``clkbuf_1`` delay cells behind the
+  ``clkbuf_8`` of every tap whose latest sink is early by more than 0.2 ns,
+  then sizes the last of them, and then puts ``clkbuf_2`` cells, about
+  0.15 ns each at ss, in front of every leaf driver whose sinks are early by
+  more than 0.12 ns. The target is 0.3 ns below the latest sink, because the
+  estimate is about that much late on the padded paths. Nothing is delayed
+  past the latest sink, so balancing adds no insertion delay. Delay is added
+  with clock cells, so the taps track each other across corners.
 - Routing. The trunk nets carry a rule of twice the width and spacing on met3
   and met4. Trunk, tap and branch nets are held to met3 and met4, and only the
   leaf nets, which reach register and macro clock pins, use the lower layers.
@@ -830,7 +833,7 @@ and 0.157 ohm/um. Pin loads are 38.3 fF for a ``clkinv_16``, 7.5 fF for a
      - 0.22, 0.22, 0.22
      - 1.35
    * - tap input
-     - ``clkbuf_4``
+     - ``clkbuf_8``
      - 10
      - 0.017
      - 0.31
