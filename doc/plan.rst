@@ -750,9 +750,10 @@ Structure
 ^^^^^^^^^
 
 - Trunk. The core is cut into five regions of 992.7 um along x. The trunk
-  runs on the centre line of the channels (y = 621.5 um from the core's
-  south edge), which lies inside the lookup channel, the middle and the
-  buffer channel, so it crosses no macro. A root of two paralleled
+  runs on the centre line of the gap between the north and south macro
+  rows (y = 629.7 um in the die), which lies inside the lookup channel, the
+  middle and the buffer channel, so it crosses no macro. The floorplan may
+  name another corridor. A root of two paralleled
   ``clkbuf_16`` cells beside the pin drives the trunk through region 0. At
   the west edge of each further region a stage of three paralleled
   ``clkinv_16`` cells drives the trunk through that region, so no trunk net
