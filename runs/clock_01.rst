@@ -125,6 +125,11 @@ Runs
        leaves; clock tree stage, global route estimate with derate
      - 3.888 to 4.314
      - not routed
+   * - route 8
+     - route 5 with leaves of 24 sinks and branches of 4 leaves; routed,
+       without the ECO; not kept
+     - 3.151 to 3.694
+     - 0.543 / 0.429 / 0.317
 
 Route 5 is the tree of this branch. Its scripts were run again from the
 placement (route 7) and gave the same figures. The report lines are::
