@@ -57,8 +57,10 @@ export PRE_CTS_TCL = $(UPE_HOOKS)/pre_cts.tcl
 export UPE_CLOCK_REGIONS = 5
 export UPE_CLOCK_GATE_CLUSTER = 32
 export UPE_CLOCK_TAP_FANOUT = 16
-export UPE_CLOCK_BRANCH_SIZE = 8
+export UPE_CLOCK_LEAF_SIZE = 28
+export UPE_CLOCK_BRANCH_SIZE = 6
 export UPE_CLOCK_BALANCE_STEP = 0.12
+export UPE_CLOCK_BALANCE_RESERVE = 0.3
 export CTS_CLUSTER_SIZE = 32
 export CTS_CLUSTER_DIAMETER = 200
 # Inverters are left out below the taps, because the tree builder uses them in pairs, which makes a level
