@@ -37,11 +37,18 @@ ci:
 	  "early sign-off: $(MAKE) --no-print-directory signoff-early"
 
 # WHOLE SIGN-OFF
-# The project's own checks first, each with the bad case that it must reject, then the sign-off command.
+# Each level gets the project's own checks first, each beside the bad case that it must reject, then the
+# sign-off command, which records its figures. The kit-update ECO is the second level and starts from the
+# closed block's database.
+SIGNOFF_JOBS ?= 7
+SIGNOFF_FLAGS ?= --record
+
 own-checks: flow-gds
 	@$(PYTHON) scripts/ci_steps.py \
 	  "floorplan and scan targets: $(MAKE) --no-print-directory flow-check" \
 	  "floorplan check on a bad case: $(MAKE) --no-print-directory flow-check-bad" \
+	  "nets across the floorplan cuts: $(MAKE) --no-print-directory flow-cuts" \
+	  "cut count on a bad case: $(MAKE) --no-print-directory flow-cuts-bad" \
 	  "scan shift simulation: $(MAKE) --no-print-directory flow-scan-shift" \
 	  "scan shift on a broken chain: $(MAKE) --no-print-directory flow-scan-shift-bad" \
 	  "four-state simulation: $(MAKE) --no-print-directory sim-four-state" \
@@ -50,11 +57,15 @@ own-checks: flow-gds
 	  "four-state simulation of the placed netlist without reset: $(MAKE) --no-print-directory sim-four-state-placed-bad" \
 	  "bench in the four-state simulator: $(MAKE) --no-print-directory sim-bench" \
 	  "clock insertion and skew: $(MAKE) --no-print-directory flow-clock-report" \
-	  "clock report on a lowered limit: $(MAKE) --no-print-directory flow-clock-report-bad"
+	  "clock report on a lowered limit: $(MAKE) --no-print-directory flow-clock-report-bad" \
+	  | tee build/own_checks.txt; exit $${PIPESTATUS[0]}
 
-signoff: flow-gds
+.PHONY: signoff-closed
+signoff: signoff-closed
+
+signoff-closed: flow-gds
 	-$(MAKE) --no-print-directory own-checks
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-timing: flow-gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff/timing
