@@ -120,6 +120,18 @@ proc clock_delay_before {inst size} {
   return $cell
 }
 
+# Worst slew at the inputs that a cell drives.
+proc clock_output_slew {cell} {
+  set worst 0.0
+  foreach term [[[$cell findITerm X] getNet] getITerms] {
+    if {[$term isInputSignal]} {
+      set slew [get_property [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
 # DELAY IN FRONT OF TREE CELLS
 # Every group of sinks is delayed until its latest sink is as late as the latest sink of the whole tree, which
 # evens out the skew without adding to the insertion delay. Each round puts one delay cell in front of every
@@ -144,20 +156,43 @@ proc clock_balance_groups {groups latest size step trim} {
     }
   }
   estimate_parasitics -global_routing
-  if {!$trim} {
-    return [dict size $added]
-  }
+
+  # The last cell of a group drives the group's tree cells, a pair at a tap, so only sizes that keep their
+  # input slew within UPE_CLOCK_DELAY_SLEW are taken. A clkbuf_1 there gave 1.5 ns at ss once routed.
+  set slew_limit $::env(UPE_CLOCK_DELAY_SLEW)
   dict for {name cell} $added {
     set pins [lindex [dict get $groups $name] 1]
-    set best [[$cell getMaster] getName]
-    set best_error [expr {abs($latest - [clock_latest $pins])}]
+    set first [[$cell getMaster] getName]
+    set best ""
+    set best_error 1e9
+    set smallest_legal ""
     foreach size {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16} {
+      if {!$trim && $smallest_legal eq "" && "sky130_fd_sc_hd__$size" ne $first
+          && [lsearch {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16} $size]
+          < [lsearch {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16} [string map {sky130_fd_sc_hd__ ""} $first]]} {
+        continue
+      }
       replace_cell [$cell getName] sky130_fd_sc_hd__$size
+      if {[clock_output_slew $cell] > $slew_limit} {
+        continue
+      }
+      if {$smallest_legal eq ""} {
+        set smallest_legal sky130_fd_sc_hd__$size
+      }
+      if {!$trim} {
+        break
+      }
       set late [clock_latest $pins]
       if {$late <= $latest + 0.02 && abs($latest - $late) < $best_error} {
         set best sky130_fd_sc_hd__$size
         set best_error [expr {abs($latest - $late)}]
       }
+    }
+    if {$best eq ""} {
+      set best $smallest_legal
+    }
+    if {$best eq ""} {
+      set best sky130_fd_sc_hd__clkbuf_16
     }
     replace_cell [$cell getName] $best
   }

@@ -61,6 +61,7 @@ export UPE_CLOCK_LEAF_SIZE = 28
 export UPE_CLOCK_BRANCH_SIZE = 6
 export UPE_CLOCK_BALANCE_STEP = 0.12
 export UPE_CLOCK_BALANCE_RESERVE = 0.3
+export UPE_CLOCK_DELAY_SLEW = 0.3
 export CTS_CLUSTER_SIZE = 32
 export CTS_CLUSTER_DIAMETER = 200
 # Inverters are left out below the taps, because the tree builder uses them in pairs, which makes a level
