@@ -10,6 +10,7 @@ all: flow-place flow-check
 
 include flow/flow.mk
 include flow/kit.mk
+include flow/eco_kit.mk
 include protocol/model.mk
 include tools/sim.mk
 

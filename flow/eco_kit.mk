@@ -1,0 +1,87 @@
+# KIT-UPDATE ECO
+# The closed database is taken as it stands. Make builds it only when it is missing, so that a newer flow
+# script never reroutes the frozen design under the ECO.
+ECO_DIR ?= build/eco
+ECO_RESULTS = $(ECO_DIR)/results
+ECO_STEPS = $(ECO_DIR)/steps
+ECO_REPORTS = $(ECO_DIR)/reports
+ECO_KIT = $(KIT_UPDATE_DIR)
+ECO_START_DB ?= $(ORFS_RESULTS)/6_final.odb
+ECO_START_DEF ?= $(FINAL_DEF)
+ECO_SEED ?= $(FLOW_SEED)
+ECO_SETUP_MARGIN ?= 0.1
+ECO_OUTPUTS = $(addprefix $(ECO_RESULTS)/,6_final.odb 6_final.def upe.v upe.sdc)
+ECO_GDS = $(ECO_RESULTS)/6_final.gds
+
+# Margins and layers as the flow's own.
+flow_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
+ECO_ENV = ECO_KIT=$(ECO_KIT) ECO_START_DB=$(ECO_START_DB) ECO_STEPS=$(ECO_STEPS) ECO_RESULTS=$(ECO_RESULTS) \
+  ECO_REPORTS=$(ECO_REPORTS) ECO_SRAM_LIBS="$(SRAM_LIBS)" ECO_SDC=$(FLOW_SDC) ECO_SEED=$(ECO_SEED) \
+  ECO_THREADS=$(FLOW_THREADS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+  ECO_HOLD_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) ECO_SLEW_MARGIN=$(call flow_setting,UPE_ECO_SLEW_MARGIN) \
+  ECO_CAP_MARGIN=$(call flow_setting,UPE_ECO_CAP_MARGIN) UPE_HOOKS=$(CURDIR)/flow/hooks \
+  MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+  MIN_CLK_ROUTING_LAYER=$(call flow_setting,MIN_CLK_ROUTING_LAYER) \
+  FILL_CELLS="$(foreach size,1 2 4 8,sky130_fd_sc_hd__fill_$(size))" FILL_CONFIG=$(FLOW_HOME)/platforms/sky130hd/fill.json
+
+$(ECO_OUTPUTS) &: flow/eco_kit.tcl $(KIT_UPDATE_VIEWS) $(SRAM_LIBS) $(FLOW_SDC_FILES) \
+    $(if $(wildcard $(ECO_START_DB)),,$(FINAL_DEF))
+	rm -rf $(ECO_RESULTS) $(ECO_STEPS)
+	mkdir -p $(ECO_REPORTS)
+	start=$$(date +%s); \
+	$(ECO_ENV) $(LAYOUT_TCL) flow/eco_kit.tcl >$(ECO_DIR)/eco_kit.log 2>&1 || { tail -40 $(ECO_DIR)/eco_kit.log; exit 1; }; \
+	echo "kit-update ECO: $$(( $$(date +%s) - start )) s" | tee $(ECO_DIR)/runtime.txt
+	grep -E "^(banned instances|nets touched|outline)" $(ECO_DIR)/eco_kit.log
+
+# GDS, merged and mended as the flow does for the closed block.
+$(ECO_GDS): $(ECO_RESULTS)/6_final.def $(FLOW_LYT) flow/gds_pins.py flow/gds_holes.py
+	$(ORFS) WORK_HOME=$(abspath $(ECO_DIR))/merge RESULTS_DIR=$(abspath $(ECO_RESULTS)) \
+	  KLAYOUT_TECH_FILE=$(abspath $(FLOW_LYT)) do-gds
+	klayout -zz -r flow/gds_pins.py -rd gds=$@ -rd top=upe || { rm -f $@; exit 1; }
+	klayout -zz -r flow/gds_holes.py -rd gds=$@ -rd top=upe || { rm -f $@; exit 1; }
+
+.PHONY: eco eco-gds eco-check-banned eco-check-banned-bad eco-equiv eco-timing eco-timing-start
+eco: $(ECO_OUTPUTS)
+eco-gds: $(ECO_GDS)
+
+# BANNED CELLS
+eco-check-banned: $(ECO_RESULTS)/upe.v $(KIT_UPDATE_DONT_USE)
+	$(PYTHON) scripts/check_banned.py --netlist $< --dont-use $(KIT_UPDATE_DONT_USE) --rule
+
+# The closed database holds banned cells, so the check must fail on it by its own verdict.
+eco-check-banned-bad: $(KIT_UPDATE_DONT_USE)
+	mkdir -p $(ECO_DIR)
+	$(PYTHON) scripts/check_banned.py --def $(ECO_START_DEF) --dont-use $(KIT_UPDATE_DONT_USE) --rule \
+	  >$(ECO_DIR)/check_banned_bad.log; test $$? -eq 1
+	grep -q "^FAIL [0-9]* banned instances" $(ECO_DIR)/check_banned_bad.log
+	@echo "banned cell check rejects the closed database"
+
+# EQUIVALENCE
+# The synthesized netlist of the closed design serves only as hints, and is not rebuilt.
+eco-equiv: $(ECO_RESULTS)/upe.v
+	$(MAKE) --no-print-directory flow-equiv EQUIV_NETLIST=$(ECO_RESULTS)/upe.v EQUIV_DIR=$(ECO_DIR)/eqcheck \
+	  -o $(SYNTH_NETLIST) -o $(ECO_RESULTS)/upe.v
+
+# TIMING WITH EXTRACTED PARASITICS
+# The ECO result at the updated kit, and the closed database with its own cells at the old and the new
+# capacitance.
+KIT_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+ECO_TIMING = ECO_SRAM_LIBS="$(SRAM_LIBS)" ECO_SDC=$(FLOW_SDC) ECO_THREADS=$(FLOW_THREADS) $(LAYOUT_TCL) \
+  flow/eco_kit_timing.tcl
+
+eco-timing: $(ECO_RESULTS)/6_final.odb $(KIT_UPDATE_VIEWS)
+	ECO_TIMING_DB=$< ECO_TIMING_OUT=$(ECO_REPORTS)/timing_eco \
+	  ECO_SLOW_LIB=$(KIT_UPDATE_SLOW_LIB) ECO_FAST_LIB=$(KIT_UPDATE_FAST_LIB) \
+	  ECO_RULES_MAX=$(KIT_UPDATE_RC_RULES).max.calibre ECO_RULES_MIN=$(KIT_UPDATE_RC_RULES).min.calibre \
+	  $(ECO_TIMING) >$(ECO_REPORTS)/timing_eco.log 2>&1 || { tail -20 $(ECO_REPORTS)/timing_eco.log; exit 1; }
+	grep -E "worst setup|^tns|misses" $(ECO_REPORTS)/timing_eco/timing.rpt
+
+eco-timing-start: $(KIT_UPDATE_VIEWS)
+	for rc in old new; do \
+	  rules=$(KIT_RULES); [ $$rc = new ] && rules=$(KIT_UPDATE_RC_RULES); \
+	  ECO_TIMING_DB=$(ECO_START_DB) ECO_TIMING_OUT=$(ECO_REPORTS)/timing_start_$$rc \
+	    ECO_SLOW_LIB=$(KIT_SLOW_LIB) ECO_FAST_LIB=$(KIT_FAST_LIB) \
+	    ECO_RULES_MAX=$$rules.max.calibre ECO_RULES_MIN=$$rules.min.calibre \
+	    $(ECO_TIMING) >$(ECO_REPORTS)/timing_start_$$rc.log 2>&1 || { tail -20 $(ECO_REPORTS)/timing_start_$$rc.log; exit 1; }; \
+	  echo "closed database, $$rc capacitance:"; grep -E "worst setup|^tns|misses" $(ECO_REPORTS)/timing_start_$$rc/timing.rpt; \
+	done

@@ -1,0 +1,429 @@
+# LIBRARIES OF THE UPDATED KIT
+set kit $::env(ECO_KIT)
+set steps $::env(ECO_STEPS)
+set results $::env(ECO_RESULTS)
+file mkdir $steps $results
+set_thread_count $::env(ECO_THREADS)
+
+define_corners ss ff
+foreach {corner lib} [list ss $kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib ff $kit/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib] {
+  read_liberty -corner $corner $lib
+  foreach macro_lib $::env(ECO_SRAM_LIBS) {
+    read_liberty -corner $corner $macro_lib
+  }
+}
+
+# CLOSED DATABASE
+read_db $::env(ECO_START_DB)
+set db [ord::get_db]
+set block [ord::get_db_block]
+source $kit/setRC.tcl
+source $::env(UPE_HOOKS)/pre_global_route.tcl
+
+proc cell_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+# Outline, pin shapes and macros, which the ECO must leave exactly as they are.
+proc frame {block} {
+  set frame [dict create]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  dict set frame die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  dict set frame core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+  foreach bterm [$block getBTerms] {
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    dict set frame "pin [$bterm getName]" [lsort $shapes]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict set frame "macro [$inst getName]" [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    }
+  }
+  return $frame
+}
+
+proc banned_instances {block masters} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $masters} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc count_by_master {insts} {
+  set counts [dict create]
+  foreach inst $insts {
+    dict incr counts [[$inst getMaster] getName]
+  }
+  return $counts
+}
+
+set start_places [cell_places $block]
+set start_frame [frame $block]
+set macro_states [lsort -unique [lmap {item place} [dict filter $start_frame key macro*] { lindex $place end }]]
+puts "macros: [dict size [dict filter $start_frame key macro*]], placement status $macro_states"
+
+# BANNED MASTERS
+# The kit's list may hold names or patterns. Every banned master of the database is found from it.
+set banned {}
+set patterns {}
+set list_file [open $kit/dont_use.txt]
+foreach line [split [read $list_file] "\n"] {
+  set line [string trim [regsub {#.*} $line ""]]
+  lappend patterns {*}$line
+}
+close $list_file
+if {![llength $patterns]} {
+  error "the kit's dont_use list is empty"
+}
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$master getName]]} {
+        lappend banned [$master getName]
+        break
+      }
+    }
+  }
+}
+set found [banned_instances $block $banned]
+puts "banned instances in the closed database: [llength $found]"
+dict for {name count} [count_by_master $found] {
+  puts [format "  %-32s %6d" $name $count]
+}
+
+# REPLACEMENTS
+# Scan flops take the next drive of the same cell. Four-input AND-OR-invert and OR-AND-invert cells become
+# the non-inverting cell of the same inputs followed by an inverter of the old drive. The delay cell takes
+# the next longer one of the same footprint, so that hold paths keep at least their delay.
+proc allowed_master {db banned name} {
+  set master [$db findMaster $name]
+  if {$master eq "NULL" || $name in $banned || [get_lib_cells -quiet */$name] eq ""} {
+    return ""
+  }
+  return $master
+}
+
+set plan [dict create]
+foreach name [lsort -unique [lmap inst $found { [$inst getMaster] getName }]] {
+  if {[regexp {^(sky130_fd_sc_hd__s(?:e)?df\w+)_1$} $name -> base]} {
+    set replacement ""
+    foreach drive {2 4} {
+      if {[allowed_master $db $banned ${base}_$drive] ne ""} {
+        set replacement [list resize ${base}_$drive]
+        break
+      }
+    }
+    # The negative-edge flop with reset has no larger drive. The one with set and reset, set held inactive, is
+    # the same function on the same pins.
+    if {$replacement eq "" && $name eq "sky130_fd_sc_hd__sdfrtn_1"} {
+      set replacement [list set_high sky130_fd_sc_hd__sdfbbn_2]
+    }
+  } elseif {[regexp {^(sky130_fd_sc_hd__(?:a211o|a22o|a2bb2o|a31o|o211a|o22a|o2bb2a|o31a))i_(\d+)$} $name -> base drive]} {
+    set replacement [list split ${base}_[expr {$drive >= 4 ? 2 : 1}] sky130_fd_sc_hd__inv_$drive]
+  } elseif {$name eq "sky130_fd_sc_hd__dlygate4sd1_1"} {
+    set replacement [list resize sky130_fd_sc_hd__dlygate4sd2_1]
+  } else {
+    set replacement ""
+  }
+  if {$replacement eq ""} {
+    error "no replacement for the banned cell $name"
+  }
+  foreach new [lrange $replacement 1 end] {
+    if {[allowed_master $db $banned $new] eq ""} {
+      error "the replacement $new of $name is banned or not in the kit"
+    }
+  }
+  dict set plan $name $replacement
+  puts "replace $name by [lrange $replacement 1 end] ([lindex $replacement 0])"
+}
+
+proc place_beside {inst neighbour} {
+  lassign [$neighbour getLocation] x y
+  $inst setOrient [$neighbour getOrient]
+  if {[$neighbour getOrient] in {MY R180}} {
+    set x [expr {$x - [[$inst getMaster] getWidth]}]
+  } else {
+    set x [expr {$x + [[$neighbour getMaster] getWidth]}]
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set group [$neighbour getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $inst
+  }
+}
+
+proc take_place {inst location orient group} {
+  $inst setOrient $orient
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  if {$group ne "NULL"} {
+    $group addInst $inst
+  }
+}
+
+# Takes the old instance's connections and place, and removes it, so that the new cell can keep its name.
+proc take_apart {inst} {
+  set connections {}
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend connections [[$term getMTerm] getName] $net
+    }
+  }
+  set place [list [$inst getLocation] [$inst getOrient] [$inst getGroup]]
+  odb::dbInst_destroy $inst
+  return [list $connections {*}$place]
+}
+
+# Each pin is joined to the net that the old cell had on the pin of that name.
+proc connect_like {inst connections {skip {}}} {
+  foreach {pin net} $connections {
+    if {$pin in $skip} {
+      continue
+    }
+    set term [$inst findITerm $pin]
+    if {$term eq "NULL"} {
+      error "[[$inst getMaster] getName] has no pin $pin"
+    }
+    $term connect $net
+  }
+}
+
+# SWAP
+remove_fillers
+foreach fill [$block getFills] {
+  odb::dbFill_destroy $fill
+}
+
+set replaced [dict create]
+foreach inst $found {
+  set name [$inst getName]
+  set old [[$inst getMaster] getName]
+  set replacement [dict get $plan $old]
+  set kind [lindex $replacement 0]
+  if {$kind eq "resize"} {
+    if {![$inst swapMaster [$db findMaster [lindex $replacement 1]]]} {
+      error "$name could not take [lindex $replacement 1]"
+    }
+  } elseif {$kind eq "split"} {
+    lassign [take_apart $inst] connections location orient group
+    set and_or [odb::dbInst_create $block [$db findMaster [lindex $replacement 1]] $name]
+    set inverter [odb::dbInst_create $block [$db findMaster [lindex $replacement 2]] ${name}_inverter]
+    set middle [odb::dbNet_create $block ${name}_noninverted]
+    connect_like $and_or $connections {Y}
+    [$and_or findITerm X] connect $middle
+    [$inverter findITerm A] connect $middle
+    [$inverter findITerm Y] connect [dict get $connections Y]
+    take_place $and_or $location $orient $group
+    place_beside $inverter $and_or
+  } elseif {$kind eq "set_high"} {
+    lassign [take_apart $inst] connections location orient group
+    set flop [odb::dbInst_create $block [$db findMaster [lindex $replacement 1]] $name]
+    set tie [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__conb_1] ${name}_tie]
+    set high [odb::dbNet_create $block ${name}_set_high]
+    connect_like $flop $connections
+    [$flop findITerm SET_B] connect $high
+    [$tie findITerm HI] connect $high
+    take_place $flop $location $orient $group
+    place_beside $tie $flop
+  }
+  dict incr replaced $old
+}
+set left [banned_instances $block $banned]
+if {[llength $left]} {
+  error "[llength $left] banned instances are left after the swap"
+}
+write_db $steps/1_swap.odb
+
+# LEGALIZE
+# Only new and resized cells move. Every unchanged cell, macros included, is locked while the placer runs and
+# then gets its own status back, so that routed wires and the macro rows stay where they are.
+proc changed_cells {block places} {
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name]
+        || [dict get $places $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+proc legalize {block places} {
+  set changed [dict create]
+  foreach inst [changed_cells $block $places] {
+    dict set changed $inst 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $changed $inst] && [$inst getPlacementStatus] ni {LOCKED NONE UNPLACED COVER}} {
+      lappend locked $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  # A tie cell abutting some cells breaks the implant rule npc.2, so it keeps a site clear on each side.
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  foreach {inst status} $locked {
+    $inst setPlacementStatus $status
+  }
+  check_placement -verbose
+}
+
+legalize $block $start_places
+write_db $steps/2_legal.odb
+
+# ROUTES
+# The swap moves pins on more than half of the nets, flops and clock leaves included. Routed around the kept
+# wires of the rest, those nets left the detailed router with over 100,000 violations that it did not clear,
+# so every signal net is routed anew, globally here and in detail after the repair.
+proc touched_nets {block places} {
+  set touched [dict create]
+  foreach inst [changed_cells $block $places] {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  return [dict values $touched]
+}
+
+set signal_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    incr signal_nets
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "nets touched by the swap: [llength [touched_nets $block $start_places]] of $signal_nets"
+global_route
+write_db $steps/3_global_route.odb
+
+# TIMING AT THE NEW CAPACITANCE
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+set report $::env(ECO_REPORTS)/eco_kit.rpt
+file delete $report
+proc timing_summary {report title} {
+  set lines [list "" [string toupper $title]]
+  foreach corner {ss ff} {
+    lappend lines [format "%s: worst setup slack %.3f ns, worst hold slack %.3f ns" $corner \
+      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+  }
+  lappend lines "slew, capacitance and fanout misses: [sta::max_slew_violation_count]\
+    [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]"
+  tee -file $report -append [list puts [join $lines "\n"]]
+  tee -file $report -append {report_tns -digits 3}
+}
+timing_summary $report "after the swap, global routes"
+
+# REPAIR
+# Slew and load first, with the test inputs freed from their case analysis so that the scan enable trees are
+# held to the limits too. Setup and hold follow at both corners, with the flow's hold margin. Repair moves no
+# unchanged cell, and the placer then legalizes what it added.
+set repair_places [cell_places $block]
+global_route -start_incremental
+set test_ports [get_ports {scan_en scan_mode}]
+unset_case_analysis $test_ports
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+set_case_analysis 0 $test_ports
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_placing_again
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves -skip_placing_again
+legalize $block $repair_places
+puts "nets touched by the repair: [llength [touched_nets $block $repair_places]]"
+global_route -end_incremental
+estimate_parasitics -global_routing
+timing_summary $report "after the repair, global routes"
+write_db $steps/4_repair.odb
+
+# DETAILED ROUTING
+set drc_report $::env(ECO_REPORTS)/eco_kit_drc.rpt
+detailed_route -output_drc $drc_report -or_seed $::env(ECO_SEED) -verbose 1
+if {[check_antennas]} {
+  repair_antennas -ratio_margin 30
+  detailed_route -output_drc $drc_report -or_seed $::env(ECO_SEED) -verbose 1
+}
+check_antennas -report_file $::env(ECO_REPORTS)/eco_kit_antennas.rpt
+write_db $steps/5_route.odb
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+density_fill -rules $::env(FILL_CONFIG)
+global_connect
+check_placement
+
+# OUTLINE, PINS AND MACROS
+set end_frame [frame $block]
+set moved 0
+dict for {item start} $start_frame {
+  if {![dict exists $end_frame $item]} {
+    puts "FAIL $item is gone"
+    incr moved
+  } elseif {[dict get $end_frame $item] ne $start} {
+    puts "FAIL $item was $start, is [dict get $end_frame $item]"
+    incr moved
+  }
+}
+foreach item [dict keys $end_frame] {
+  if {![dict exists $start_frame $item]} {
+    puts "FAIL $item is new"
+    incr moved
+  }
+}
+if {$moved} {
+  error "$moved changes to the outline, pins or macros"
+}
+puts "outline, [llength [$block getBTerms]] pins and [llength [dict keys $start_frame macro*]] macros as in the closed database"
+
+# RESULTS
+set left [banned_instances $block $banned]
+if {[llength $left]} {
+  error "[llength $left] banned instances in the result"
+}
+puts "banned instances replaced:"
+dict for {name count} $replaced {
+  puts [format "  %-32s %6d" $name $count]
+}
+write_db $results/6_final.odb
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+write_def $results/6_final.def
+
+# Cells without a timing view and without signal pins (taps, fillers) stay out of the netlist.
+set physical {}
+foreach name [lsort -unique [lmap inst [$block getInsts] { [$inst getMaster] getName }]] {
+  set signal_pins 0
+  foreach term [[$db findMaster $name] getMTerms] {
+    if {[$term getSigType] ni {POWER GROUND}} {
+      incr signal_pins
+    }
+  }
+  if {[get_lib_cells -quiet */$name] eq "" && !$signal_pins} {
+    lappend physical $name
+  }
+}
+write_verilog -remove_cells $physical $results/upe.v
+write_sdc $results/upe.sdc
