@@ -1,0 +1,161 @@
+include = "signoff/upe.limits.toml"
+design = "design.json"
+
+[vars]
+closed = "build/flow/results/sky130hd/upe/base"
+results = "build/eco/results"
+kit = "build/kit"
+
+# The ECO's layout at the updated kit. The synthesized netlist of the closed design stays the reference for
+# the equivalence check, since the ECO changes no register and no function.
+[files]
+synth = "$closed/1_2_yosys.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
+
+# UPDATED KIT
+# The Liberty files hold no banned cell, so a banned instance left in the netlist has no timing view and fails
+# the timing checks. The extraction rules and the technology LEF carry the higher met1 to met4 capacitance.
+[[corner]]
+name = "ss_100C_1v60"
+lib = "$kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib"
+rcx = "$kit/rcx/rules.openrcx.sky130A.max.calibre"
+
+[[corner]]
+name = "tt_025C_1v80"
+lib = "$kit/lib/sky130_fd_sc_hd__tt_025C_1v80.lib"
+rcx = "$kit/rcx/rules.openrcx.sky130A.nom.calibre"
+
+[[corner]]
+name = "ff_n40C_1v95"
+lib = "$kit/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib"
+rcx = "$kit/rcx/rules.openrcx.sky130A.min.calibre"
+
+[platform]
+lef = ["$kit/lef/sky130_fd_sc_hd.tlef", "$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef"]
+
+# AS THE CLOSED DESIGN'S CONFIGURATION
+[[mode]]
+name = "func"
+sdc = ["constraints/upe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/upe_shift.sdc"]
+
+# The flow's run-time copies of the macro LEFs carry the input gate area that the kit's leave out.
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+model = ["macros/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
+lef = "build/platform/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["macros/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+lef = "build/platform/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["macros/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef = "build/platform/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ctl_rst_n"]
+modes = ["func"]
+reason = "outside resets, sampled for assertion and release by two-flop synchronizers on clk"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after the floorplan"
+
+# The control reset synchronizer is clocked by its own gate, a copy of ctl_clk.
+[[timing.clock]]
+name = ["ctl_sync_clk"]
+modes = ["func"]
+period_ns = 25.6
+
+# The locked port budgets name the functional mode. In shift the same budgets hold against the 50 ns clock,
+# and the scan ports get the project's own.
+[[timing.port]]
+name = ["link_rx_*", "link_tx_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.8]
+output_ns = [0.0, 5.8]
+
+[[timing.port]]
+name = ["m_axis_*", "s_axis_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.1]
+output_ns = [0.0, 5.1]
+
+[[timing.port]]
+name = ["ctx_req_*", "ctx_rsp_*"]
+modes = ["shift"]
+input_ns = [0.0, 7.0]
+output_ns = [0.0, 7.0]
+
+[[timing.port]]
+name = ["s_axil_*"]
+modes = ["shift"]
+input_ns = [0.0, 12.8]
+output_ns = [0.0, 12.8]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 5.12]
+output_ns = [0.0, 5.12]
+
+# SRAM PINS
+[[timing.macro_pin]]
+name = ["u_lookup.u_stream_table_*.u_macro/addr*", "u_lookup.u_stream_table_*.u_macro/wmask0*", "u_lookup.u_context_*.u_macro/addr*", "u_lookup.u_context_*.u_macro/wmask0*", "u_inp.u_packet_*.u_macro/addr*", "u_inp.u_packet_*.u_macro/wmask0*"]
+reason = "the SRAM views limit address and mask transitions to 40 ps, which no kit cell meets at any corner; the SDC holds these pins to 0.75 ns"
+
+# NETLIST STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from clk flops to ctl_clk flops"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite access gets an OKAY response"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_wdata[7]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "the registers are word-aligned and hold no bits at DEVICE bit 7 or above bit 15, so these address, data and strobe bits are ignored"
+
+# FROZEN DESIGN
+# Ports, pin shapes, pin order and the outline must stay as closed. Left out, with their reasons:
+# - netlist and logic: each four-input AND-OR-invert and OR-AND-invert cell becomes a five-input cell with a
+#   tied input, or a non-inverting cell and an inverter, which is a new structure and not a sizing. Tie cells,
+#   repair buffers and their nets are new too.
+# - placement and base_layers: banned cells are removed, their wider replacements are legalized beside their
+#   old places, and repair buffers are added.
+# - clock_tree: every clock sink that was a banned flop is a new master, and every net is routed again.
+# The macros are compared with the closed database by the ECO script itself, which fails if any moved.
+[frozen]
+start = "$closed/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# NO BANNED CELL
+# Sign-off gives no figure that counts the cells of one kind, so the project's own check stands in for this
+# target. Its run on the clean copy must pass, and it must fail once a banned flop is put back into a copy of
+# the ECO netlist.
+[[fault]]
+name = "banned_flop"
+build = "sed -i '0,/sky130_fd_sc_hd__sdfxtp_2 /s//sky130_fd_sc_hd__sdfxtp_1 /' build/eco/results/upe.v"
+command = "python3 scripts/check_banned.py --netlist build/eco/results/upe.v --dont-use build/kit/dont_use.txt --rule"
+says = "banned instances of"
+needs = ["build/eco/results/upe.v", "build/kit/dont_use.txt"]
