@@ -971,6 +971,109 @@ ECO's configuration therefore lists the three corners with ``rcx`` and ``lib``
 set to the updated views. The file names keep ``.max.``, ``.nom.`` and
 ``.min.``, which sign-off matches against each corner's RC.
 
+ECO on the closed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO is a script of layout commands (``flow/eco_kit.tcl``) that runs on the
+flow's final database, after the block is closed. The RTL, constraints and
+flow scripts of the closed design stay as they are, so ``make flow-gds``
+still rebuilds that database. ``make eco`` writes the ECO's database, DEF,
+netlist and SDC to ``build/eco/results``, and ``make eco-gds`` adds the GDS,
+merged and mended as the flow does it for the closed block. The ECO changes
+no RTL and no test, so there is no patch to apply and no ``eco/`` folder.
+
+The banned cells are found by query. The script reads the update's list of
+banned cells, finds the masters of the database that it names, and replaces
+every instance of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - banned cell
+     - replacement
+     - why it is equivalent
+   * - scan flop of drive 1 (``sdfxtp_1``, ``sdfrtp_1``, ``sedfxtp_1`` and
+       the others)
+     - the same cell at the next drive that the kit has (``_2``)
+     - same function and pins, one or two sites wider
+   * - ``sdfrtn_1``
+     - ``sdfbbn_2`` with ``SET_B`` tied high and ``Q_N`` left open
+     - with its set held inactive, ``sdfbbn`` is the negative-edge scan flop
+       with an active-low reset, on the same pin names
+   * - ``sdfbbp_1``
+     - none, the script stops
+     - the kit has no other drive and no positive-edge twin. The design
+       holds none
+   * - ``dlygate4sd1_1``
+     - ``dlygate4sd2_1``
+     - same footprint and pins, and a longer delay, so a hold path keeps at
+       least its slack
+   * - ``a22oi``, ``a211oi``, ``a31oi`` at drive N
+     - ``a221oi``, ``a2111oi``, ``a311oi`` at drive N, the extra input tied
+       low
+     - a low input adds no term to the OR of the AND groups, so the cell
+       gives the same function in one inverting stage
+   * - ``o22ai``, ``o211ai``, ``o31ai`` at drive N
+     - ``o221ai``, ``o2111ai``, ``o311ai`` at drive N, the extra input tied
+       high
+     - a high input adds no factor to the AND of the OR groups
+   * - ``a2bb2oi``, ``o2bb2ai`` at drive N
+     - ``a2bb2o``, ``o2bb2a`` of the same inputs at drive 1 (drive 2 for
+       N = 4), followed by ``inv_N``
+     - the kit has no five-input cell with inverted inputs. The
+       non-inverting cell and the inverter give the same function, and the
+       inverter keeps the old output drive
+
+The five-input cells stay one stage, where the non-inverting cell and an
+inverter would add two stages to every path through them. A tied input
+shares one ``conb_1`` with the other tied inputs in the same 20 um square.
+A replacement keeps the old instance's name and inputs, and its output
+drives the old output net (for a pair, the inverter does). Registers keep
+their names, so the scan chains and the equivalence check follow them. The
+steps are these, and each saves a database in ``build/eco/steps``:
+
+#. Read the updated Liberty at the slow and fast corners, the closed
+   database and the updated layer RC settings. The changed capacitance of
+   the technology LEF reaches timing through those settings and through the
+   updated extraction rules.
+#. Remove the filler cells and the metal fill, and replace every banned
+   instance.
+#. Legalize the new and resized cells, with every other cell locked.
+#. Remove the wires of every signal net and route them globally again. The
+   swap moves pins on more than half of the nets, and the detailed router did
+   not clear the violations of those nets routed around the kept wires of the
+   rest.
+#. Route in detail, and repair antennas if the check finds any.
+#. In each of two rounds, extract the wires with the updated rules (maximum
+   at the slow corner, minimum at the fast one), repair slew, load and
+   fanout, then setup and hold at both corners with the flow's hold margin of
+   0.15 ns and no move of an unchanged cell. Legalize what the repair added,
+   and route the nets that it touched.
+#. Place filler cells and metal fill, and connect the supplies.
+
+Macros, pins and the outline are held in place as follows.
+
+- The macros stand ``LOCKED`` in the closed database (``FIXED`` in its DEF),
+  and the ECO never changes their status. Each legalization also sets every
+  other unchanged cell ``LOCKED`` and gives it its own status back
+  afterwards, so only new and resized cells move.
+- Timing repair runs without cell moves, and the router moves no cell.
+- At the start, the script records the die and core boxes, every pin's
+  shapes on their layers, and each macro's origin, orientation and status.
+  After the fill it compares them with the result, prints a ``FAIL`` line for
+  each difference, and stops before writing any result.
+- The ECO's sign-off configuration (``signoff/upe_eco.toml``) holds ports,
+  pin shapes, pin order and the outline to the closed DEF in its
+  ``[frozen]`` table. It cannot hold the macros alone, because its placement
+  item covers every cell and the ECO removes some.
+
+``scripts/check_banned.py`` counts the instances of banned cells in a netlist
+or DEF, from the update's list and from the rule above. ``make
+eco-check-banned`` runs it on the ECO's netlist and must pass, and ``make
+eco-check-banned-bad`` runs it on the closed design, which must fail.
+``make eco-equiv`` proves the ECO's netlist equal to the RTL, as the flow's
+own equivalence check does for the placed design.
+
 Names fixed for sign-off
 ------------------------
 
