@@ -105,9 +105,11 @@ dict for {name count} [count_by_master $found] {
 }
 
 # REPLACEMENTS
-# Scan flops take the next drive of the same cell. Four-input AND-OR-invert and OR-AND-invert cells become
-# the non-inverting cell of the same inputs followed by an inverter of the old drive. The delay cell takes
-# the next longer one of the same footprint, so that hold paths keep at least their delay.
+# Scan flops take the next drive of the same cell. A four-input AND-OR-invert or OR-AND-invert cell takes the
+# five-input cell of its family at the same drive, with the extra input tied inactive (low into an AND-OR,
+# high into an OR-AND), so that it stays one inverting stage. The two cells with inverted inputs have no such
+# family, and become the non-inverting cell followed by an inverter of the old drive. The delay cell takes the
+# next longer one of the same footprint, so that hold paths keep at least their delay.
 proc allowed_master {db banned name} {
   set master [$db findMaster $name]
   if {$master eq "NULL" || $name in $banned || [get_lib_cells -quiet */$name] eq ""} {
@@ -116,10 +118,18 @@ proc allowed_master {db banned name} {
   return $master
 }
 
+set wider {
+  a22oi {a221oi C1 low}
+  a211oi {a2111oi D1 low}
+  a31oi {a311oi C1 low}
+  o22ai {o221ai C1 high}
+  o211ai {o2111ai D1 high}
+  o31ai {o311ai C1 high}
+}
 set plan [dict create]
 foreach name [lsort -unique [lmap inst $found { [$inst getMaster] getName }]] {
+  set replacement ""
   if {[regexp {^(sky130_fd_sc_hd__s(?:e)?df\w+)_1$} $name -> base]} {
-    set replacement ""
     foreach drive {2 4} {
       if {[allowed_master $db $banned ${base}_$drive] ne ""} {
         set replacement [list resize ${base}_$drive]
@@ -131,17 +141,24 @@ foreach name [lsort -unique [lmap inst $found { [$inst getMaster] getName }]] {
     if {$replacement eq "" && $name eq "sky130_fd_sc_hd__sdfrtn_1"} {
       set replacement [list set_high sky130_fd_sc_hd__sdfbbn_2]
     }
-  } elseif {[regexp {^(sky130_fd_sc_hd__(?:a211o|a22o|a2bb2o|a31o|o211a|o22a|o2bb2a|o31a))i_(\d+)$} $name -> base drive]} {
+  } elseif {[regexp {^sky130_fd_sc_hd__(\w+)_(\d+)$} $name -> family drive] && [dict exists $wider $family]} {
+    lassign [dict get $wider $family] cell pin level
+    set replacement [list widen sky130_fd_sc_hd__${cell}_$drive $pin $level]
+  } elseif {[regexp {^(sky130_fd_sc_hd__(?:a2bb2o|o2bb2a))i_(\d+)$} $name -> base drive]} {
     set replacement [list split ${base}_[expr {$drive >= 4 ? 2 : 1}] sky130_fd_sc_hd__inv_$drive]
   } elseif {$name eq "sky130_fd_sc_hd__dlygate4sd1_1"} {
     set replacement [list resize sky130_fd_sc_hd__dlygate4sd2_1]
-  } else {
-    set replacement ""
   }
   if {$replacement eq ""} {
     error "no replacement for the banned cell $name"
   }
-  foreach new [lrange $replacement 1 end] {
+  set masters [lindex $replacement 1]
+  if {[lindex $replacement 0] eq "split"} {
+    lappend masters [lindex $replacement 2]
+  } elseif {[lindex $replacement 0] ne "resize"} {
+    lappend masters sky130_fd_sc_hd__conb_1
+  }
+  foreach new $masters {
     if {[allowed_master $db $banned $new] eq ""} {
       error "the replacement $new of $name is banned or not in the kit"
     }
@@ -203,6 +220,26 @@ proc connect_like {inst connections {skip {}}} {
   }
 }
 
+# Tied inputs share one tie cell in each square of 20 um, which keeps the tie nets short.
+set ties [dict create]
+proc tie_net {block db inst level} {
+  global ties
+  lassign [$inst getLocation] x y
+  set reach [ord::microns_to_dbu 20]
+  set square "[expr {$x / $reach}]_[expr {$y / $reach}]"
+  if {![dict exists $ties $square]} {
+    set tie [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__conb_1] eco_tie_$square]
+    place_beside $tie $inst
+    set low [odb::dbNet_create $block eco_tie_${square}_low]
+    set high [odb::dbNet_create $block eco_tie_${square}_high]
+    [$tie findITerm LO] connect $low
+    [$tie findITerm HI] connect $high
+    dict set ties $square [list $low $high]
+  }
+  lassign [dict get $ties $square] low high
+  return [expr {$level eq "low" ? $low : $high}]
+}
+
 # SWAP
 remove_fillers
 foreach fill [$block getFills] {
@@ -219,6 +256,13 @@ foreach inst $found {
     if {![$inst swapMaster [$db findMaster [lindex $replacement 1]]]} {
       error "$name could not take [lindex $replacement 1]"
     }
+  } elseif {$kind eq "widen"} {
+    lassign $replacement kind cell pin level
+    lassign [take_apart $inst] connections location orient group
+    set gate [odb::dbInst_create $block [$db findMaster $cell] $name]
+    connect_like $gate $connections
+    take_place $gate $location $orient $group
+    [$gate findITerm $pin] connect [tie_net $block $db $gate $level]
   } elseif {$kind eq "split"} {
     lassign [take_apart $inst] connections location orient group
     set and_or [odb::dbInst_create $block [$db findMaster [lindex $replacement 1]] $name]
@@ -233,13 +277,9 @@ foreach inst $found {
   } elseif {$kind eq "set_high"} {
     lassign [take_apart $inst] connections location orient group
     set flop [odb::dbInst_create $block [$db findMaster [lindex $replacement 1]] $name]
-    set tie [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__conb_1] ${name}_tie]
-    set high [odb::dbNet_create $block ${name}_set_high]
     connect_like $flop $connections
-    [$flop findITerm SET_B] connect $high
-    [$tie findITerm HI] connect $high
     take_place $flop $location $orient $group
-    place_beside $tie $flop
+    [$flop findITerm SET_B] connect [tie_net $block $db $flop high]
   }
   dict incr replaced $old
 }
@@ -343,30 +383,65 @@ timing_summary $report "after the swap, global routes"
 # Slew and load first, with the test inputs freed from their case analysis so that the scan enable trees are
 # held to the limits too. Setup and hold follow at both corners, with the flow's hold margin. Repair moves no
 # unchanged cell, and the placer then legalizes what it added.
-set repair_places [cell_places $block]
-global_route -start_incremental
-set test_ports [get_ports {scan_en scan_mode}]
-unset_case_analysis $test_ports
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-set_case_analysis 0 $test_ports
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_placing_again
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves -skip_placing_again
-legalize $block $repair_places
-puts "nets touched by the repair: [llength [touched_nets $block $repair_places]]"
-global_route -end_incremental
-estimate_parasitics -global_routing
-timing_summary $report "after the repair, global routes"
-write_db $steps/4_repair.odb
+proc repair {block} {
+  set places [cell_places $block]
+  global_route -start_incremental
+  set test_ports [get_ports {scan_en scan_mode}]
+  unset_case_analysis $test_ports
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  set_case_analysis 0 $test_ports
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_placing_again
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves -skip_placing_again
+  legalize $block $places
+  set touched [touched_nets $block $places]
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "nets touched by the repair: [llength $touched]"
+  global_route -end_incremental
+}
+
+# A trial can bound the router's iterations, and then keeps the violations that are left.
+proc route_in_detail {} {
+  set options [list -output_drc $::env(ECO_REPORTS)/eco_kit_drc.rpt -or_seed $::env(ECO_SEED) -verbose 1]
+  if {$::env(ECO_ROUTE_ITERATIONS) ne ""} {
+    lappend options -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+  }
+  detailed_route {*}$options
+  if {[check_antennas]} {
+    repair_antennas -ratio_margin 30
+    detailed_route {*}$options
+  }
+  check_antennas -report_file $::env(ECO_REPORTS)/eco_kit_antennas.rpt
+}
 
 # DETAILED ROUTING
-set drc_report $::env(ECO_REPORTS)/eco_kit_drc.rpt
-detailed_route -output_drc $drc_report -or_seed $::env(ECO_SEED) -verbose 1
-if {[check_antennas]} {
-  repair_antennas -ratio_margin 30
-  detailed_route -output_drc $drc_report -or_seed $::env(ECO_SEED) -verbose 1
+# Global routes price the long nets of this die about 1 ns slower than extraction does, and a repair on them
+# added about 10,000 changes and a third more overflow. Repair therefore waits for the routed wires.
+route_in_detail
+write_db $steps/4_route.odb
+
+# REPAIR ON EXTRACTED WIRES
+# Global routes foretell the routed wires only roughly, so each round repairs again on extracted parasitics
+# at both corners and routes what it changed. The technology LEF gives the cuts no resistance, so they take
+# the kit's figures for each cut, as the flow's own extraction does.
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
-check_antennas -report_file $::env(ECO_REPORTS)/eco_kit_antennas.rpt
-write_db $steps/5_route.odb
+define_process_corner -ext_model_index 0 X
+for {set round 1} {$round <= $::env(ECO_ROUTED_ROUNDS)} {incr round} {
+  foreach {corner rules} [list ss $kit/rcx/rules.openrcx.sky130A.max.calibre ff $kit/rcx/rules.openrcx.sky130A.min.calibre] {
+    extract_parasitics -ext_model_file $rules
+    write_spef $steps/$corner.spef
+    read_spef -corner $corner $steps/$corner.spef
+  }
+  timing_summary $report "routed, before round $round"
+  repair $block
+  route_in_detail
+  write_db $steps/5_round_$round.odb
+}
 
 # FILL
 filler_placement $::env(FILL_CELLS)
