@@ -134,7 +134,7 @@ script's own estimates with the updated layer RC settings.
      - 147,233 violations in the first pass, 117,315 after it; stopped
    * - B: as A, every signal net routed anew
      - -1.351 / -710.0
-     - 10,854, then 21,860 after the repair
+     - 10,854
      - 5,476 after 21 minutes; stopped
    * - C: five-input cells with tied inputs, repair on global routes
      - -1.212 / -154.1
@@ -161,12 +161,13 @@ The causes, and what changed:
 - What is left for the router is one spot, x 1,900 to 2,200 um and y 300 to
   500 um, where the mid-strip registers of ``u_outp`` and ``u_rspq`` stand
   in full rows. Every flop there is a site wider, and the legalizer moved
-  315 cells by more than 12 rows (up to 124 um) for want of room. All of the
-  last 1,262 violations of run C lay there.
+  315 cells by more than 12 rows (up to 124 um) for want of room. A run of D
+  without a bound on the router was at 958 violations after 18 minutes of
+  routing, and all 1,262 of an earlier iteration lay there.
 
 Run D was started with the router held to 10 iterations a call
 (``ECO_ROUTE_ITERATIONS=10``) and one extracted round. It took 30 minutes on
-4 threads from the start to the routed database (``4_route.odb``), 26 of them
+4 threads from the start to the routed database (``4_route.odb``), 28 of them
 in detailed routing, and stopped in the extracted round::
 
     [WARNING DRT-9910] 1 violations are left after 4 rounds; this call does not close the route.
