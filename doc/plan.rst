@@ -1038,25 +1038,37 @@ steps are these, and each saves a database in ``build/eco/steps``:
    updated extraction rules.
 #. Remove the filler cells and the metal fill, and replace every banned
    instance.
-#. Legalize the new and resized cells, with every other cell locked.
+#. Legalize the new and resized cells. Unchanged cells within 10 um of a
+   changed cell may give way, by at most 10 um where the rows allow it. All
+   other cells are locked, and so are taps and the cells of the clock tree.
+   We first locked every unchanged cell, but the wider flops then found no
+   room in rows that registers fill, and 315 cells travelled up to 124 um
+   to the nearest free sites, which left the router a knot it did not clear.
 #. Remove the wires of every signal net and route them globally again. The
    swap moves pins on more than half of the nets, and the detailed router did
    not clear the violations of those nets routed around the kept wires of the
    rest.
-#. Route in detail, and repair antennas if the check finds any.
-#. In each of two rounds, extract the wires with the updated rules (maximum
+#. Route in detail, and repair antennas if the check finds any. The route
+   must end with an empty violation report. Where violations are left, the
+   router goes on from its wires, and the third and last try first takes up
+   the wires of every net at a marker. The script stops if any are left
+   after that, so no layout with a short is ever extracted.
+#. Repair on the extracted wires, because global routes misjudged the long
+   nets of this die by about 1 ns. Extract with the updated rules (maximum
    at the slow corner, minimum at the fast one), repair slew, load and
-   fanout, then setup and hold at both corners with the flow's hold margin of
-   0.15 ns and no move of an unchanged cell. Legalize what the repair added,
-   and route the nets that it touched.
+   fanout, then setup with the flow's margin and hold at both corners with
+   the flow's hold margin of 0.15 ns, without cell moves. Legalize what the
+   repair added as above, route the touched nets globally and in detail, and
+   check the route as above. One round runs by default
+   (``ECO_ROUTED_ROUNDS``).
 #. Place filler cells and metal fill, and connect the supplies.
 
 Macros, pins and the outline are held in place as follows.
 
 - The macros stand ``LOCKED`` in the closed database (``FIXED`` in its DEF),
-  and the ECO never changes their status. Each legalization also sets every
-  other unchanged cell ``LOCKED`` and gives it its own status back
-  afterwards, so only new and resized cells move.
+  and the ECO never changes their status. Each legalization also sets taps,
+  clock tree cells and every unchanged cell farther than 10 um from a
+  changed one ``LOCKED``, and gives each its own status back afterwards.
 - Timing repair runs without cell moves, and the router moves no cell.
 - At the start, the script records the die and core boxes, every pin's
   shapes on their layers, and each macro's origin, orientation and status.

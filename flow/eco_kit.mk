@@ -10,8 +10,10 @@ ECO_START_DB ?= $(ORFS_RESULTS)/6_final.odb
 ECO_START_DEF ?= $(FINAL_DEF)
 ECO_SEED ?= $(FLOW_SEED)
 ECO_SETUP_MARGIN ?= 0.1
-ECO_ROUTED_ROUNDS ?= 2
-ECO_ROUTE_ITERATIONS ?=
+ECO_ROUTED_ROUNDS ?= 1
+ECO_ROUTE_ITERATIONS ?= 20
+ECO_ROUTE_TRIES ?= 3
+ECO_LEGAL_WINDOW ?= 10
 ECO_OUTPUTS = $(addprefix $(ECO_RESULTS)/,6_final.odb 6_final.def upe.v upe.sdc)
 ECO_GDS = $(ECO_RESULTS)/6_final.gds
 
@@ -20,7 +22,7 @@ flow_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
 ECO_ENV = ECO_KIT=$(ECO_KIT) ECO_START_DB=$(ECO_START_DB) ECO_STEPS=$(ECO_STEPS) ECO_RESULTS=$(ECO_RESULTS) \
   ECO_REPORTS=$(ECO_REPORTS) ECO_SRAM_LIBS="$(SRAM_LIBS)" ECO_SDC=$(FLOW_SDC) ECO_SEED=$(ECO_SEED) \
   ECO_THREADS=$(FLOW_THREADS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_ROUTED_ROUNDS=$(ECO_ROUTED_ROUNDS) \
-  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_TRIES=$(ECO_ROUTE_TRIES) ECO_LEGAL_WINDOW=$(ECO_LEGAL_WINDOW) \
   ECO_HOLD_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) ECO_SLEW_MARGIN=$(call flow_setting,UPE_ECO_SLEW_MARGIN) \
   ECO_CAP_MARGIN=$(call flow_setting,UPE_ECO_CAP_MARGIN) UPE_HOOKS=$(CURDIR)/flow/hooks \
   MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
@@ -34,7 +36,7 @@ $(ECO_OUTPUTS) &: flow/eco_kit.tcl $(KIT_UPDATE_VIEWS) $(SRAM_LIBS) $(FLOW_SDC_F
 	start=$$(date +%s); \
 	$(ECO_ENV) $(LAYOUT_TCL) flow/eco_kit.tcl >$(ECO_DIR)/eco_kit.log 2>&1 || { tail -40 $(ECO_DIR)/eco_kit.log; exit 1; }; \
 	echo "kit-update ECO: $$(( $$(date +%s) - start )) s" | tee $(ECO_DIR)/runtime.txt
-	grep -E "^(banned instances|nets touched|outline)" $(ECO_DIR)/eco_kit.log
+	grep -E "^(banned instances|legalize|nets touched|detailed route|outline)" $(ECO_DIR)/eco_kit.log
 
 # GDS, merged and mended as the flow does for the closed block.
 $(ECO_GDS): $(ECO_RESULTS)/6_final.def $(FLOW_LYT) flow/gds_pins.py flow/gds_holes.py

@@ -290,8 +290,10 @@ if {[llength $left]} {
 write_db $steps/1_swap.odb
 
 # LEGALIZE
-# Only new and resized cells move. Every unchanged cell, macros included, is locked while the placer runs and
-# then gets its own status back, so that routed wires and the macro rows stay where they are.
+# Replaced cells are wider and sit in rows that registers fill. Unchanged cells within a window of a replaced
+# cell may give way, by no more than the window where the rows allow it, so that no cell has to travel far to
+# a free site. Macros, pins, taps and the clock tree's cells are locked, and every cell gets its own status
+# back after the placer.
 proc changed_cells {block places} {
   set changed {}
   foreach inst [$block getInsts] {
@@ -304,24 +306,99 @@ proc changed_cells {block places} {
   return $changed
 }
 
+proc fixed_cell {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    return 1
+  }
+  if {[string match -nocase {*clk*} [$master getName]]} {
+    return 1
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {[$term getIoType] eq "OUTPUT" && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Squares of the window's size that a box covers, grown by the given margin.
+proc window_squares {box window margin} {
+  set squares {}
+  for {set x [expr {max(0, [$box xMin] - $margin) / $window}]} {$x <= ([$box xMax] + $margin) / $window} {incr x} {
+    for {set y [expr {max(0, [$box yMin] - $margin) / $window}]} {$y <= ([$box yMax] + $margin) / $window} {incr y} {
+      lappend squares $x,$y
+    }
+  }
+  return $squares
+}
+
 proc legalize {block places} {
+  set microns $::env(ECO_LEGAL_WINDOW)
+  set window [ord::microns_to_dbu $microns]
   set changed [dict create]
+  set near [dict create]
   foreach inst [changed_cells $block $places] {
     dict set changed $inst 1
+    foreach square [window_squares [$inst getBBox] $window $window] {
+      dict set near $square 1
+    }
   }
+  set before [dict create]
   set locked {}
+  set free 0
   foreach inst [$block getInsts] {
-    if {![dict exists $changed $inst] && [$inst getPlacementStatus] ni {LOCKED NONE UNPLACED COVER}} {
-      lappend locked $inst [$inst getPlacementStatus]
+    set status [$inst getPlacementStatus]
+    if {$status in {NONE UNPLACED}} {
+      continue
+    }
+    dict set before $inst [$inst getLocation]
+    if {[dict exists $changed $inst]} {
+      continue
+    }
+    set movable 0
+    if {$status eq "PLACED" && ![fixed_cell $inst]} {
+      foreach square [window_squares [$inst getBBox] $window 0] {
+        if {[dict exists $near $square]} {
+          set movable 1
+          break
+        }
+      }
+    }
+    if {$movable} {
+      incr free
+    } else {
+      lappend locked $inst $status
       $inst setPlacementStatus LOCKED
     }
   }
+  puts "legalize: [dict size $changed] changed cells, $free unchanged neighbours free to move by $microns um"
+
   # A tie cell abutting some cells breaks the implant rule npc.2, so it keeps a site clear on each side.
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  detailed_placement
+  detailed_placement -max_displacement $microns
   foreach {inst status} $locked {
     $inst setPlacementStatus $status
   }
+
+  set moved 0
+  set farthest 0
+  set farthest_cell ""
+  dict for {inst location} $before {
+    lassign $location x y
+    lassign [$inst getLocation] new_x new_y
+    set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+    if {$distance && ![dict exists $changed $inst]} {
+      incr moved
+    }
+    if {$distance > $farthest} {
+      set farthest $distance
+      set farthest_cell [$inst getName]
+    }
+  }
+  puts [format "legalize: %d unchanged cells moved, farthest move %.2f um (%s)" $moved \
+    [ord::dbu_to_microns $farthest] $farthest_cell]
   check_placement -verbose
 }
 
@@ -381,8 +458,8 @@ timing_summary $report "after the swap, global routes"
 
 # REPAIR
 # Slew and load first, with the test inputs freed from their case analysis so that the scan enable trees are
-# held to the limits too. Setup and hold follow at both corners, with the flow's hold margin. Repair moves no
-# unchanged cell, and the placer then legalizes what it added.
+# held to the limits too. Setup and hold follow at both corners, with the flow's hold margin. Repair itself
+# moves no cell, and the placer then legalizes what it added.
 proc repair {block} {
   set places [cell_places $block]
   global_route -start_incremental
@@ -403,16 +480,59 @@ proc repair {block} {
   global_route -end_incremental
 }
 
-# A trial can bound the router's iterations, and then keeps the violations that are left.
-proc route_in_detail {} {
-  set options [list -output_drc $::env(ECO_REPORTS)/eco_kit_drc.rpt -or_seed $::env(ECO_SEED) -verbose 1]
+# Every call is checked against the router's own report, which is empty on a clean route. A route left with
+# violations goes on from its wires, and the last try first takes up the wires of every net at a marker.
+proc route_violations {report} {
+  if {![file exists $report]} {
+    error "the router wrote no violation report"
+  }
+  set count 0
+  set nets [dict create]
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      dict set nets $name 1
+    }
+  }
+  close $file
+  return [list $count [dict keys $nets]]
+}
+
+proc route_in_detail {block} {
+  set report $::env(ECO_REPORTS)/eco_kit_drc.rpt
+  set options [list -output_drc $report -or_seed $::env(ECO_SEED) -verbose 1]
   if {$::env(ECO_ROUTE_ITERATIONS) ne ""} {
     lappend options -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
   }
-  detailed_route {*}$options
-  if {[check_antennas]} {
-    repair_antennas -ratio_margin 30
+  set tries $::env(ECO_ROUTE_TRIES)
+  for {set try 1} {1} {incr try} {
+    file delete $report
     detailed_route {*}$options
+    if {[check_antennas]} {
+      repair_antennas -ratio_margin 30
+      file delete $report
+      detailed_route {*}$options
+    }
+    lassign [route_violations $report] count nets
+    puts "detailed route $try: $count violations"
+    if {!$count} {
+      break
+    }
+    if {$try >= $tries} {
+      error "$count routing violations are left after $try detailed routes"
+    }
+    if {$try == $tries - 1} {
+      foreach name $nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      puts "wires taken up on [llength $nets] nets at the markers"
+    }
   }
   check_antennas -report_file $::env(ECO_REPORTS)/eco_kit_antennas.rpt
 }
@@ -420,7 +540,7 @@ proc route_in_detail {} {
 # DETAILED ROUTING
 # Global routes price the long nets of this die about 1 ns slower than extraction does, and a repair on them
 # added about 10,000 changes and a third more overflow. Repair therefore waits for the routed wires.
-route_in_detail
+route_in_detail $block
 write_db $steps/4_route.odb
 
 # REPAIR ON EXTRACTED WIRES
@@ -439,7 +559,7 @@ for {set round 1} {$round <= $::env(ECO_ROUTED_ROUNDS)} {incr round} {
   }
   timing_summary $report "routed, before round $round"
   repair $block
-  route_in_detail
+  route_in_detail $block
   write_db $steps/5_round_$round.odb
 }
 
