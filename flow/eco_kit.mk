@@ -40,8 +40,9 @@ $(ECO_OUTPUTS) &: flow/eco_kit.tcl $(KIT_UPDATE_VIEWS) $(SRAM_LIBS) $(FLOW_SDC_F
 
 # GDS, merged and mended as the flow does for the closed block.
 $(ECO_GDS): $(ECO_RESULTS)/6_final.def $(FLOW_LYT) flow/gds_pins.py flow/gds_holes.py
+	mkdir -p $(ECO_DIR)/merge/logs
 	$(ORFS) WORK_HOME=$(abspath $(ECO_DIR))/merge RESULTS_DIR=$(abspath $(ECO_RESULTS)) \
-	  KLAYOUT_TECH_FILE=$(abspath $(FLOW_LYT)) do-gds
+	  LOG_DIR=$(abspath $(ECO_DIR))/merge/logs KLAYOUT_TECH_FILE=$(abspath $(FLOW_LYT)) do-gds
 	klayout -zz -r flow/gds_pins.py -rd gds=$@ -rd top=upe || { rm -f $@; exit 1; }
 	klayout -zz -r flow/gds_holes.py -rd gds=$@ -rd top=upe || { rm -f $@; exit 1; }
 
