@@ -6,8 +6,8 @@ the closed design: the routed and filled database of the flow at
 ``SLOTS_PER_PIPE = 8`` (42,969 cells of synthesis, 538,549 instances with
 taps and fillers), built by the flow before ``846d7d7`` and copied to
 ``build/flow``. The updated views came from ``make kit`` (commit
-``56595e2``). Every run used 4 threads on a shared machine, so run times are
-upper bounds.
+``56595e2``). Runs A to D used 4 threads and run E used 8, on a shared
+machine, so run times are upper bounds.
 
 Banned cells
 ------------
@@ -176,8 +176,8 @@ in detailed routing, and stopped in the extracted round::
 
 The short lies on met4 at (1,967.7, 405.5) um, in the spot above.
 
-Partial sign-off
-----------------
+Partial sign-off of run D
+-------------------------
 
 ``signoff run signoff/upe_eco.toml --only slack,electrical,frozen --out
 build/signoff/eco_try -D results=build/eco/try`` judged a DEF written from
@@ -199,22 +199,171 @@ repair:
 Hold meets at every corner and mode (+0.137 ns). Ports, pin shapes, pin
 order and the outline are as closed.
 
+Run E: local legalization, checked routes, one extracted round
+--------------------------------------------------------------
+
+Run E (``make eco FLOW_THREADS=8``, log ``build/eco/eco_kit.log``) changed
+two things. Legalization now frees every unchanged cell within 10 um of a
+changed one (``ECO_LEGAL_WINDOW``) and asks the placer to keep moves under
+10 um, while taps, clock tree cells and macros stay locked. Every detailed
+route is checked against its own violation report, goes on from its wires
+if any are left, takes up the wires of the nets at the markers before the
+third and last try (``ECO_ROUTE_TRIES``), and stops the script if any are
+left after that. The router was held to 20 iterations a call and one
+extracted round ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run D (every unchanged cell locked)
+     - run E
+   * - cells free to give way
+     - 0
+     - 39,625
+   * - unchanged cells moved
+     - 0
+     - 4,865
+   * - cells moved over 12 rows, farthest move
+     - 315, 123.7 um
+     - 15, 50.9 um
+   * - first detailed route
+     - 1,242 violations after 10 iterations (916 s)
+     - clean (450 s, then 19 s for the antenna repair)
+   * - route after the repair
+     - not reached
+     - clean (1,015 s, then 189 s for the antenna repair)
+   * - ``make eco`` from start to results
+     - stopped at extraction after 30 minutes
+     - 1,755 s
+
+Both routes ended clean at the first try, so neither the second call nor
+the take-up of nets ran. The router's first pass after the repair found
+47,520 violations and took 17 minutes on the 9,246 touched nets, twice the
+first full route. Its violations sat in two spots, x 1,900 to 2,200 um with
+y 300 to 500 um (the register rows above) and x 2,500 to 2,700 um with y 600
+to 800 um. The legalizer moved no unchanged cell in the repair round.
+
+The repair on extracted wires did this, with the flow's margins (setup 0.1
+ns, hold 0.15 ns, slew 25%, capacitance 20%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - found
+     - changed
+   * - ``repair_design``
+     - 2,022 slew and 4 capacitance misses
+     - 1,425 cells resized, 1,759 buffers
+   * - ``repair_timing -setup``
+     - 200 endpoints, -0.712 ns
+     - 146 cells resized, -0.321 ns by its estimate
+   * - ``repair_timing -hold``
+     - 12 endpoints, -0.008 ns
+     - 293 cells resized, 1,646 buffers
+
+``make eco-timing`` extracted the result with the updated rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - after the swap, global routes
+     - routed, before the repair
+     - result (``make eco-timing``)
+   * - worst setup slack at ss (ns)
+     - -1.124
+     - -0.836
+     - -0.976
+   * - setup TNS at ss (ns)
+     - -352.0
+     - -21.6
+     - -10.3
+   * - worst hold slack at ss / ff (ns)
+     - +0.507 / +0.089
+     - +0.577 / +0.156
+     - +0.627 / +0.173
+   * - slew / capacitance / fanout misses
+     - 537 / 0 / 0
+     - 510 / 0 / 0
+     - 529 / 11 / 0
+
+One round does not close the baseline. The worst slews are on the repair's
+own buffers in the second spot, for example::
+
+    load_slew42776/A                        0.75    2.42   -1.67 (VIOLATED)
+    load_slew42520/A                        0.75    2.36   -1.61 (VIOLATED)
+
+``load_slew42776`` at (2,474.8, 641.9) um is fed from ``load_slew42775``
+300 um away, across that spot. The repair priced the new nets before they
+were routed, and the routes round the congestion came out far longer.
+
+Checks on the result of run E:
+
+- ``make eco-check-banned``: ``PASS no banned instance among 72708 in
+  build/eco/results/upe.v``. ``make eco-check-banned-bad`` fails on the
+  baseline DEF as before.
+- ``make eco-equiv``: ``EQUIVALENT`` in 22 s. The baseline is at
+  ``SLOTS_PER_PIPE = 8``, so the check was given a private copy of the RTL
+  with that value in ``build/rtl8`` (``FLOW_RTL=...``), which is never
+  committed.
+- The script's own check: ``outline, 890 pins and 10 macros as in the closed
+  database``.
+- ``make eco-gds``: 2,684 pin shapes copied to datatype 20, no holes. Its
+  first call stopped because the merge step had no log folder, which is now
+  made.
+
+Partial sign-off of run E
+-------------------------
+
+``signoff run signoff/upe_eco.toml --only slack,electrical,frozen,routing
+--out build/signoff/eco_try2`` judged the result of run E
+(``build/eco/results``, the default of its ``[vars]``):
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 420 s
+   PASS  routing      6 of 6 items passed, 1071 s
+   FAIL  electrical   11 of 19 items passed, 578 s
+           fail slew/func/ss_100C_1v60: 485 pins over; worst load_slew42776/A 2.386 ns (at most 0.75)
+           fail capacitance/func/ss_100C_1v60: 10 pins over; worst load_slew42775/X 475.8 fF (at most 353.4)
+           fail slew/func/tt_025C_1v80: 42 pins over
+           fail slew/func/ff_n40C_1v95: 10 pins over
+   FAIL  slack        39 of 42 items passed, 579 s
+           fail recovery/func/ss_100C_1v60: -0.14524 ns (at least 0), u_core_reset_sync.domain_rst_q$_DFF_P_/Q
+           to u_swap.port_valid[1]$_DFF_PP0_/RESET_B; 8 of 2329 endpoints miss, by 0.8651 ns in all
+           fail setup/func/ss_100C_1v60: -0.08245 ns (at least 0), u_lookup.entry_valid[163]$_DFFE_PP0P_/Q
+           to u_tx.skid_data[53]$_DFF_P_/D; 5 of 23400 endpoints miss, by 0.1979 ns in all
+           fail output_setup/func/ss_100C_1v60: -0.49976 ns (at least 0), u_tx.link_tx_data[73]$_DFF_P_/Q
+           to link_tx_data[73]; 1 of 430 endpoints miss, by 0.4998 ns in all
+   figures: wire_length_um=6.8605e+06 period_ns=12.8 setup_slack_ns=-0.49976 hold_slack_ns=0.17081
+
+The shift mode fails the same slew and capacitance items. Sign-off's
+setup miss (-0.082 ns over 5 endpoints) is far smaller than that of ``make
+eco-timing`` (-0.976 ns), and we have not yet found which of the two
+extractions differs. Recovery and the output path are new misses against
+run D. Hold passes everywhere (+0.171 ns). The routed layout has no open,
+short or spacing fault by sign-off's own check, and ports, pin shapes, pin
+order and the outline are as closed. The antenna, DRC and LVS items were not
+run.
+
 Not run or not reached
 ----------------------
 
-- The extracted repair round, fill, the outline, pin and macro check of the
-  script, and the results (``make eco`` did not finish), so there is no ECO
-  netlist, GDS, ``make eco-check-banned``, ``make eco-timing`` or
-  ``eco-equiv`` of a finished ECO. The equivalence check ran on the netlist
-  after the swap only.
-- The whole sign-off of the ECO, and its [[fault]] entry for banned cells.
-- Repair on global routes is no longer run at all, so the routed repair must
-  close 0.93 ns of setup and 728 slew pins in one or two rounds, which no
-  run has shown yet.
+- A second extracted round. With one round ``make eco`` took 1,755 s on 8
+  threads, and a second would add about 20 minutes of routing, past the 30
+  minutes allowed for the closed database. Setup at ss (-0.976 ns) and 529
+  slew misses are therefore still open on the baseline.
+- The whole sign-off of the ECO (antenna, DRC, LVS, equivalence and the
+  rest), and its [[fault]] entry for banned cells.
+- The take-up of nets at the markers before the last route: no route of run
+  E needed it, so it has not been seen to run.
 - The sdfrtn_1 replacement is written but untried: neither the baseline nor
   the closed design holds one.
+- The ECO on the closed design itself (``SLOTS_PER_PIPE = 4``, new
+  floorplan).
 
-Next steps: spread the register-packed spot, or let its unchanged cells move
-by a few sites, before the router runs; stop the script on any violation left
-after detailed routing, since extraction refuses the layout; then the
-extracted rounds and the whole sign-off.
+Next steps: price the repair's buffers on routed wires before they are
+placed in the congested spots, or give those spots room before the first
+route, so that one extracted round closes slew and setup within the time.
