@@ -11,6 +11,7 @@ all: flow-place flow-check
 include flow/flow.mk
 include flow/kit.mk
 include flow/views.mk
+include flow/eco_kit.mk
 include protocol/model.mk
 include tools/sim.mk
 
