@@ -462,6 +462,95 @@ for a stream whose chunk has just arrived can take up to 1,402 cycles
 (``+test=cache``), because the scheduler's round-robin visits about 250
 entries at about 6 cycles each. The interface sets no bound on ERDY latency.
 
+Review of the new floorplan and clock structure
+-----------------------------------------------
+
+The floorplan and the clock distribution were designed again after RTL
+freeze, to cut the global-route overflow and the insertion delay. The new
+plan sections were reviewed once, before the flow work, by a reviewer who had
+only the requirements and the plan and worked the cases out from the kit's
+Liberty and technology LEF. Eight findings came back. The plan was changed as
+the fix column says, and the last column names the run or check that covers
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-39
+     - The victim read on a context macro's port 0 is a half-cycle read,
+       like port 1, but the plan gave port 0 a full cycle. With the swap
+       engine's victim capture registers placed beside stage R, more than
+       500 um from ``dout0``, the wire is about 49 fF against the pin's
+       27.56 fF limit.
+     - serious
+     - Port 0 reads are half-cycle paths in the plan. The port 0 capture
+       registers of each context are fenced beside its ``dout0`` pins during
+       global placement (7 to 227 um in the deciding run).
+     - ``runs/place_02.rst`` (largest ``dout0`` net 23.6 fF, worst slack
+       from ``dout0`` +3.82 ns at global route); sign-off electrical and slack
+   * - DR-40
+     - Leaves of ``clkbuf_4`` or ``clkbuf_8`` with 32 sinks over 150 um, and
+       gates that drive 16 sinks directly, give 168 to 316 ps at the clock
+       pins at tt, over the 150 ps limit.
+     - serious
+     - The tree uses ``clkbuf_16`` leaves of at most 28 sinks, gates are
+       cloned to 32 sinks in 200 um with one level below, and each delay cell
+       that drives a tree cell is sized for its input slew.
+     - sign-off clocks (clock-pin slew at tt) and electrical
+   * - DR-41
+     - The plan added 0.08 ns for the kit update, but its own stage method
+       gives 0.14 ns, and sign-off's slow corner uses maximum RC, about 11%
+       over nominal. With the 0.26 ns that routing added before, the
+       farthest sink comes to 3.28 ns, over the 3.2 ns aim.
+     - serious
+     - The budget counts maximum RC and the update. The tree is judged on a
+       global route before balancing, and groups are delayed only to a
+       reserve of 0.3 ns below the latest sink.
+     - ``make flow-clock-report`` at three corners; the ECO's clock report
+       at the updated kit. The limit is still missed (``runs/clock_01.rst``)
+   * - DR-42
+     - ``u_ctl_gate`` stood near the root in one section and beside its
+       registers in another. Fed from a tap 1.8 mm away, the ``ctl_clk``
+       registers arrive at 3.94 ns.
+     - serious
+     - The gate stands beside its registers, is fed by one tap and its
+       sinks are balanced with the rest.
+     - ``make flow-clock-report`` (every register clock pin, ``ctl_clk``
+       included); sign-off slack between ``clk`` and ``ctl_clk``
+   * - DR-43
+     - No met5 strap crosses both macro rows, and a strap over the north
+       row crosses seven macros, so the drop estimate was low (22.6 mV,
+       1.26%, not 0.87%).
+     - minor
+     - The estimate in the plan is corrected. It stays under the 3% limit.
+     - sign-off ir
+   * - DR-44
+     - The plan gave two outlines (from 455,755 and 400,623 um2 of cells)
+       and stale flop counts.
+     - minor
+     - One outline from the 4-slot netlist, and synthesized flop counts.
+     - ``make flow-check`` (outline and utilization against the plan)
+   * - DR-45
+     - The cut count left out the ``u_packet_0`` write port (47), its read
+       select and address (10) and the scan chains (16).
+     - minor
+     - Counted at the cuts they cross.
+     - ``make flow-cuts``
+   * - DR-46
+     - Pins in the shadow of a macro 40 um from the edge need vertical
+       tracks in that gap (154 pins facing the east macro).
+     - minor
+     - East pins stop 20 um below the buffer row, and north and south pins
+       keep clear of the macros. The west pins face the west band.
+     - global-route overflow at the edge gaps (``runs/place_02.rst``);
+       ``make flow-check`` (pin sides)
+
 Surviving mutants
 -----------------
 
