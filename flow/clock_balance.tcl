@@ -95,7 +95,7 @@ proc clock_delay_before {inst size} {
     incr count
   }
   set name [$inst getName]_delay_$count
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$size] $name]
   set upper_kept [$upper isDoNotTouch]

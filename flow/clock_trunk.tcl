@@ -246,7 +246,7 @@ dict for {quadrant terms} $free_sinks {
     foreach term $cluster {
       $term connect $net
     }
-    set leaf [clock_cell clkbuf_16 clk_leaf_${quadrant}_$index "" $net {*}[clock_centre $cluster]]
+    set leaf [clock_cell clkbuf_16 clk_leaf_${quadrant}_${index}_buf "" $net {*}[clock_centre $cluster]]
     lappend leaf_inputs [$leaf findITerm A]
     incr index
   }
@@ -257,7 +257,7 @@ dict for {quadrant terms} $free_sinks {
     foreach term $cluster {
       $term connect $net
     }
-    set branch [clock_cell clkbuf_16 clk_branch_${quadrant}_$index "" $net {*}[clock_centre $cluster]]
+    set branch [clock_cell clkbuf_16 clk_branch_${quadrant}_${index}_buf "" $net {*}[clock_centre $cluster]]
     dict lappend tap_loads $quadrant [$branch findITerm A]
     incr index
   }
@@ -284,7 +284,7 @@ dict for {quadrant terms} $tap_loads {
     }
     set x [lindex [clock_centre $cluster] 0]
     set input_net [clock_net clk_tap_${quadrant}_${index}_input]
-    clock_cell clkbuf_8 clk_tap_${quadrant}_${index}_input [lindex $trunk_nets $region] $input_net $x $y
+    clock_cell clkbuf_8 clk_tap_${quadrant}_${index}_input_buf [lindex $trunk_nets $region] $input_net $x $y
     for {set copy 0} {$copy < 2} {incr copy} {
       clock_cell $tap_master clk_tap_${quadrant}_${index}_$copy $input_net $net $x $y
     }

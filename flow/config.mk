@@ -54,7 +54,7 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(UPE_HOOKS)/post_place_repair.tcl
 # The trunk and taps are built by script ahead of the tree builder, which then builds the trees under the taps
 # and the clock gates. Only clock cells are used, so that every stage has a balanced rise and fall.
 export PRE_CTS_TCL = $(UPE_HOOKS)/pre_cts.tcl
-export UPE_CLOCK_REGIONS = 5
+export UPE_CLOCK_REGIONS = 8
 export UPE_CLOCK_GATE_CLUSTER = 32
 export UPE_CLOCK_TAP_FANOUT = 16
 export UPE_CLOCK_LEAF_SIZE = 28
