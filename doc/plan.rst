@@ -1241,13 +1241,14 @@ steps are these, and each saves a database in ``build/eco/steps``:
    the wires of every net at a marker. The script stops if any are left
    after that, so no layout with a short is ever extracted.
 #. Repair on the extracted wires, because global routes misjudged the long
-   nets of this die by about 1 ns. Extract with the updated rules (maximum
-   at the slow corner, minimum at the fast one), repair slew, load and
-   fanout, then setup with the flow's margin and hold at both corners with
-   the flow's hold margin of 0.15 ns, without cell moves. Legalize what the
-   repair added as above, route the touched nets globally and in detail, and
-   check the route as above. One round runs by default
-   (``ECO_ROUTED_ROUNDS``).
+   nets of this die by about 1 ns. The routed database goes to the flow's
+   own repair after routing (``flow/eco.tcl``), which runs in
+   ``build/eco/repair`` with the updated Liberty, layer RC settings and
+   maximum extraction rules, and with the update's banned cells added to
+   the flow's list of cells not to use. It repairs slew, load, setup and
+   hold in rounds, routes each round's changes with bounded lengths before
+   the next extraction, and ends with rounds on the nets still over the slew
+   limit and the ends under the hold margin.
 #. Place filler cells and metal fill, and connect the supplies.
 
 Macros, pins and the outline are held in place as follows.

@@ -41,6 +41,11 @@ if {[info exists ::env(UPE_ECO_TOOL_TCL)] && $::env(UPE_ECO_TOOL_TCL) ne ""} {
 # The kit update bans the delay cell dlygate4sd1, so hold repair leaves it out.
 set_dont_use [get_lib_cells */sky130_fd_sc_hd__dlygate4sd1_1]
 
+# The kit-update ECO names every cell that the updated kit bans, so that no repair brings one back.
+if {[info exists ::env(UPE_ECO_DONT_USE)] && $::env(UPE_ECO_DONT_USE) ne ""} {
+  set_dont_use $::env(UPE_ECO_DONT_USE)
+}
+
 # Nets of the pins that the last report gives over the slew limit.
 proc slew_violator_nets {block} {
   tee -variable text {report_check_types -max_slew -violators}

@@ -9,8 +9,6 @@ ECO_KIT = $(KIT_UPDATE_DIR)
 ECO_START_DB ?= $(ORFS_RESULTS)/6_final.odb
 ECO_START_DEF ?= $(FINAL_DEF)
 ECO_SEED ?= $(FLOW_SEED)
-ECO_SETUP_MARGIN ?= 0.1
-ECO_ROUTED_ROUNDS ?= 1
 ECO_ROUTE_ITERATIONS ?= 20
 ECO_ROUTE_TRIES ?= 3
 ECO_LEGAL_WINDOW ?= 10
@@ -21,22 +19,39 @@ ECO_GDS = $(ECO_RESULTS)/6_final.gds
 flow_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
 ECO_ENV = ECO_KIT=$(ECO_KIT) ECO_START_DB=$(ECO_START_DB) ECO_STEPS=$(ECO_STEPS) ECO_RESULTS=$(ECO_RESULTS) \
   ECO_REPORTS=$(ECO_REPORTS) ECO_SRAM_LIBS="$(SRAM_LIBS)" ECO_SDC=$(FLOW_SDC) ECO_SEED=$(ECO_SEED) \
-  ECO_THREADS=$(FLOW_THREADS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_ROUTED_ROUNDS=$(ECO_ROUTED_ROUNDS) \
-  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_TRIES=$(ECO_ROUTE_TRIES) ECO_LEGAL_WINDOW=$(ECO_LEGAL_WINDOW) \
-  ECO_HOLD_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) ECO_SLEW_MARGIN=$(call flow_setting,UPE_ECO_SLEW_MARGIN) \
-  ECO_CAP_MARGIN=$(call flow_setting,UPE_ECO_CAP_MARGIN) UPE_HOOKS=$(CURDIR)/flow/hooks \
+  ECO_THREADS=$(FLOW_THREADS) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_TRIES=$(ECO_ROUTE_TRIES) ECO_LEGAL_WINDOW=$(ECO_LEGAL_WINDOW) \
+  UPE_HOOKS=$(CURDIR)/flow/hooks \
   MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
   MIN_CLK_ROUTING_LAYER=$(call flow_setting,MIN_CLK_ROUTING_LAYER) \
   FILL_CELLS="$(foreach size,1 2 4 8,sky130_fd_sc_hd__fill_$(size))" FILL_CONFIG=$(FLOW_HOME)/platforms/sky130hd/fill.json
 
-$(ECO_OUTPUTS) &: flow/eco_kit.tcl $(KIT_UPDATE_VIEWS) $(SRAM_LIBS) $(FLOW_SDC_FILES) \
-    $(if $(wildcard $(ECO_START_DB)),,$(FINAL_DEF))
-	rm -rf $(ECO_RESULTS) $(ECO_STEPS)
-	mkdir -p $(ECO_REPORTS)
+# ROUTED REPAIR
+# The flow's own repair on extracted wires runs on the first clean route, in a results folder of its own, with
+# the updated kit's views and its banned cells added to the flow's.
+ECO_REPAIR = $(abspath $(ECO_DIR))/repair
+ECO_REPAIR_ENV = WORK_HOME=$(ECO_REPAIR) RESULTS_DIR=$(ECO_REPAIR)/results LOG_DIR=$(ECO_REPAIR)/logs \
+  REPORTS_DIR=$(ECO_REPAIR)/reports OBJECTS_DIR=$(ECO_REPAIR)/objects UPE_SDC=$(abspath $(FLOW_SDC)) \
+  SLOW_LIB_FILES="$(abspath $(KIT_UPDATE_SLOW_LIB) $(SRAM_LIBS))" FAST_LIB_FILES="$(abspath $(KIT_UPDATE_FAST_LIB) $(SRAM_LIBS))" \
+  LAYER_PARASITICS_FILE=$(abspath $(KIT_UPDATE_SET_RC)) RCX_RULES=$(abspath $(KIT_UPDATE_RC_RULES)).max.calibre
+
+$(ECO_OUTPUTS) &: flow/eco_kit.tcl flow/eco_kit_finish.tcl flow/eco_kit_views.tcl flow/eco.tcl $(PNR_TOOL_SCRIPTS) \
+    $(KIT_UPDATE_VIEWS) $(SRAM_LIBS) $(FLOW_SDC_FILES) $(if $(wildcard $(ECO_START_DB)),,$(FINAL_DEF))
+	rm -rf $(ECO_RESULTS) $(ECO_STEPS) $(ECO_REPAIR)
+	mkdir -p $(ECO_REPORTS) $(ECO_REPAIR)/results
 	start=$$(date +%s); \
 	$(ECO_ENV) $(LAYOUT_TCL) flow/eco_kit.tcl >$(ECO_DIR)/eco_kit.log 2>&1 || { tail -40 $(ECO_DIR)/eco_kit.log; exit 1; }; \
-	echo "kit-update ECO: $$(( $$(date +%s) - start )) s" | tee $(ECO_DIR)/runtime.txt
-	grep -E "^(banned instances|legalize|nets touched|detailed route|outline)" $(ECO_DIR)/eco_kit.log
+	echo "swap and first route: $$(( $$(date +%s) - start )) s" | tee $(ECO_DIR)/runtime.txt; \
+	cp $(ECO_STEPS)/4_route.odb $(ECO_REPAIR)/results/5_3_fillcell.odb; \
+	cp $(ECO_STEPS)/4_route.sdc $(ECO_REPAIR)/results/5_1_grt.sdc; \
+	$(ORFS) $(ECO_REPAIR_ENV) UPE_ECO_DONT_USE="$(FLOW_DONT_USE) $$(sed 's/#.*//' $(KIT_UPDATE_DONT_USE) | xargs)" \
+	  RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run >$(ECO_DIR)/eco_repair.log 2>&1; \
+	test -f $(ECO_REPAIR)/results/5_route.odb || { tail -40 $(ECO_DIR)/eco_repair.log; exit 1; }; \
+	echo "routed repair: $$(( $$(date +%s) - start )) s" | tee -a $(ECO_DIR)/runtime.txt; \
+	$(ECO_ENV) ECO_REPAIRED_DB=$(ECO_REPAIR)/results/5_route.odb $(LAYOUT_TCL) flow/eco_kit_finish.tcl \
+	  >$(ECO_DIR)/eco_kit_finish.log 2>&1 || { tail -40 $(ECO_DIR)/eco_kit_finish.log; exit 1; }; \
+	echo "kit-update ECO: $$(( $$(date +%s) - start )) s" | tee -a $(ECO_DIR)/runtime.txt
+	grep -E "^(banned instances|legalize|nets touched|detailed route|outline)" $(ECO_DIR)/eco_kit.log $(ECO_DIR)/eco_kit_finish.log
+	grep -E "^(clock nets split|nets rerouted|nets over the slew limit|worst slack)" $(ECO_DIR)/eco_repair.log
 
 # GDS, merged and mended as the flow does for the closed block.
 $(ECO_GDS): $(ECO_RESULTS)/6_final.def $(FLOW_LYT) flow/gds_pins.py flow/gds_holes.py

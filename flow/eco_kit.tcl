@@ -1,17 +1,4 @@
-# LIBRARIES OF THE UPDATED KIT
-set kit $::env(ECO_KIT)
-set steps $::env(ECO_STEPS)
-set results $::env(ECO_RESULTS)
-file mkdir $steps $results
-set_thread_count $::env(ECO_THREADS)
-
-define_corners ss ff
-foreach {corner lib} [list ss $kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib ff $kit/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib] {
-  read_liberty -corner $corner $lib
-  foreach macro_lib $::env(ECO_SRAM_LIBS) {
-    read_liberty -corner $corner $macro_lib
-  }
-}
+source [file join [file dirname [info script]] eco_kit_views.tcl]
 
 # CLOSED DATABASE
 read_db $::env(ECO_START_DB)
@@ -26,40 +13,6 @@ proc cell_places {block} {
     dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
   return $places
-}
-
-# Outline, pin shapes and macros, which the ECO must leave exactly as they are.
-proc frame {block} {
-  set frame [dict create]
-  set die [$block getDieArea]
-  set core [$block getCoreArea]
-  dict set frame die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-  dict set frame core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
-  foreach bterm [$block getBTerms] {
-    set shapes {}
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    dict set frame "pin [$bterm getName]" [lsort $shapes]
-  }
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      dict set frame "macro [$inst getName]" [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-    }
-  }
-  return $frame
-}
-
-proc banned_instances {block masters} {
-  set found {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $masters} {
-      lappend found $inst
-    }
-  }
-  return $found
 }
 
 proc count_by_master {insts} {
@@ -408,7 +361,7 @@ write_db $steps/2_legal.odb
 # ROUTES
 # The swap moves pins on more than half of the nets, flops and clock leaves included. Routed around the kept
 # wires of the rest, those nets left the detailed router with over 100,000 violations that it did not clear,
-# so every signal net is routed anew, globally here and in detail after the repair.
+# so every signal net is routed anew, globally here and then in detail.
 proc touched_nets {block places} {
   set touched [dict create]
   foreach inst [changed_cells $block $places] {
@@ -455,30 +408,6 @@ proc timing_summary {report title} {
   tee -file $report -append {report_tns -digits 3}
 }
 timing_summary $report "after the swap, global routes"
-
-# REPAIR
-# Slew and load first, with the test inputs freed from their case analysis so that the scan enable trees are
-# held to the limits too. Setup and hold follow at both corners, with the flow's hold margin. Repair itself
-# moves no cell, and the placer then legalizes what it added.
-proc repair {block} {
-  set places [cell_places $block]
-  global_route -start_incremental
-  set test_ports [get_ports {scan_en scan_mode}]
-  unset_case_analysis $test_ports
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-  set_case_analysis 0 $test_ports
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_placing_again
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves -skip_placing_again
-  legalize $block $places
-  set touched [touched_nets $block $places]
-  foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "nets touched by the repair: [llength $touched]"
-  global_route -end_incremental
-}
 
 # Every call is checked against the router's own report, which is empty on a clean route. A route left with
 # violations goes on from its wires, and the last try first takes up the wires of every net at a marker.
@@ -543,82 +472,12 @@ proc route_in_detail {block} {
 route_in_detail $block
 write_db $steps/4_route.odb
 
-# REPAIR ON EXTRACTED WIRES
-# Global routes foretell the routed wires only roughly, so each round repairs again on extracted parasitics
-# at both corners and routes what it changed. The technology LEF gives the cuts no resistance, so they take
-# the kit's figures for each cut, as the flow's own extraction does.
-foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-for {set round 1} {$round <= $::env(ECO_ROUTED_ROUNDS)} {incr round} {
-  foreach {corner rules} [list ss $kit/rcx/rules.openrcx.sky130A.max.calibre ff $kit/rcx/rules.openrcx.sky130A.min.calibre] {
-    extract_parasitics -ext_model_file $rules
-    write_spef $steps/$corner.spef
-    read_spef -corner $corner $steps/$corner.spef
-  }
-  timing_summary $report "routed, before round $round"
-  repair $block
-  route_in_detail $block
-  write_db $steps/5_round_$round.odb
-}
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-density_fill -rules $::env(FILL_CONFIG)
-global_connect
-check_placement
-
-# OUTLINE, PINS AND MACROS
-set end_frame [frame $block]
-set moved 0
-dict for {item start} $start_frame {
-  if {![dict exists $end_frame $item]} {
-    puts "FAIL $item is gone"
-    incr moved
-  } elseif {[dict get $end_frame $item] ne $start} {
-    puts "FAIL $item was $start, is [dict get $end_frame $item]"
-    incr moved
-  }
-}
-foreach item [dict keys $end_frame] {
-  if {![dict exists $start_frame $item]} {
-    puts "FAIL $item is new"
-    incr moved
-  }
-}
-if {$moved} {
-  error "$moved changes to the outline, pins or macros"
-}
-puts "outline, [llength [$block getBTerms]] pins and [llength [dict keys $start_frame macro*]] macros as in the closed database"
-
-# RESULTS
-set left [banned_instances $block $banned]
-if {[llength $left]} {
-  error "[llength $left] banned instances in the result"
-}
-puts "banned instances replaced:"
-dict for {name count} $replaced {
-  puts [format "  %-32s %6d" $name $count]
-}
-write_db $results/6_final.odb
-foreach obstruction [$block getObstructions] {
-  odb::dbObstruction_destroy $obstruction
-}
-write_def $results/6_final.def
-
-# Cells without a timing view and without signal pins (taps, fillers) stay out of the netlist.
-set physical {}
-foreach name [lsort -unique [lmap inst [$block getInsts] { [$inst getMaster] getName }]] {
-  set signal_pins 0
-  foreach term [[$db findMaster $name] getMTerms] {
-    if {[$term getSigType] ni {POWER GROUND}} {
-      incr signal_pins
-    }
-  }
-  if {[get_lib_cells -quiet */$name] eq "" && !$signal_pins} {
-    lappend physical $name
-  }
-}
-write_verilog -remove_cells $physical $results/upe.v
-write_sdc $results/upe.sdc
+# HANDOVER
+# The flow's own routed repair takes the database from here. The finishing script compares its result with
+# the closed database's outline, pins and macros, and checks the banned masters again.
+write_sdc $steps/4_route.sdc
+set handover [open $steps/handover.tcl w]
+puts $handover [list set start_frame $start_frame]
+puts $handover [list set banned $banned]
+puts $handover [list set replaced $replaced]
+close $handover
