@@ -38,7 +38,8 @@ flow-equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	cp -rL $(SYNTH_STAGES) $(EQUIV_DIR)/in/stages
-	$(PYTHON) tools/eqcheck_inputs.py --netlist $(EQUIV_NETLIST) --out $(EQUIV_DIR)/in/net.v --drop-port scan_out
+	$(PYTHON) tools/eqcheck_inputs.py --netlist $(EQUIV_NETLIST) --out $(EQUIV_DIR)/in/net.v --drop-port scan_out \
+	  --merge-parallel
 	$(GATESYN) ref --top upe --lib $(KIT_SLOW_LIB) $(addprefix --lib ,$(SRAM_LIBS)) \
 	  --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.found $(FLOW_RTL) \
 	  >$(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
