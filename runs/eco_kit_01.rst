@@ -1,5 +1,5 @@
-Kit-update ECO, first try on the baseline layout
-================================================
+Kit-update ECO on the baseline and the closed layout
+====================================================
 
 The try ran ``make eco`` (``flow/eco_kit.tcl``) on a baseline layout, not on
 the closed design: the routed and filled database of the flow at
@@ -7,7 +7,8 @@ the closed design: the routed and filled database of the flow at
 taps and fillers), built by the flow before ``846d7d7`` and copied to
 ``build/flow``. The updated views came from ``make kit`` (commit
 ``56595e2``). Runs A to D used 4 threads and run E used 8, on a shared
-machine, so run times are upper bounds.
+machine, so run times are upper bounds. Run F, at the end, is the first
+run on the closed design.
 
 Banned cells
 ------------
@@ -348,8 +349,176 @@ short or spacing fault by sign-off's own check, and ports, pin shapes, pin
 order and the outline are as closed. The antenna, DRC and LVS items were not
 run.
 
-Not run or not reached
-----------------------
+Run F: the flow's routed repair, on the closed layout
+-----------------------------------------------------
+
+Run F used the closed design itself: a copy of the closed block's routed
+build (``SLOTS_PER_PIPE = 4``, the new floorplan and clock trunk) in
+``build/flow`` and ``build/platform``, the views of ``make kit``, and ``make
+eco eco-gds FLOW_THREADS=8``. After the first clean detailed route the ECO no
+longer runs its own repair round. It hands ``4_route.odb`` to the flow's own
+repair after routing (``flow/eco.tcl``, the same script and options as the
+flow's ``5_4_eco`` step) in ``build/eco/repair``, with the updated Liberty at
+both corners, the updated layer RC settings, the updated maximum extraction
+rules and the update's banned cells added to the flow's list. A finishing
+script then places fill, checks the outline, pins, macros and banned cells,
+and writes the results.
+
+The swap replaced 13,775 banned instances. Legalization moved 2,037
+unchanged cells (farthest 43.6 um) and the first detailed route ended clean
+at the first try. ``make eco`` took 414 s from start to results (76 s to
+the first route, 330 s in the repair, 8 s to finish), well inside the 35
+minutes allowed.
+
+The closed database with its own cells, timed by ``make eco-timing-start``
+at the old and the new capacitance, and the result of run F by ``make
+eco-timing``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - closed, old capacitance
+     - closed, new capacitance
+     - run F result
+   * - worst setup slack at ss (ns)
+     - +0.655
+     - +0.066
+     - +0.205
+   * - worst hold slack at ss / ff (ns)
+     - +0.527 / +0.138
+     - +0.529 / +0.142
+     - +0.516 / +0.100
+   * - slew / capacitance / fanout misses
+     - 20 / 0 / 0
+     - 31 / 0 / 0
+     - 42 / 0 / 0
+
+The repair ran three rounds and three more on slew and hold, each routed
+before the next extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - slew misses found, buffers added
+     - setup ends found
+     - hold ends found, hold buffers
+     - nets rerouted
+     - slew pins over after it (flow's report)
+   * - before round 1
+     -
+     -
+     -
+     -
+     - 108
+   * - 1 (one clock net split)
+     - 1,039, 968
+     - 136
+     - 4,760, 3,083
+     - 11,360
+     - 54
+   * - 2
+     - 219, 54
+     - 37 (2,363 buffers, 1,804 resized)
+     - 69, 141
+     - 8,034
+     - 46
+   * - 3
+     - 91, 18
+     - 23
+     - 555, 557
+     - 1,492
+     - 42
+   * - slew and hold 1 to 3
+     - 23, 11, 11 (5 buffers)
+     - 25, 27, 28
+     - 85, 129, 35 (281 buffers)
+     - 399, 327, 26
+     - 41, 41, 41
+
+The slew misses left are all on the clock trunk nets, which the repair
+keeps whole because the trunk is built and balanced by script::
+
+    clk_trunk_2_0/A                         0.75    1.13   -0.38 (VIOLATED)
+    clk_tap_1_east_south_7_input/A          0.75    1.11   -0.36 (VIOLATED)
+
+The same pins stood at 0.76 ns in the closed flow's own last report. The
+trunk nets are as long as in the closed layout (``clk_trunk_2`` 1,152 um
+against 1,084 um, the others within 5 um), so the new capacitance itself
+takes them over the limit. Every hold repair ended with ``RSZ-0064``, and
+``u_swap.port_rsp_data[53]`` stayed at -0.049 ns in the repair's own report.
+
+Checks on the result of run F:
+
+- ``make eco-check-banned``: ``PASS no banned instance among 78387 in
+  build/eco/results/upe.v``.
+- ``make eco-equiv`` against the RTL of the closed design passed. Its
+  first call was rejected, because the paralleled drivers of the clock trunk
+  and taps make nets with two sources (``clk_trunk_0`` from ``clk_root_0``
+  and ``clk_root_1``). The checker's inputs now keep one driver of such a
+  net when all its drivers are the same cell on the same inputs (81 dropped
+  here). Drivers on different inputs are all kept, so the checker still
+  rejects a real short. A two-driver netlist of that kind kept both drivers
+  when tried, but the checker was not run on it.
+- The finishing script: ``outline, 890 pins and 10 macros as in the closed
+  database``.
+- ``make eco-gds``: 2,668 pin shapes copied to datatype 20, no holes.
+
+Partial sign-off of run F
+-------------------------
+
+``signoff run signoff/upe_eco.toml --only
+slack,electrical,frozen,routing,antenna -j 8 --out build/signoff/eco3``:
+
+.. code-block:: text
+
+   ERROR frozen       0 of 1 items passed, 308 s
+           error run: yosys exited with 1: .../frozen/start.v:633755: ERROR: Cannot add cell
+           `\clk_branch_0_east_north_0' because a signal with the same name was already created at
+           .../frozen/start.v:27724.7-27724.32!
+   FAIL  antenna      0 of 1 items passed, 334 s
+           fail nets: 1 nets break an antenna rule: clk_leaf_1_west_south_12 on met3 at
+           u_lookup.u_stream_table_in.u_macro/clk1 (ratio 1530.80, at most 400.00)
+   FAIL  electrical   15 of 19 items passed, 570 s
+           fail slew/func/ss_100C_1v60: 45 pins over; worst clk_trunk_2_0/A 1.102 ns (at most 0.75)
+           fail slew/func/tt_025C_1v80: 15 pins over; worst clk_trunk_2_0/A 0.8165 ns (at most 0.75)
+           fail slew/shift/ss_100C_1v60: 45 pins over; worst clk_trunk_2_0/A 1.102 ns (at most 0.75)
+           fail slew/shift/tt_025C_1v80: 15 pins over; worst clk_trunk_2_0/A 0.8165 ns (at most 0.75)
+   PASS  slack        42 of 42 items passed, 572 s
+   PASS  routing      6 of 6 items passed, 946 s
+   figures: wire_length_um=6.5309e+06 period_ns=12.8 setup_slack_ns=0.25116 hold_slack_ns=0.040306
+
+Setup, hold, recovery and the output paths pass at every corner and mode
+(setup +0.251 ns, hold +0.040 ns). The 45 slew pins at ss are all on the
+clock trunk, its taps and the branch nets of ``clk_branch_2``, and no
+capacitance item fails. Against run E on the baseline, the misses of
+recovery (-0.145 ns), output setup (-0.500 ns) and setup (-0.082 ns), the
+485 slew pins on signal nets and the 10 capacitance pins are gone.
+
+The antenna fault is on a clock leaf net that the ECO routed anew into the
+clock pin of an SRAM. The same item passes on the closed layout
+(``build/signoff/eco3_closed_antenna``, ``-D
+results=build/flow/results/sky130hd/upe/base``). The layout tool's own
+check on the ECO database finds the pin within its limit (side area ratio
+304 against 3,872), so the two checks do not model that pin alike, and
+``repair_antennas`` never saw it. The frozen item could not run, because
+the netlist of the closed database holds a net and a cell that share the
+name ``clk_branch_0_east_north_0``, which the reader refuses. A check that
+cannot run counts as failed.
+
+Not run in run F:
+
+- The whole sign-off of the ECO (DRC, LVS, equivalence by the sign-off
+  command and the rest) and the closed block's own sign-off on this copy.
+- A fix for the trunk slew. It needs a stronger or split trunk stage at
+  the new capacitance, which is a change to the clock tree and not to the
+  repair.
+- A fix for the antenna fault and for the name clash that stops the frozen
+  item.
+
+Not run or not reached in runs A to E
+-------------------------------------
 
 - A second extracted round. With one round ``make eco`` took 1,755 s on 8
   threads, and a second would add about 20 minutes of routing, past the 30
@@ -362,7 +531,7 @@ Not run or not reached
 - The sdfrtn_1 replacement is written but untried: neither the baseline nor
   the closed design holds one.
 - The ECO on the closed design itself (``SLOTS_PER_PIPE = 4``, new
-  floorplan).
+  floorplan), done since in run F.
 
 Next steps: price the repair's buffers on routed wires before they are
 placed in the congested spots, or give those spots room before the first
