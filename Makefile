@@ -61,12 +61,37 @@ own-checks: flow-gds
 	  "clock report on a lowered limit: $(MAKE) --no-print-directory flow-clock-report-bad" \
 	  | tee build/own_checks.txt; exit $${PIPESTATUS[0]}
 
-.PHONY: signoff-closed
-signoff: signoff-closed
+.PHONY: signoff-closed signoff-eco own-checks-eco eco-clock-report eco-scan-shift
+signoff: signoff-closed signoff-eco
 
 signoff-closed: flow-gds
 	-$(MAKE) --no-print-directory own-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# The ECO level: no banned cell (and the check's failure on the closed database), equivalence with the RTL,
+# the clock report at the updated kit and the scan shift through the ECO's netlist.
+eco-clock-report: $(ECO_RESULTS)/6_final.odb $(KIT_UPDATE_VIEWS)
+	$(MAKE) --no-print-directory flow-clock-report CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_WORK=$(ECO_DIR)/clock_report \
+	  KIT_SLOW_LIB=$(abspath $(KIT_UPDATE_SLOW_LIB)) KIT_TYPICAL_LIB=$(abspath $(KIT_UPDATE_TYPICAL_LIB)) \
+	  KIT_FAST_LIB=$(abspath $(KIT_UPDATE_FAST_LIB)) RC_RULES=$(abspath $(KIT_UPDATE_RC_RULES))
+
+eco-scan-shift: $(ECO_RESULTS)/upe.v
+	$(PYTHON) scripts/scan_shift.py --netlist $(ECO_RESULTS)/upe.v --chains $(FLOW_DIR)/placed/scan_chains.txt \
+	  --lef $(SRAM_LEFS) --work $(ECO_DIR)/scan_shift --threads $(FLOW_THREADS)
+
+own-checks-eco: eco-gds
+	@$(PYTHON) scripts/ci_steps.py \
+	  "no banned cell: $(MAKE) --no-print-directory eco-check-banned" \
+	  "banned cell check on the closed database: $(MAKE) --no-print-directory eco-check-banned-bad" \
+	  "kit update on a bad case: $(MAKE) --no-print-directory kit-check-bad" \
+	  "equivalence of the ECO netlist: $(MAKE) --no-print-directory eco-equiv" \
+	  "scan shift simulation: $(MAKE) --no-print-directory eco-scan-shift" \
+	  "clock insertion and skew at the updated kit: $(MAKE) --no-print-directory eco-clock-report" \
+	  | tee build/own_checks_eco.txt; exit $${PIPESTATUS[0]}
+
+signoff-eco: eco-gds
+	-$(MAKE) --no-print-directory own-checks-eco
+	$(SIGNOFF) run signoff/upe_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-timing: flow-gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff/timing

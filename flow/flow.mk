@@ -139,8 +139,10 @@ CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --tool "$(LAYOUT_TCL)" --db $(C
   --corner fast=$(call corner_libs,$(KIT_FAST_LIB))@$(word 3,$(CLOCK_RC))
 
 .PHONY: flow-clock-report flow-clock-report-bad
+CLOCK_WORK ?= $(FLOW_DIR)/clock_report
+
 flow-clock-report: $(CLOCK_DB)
-	$(CLOCK_REPORT) $(CLOCK_LIMITS) --work $(FLOW_DIR)/clock_report | tee $(FLOW_DIR)/clock_report.txt; \
+	$(CLOCK_REPORT) $(CLOCK_LIMITS) --work $(CLOCK_WORK) | tee $(CLOCK_WORK).txt; \
 	  exit $${PIPESTATUS[0]}
 
 # A limit below the tree's own latency must fail the report by its own check.
