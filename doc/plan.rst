@@ -827,7 +827,7 @@ reclosed by the ECO without moving a macro.
 Structure
 ^^^^^^^^^
 
-- Trunk. The core is cut into five regions of 992.7 um along x. The trunk
+- Trunk. The core is cut into eight regions of 620.4 um along x. The trunk
   runs on the centre line of the gap between the north and south macro
   rows (y = 629.7 um in the die), which lies inside the lookup channel, the
   middle and the buffer channel, so it crosses no macro. The floorplan may
@@ -835,7 +835,9 @@ Structure
   ``clkbuf_16`` cells beside the pin drives the trunk through region 0. At
   the west edge of each further region a stage of three paralleled
   ``clkinv_16`` cells drives the trunk through that region, so no trunk net
-  reaches beyond its own 992.7 um. Four stages reach region 4.
+  reaches beyond its own 620.4 um. Seven stages reach region 7. The
+  budget below was first derived for five regions and four stages, and the
+  routed tree led to eight (see As built).
 - Taps. Each region is cut into four quadrants (west and east half, north
   and south of the centre line), each 496 by 621 um. The loads of a quadrant
   (its clock gates and branches) are shared among taps of at most 16 loads.
@@ -967,6 +969,21 @@ region 4, and their taps get that much delay, about 0.15 to 0.35 ns a
      - 0.05
    * - total
      - 0.55
+
+As built
+^^^^^^^^
+
+The budget takes the trunk on wide met3. The router held the trunk's
+rule on met3 and met4 but still ran long parts of a trunk net on met1: one
+net of the five-region tree had 580 um of met1 and 410 um of met3
+(``runs/clock_02.rst``). Its stage then took about 0.38 ns where the budget
+gives 0.22 ns, and the trunk pins slewed 0.89 ns at ss, over the 0.75 ns
+limit. Shorter trunk nets bound that resistance, so the tree has eight
+regions. On the routed layout the five-region tree gave 3.06 to 4.20 ns at ss
+with 1.14 ns of skew, and the eight-region tree 3.23 to 3.61 ns with 0.38 ns,
+with no slew miss. Seven and nine regions gave 4.43 and 3.72 ns. The
+insertion delay is still 0.1 ns over the limit at ss, and the cause, met1 on
+the trunk nets, is left open.
 
 The port registers must arrive within 0.5 ns of the mean, which this budget
 holds. Both ends of a path in one quadrant share the trunk and the tap, so

@@ -199,4 +199,4 @@ count, area the standard-cell area. Figures on SRAM paths are estimates.
      - 297
      -
      - 731,831
-     - Macro rows and global route overflow
+     - ``place_02.rst``
