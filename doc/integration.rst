@@ -3,19 +3,53 @@ Limpkin-UPE integration notes
 
 ``upe`` is a hard block for the top level of the storage bridge. It is a 4:1
 strip with the link layer and PHY on its west side and the DMA fabric and the
-descriptor memory on its east side. Its core is about 5,038 by 1,259 um and its
-die about 5,058 by 1,281 um, an estimate until RTL freeze fixes the outline
-(Limpkin-UPE design plan, section Floorplan). The ports and their behaviour
-are specified in Limpkin-UPE interface. These notes say what the chip has to
+descriptor memory on its east side. The ports and their behaviour are
+specified in Limpkin-UPE interface. These notes say what the chip has to
 provide around the block.
 
-The hand-off views are the GDS, LEF, Liberty for the slow, typical and fast
-corners, netlist, SPEF and SDC, for the closed block and for the kit-update
-ECO. The ECO keeps the outline, pins and macros, and both LEFs have the same
-footprint and pins.
+The figures below are taken from the closed layout of the frozen RTL, with
+``SLOTS_PER_PIPE`` = 4 and the eight-region clock trunk (the flow's final DEF
+and reports, and the run record Clock tree on the new floorplan: delay cells
+and trunk length). The hand-off views and the kit-update ECO had not been
+built from this layout when these notes were written, so no figure here comes
+from them.
+
+Outline
+-------
+
+The outline was fixed at RTL freeze and is the same in the kit-update ECO.
+Coordinates are in um from the die's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - lower left
+     - upper right
+     - size (um)
+   * - die
+     - (0, 0)
+     - (4,983.64, 1,264.80)
+     - 4,983.64 x 1,264.80 (6,303,308 um2)
+   * - core
+     - (10.12, 10.88)
+     - (4,973.52, 1,253.92)
+     - 4,963.40 x 1,243.04, 457 rows of the ``unithd`` site
+
+The block holds ten SRAM macros (two ``sky130_sram_1kbyte_1rw1r_8x1024_8``,
+four ``sky130_sram_1kbyte_1rw1r_32x256_8`` and four
+``sky130_sram_2kbyte_1rw1r_32x512_8``). They are inside the outline and
+covered by the LEF abstract, so the chip sees them only through the block's
+supply current.
 
 Pins
 ----
+
+The block has 888 signal pins. The table counts them by edge and layer in the
+final DEF. Spans are of the pin centres along the edge. West and east pins are
+0.80 um deep and 0.30 um wide on met3, at a pitch of 1.36 um or more. North
+and south pins are 0.485 um deep and 0.14 um wide on met2, at a pitch of
+0.92 um or more.
 
 .. list-table::
    :header-rows: 1
@@ -24,61 +58,154 @@ Pins
      - ports
      - pins
      - layer
+     - span along the edge (um)
    * - west
-     - ``link_rx_*``, ``link_tx_*``, ``clk`` (at the middle of the edge),
-       ``rst_n``, ``ctl_rst_n``
+     - ``link_rx_*``, ``link_tx_*``, ``clk``, ``rst_n``, ``ctl_rst_n``
      - 299
      - met3
+     - y = 404.26 to 1,206.66
    * - east
      - ``m_axis_*``, ``s_axis_*``, ``ctx_req_*``, ``ctx_rsp_*``
      - 472
      - met3
+     - y = 49.30 to 771.46
    * - north
      - ``s_axil_*``, ``axil_clk``
      - 99
      - met2
+     - x = 1,900.03 to 2,000.31
    * - south
      - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 18
      - met2
+     - x = 1,930.39 to 4,932.35
 
-Signals inside the block use met1 to met4, and met5 carries only the power
-grid.
+On the west edge the link pins take y = 404.26 to 824.50 um, with ``clk`` at
+y = 651.78 um among them, and the resets sit apart at the top (``ctl_rst_n``
+at y = 1,203.94 um, ``rst_n`` at 1,206.66 um). The east pins end 20 um below
+the packet buffer row. The order of the pins along an edge was chosen by the
+pin placer and is kept by the ECO. The LEF abstract gives every pin's place.
 
-Clocks and port timing
-----------------------
+Signals inside the block use met1 to met4, and met5 and part of met4 carry the
+power grid. The abstract blocks met1 to met5 over the whole block, so the chip
+routes nothing across it.
 
-``clk`` enters at the middle of the west edge, at 78.125 MHz. The block's
-insertion delay is at most 3.5 ns (estimated at 2.9 ns at the slow corner),
-with at most 0.7 ns of skew. Port budgets count from the mean clock arrival at
-the block's registers, and the block's Liberty views include that arrival in
-their port timing. The chip's clock tree must bring the neighbouring registers
-(link layer, DMA fabric, descriptor memory port, AXI4-Lite master through
-``axil_clk``) to that arrival, or the budgets below no longer hold.
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction, place
+     - requirement
+   * - ``clk``
+     - in, west, met3, y = 651.78 um
+     - 78.125 MHz (12.8 ns) with a 50% duty cycle in functional use, at most
+       20 MHz (50 ns) in scan shift
+   * - ``rst_n``
+     - in, west, met3, y = 1,206.66 um
+     - core reset, active low, asynchronous to ``clk`` (see Resets)
+   * - ``ctl_rst_n``
+     - in, west, met3, y = 1,203.94 um
+     - control reset, with the same rules as ``rst_n``
+   * - ``axil_clk``
+     - out, north, met2, x = 1,901.87 um
+     - the control clock forwarded (see The forwarded clock). Clocks the
+       AXI4-Lite master and nothing else
+
+The block is timed with 0.38 ns of setup and 0.05 ns of hold uncertainty on
+every clock, and the jitter of ``clk`` at the pin must stay inside them. The
+duty cycle matters because ``ctl_clk`` takes its high phase from ``clk``, and
+the SRAMs give read data after the falling edge, leaving their capture flops
+only the low phase.
+
+The block has its own clock tree, from the ``clk`` pin to a trunk stage in
+each of 8 regions. The project's clock report measured it on the closed
+layout with extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion delay, min to max (ns)
+     - mean (ns)
+     - skew (ns)
+     - port registers from the mean (ns)
+   * - ss, 1.60 V, 100 C
+     - 3.225 to 3.606
+     - 3.385
+     - 0.381
+     - 0.221
+   * - tt, 1.80 V, 25 C
+     - 1.766 to 2.060
+     - 1.888
+     - 0.294
+     - 0.172
+   * - ff, 1.95 V, -40 C
+     - 1.157 to 1.399
+     - 1.266
+     - 0.243
+     - 0.134
+
+The specification's limit of 3.5 ns insertion delay is missed at ss by
+0.106 ns, and the miss is listed as open. The skew limit of 0.7 ns is met at
+every corner. The chip must balance its own registers that talk to the block
+to the mean arrival above.
+
+Port timing
+-----------
+
+Port budgets of ``clk`` ports count from the mean clock arrival at the
+block's registers, and the block's timing models include that arrival in
+their port timing. The chip's clock tree must bring the neighbouring
+registers (link layer, DMA fabric, descriptor memory port) to that arrival,
+or the budgets below no longer hold. The AXI4-Lite ports are timed against
+``axil_clk`` at the block's pin instead.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
+     - mode
      - clock
-     - outside share of the cycle (ns)
+     - outside share (ns)
      - earliest change after the edge (ns)
    * - ``link_rx_*``, ``link_tx_*``
+     - func
      - ``clk`` (12.8 ns)
      - 5.8
      - 0
    * - ``m_axis_*``, ``s_axis_*``
+     - func
      - ``clk``
      - 5.1
      - 0
    * - ``ctx_req_*``, ``ctx_rsp_*``
+     - func
      - ``clk``
      - 7.0
      - 0
    * - ``s_axil_*``
+     - func
      - ``axil_clk`` at the block's pin (25.6 ns)
      - 12.8
      - 0
+   * - ``scan_in*``, ``scan_out*``
+     - func
+     - ``clk``
+     - 5.12
+     - 0
+   * - ``scan_in*``, ``scan_out*``
+     - shift
+     - ``clk`` (50 ns)
+     - 20.0
+     - 0
+
+In scan shift every other port keeps its functional share against the 50 ns
+clock. ``scan_en`` and ``scan_mode`` are static in each mode and are not
+timed. The reset inputs are not timed against ``clk`` from outside. The block
+bounds its own wire from each reset pin to its synchronizer to 12.8 ns.
 
 For an input, the outside share is the time from the outside register's clock
 edge to the block's pin. For an output, it is the time from the block's pin
@@ -163,8 +290,8 @@ each piece must share it.
    * - ``rst_n``
      - core (``clk``)
      - the DMA fabric's ``s_axis`` source and ``m_axis`` sink
-     - The buffer entries are cleared by the reset, so the first beat that the
-       engine takes on ``s_axis`` after it starts a chunk. A packet cut on
+     - The reset clears the buffer entries, and the engine takes the first
+       ``s_axis`` beat after it as the start of a chunk. A packet cut on
        ``m_axis`` before ``m_axis_tlast`` must be discarded by the sink.
 
 The link layer needs no shared reset. While the core is in reset,
@@ -193,10 +320,9 @@ slots. The memory's port must do the following.
   two beats with the same index, bits 63 to 0 and then 127 to 64.
 - Answer fetches in request order, each with two beats that echo the fetch's
   index, bits 63 to 0 and then 127 to 64, the second with ``ctx_rsp_last``.
-- Start each answer within 32 cycles of its request. The engine can send up
-  to four fetches in consecutive cycles, and each answer takes two beats, so
-  the memory must then start the first answer within 29 cycles to start the
-  fourth within 32.
+- Start each answer at most 32 cycles after its request, or in the cycle
+  after the previous answer ends if that is later. Four fetches in
+  consecutive cycles are then answered in cycles 32 to 39 after the first.
 - Store a write-back before it handles any later request, so a later fetch
   of the same index returns the written context.
 
@@ -212,11 +338,12 @@ DMA fabric
 On ``s_axis`` the fabric sends IN data in chunks. A chunk is a run of beats
 with one ``s_axis_tid`` that ends at ``s_axis_tlast`` or with the beat that
 brings it to 1,024 bytes, whichever comes first. That is the 64th beat of an
-aligned chunk and the 65th of one whose first beat starts above lane 0. The fabric must keep TID constant within a chunk. The
-engine holds each chunk as one packet in one of 8 buffer entries and lowers
-``s_axis_tready`` at the start of a chunk while all entries are taken. A
-fabric that interleaved streams inside a chunk would fill every entry with
-partial packets and stall. The byte enable rules of a chunk are in
+aligned chunk and the 65th of one whose first beat starts above lane 0. The
+fabric must keep TID constant within a chunk. The engine holds each chunk as
+one packet in one of 8 buffer entries and lowers ``s_axis_tready`` at the
+start of a chunk while all entries are taken. A fabric that interleaved
+streams inside a chunk would fill every entry with partial packets and
+stall. The byte enable rules of a chunk are in
 Limpkin-UPE interface, section IN pipe.
 
 On ``m_axis`` the engine sends OUT payload with ``m_axis_tid`` set to the
@@ -289,42 +416,139 @@ Scan
      - chain inputs, timed against ``clk``
    * - ``scan_out[7:0]``
      - ignored
-     - chain outputs, low until the chains are stitched
+     - chain outputs, timed against ``clk``
    * - ``clk``
      - 78.125 MHz
      - shift clock, at most 20 MHz (50 ns)
 
-The 8 chains are balanced to within 1%. At the planned 8,400 flops each holds
-about 1,050, and one load takes 1,050 x 50 ns = 52.5 us. These counts are
-estimates until the chains are stitched.
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The closed layout
+has 9,723 scan flops in 8 chains of 1,215 to 1,217 elements, which include 3
+lockup latches where a chain passes from ``clk`` flops to ``ctl_clk`` flops
+(the flow's chain list of the closed layout). One load of the longest chain
+takes 1,217 x 50 ns = 60.85 us. The kit-update ECO replaces the banned flops
+by their drive-strength-2 versions under the same names, so the chains keep
+their order, and its scan shift simulation runs on that order.
 
 Power grid
 ----------
 
 The block has two supply nets, ``VDD`` and ``VSS``, and joins the SRAMs'
-``vccd1`` and ``vssd1`` to them. Its grid has met1 rails, met4 straps of
-1.6 um at 27.14 um per net over the standard cells and met5 straps of 1.6 um
-at 27.2 um per net across the whole strip. The met5 straps end on the west and
-east edges and the met4 straps on the north and south edges.
+``vccd1`` and ``vssd1`` to them. The final DEF holds this grid:
 
-The block is signed off with its grid fed at every strap end, as if the chip's
-grid continued through it. The chip must therefore join every strap end, by
-running its own met5 straps on at the block's pitch and offset, or by a ring
-that takes them all. A strap fed at one end only drops four times as much
-as one fed at both (I R / 2 against I R / 8 for an even load). Fed from the
-west or the east edge alone, the strap of our estimate would drop 66 to 76 mV
-(3.7 to 4.2%), over the limit.
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - width (um)
+     - pitch per net (um)
+     - first strap (um)
+     - straps
+     - ends
+   * - met1
+     - rails along the row edges
+     - 0.48
+     - 5.44
+     - ``VSS`` y = 10.88, ``VDD`` y = 13.60
+     - 229 of each net
+     - west and east core edges
+   * - met4
+     - vertical straps over the standard cells
+     - 1.6
+     - 27.14
+     - ``VSS`` x = 23.69, ``VDD`` x = 37.26
+     - 183 ``VSS``, 182 ``VDD``
+     - north and south die edges
+   * - met5
+     - horizontal straps over the whole strip, macros included
+     - 1.6
+     - 27.2
+     - ``VSS`` y = 24.48, ``VDD`` y = 38.08
+     - 46 ``VSS``, 45 ``VDD``
+     - west and east die edges
+
+Every met4 strap reaches both the north and the south edge, but only 28 of
+each net run unbroken, since a strap stops where a macro stands in its way.
+The macros have their supply rings on met3 and met4, and the met5 straps that
+cross a macro join its ring. Every met5 strap runs from the west edge to the
+east edge. In the final DEF the supply pins cover every met5 strap over its
+whole length and every met4 strap segment, with a shape at each strap end.
+
+The chip must feed the grid at the strap ends, because sky130 has no layer
+above met5. It should join every met5 strap on both the west and the east
+edge, by running its own met5 straps on at the block's pitch and offset, or by
+a ring on each of those edges that takes them all. The met4 ends on the north
+and south edges may be joined too, and add parallel paths.
 
 IR-drop share
 ~~~~~~~~~~~~~
 
-The block's static drop limit is 3% per rail (54 mV of 1.8 V), measured from
-its strap ends with 6 mW per SRAM. We estimate 0.9% (Limpkin-UPE design plan,
-section Power grid). The drop of the chip's grid up to the strap ends adds to
-the block's. The chip's own share is therefore its total budget less the
-block's 3%. With a chip budget of 5%, for example, the chip's grid may drop at most 2% at
-the block's strap ends. The chip should plan with the block's limit, not with
-our estimate, which rests on an estimated cell power.
+The block's static drop limit is the specification's 3% per rail (54 mV of
+1.8 V), with 6 mW per SRAM. The sign-off command feeds each net over its
+block pins on the highest layer, which here are the whole met5 straps. Its
+figure (0.05% in the run record Third whole sign-off run, on the frozen RTL,
+on an earlier layout with a larger die) therefore stands for a chip grid that
+holds every strap at the supply along its length, which the chip cannot do.
+
+For a grid fed at both ends of every met5 strap, we estimate a worst drop of
+22.6 mV (1.26%) on a strap over the north macro row (Limpkin-UPE design plan,
+section Power grid). A strap fed at one end only drops about four times as
+much (I R / 2 against I R / 8 for an even load). Summing the same loads
+roughly, a north strap fed from the west or the east edge alone would drop
+about 90 mV (5%), over the limit, so both edges must be fed.
+
+The drop of the chip's grid up to the strap ends adds to the block's. The
+chip's own share is therefore its total budget less the block's 3%. With a
+chip budget of 5%, for example, the chip's grid may drop at most 2% at the
+block's strap ends. The chip should plan with the block's limit, not with our
+estimate, which rests on an estimated cell power.
+
+Kit-update ECO
+--------------
+
+After sign-off the kit was updated: the drive-strength-1 scan flops, the
+``dlygate4sd1`` delay cell and every four-input AND-OR-invert and OR-AND-invert
+cell are banned, and met1 to met4 capacitance per unit length is 15% higher.
+The ECO replaces every banned instance on the closed database and recloses
+timing at the new capacitance. For the chip it changes the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - closed block
+     - ECO
+   * - outline, pins, pin order
+     - as above
+     - the same (held by the ECO's frozen check)
+   * - macros
+     - ten SRAMs at their places
+     - the same (the ECO script fails if one moves)
+   * - LEF abstract
+     - footprint, pins, blockages
+     - the same footprint and pins
+   * - netlist
+     - closed block's cells
+     - banned flops and delay cells replaced by stronger ones, banned
+       AND-OR-invert and OR-AND-invert cells by five-input cells with a tied
+       input or by a non-inverting cell and an inverter, repair buffers
+       added, and no banned cell left
+   * - timing models and SPEF
+     - the kit's Liberty and extraction rules
+     - the updated Liberty, and met1 to met4 capacitance raised by 15% in
+       the extraction rules
+   * - GDS
+     - closed layout
+     - swapped cells legalized near their places, and every signal net
+       routed again
+
+A chip that takes the ECO's views must use the updated kit for its own
+cells and wires as well, since the block's views were made with it. The
+ECO's equivalence with the RTL, its banned-cell check and its scan shift
+simulation are part of the ECO's sign-off. On the closed layout before the
+eight-region trunk, run F of the run record Kit-update ECO on the baseline and
+the closed layout replaced 13,775 banned instances. The ECO was not run on
+the present closed layout when these notes were written.
 
 Hand-off views
 --------------
@@ -344,7 +568,7 @@ The views leave out or simplify the following.
 - The SRAMs have a typical view only. Their delays at ss and ff are the
   typical ones with a 10% derate, so every path through an SRAM in the slow
   and fast timing models, and in any chip timing with these SPEF files, is an
-  estimate.
+  estimate. So are the SRAM figures of these notes.
 - The timing models are of the functional mode. Scan shift is given only by
   ``upe_shift.sdc``, and ``scan_in`` and ``scan_out`` have no arcs in the
   models because ``scan_en`` is held low.
@@ -363,3 +587,5 @@ The views leave out or simplify the following.
   extraction rules, and the resistance of each cut from the kit's nominal
   technology LEF, because the flow's technology LEF gives cuts none. This is
   how the sign-off extracts as well.
+- No view gives the block's supply current or its grid's resistance. The chip
+  plans its grid with the block's limit above.
