@@ -89,7 +89,7 @@ own-checks-eco: eco-gds
 	  "clock insertion and skew at the updated kit: $(MAKE) --no-print-directory eco-clock-report" \
 	  | tee build/own_checks_eco.txt; exit $${PIPESTATUS[0]}
 
-signoff-eco: eco-gds
+signoff-eco: eco-gds $(ECO_SYNTH_NETLIST)
 	-$(MAKE) --no-print-directory own-checks-eco
 	$(SIGNOFF) run signoff/upe_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 

@@ -61,7 +61,18 @@ $(ECO_GDS): $(ECO_RESULTS)/6_final.def $(FLOW_LYT) flow/gds_pins.py flow/gds_hol
 	klayout -zz -r flow/gds_pins.py -rd gds=$@ -rd top=upe || { rm -f $@; exit 1; }
 	klayout -zz -r flow/gds_holes.py -rd gds=$@ -rd top=upe || { rm -f $@; exit 1; }
 
-.PHONY: eco eco-gds eco-check-banned eco-check-banned-bad eco-equiv eco-timing eco-timing-start
+# REFERENCE NETLIST AT THE UPDATED KIT
+# The closed design's synthesized netlist holds banned cells, which the updated Liberty no longer describes, so
+# the ECO's sign-off compares against the same RTL synthesized with those cells left out.
+ECO_SYNTH_NETLIST = $(ECO_DIR)/synth/upe.v
+
+$(ECO_SYNTH_NETLIST): $(KIT_UPDATE_DONT_USE) $(FLOW_RTL) $(FLOW_SDC_FILES) $(FLOW_VIEWS)
+	$(MAKE) --no-print-directory flow-synth SYNTH_DIR=$(ECO_DIR)/synth \
+	  FLOW_DONT_USE="$(FLOW_DONT_USE) $$(tr '\n' ' ' <$(KIT_UPDATE_DONT_USE))"
+
+.PHONY: eco eco-gds eco-synth
+eco-synth: $(ECO_SYNTH_NETLIST)
+ eco-check-banned eco-check-banned-bad eco-equiv eco-timing eco-timing-start
 eco: $(ECO_OUTPUTS)
 eco-gds: $(ECO_GDS)
 

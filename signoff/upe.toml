@@ -101,6 +101,11 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from clk flops to ctl_clk flops"
 
 [[allow]]
+what = "drivers"
+names = ["clk_trunk_*", "clk_tap_*"]
+reason = "the clock trunk's root and stages and each tap are two or three equal clock cells side by side on one input net, paralleled for drive"
+
+[[allow]]
 what = "constant_output"
 names = ["s_axil_bresp", "s_axil_rresp"]
 reason = "every AXI4-Lite access gets an OKAY response"

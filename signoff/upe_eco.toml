@@ -6,10 +6,10 @@ closed = "build/flow/results/sky130hd/upe/base"
 results = "build/eco/results"
 kit = "build/kit"
 
-# The ECO's layout at the updated kit. The synthesized netlist of the closed design stays the reference for
-# the equivalence check, since the ECO changes no register and no function.
+# The ECO's layout at the updated kit. The reference for the equivalence check is the RTL synthesized with the
+# banned cells left out, since the closed design's netlist holds cells that the updated Liberty lacks.
 [files]
-synth = "$closed/1_2_yosys.v"
+synth = "build/eco/synth/upe.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
 
@@ -125,6 +125,11 @@ reason = "the SRAM views limit address and mask transitions to 40 ps, which no k
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from clk flops to ctl_clk flops"
+
+[[allow]]
+what = "drivers"
+names = ["clk_trunk_*", "clk_tap_*"]
+reason = "the clock trunk's root and stages and each tap are two or three equal clock cells side by side on one input net, paralleled for drive"
 
 [[allow]]
 what = "constant_output"
