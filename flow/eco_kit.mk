@@ -70,9 +70,8 @@ $(ECO_SYNTH_NETLIST): $(KIT_UPDATE_DONT_USE) $(FLOW_RTL) $(FLOW_SDC_FILES) $(FLO
 	$(MAKE) --no-print-directory flow-synth SYNTH_DIR=$(ECO_DIR)/synth \
 	  FLOW_DONT_USE="$(FLOW_DONT_USE) $$(tr '\n' ' ' <$(KIT_UPDATE_DONT_USE))"
 
-.PHONY: eco eco-gds eco-synth
+.PHONY: eco eco-gds eco-synth eco-check-banned eco-check-banned-bad eco-equiv eco-timing eco-timing-start
 eco-synth: $(ECO_SYNTH_NETLIST)
- eco-check-banned eco-check-banned-bad eco-equiv eco-timing eco-timing-start
 eco: $(ECO_OUTPUTS)
 eco-gds: $(ECO_GDS)
 
