@@ -64,11 +64,12 @@ $(ECO_GDS): $(ECO_RESULTS)/6_final.def $(FLOW_LYT) flow/gds_pins.py flow/gds_hol
 # REFERENCE NETLIST AT THE UPDATED KIT
 # The closed design's synthesized netlist holds banned cells, which the updated Liberty no longer describes, so
 # the ECO's sign-off compares against the same RTL synthesized with those cells left out.
-ECO_SYNTH_NETLIST = $(ECO_DIR)/synth/upe.v
+ECO_SYNTH_NETLIST = $(ECO_DIR)/reference.v
 
 $(ECO_SYNTH_NETLIST): $(KIT_UPDATE_DONT_USE) $(FLOW_RTL) $(FLOW_SDC_FILES) $(FLOW_VIEWS)
-	$(MAKE) --no-print-directory flow-synth SYNTH_DIR=$(ECO_DIR)/synth \
+	$(MAKE) --no-print-directory flow-synth SYNTH_DIR=$(ECO_DIR)/reference \
 	  FLOW_DONT_USE="$(FLOW_DONT_USE) $$(tr '\n' ' ' <$(KIT_UPDATE_DONT_USE))"
+	cp $(ECO_DIR)/reference/upe.v $@
 
 .PHONY: eco eco-gds eco-synth eco-check-banned eco-check-banned-bad eco-equiv eco-timing eco-timing-start
 eco-synth: $(ECO_SYNTH_NETLIST)

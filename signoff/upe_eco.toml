@@ -9,7 +9,7 @@ kit = "build/kit"
 # The ECO's layout at the updated kit. The reference for the equivalence check is the RTL synthesized with the
 # banned cells left out, since the closed design's netlist holds cells that the updated Liberty lacks.
 [files]
-synth = "build/eco/synth/upe.v"
+synth = "build/eco/reference.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
 
