@@ -1330,11 +1330,14 @@ fills or overfills the slots is sized by it.
 Status
 ------
 
-RTL freeze is declared at the RTL of commit ``1116322``. The review findings
-DR-26, DR-29, DR-30 and DR-31 and the cases of the second review of the plan
-(DR-33 to DR-36) were fixed there, and the bench passes its 12 runs. Later
-RTL changes need a reason from a report, a review or a failing test, named in
-the commit.
+RTL freeze is declared again at the RTL of commit ``846d7d7``, which sets
+``SLOTS_PER_PIPE`` to 4 after the synthesis counts at 4 to 8 slots
+(``runs/synth_03.rst``). It is the RTL of ``1116322``, where the review
+findings DR-26, DR-29, DR-30 and DR-31 and the cases of the second review of
+the plan (DR-33 to DR-36) were fixed, with only that default changed. The
+bench takes the slot count from the STATUS register and passes its 12 runs at
+4 to 8 slots. Later RTL changes need a reason from a report, a review or a
+failing test, named in the commit.
 
 The outline is fixed from 45% starting utilization of the frozen netlist at
 ``SLOTS_PER_PIPE`` = 4 (400,623 um2 of cells with 10 macros of 2,307,551 um2,
