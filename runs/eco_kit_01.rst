@@ -536,3 +536,54 @@ Not run or not reached in runs A to E
 Next steps: price the repair's buffers on routed wires before they are
 placed in the congested spots, or give those spots room before the first
 route, so that one extracted round closes slew and setup within the time.
+
+Run G: the release
+------------------
+
+The release run (``runs/signoff_04.rst``) ran ``make eco`` on the release's
+closed database in 245 s on 8 threads: 69 s to the first clean route, the
+flow's routed repair, and the finish. It replaced 13,775 banned instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - banned cell
+     - closed
+     - ECO
+   * - ``sdfxtp_1``, ``sdfrtp_1``, ``sedfxtp_1``, ``sdfstp_1``
+     - 5,738, 1,751, 996, 1
+     - 0
+   * - ``dlygate4sd1_1``
+     - 952
+     - 0
+   * - ``o22ai_1``, ``_2``, ``_4``
+     - 1,720, 115, 9
+     - 0
+   * - ``a22oi_1``, ``_2``, ``_4``
+     - 1,697, 96, 6
+     - 0
+   * - ``o211ai_1``, ``_2``
+     - 291, 5
+     - 0
+   * - ``o2bb2ai_1``, ``_2``
+     - 161, 3
+     - 0
+   * - ``a211oi_1``, ``_2``
+     - 119, 6
+     - 0
+   * - ``o31ai_1``, ``_2``
+     - 43, 5
+     - 0
+   * - ``a31oi_1``, ``_2``
+     - 36, 3
+     - 0
+   * - ``a2bb2oi_1``
+     - 22
+     - 0
+
+Legalization moved 1,940 unchanged cells, the farthest 54.2 um. The repair
+inserted 1,025 buffers for slew and setup and 3,015 for hold, and resized
+about 1,850 cells. The sign-off of the result and the clock figures are in
+``runs/signoff_04.rst``. The antenna fault and the frozen item that could not
+run in run F both pass here, the second because the tree's cells no longer
+share a name with a net.

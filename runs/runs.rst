@@ -200,3 +200,23 @@ count, area the standard-cell area. Figures on SRAM paths are estimates.
      -
      - 731,831
      - ``place_02.rst``
+   * - clock_02, five regions
+     - ``1d13c57``
+     - GDS
+     - +0.869 (slack)
+     - 0
+     - +0.041
+     - 2,195
+     - 0 (router)
+     -
+     - ``clock_02.rst``
+   * - clock_02, eight regions
+     - ``14c04a7``
+     - GDS
+     - +1.249 (slack)
+     - 0
+     - +0.067
+     - 373
+     - 0 (router)
+     -
+     - ``clock_02.rst``
