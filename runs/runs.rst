@@ -220,3 +220,23 @@ count, area the standard-cell area. Figures on SRAM paths are estimates.
      - 0 (router)
      -
      - ``clock_02.rst``
+   * - signoff_04, closed block
+     - ``198203d`` layout, ``1a77df9`` configuration
+     - whole sign-off, SIGNOFF PASS
+     - +1.228 (slack)
+     - 0
+     - +0.127
+     - 373
+     - 0 (KLayout)
+     - 683,049
+     - ``signoff_04.rst``
+   * - signoff_04, kit-update ECO
+     - ``198203d`` ECO, ``1a77df9`` configuration
+     - sign-off stopped after 20 checks
+     - +0.283 (slack reports)
+     - 0
+     - +0.116
+     -
+     - not reached
+     -
+     - ``signoff_04.rst``
