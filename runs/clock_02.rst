@@ -3,7 +3,7 @@ Clock tree on the new floorplan: delay cells and trunk length
 
 The designed tree (``runs/clock_01.rst``) was joined with the new floorplan
 (``runs/place_02.rst``) and the post-route ECO of ``runs/repair_01.rst`` in
-``build/flow`` of the lead's checkout, 8 threads to GDS, then 4 threads for
+``build/flow`` of a working checkout, 8 threads to GDS, then 4 threads for
 the trunk variants in ``build/tryN``. Each ran from the same placement. The
 clock figures come from ``make flow-clock-report`` on the routed database
 after the post-route ECO, and the electrical lines from ``signoff run

@@ -52,7 +52,7 @@ typical-only views derated 10%, so every SRAM path figure is an estimate.
 | four-state simulation | no control output unknown after reset | passes for control outputs; SRAM selects unknown on 3 edges of power-up reset (listed) | not run | yes |
 | standard cells | about 37,000 | 37,356 synthesized at 4 slots per pipe | 39,065 in the reference synthesis without banned cells | yes |
 | outline | 45% start, 4:1 strip, at most 6,423,000 um2 | die 4,983.64 x 1,264.80 um (6,303,308 um2) | same | yes |
-| global-route overflow before detailed routing | zero (issue target) | 373 tracks; detailed routing clean | | **no** |
+| global-route overflow before detailed routing | zero, before detailed routing | 373 tracks; detailed routing clean | | **no** |
 
 ## Status
 
