@@ -92,7 +92,7 @@ export UPE_ECO_CAP_MARGIN = 20
 export UPE_ECO_CLOCK_SLEW = 0.25
 export UPE_ECO_MAX_SLEW = 0.75
 export UPE_ECO_ROUNDS = 3
-export UPE_ECO_SLEW_ROUNDS = 3
+export UPE_ECO_SLEW_ROUNDS = 5
 # Sign-off read setup at ss 0.09 ns below the flow's final figure at 4 slots (+0.258 against +0.35 ns), and the
 # last routing takes about 0.05 ns, so the repair aims at 0.5 ns to keep the 0.3 ns for the kit update.
 export UPE_ECO_SETUP_MARGIN = 0.5

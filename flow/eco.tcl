@@ -261,10 +261,89 @@ for {set round 1} {$round <= $::env(UPE_ECO_ROUNDS)} {incr round} {
 # the repair buffers those that still miss. Routing can also take a little hold slack from ends that the
 # repair left at the margin. Both are repaired in up to UPE_ECO_SLEW_ROUNDS more rounds, which end early
 # once a round changes nothing.
+# The repair sizes a driver to the slew that its own wire estimate gives, which can pick a smaller cell than
+# the extracted wire needs: four-input AND-OR-invert cells widened by the swap (a stack of four) came out at
+# drive 0 and stayed at 0.8 to 1.5 ns through every round. A driver of a net that the extraction still gives
+# over the limit therefore ends one drive above the cell it had when it was reported, and is kept from later
+# repairs until the end: let free, the next round's repair took three of them back to drive 0.
+proc drive_of {master_name} {
+  if {[regexp {^(.+)_(\d+)$} $master_name -> base drive]} {
+    return [list $base $drive]
+  }
+  return {}
+}
+
+proc usable_cell {name} {
+  if {[get_lib_cells -quiet */$name] eq ""} {
+    return 0
+  }
+  if {![info exists ::env(UPE_ECO_DONT_USE)]} {
+    return 1
+  }
+  foreach pattern $::env(UPE_ECO_DONT_USE) {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc slow_drivers {nets} {
+  set drivers [dict create]
+  foreach net $nets {
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {[$term isOutputSignal] && ![[$inst getMaster] isBlock]
+          && (![$inst isDoNotTouch] || $inst in $::upsized_drivers)} {
+        dict set drivers [$inst getName] [[$inst getMaster] getName]
+      }
+    }
+  }
+  return $drivers
+}
+
+proc upsize_drivers {block db drivers} {
+  set upsized 0
+  dict for {name reported} $drivers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    lassign [drive_of $reported] base drive
+    lassign [drive_of [[$inst getMaster] getName]] now_base now_drive
+    if {$base eq "" || $now_base ne $base || $now_drive > $drive} {
+      continue
+    }
+    set larger {}
+    foreach cell [get_lib_cells -quiet */${base}_*] {
+      set cell_name [get_property $cell name]
+      lassign [drive_of $cell_name] cell_base cell_drive
+      if {$cell_base eq $base && $cell_drive > $drive && [usable_cell $cell_name]} {
+        lappend larger [list $cell_drive $cell_name]
+      }
+    }
+    if {![llength $larger]} {
+      puts "no larger drive for $name ($reported)"
+      continue
+    }
+    set cell_name [lindex [lsort -integer -index 0 $larger] 0 1]
+    $inst setDoNotTouch 0
+    if {[$inst swapMaster [$db findMaster $cell_name]]} {
+      puts "driver $name: $reported -> $cell_name"
+      $inst setDoNotTouch 1
+      lappend ::upsized_drivers $inst
+      incr upsized
+    }
+  }
+  return $upsized
+}
+
+set ::upsized_drivers {}
 set rerouted -1
 for {set round 1} {$round <= $::env(UPE_ECO_SLEW_ROUNDS)} {incr round} {
   extract_and_report $spef $report
   set slow_nets [slew_violator_nets $block]
+  set slow [slow_drivers $slow_nets]
   set hold [sta::worst_slack -min]
   puts "nets over the slew limit: [llength $slow_nets], worst hold slack [format %.3f $hold] ns"
   if {![llength $slow_nets] && ($hold >= $::env(HOLD_SLACK_MARGIN) || $rerouted == 0)} {
@@ -279,11 +358,15 @@ for {set round 1} {$round <= $::env(UPE_ECO_SLEW_ROUNDS)} {incr round} {
   set_case_analysis 0 $test_ports
   repair_timing -setup -setup_margin $::env(UPE_ECO_SETUP_MARGIN)
   repair_hold
+  puts "slow drivers upsized: [upsize_drivers $block [ord::get_db] $slow]"
   legalize_changes $block $before
   set rerouted [route_changes $block $before $slow_nets]
 }
 
 # RESULT
+foreach inst $::upsized_drivers {
+  $inst setDoNotTouch 0
+}
 extract_and_report $spef $report
 tee -file $report -append report_wns
 tee -file $report -append {report_worst_slack -max -digits 3}

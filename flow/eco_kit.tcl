@@ -375,16 +375,29 @@ proc touched_nets {block places} {
   return [dict values $touched]
 }
 
+# The clock tree's kept nets (trunk, taps, branches) join only clock cells, which the swap and the placer leave
+# in place, so their wires stay as the closed database has them. Routed again with every other net, three
+# trunk nets took 280 to 440 um of met1 and the slow corner's insertion delay rose from 3.6 to 4.5 ns. A kept
+# net whose cells did change is routed anew like the rest.
+set touched [touched_nets $block $start_places]
+set touched_names [dict create]
+foreach net $touched {
+  dict set touched_names [$net getName] 1
+}
 set signal_nets 0
+set kept_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     incr signal_nets
-    if {[$net getWire] ne "NULL"} {
+    if {[$net isDoNotTouch] && [$net getWire] ne "NULL" && ![dict exists $touched_names [$net getName]]} {
+      incr kept_nets
+    } elseif {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
 }
-puts "nets touched by the swap: [llength [touched_nets $block $start_places]] of $signal_nets"
+puts "nets touched by the swap: [llength $touched] of $signal_nets"
+puts "clock tree nets kept with their wires: $kept_nets"
 global_route
 write_db $steps/3_global_route.odb
 
