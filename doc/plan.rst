@@ -1251,7 +1251,12 @@ steps are these, and each saves a database in ``build/eco/steps``:
 #. Remove the wires of every signal net and route them globally again. The
    swap moves pins on more than half of the nets, and the detailed router did
    not clear the violations of those nets routed around the kept wires of the
-   rest.
+   rest. The clock tree's kept nets (trunk, taps, branches) are the
+   exception: they join only clock cells, which do not move, and keep their
+   wires unless one of their cells changed. Routed anew, three trunk nets
+   took 280 to 440 um of met1 and insertion at ss rose by 0.9 ns
+   (``runs/eco_kit_02.rst``). The router may still move parts of those wires
+   where it repairs beside them.
 #. Route in detail, and repair antennas if the check finds any. The route
    must end with an empty violation report. Where violations are left, the
    router goes on from its wires, and the third and last try first takes up
@@ -1264,8 +1269,13 @@ steps are these, and each saves a database in ``build/eco/steps``:
    maximum extraction rules, and with the update's banned cells added to
    the flow's list of cells not to use. It repairs slew, load, setup and
    hold in rounds, routes each round's changes with bounded lengths before
-   the next extraction, and ends with rounds on the nets still over the slew
-   limit and the ends under the hold margin.
+   the next extraction, and ends with up to five rounds on the nets still
+   over the slew limit and the ends under the hold margin. In those rounds
+   the driver of a net still over the limit ends one drive above the cell it
+   had when reported, and no later repair may size it down again: the
+   repair sizes drivers to its own wire estimate, and left five-input
+   AND-OR-invert cells of the swap at drive 0 where the extraction gave them
+   up to 1.5 ns.
 #. Place filler cells and metal fill, and connect the supplies.
 
 Macros, pins and the outline are held in place as follows.
