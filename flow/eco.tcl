@@ -153,8 +153,16 @@ for {set round 1} {$round <= $::env(UPE_ECO_ROUNDS)} {incr round} {
   # A clock net whose registers see more than UPE_ECO_CLOCK_SLEW at the slow corner, or whose buffers see more
   # than the repair's own limit, gets a second driver of the same cell, fed from the same net, which takes the
   # sinks farther from the first. The arrival stays near that of the neighbours, where a buffer in series would
-  # add a stage.
+  # add a stage. Where UPE_ECO_CLONE_GATES is 1, a clock gate gets a copy on the same clock, enable and test
+  # enable in the same way, unless its output is the source of a generated clock, which the constraints name.
   set register_slew_limit $::env(UPE_ECO_CLOCK_SLEW)
+  set clone_gates [expr {[info exists ::env(UPE_ECO_CLONE_GATES)] && $::env(UPE_ECO_CLONE_GATES)}]
+  set generated_sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set generated_sources [get_full_name $source] 1
+    }
+  }
   set buffer_slew_limit [expr {$::env(UPE_ECO_MAX_SLEW) * (100 - $::env(UPE_ECO_SLEW_MARGIN)) / 100.0}]
   set split_nets {}
   foreach net [$block getNets] {
@@ -189,10 +197,11 @@ for {set round 1} {$round <= $::env(UPE_ECO_ROUNDS)} {incr round} {
         lappend inputs [$term getNet]
       }
     }
-    if {[$master isSequential] || [llength $inputs] != 1} {
+    set gate [expr {$clone_gates && [string match *sdlclkp* [$master getName]]
+      && ![dict exists $generated_sources [$driver_inst getName]/GCLK]}]
+    if {!$gate && ([$master isSequential] || [llength $inputs] != 1)} {
       continue
     }
-    set input [lindex $inputs 0]
     lassign [$driver_inst getLocation] driver_x driver_y
     set far {}
     foreach term $sinks {
@@ -213,8 +222,12 @@ for {set round 1} {$round <= $::env(UPE_ECO_ROUNDS)} {incr round} {
     $twin_net setSigType CLOCK
     foreach term [$driver_inst getITerms] {
       set twin_term [$twin findITerm [[$term getMTerm] getName]]
-      if {[$term isInputSignal]} {
-        $twin_term connect $input
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        set upper [$term getNet]
+        set upper_kept [$upper isDoNotTouch]
+        $upper setDoNotTouch 0
+        $twin_term connect $upper
+        $upper setDoNotTouch $upper_kept
       } elseif {[$term isOutputSignal]} {
         $twin_term connect $twin_net
       }

@@ -28,8 +28,18 @@ ECO_ENV = ECO_KIT=$(ECO_KIT) ECO_START_DB=$(ECO_START_DB) ECO_STEPS=$(ECO_STEPS)
 # ROUTED REPAIR
 # The flow's own repair on extracted wires runs on the first clean route, in a results folder of its own, with
 # the updated kit's views and its banned cells added to the flow's.
+#
+# The clock pins of registers may see at most 150 ps at tt in sign-off, which is 0.24 to 0.28 ns at ss on the
+# ECO's gated leaf nets (runs/eco_kit_02.rst, run J). The repair therefore splits clock nets whose registers
+# see more than ECO_CLOCK_SLEW at ss, where the closed flow takes 0.25 ns, and copies clock gates as well as
+# buffers to do so.
+ECO_CLOCK_SLEW ?= 0.22
+# The repair sizes drivers to its own wire estimate, and took the five-input AND-OR-invert cells that the swap
+# puts in place of a211oi down to drive 0, a four-high pull-up stack that the extraction gave up to 1.6 ns at
+# ss on nets of 10 to 30 um. The ECO's repair may not pick that drive (runs/eco_kit_02.rst, runs J and L).
+ECO_REPAIR_DONT_USE = sky130_fd_sc_hd__a2111oi_0
 ECO_REPAIR = $(abspath $(ECO_DIR))/repair
-ECO_REPAIR_ENV = WORK_HOME=$(ECO_REPAIR) RESULTS_DIR=$(ECO_REPAIR)/results LOG_DIR=$(ECO_REPAIR)/logs \
+ECO_REPAIR_ENV = UPE_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) UPE_ECO_CLONE_GATES=1 WORK_HOME=$(ECO_REPAIR) RESULTS_DIR=$(ECO_REPAIR)/results LOG_DIR=$(ECO_REPAIR)/logs \
   REPORTS_DIR=$(ECO_REPAIR)/reports OBJECTS_DIR=$(ECO_REPAIR)/objects UPE_SDC=$(abspath $(FLOW_SDC)) \
   SLOW_LIB_FILES="$(abspath $(KIT_UPDATE_SLOW_LIB) $(SRAM_LIBS))" FAST_LIB_FILES="$(abspath $(KIT_UPDATE_FAST_LIB) $(SRAM_LIBS))" \
   LAYER_PARASITICS_FILE=$(abspath $(KIT_UPDATE_SET_RC)) RCX_RULES=$(abspath $(KIT_UPDATE_RC_RULES)).max.calibre
@@ -43,7 +53,7 @@ $(ECO_OUTPUTS) &: flow/eco_kit.tcl flow/eco_kit_finish.tcl flow/eco_kit_views.tc
 	echo "swap and first route: $$(( $$(date +%s) - start )) s" | tee $(ECO_DIR)/runtime.txt; \
 	cp $(ECO_STEPS)/4_route.odb $(ECO_REPAIR)/results/5_3_fillcell.odb; \
 	cp $(ECO_STEPS)/4_route.sdc $(ECO_REPAIR)/results/5_1_grt.sdc; \
-	$(ORFS) $(ECO_REPAIR_ENV) UPE_ECO_DONT_USE="$(FLOW_DONT_USE) $$(sed 's/#.*//' $(KIT_UPDATE_DONT_USE) | xargs)" \
+	$(ORFS) $(ECO_REPAIR_ENV) UPE_ECO_DONT_USE="$(FLOW_DONT_USE) $(ECO_REPAIR_DONT_USE) $$(sed 's/#.*//' $(KIT_UPDATE_DONT_USE) | xargs)" \
 	  RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run >$(ECO_DIR)/eco_repair.log 2>&1; \
 	test -f $(ECO_REPAIR)/results/5_route.odb || { tail -40 $(ECO_DIR)/eco_repair.log; exit 1; }; \
 	echo "routed repair: $$(( $$(date +%s) - start )) s" | tee -a $(ECO_DIR)/runtime.txt; \

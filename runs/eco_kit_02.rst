@@ -7,8 +7,9 @@ insertion and 1.117 ns of skew at ss, and sign-off's electrical check found
 8 slew pins over 0.75 ns at ss (worst ``_40210_/Y`` at 1.291 ns). Runs H to
 J below ran ``make eco`` on a copy of the release's closed database (the
 same database as run G, built from a clean clone of ``198203d``), each in a
-build folder of its own, on 8 threads, with the views of ``make kit``. Run
-K is the ECO of the release run that follows (``runs/signoff_05.rst``).
+build folder of its own, on 8 threads, with the views of ``make kit``, and
+so did runs K and L. Run M is the ECO of the release run that follows
+(``runs/signoff_05.rst``).
 
 Causes
 ------
@@ -115,3 +116,89 @@ DEF, byte for byte).
 
 With the tree kept, the hold repair needed an eighth of the buffers. Setup
 at ss is 0.123 ns lower than in run G (+0.300 against +0.423 ns).
+
+Trial sign-off of run J
+-----------------------
+
+``signoff run signoff/upe_eco.toml -j 4 -D
+closed=/var/cache/upe-release/flow/results/sky130hd/upe/base --out
+build/signoff/eco6_test`` on run J (its GDS by ``make eco-gds``, the
+reference netlist of the release run) passed every check that it reached
+but two:
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed, 902 s
+           fail pending/*: nothing fails under the pending row upe_eco:electrical: remove the row
+   FAIL  clocks       20 of 22 items passed, 1614 s
+           fail slew/func/tt_025C_1v80: 165.2 ps (at most 150), u_slots.g_slot[2].counts_q[63]$_DFF_P_/CLK; 38 of 9726 pins over
+           fail slew/shift/tt_025C_1v80: 165.2 ps (at most 150), u_slots.g_slot[2].counts_q[63]$_DFF_P_/CLK; 38 of 9726 pins over
+
+Every slew item passed, so the pending row went (commit ``f9d1c04``). The
+clock pins over 150 ps at tt (165 ps on the closed block's limit, where the
+closed block had 135.8 ps) hang on clock gates, ``sdlclkp_4`` driving 5 to
+11 registers over 100 to 170 um, and on a few leaf buffers of 21 to 27
+registers. At ss the same pins see 0.24 to 0.28 ns. The repair splits a
+clock net over 0.25 ns at ss by a second driver, but only behind a
+one-input cell, so no gate was ever split, and the leaves stayed under 0.25.
+
+Run K: clock gates copied, the split aimed lower
+------------------------------------------------
+
+For the ECO only, ``flow/eco_kit.mk`` now gives the repair a clock split
+limit of 0.22 ns at ss (the closed flow keeps 0.25) and lets it copy a clock
+gate onto the same clock, enable and test enable, except the gates whose
+output is the source of a generated clock. The first round split 64 clock
+nets, 49 of them behind gates. The slew rounds then ran all five: each
+repair took another five-input cell to drive 0, and one net was left over
+the limit (``_40023_/Y`` at 1.58 ns in the flow's report).
+
+Run L: drive 0 of the five-input cell not used
+----------------------------------------------
+
+The closed netlist holds no ``a2111oi`` at all: all 125 come from the swap
+(``a211oi_1`` and ``_2`` widened at the same drive), and every slew miss of
+runs G to K was on one of them at drive 0 or 1. The ECO's repair now may
+not pick ``a2111oi_0`` (``ECO_REPAIR_DONT_USE``). The first slew round
+found one net over, upsized its driver (``a2111oi_1`` to ``_2``), and the
+second found none. ``make eco`` took 322 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run J
+     - run K
+     - run L
+   * - clock nets split (behind gates)
+     - 1 (0)
+     - 65 (49)
+     - 66 (50)
+   * - buffers for slew and load, setup, hold
+     - 917, 3, 386
+     - 917, 3, 466
+     - 921, 5, 468
+   * - drivers upsized in the slew rounds
+     - 7
+     - 9
+     - 1
+   * - slew rounds used, nets over after the last
+     - 3, 0
+     - 5, 1
+     - 2, 0
+   * - worst setup at ss, hold at ss and ff (``make eco-timing``, ns)
+     - +0.300, +0.510, +0.139
+     -
+     - +0.460, +0.532, +0.141
+   * - own clock report at ss: insertion, skew (ns)
+     - 3.844, 0.477
+     -
+     - 3.849, 0.494
+   * - own clock report at tt, ff: insertion, skew (ns)
+     - 2.178, 0.361; 1.477, 0.291
+     -
+     - 2.181, 0.365; 1.480, 0.294
+   * - port registers from the mean at ss (ns)
+     - 0.297
+     -
+     - 0.295
