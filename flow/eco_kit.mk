@@ -101,7 +101,7 @@ eco-check-banned-bad: $(KIT_UPDATE_DONT_USE)
 # EQUIVALENCE
 # The synthesized netlist of the closed design serves only as hints, and is not rebuilt.
 eco-equiv: $(ECO_RESULTS)/upe.v
-	$(MAKE) --no-print-directory flow-equiv EQUIV_NETLIST=$(ECO_RESULTS)/upe.v EQUIV_DIR=$(ECO_DIR)/eqcheck \
+	$(MAKE) --no-print-directory flow-equiv EQUIV_NETLIST=$(ECO_RESULTS)/upe.v EQUIV_DIR=$(ECO_DIR)/equiv \
 	  -o $(SYNTH_NETLIST) -o $(ECO_RESULTS)/upe.v
 
 # TIMING WITH EXTRACTED PARASITICS
