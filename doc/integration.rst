@@ -10,9 +10,10 @@ provide around the block.
 The figures below are taken from the closed layout of the frozen RTL, with
 ``SLOTS_PER_PIPE`` = 4 and the eight-region clock trunk (the flow's final DEF
 and reports, and the run record Clock tree on the new floorplan: delay cells
-and trunk length). The hand-off views and the kit-update ECO had not been
-built from this layout when these notes were written, so no figure here comes
-from them.
+and trunk length). The release run of ``make signoff`` (run record Release
+sign-off of both levels, ``runs/signoff_05.rst``) rebuilt that layout byte
+for byte, ran the kit-update ECO on it and signed both off; the ECO's own
+figures are under Kit-update ECO.
 
 Outline
 -------
@@ -532,7 +533,12 @@ timing at the new capacitance. For the chip it changes the following.
      - banned flops and delay cells replaced by stronger ones, banned
        AND-OR-invert and OR-AND-invert cells by five-input cells with a tied
        input or by a non-inverting cell and an inverter, repair buffers
-       added, and no banned cell left
+       added, clock gates and leaf buffers copied on 66 clock nets (copies
+       named ``*_split1`` and ``*_split2``), and no banned cell left
+   * - clock latency from ``clk`` to the registers and SRAMs, own report
+     - ss 3.225 to 3.606 ns, tt up to 2.060, ff up to 1.399
+     - ss 3.355 to 3.849 ns, tt up to 2.181, ff up to 1.480, at the updated
+       kit
    * - timing models and SPEF
      - the kit's Liberty and extraction rules
      - the updated Liberty, and met1 to met4 capacitance raised by 15% in
@@ -540,15 +546,19 @@ timing at the new capacitance. For the chip it changes the following.
    * - GDS
      - closed layout
      - swapped cells legalized near their places, and every signal net
-       routed again
+       routed again except the clock tree's trunk, tap and branch nets,
+       which keep their wires where none of their cells changed
 
 A chip that takes the ECO's views must use the updated kit for its own
 cells and wires as well, since the block's views were made with it. The
 ECO's equivalence with the RTL, its banned-cell check and its scan shift
-simulation are part of the ECO's sign-off. On the closed layout before the
-eight-region trunk, run F of the run record Kit-update ECO on the baseline and
-the closed layout replaced 13,775 banned instances. The ECO was not run on
-the present closed layout when these notes were written.
+simulation are part of the ECO's sign-off. On the closed layout the ECO
+replaced 13,775 banned instances (run record Kit-update ECO: the tree's
+wires kept, slow drivers upsized). Its clock latency is 0.24 ns longer at
+ss than the closed block's, and the chip's tree must allow for that when it
+changes from the closed block's views to the ECO's. The ECO's insertion
+delay at ss is over the 3.5 ns limit of the specification (listed in the
+README).
 
 Hand-off views
 --------------

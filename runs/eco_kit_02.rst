@@ -123,8 +123,11 @@ Trial sign-off of run J
 ``signoff run signoff/upe_eco.toml -j 4 -D
 closed=/var/cache/upe-release/flow/results/sky130hd/upe/base --out
 build/signoff/eco6_test`` on run J (its GDS by ``make eco-gds``, the
-reference netlist of the release run) passed every check that it reached
-but two:
+reference netlist of the release run) ran every check and ended ``SIGNOFF
+FAIL upe_eco: 29 passed; failed: clocks, electrical, record``. DRC (3 of 3,
+4,311 s), LVS (12 of 12), IR drop, mutants, the RTL check and the rest
+passed; record failed because ``runs/signoff.csv`` had no row for
+``upe_eco`` yet and the trial ran without ``--record``. The other two:
 
 .. code-block:: text
 

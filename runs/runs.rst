@@ -240,3 +240,53 @@ count, area the standard-cell area. Figures on SRAM paths are estimates.
      - not reached
      -
      - ``signoff_04.rst``
+   * - clock_03, trunk fed at the middle
+     - ``74fc6dd`` and the patch beside the record
+     - GDS, own clock report
+     - (clock only)
+     -
+     -
+     -
+     -
+     -
+     - ``clock_03.rst``
+   * - eco_kit_02 run J, tree's wires kept, slow drivers upsized
+     - ``74fc6dd``
+     - ECO, whole trial sign-off, FAIL on clock-pin slew
+     - +0.543 (slack)
+     - 0
+     - +0.130
+     -
+     - 0 (KLayout)
+     -
+     - ``eco_kit_02.rst``
+   * - eco_kit_02 run L, gates copied, drive 0 left out
+     - ``9895f5d``
+     - ECO, partial sign-off
+     - +0.540 (slack)
+     - 0
+     - +0.128
+     -
+     -
+     -
+     - ``eco_kit_02.rst``
+   * - signoff_05, closed block
+     - ``9895f5d``
+     - whole sign-off, SIGNOFF PASS
+     - +1.228 (slack)
+     - 0
+     - +0.127
+     - 373
+     - 0 (KLayout)
+     - 683,049
+     - ``signoff_05.rst``
+   * - signoff_05, kit-update ECO (run M)
+     - ``9895f5d``
+     - whole sign-off, SIGNOFF PASS
+     - +0.540 (slack)
+     - 0
+     - +0.128
+     -
+     - 0 (KLayout)
+     - 717,573
+     - ``signoff_05.rst``

@@ -9,48 +9,52 @@ kit-update ECO of the closed block.
 
 ![layout of upe](doc/upe.png)
 
-**Release 1.0** is declared at commit `1a77df9` (tag `v1.0`). Both levels
-were built to GDS from a clean checkout of `198203d`, which was brought
-forward to `1a77df9` before the sign-off runs; that step changes only the
-sign-off configurations, the ECO's reference netlist target and documents
-(`runs/signoff_04.rst`). The closed block passes the sign-off command
-(`SIGNOFF PASS upe: 29 passed`), but the project's own clock report (insertion
-3.606 ns at ss) and four-state check still fail on it, and the ECO's
-sign-off run was stopped by the machine's memory limit after 20 checks, with
-electrical failing on 8 slew pins at ss. The design is therefore **not signed
-off**.
+**Release 1.0** is declared at commit `9895f5d` (tag `v1.0`, moved there
+from `1a77df9`, whose ECO sign-off did not finish). `make signoff` ran from a
+clean checkout of `9895f5d` and built both levels to GDS (`runs/signoff_05.rst`):
+the closed block gives `SIGNOFF PASS upe: 29 passed` and the kit-update
+ECO `SIGNOFF PASS upe_eco: 31 passed`, with no banned cell in its
+netlist. The commits after `9895f5d` change only documents, run records,
+the recorded sign-off figures and the name of one output folder. The sign-off
+command passes both levels, but the block is not closed against every
+target: three of the project's own targets still miss on both levels and
+are listed below: clock insertion delay at ss (3.606 ns closed, 3.849 ns
+ECO, against 3.5), the four-state check (SRAM selects unknown on three edges
+of a power-up reset) and the cut count through `u_context_1`; global-route
+overflow is not zero.
 
 ## Targets and results
 
-The closed block's figures come from the whole sign-off run `release2_upe` and
-the ECO's from `release2_upe_eco` (`runs/signoff_04.rst`), and the clock figures
-from the project's own clock report on the same layouts. SRAM timing rests on
-typical-only views derated 10%, so every SRAM path figure is an estimate.
+The closed block's figures come from the whole sign-off run `upe` and the
+ECO's from `upe_eco` of the release run (`runs/signoff_05.rst`, commit
+`9895f5d`), and the clock figures from the project's own clock report on the
+same layouts. SRAM timing rests on typical-only views derated 10%, so every
+SRAM path figure is an estimate.
 
 | target | limit | closed block | kit-update ECO | met (closed, ECO) |
 |---|---|---|---|---|
-| core clock at ss, 1.60 V, 100 C (setup, both modes, all corners) | 12.8 ns, 0.38 ns uncertainty, 5% OCV | +1.228 ns | +0.283 ns (ss, func) | yes, yes |
-| hold (both modes, all corners) | 0.05 ns uncertainty | +0.127 ns | +0.116 ns (ff) | yes, yes |
+| core clock at ss, 1.60 V, 100 C (setup, both modes, all corners) | 12.8 ns, 0.38 ns uncertainty, 5% OCV | +1.228 ns | +0.540 ns | yes, yes |
+| hold (both modes, all corners) | 0.05 ns uncertainty | +0.127 ns | +0.128 ns | yes, yes |
 | control clock, scan shift | 25.6 ns, 50 ns | slack check passes (42 items) | slack check passes (42 items) | yes, yes |
-| port budgets (link 5.8, stream 5.1, context 7.0, AXI4-Lite 12.8 ns) | against the mean arrival | sdc, constrained and exceptions pass | not reached in the run | yes, not judged |
-| port registers from the mean arrival | 0.5 ns | 0.221 ns at ss | 0.647 ns at ss | yes, **no** |
-| clock insertion delay | 3.5 ns | 3.606 ns at ss, 2.060 tt, 1.399 ff | 4.542 ns at ss, 2.714 tt, 1.909 ff | **no**, **no** |
-| clock skew | 0.7 ns | 0.381 ns at ss, 0.294 tt, 0.243 ff | 1.117 ns at ss, 0.872 tt, 0.702 ff | yes, **no** |
-| clock-pin slew at tt, sign-off clocks check | 150 ps | passes (22 items) | not reached in the run | yes, not judged |
-| slew, capacitance, fanout (Liberty and SDC 0.75 ns) | none over | none over | 8 slew pins at ss (worst 1.291 ns) | yes, **no** |
-| static IR drop | 3% per rail, 6 mW per SRAM | 0.05% (0.91 mV) at 183.8 mW, grid fed over its top straps | not reached in the run | yes, not judged |
+| port budgets (link 5.8, stream 5.1, context 7.0, AXI4-Lite 12.8 ns) | against the mean arrival | sdc, constrained and exceptions pass | sdc, constrained and exceptions pass | yes, yes |
+| port registers from the mean arrival | 0.5 ns | 0.221 ns at ss | 0.295 ns at ss | yes, yes |
+| clock insertion delay | 3.5 ns | 3.606 ns at ss, 2.060 tt, 1.399 ff | 3.849 ns at ss, 2.181 tt, 1.480 ff | **no**, **no** |
+| clock skew | 0.7 ns | 0.381 ns at ss, 0.294 tt, 0.243 ff | 0.494 ns at ss, 0.365 tt, 0.294 ff | yes, yes |
+| clock-pin slew at tt, sign-off clocks check | 150 ps | 135.8 ps (22 items) | 147.4 ps (22 items) | yes, yes |
+| slew, capacitance, fanout (Liberty and SDC 0.75 ns) | none over | none over | none over | yes, yes |
+| static IR drop | 3% per rail, 6 mW per SRAM | 0.05% (0.91 mV) at 183.8 mW, grid fed over its top straps | 0.05% (0.91 mV) at 190.1 mW | yes, yes |
 | OUT and IN payload rate (workload) | at least 1,000 MB/s each | 1,196 and 1,096 MB/s | same RTL and bench | yes |
 | uncontended stream switch | at most 6 cycles | 6 | same | yes |
 | miss swap, memory at 32 cycles | at most 64 cycles | 50 | same | yes |
-| mutants (all / control) | 85% of 30 / 70% of 20 | pass (two survivors, `doc/design_review.rst`) | not reached in the run | yes |
+| mutants (all / control) | 85% of 30 / 70% of 20 | pass (two survivors, `doc/design_review.rst`) | pass | yes, yes |
 | coverage, bench, equivalence, crossings, gate-level simulation | pass | pass | pass | yes, yes |
-| DRC, LVS | clean | clean / clean | not reached in the run | yes, not judged |
-| antennas, routing, grid, placement, macros, power | pass | pass | antennas, grid, placement, macros, power pass; routing not reached | yes |
+| DRC, LVS | clean | clean / clean | clean / clean | yes, yes |
+| antennas, routing, grid, placement, macros, power | pass | pass | pass | yes, yes |
 | frozen ports, pins, pin order, outline | unchanged | | pass (4 items) | yes |
 | banned cells in the netlist | none | 13,775 (before the update) | 0 | yes |
 | scan | full scan, 8 chains within 1% | 9,723 flops in 8 chains of 1,215 to 1,217; shift simulation passes | shift simulation passes | yes, yes |
-| four-state simulation | no control output unknown after reset | passes for control outputs; SRAM selects unknown on 3 edges of power-up reset (listed) | not run | yes |
-| standard cells | about 37,000 | 37,356 synthesized at 4 slots per pipe | 39,065 in the reference synthesis without banned cells | yes |
+| four-state simulation | no control output unknown after reset | passes for control outputs; SRAM selects unknown on 3 edges of power-up reset (listed) | same RTL | yes |
+| standard cells | about 37,000 | 37,356 synthesized at 4 slots per pipe | 39,055 in the reference synthesis without banned cells | yes |
 | outline | 45% start, 4:1 strip, at most 6,423,000 um2 | die 4,983.64 x 1,264.80 um (6,303,308 um2) | same | yes |
 | global-route overflow before detailed routing | zero, before detailed routing | 373 tracks; detailed routing clean | | **no** |
 
@@ -60,9 +64,9 @@ What is closed and open as of this commit. Figures are from the runs named
 above.
 
 Closed:
-- The closed block passes the whole sign-off run (`SIGNOFF PASS upe: 29
-  passed`, `runs/signoff_04.rst`): setup +1.228 ns, hold +0.127 ns, no slew
-  miss, DRC and LVS clean, IR drop 0.05%.
+- Both levels pass the whole sign-off run of the release (`SIGNOFF PASS
+  upe`, `SIGNOFF PASS upe_eco`, `runs/signoff_05.rst`), recorded in
+  `runs/signoff.csv`.
 - Specification (`doc/plan.rst`, `doc/interface.rst`), integration notes
   (`doc/integration.rst`), and the review table with 46 findings and the test
   or run for each, including the review of the new floorplan and clock
@@ -79,27 +83,24 @@ Closed:
 - Clock distribution by script: a trunk of eight stages, taps, branches and
   leaves of clock cells, gates cloned by cluster and balanced taps
   (`runs/clock_01.rst`, `runs/clock_02.rst`). Skew meets 0.7 ns at every
-  corner on the closed block.
+  corner on both levels.
 - Post-route repair that pads hold only under the margin and bounds rerouted
-  nets; no slew miss on the closed block (`runs/repair_01.rst`).
+  nets; no slew miss on either level (`runs/repair_01.rst`,
+  `runs/eco_kit_02.rst`).
 - Kit update applied at build time (`make kit`, with its bad case) and the ECO
   on the closed database (`make eco`): 13,775 banned instances replaced, none
-  left, netlist proved equal to the RTL (`runs/eco_kit_01.rst`).
-- Hand-off views of both levels (`make views`, `make views-eco`).
+  left, netlist proved equal to the RTL; the tree's wires kept, slow drivers
+  upsized, slow gated leaf nets split (`runs/eco_kit_01.rst`,
+  `runs/eco_kit_02.rst`).
+- Hand-off views of both levels (`make views`, `make views-eco`), built in
+  the release run.
 
 Open:
-- Clock insertion delay at ss: 3.606 ns on the closed block against 3.5 ns;
-  the router still runs parts of the trunk nets on met1
-  (`runs/clock_02.rst`). Skew and the port registers meet their limits.
-- The ECO's tree at the updated kit: 4.542 ns insertion and 1.117 ns skew at
-  ss, port registers 0.647 ns from the mean. The ECO routes the trunk nets
-  again and three came back with 280 to 440 um of met1. Keeping the tree's
-  wires through the ECO is the next step, not yet run.
-- The ECO's whole sign-off did not finish: the machine's memory limit stopped
-  it at 848 s, after 20 checks. Electrical failed on 8 slew pins at ss, every
-  other check that ran passed, and routing, IR drop, clocks, port budgets,
-  mutants, RTL, DRC and LVS of the ECO were not reached
-  (`runs/signoff_04.rst`).
+- Clock insertion delay at ss: 3.606 ns on the closed block and 3.849 ns on
+  the ECO, against 3.5 ns. From the clock pin on the west edge the trunk
+  needs a stage about every 620 um, seven to the east end; a trunk fed at
+  the middle of the core gave 5.087 ns (`runs/clock_03.rst`). Skew and the
+  port registers meet their limits on both levels.
 - Global routing ends with 373 tracks of overflow (297 in the deciding
   floorplan run), not zero, and the cut through `u_context_1` carries 83% of
   its tracks; detailed routing is clean.
