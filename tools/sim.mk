@@ -1,8 +1,8 @@
 # FOUR-STATE SIMULATION
 # The simulator runs the design from unknown flops through reset and START. It fails on an unknown control
 # output after reset, and on any SRAM select or write enable that is active or unknown from the first edge to
-# 16 cycles after release. It runs on the RTL and on the placed netlist. The bad case holds the resets
-# unknown and must fail both checks.
+# 16 cycles after release. It runs on the RTL, the placed netlist and the routed netlists of the closed block
+# and the ECO. The bad case holds the resets unknown and must fail both checks.
 POPPY ?= poppy
 KIT_VERILOG = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 FOUR_STATE_DIR = build/four_state
@@ -44,6 +44,25 @@ sim-four-state-placed:
 sim-four-state-placed-bad:
 	@test -f $(FOUR_STATE_NETLIST) || { echo "four-state simulation: no netlist $(FOUR_STATE_NETLIST)"; exit 1; }
 	$(call four_state_bad,placed_bad,$(FOUR_STATE_NETLIST))
+
+# The closed block's routed netlist is the hand-off views' own, written alone when the views are not built.
+# The ECO's upe.v is read as the ECO writes it. Its views' netlist comes from the same database less the same
+# cells, and the two files were identical in the release run.
+FOUR_STATE_ROUTED = $(abspath $(VIEWS_NETLIST))
+FOUR_STATE_ECO = $(abspath $(ECO_RESULTS)/upe.v)
+
+.PHONY: sim-four-state-routed sim-four-state-routed-bad sim-four-state-eco sim-four-state-eco-bad
+sim-four-state-routed: $(VIEWS_NETLIST)
+	$(call four_state_good,routed,$(FOUR_STATE_ROUTED))
+
+sim-four-state-routed-bad: $(VIEWS_NETLIST)
+	$(call four_state_bad,routed_bad,$(FOUR_STATE_ROUTED))
+
+sim-four-state-eco: $(ECO_RESULTS)/upe.v
+	$(call four_state_good,eco,$(FOUR_STATE_ECO))
+
+sim-four-state-eco-bad: $(ECO_RESULTS)/upe.v
+	$(call four_state_bad,eco_bad,$(FOUR_STATE_ECO))
 
 # TESTBENCH IN THE FOUR-STATE SIMULATOR
 # Every run of design.json's bench, from the project's root so that the runs find tests/cases. A run fails
