@@ -50,12 +50,12 @@ own-checks: flow-gds
 	  "floorplan check on a bad case: $(MAKE) --no-print-directory flow-check-bad" \
 	  "nets across the floorplan cuts: $(MAKE) --no-print-directory flow-cuts" \
 	  "cut count on a bad case: $(MAKE) --no-print-directory flow-cuts-bad" \
-	  "scan shift simulation: $(MAKE) --no-print-directory flow-scan-shift" \
+	  "scan shift simulation of the routed netlist: $(MAKE) --no-print-directory flow-scan-shift" \
 	  "scan shift on a broken chain: $(MAKE) --no-print-directory flow-scan-shift-bad" \
 	  "four-state simulation: $(MAKE) --no-print-directory sim-four-state" \
 	  "four-state simulation without reset: $(MAKE) --no-print-directory sim-four-state-bad" \
-	  "four-state simulation of the placed netlist: $(MAKE) --no-print-directory sim-four-state-placed" \
-	  "four-state simulation of the placed netlist without reset: $(MAKE) --no-print-directory sim-four-state-placed-bad" \
+	  "four-state simulation of the routed netlist: $(MAKE) --no-print-directory sim-four-state-routed" \
+	  "four-state simulation of the routed netlist without reset: $(MAKE) --no-print-directory sim-four-state-routed-bad" \
 	  "bench in the four-state simulator: $(MAKE) --no-print-directory sim-bench" \
 	  "clock insertion and skew: $(MAKE) --no-print-directory flow-clock-report" \
 	  "clock report on a lowered limit: $(MAKE) --no-print-directory flow-clock-report-bad" \
@@ -69,7 +69,7 @@ signoff-closed: flow-gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The ECO level: no banned cell (and the check's failure on the closed database), equivalence with the RTL,
-# the clock report at the updated kit and the scan shift through the ECO's netlist.
+# the clock report at the updated kit, and the scan shift and four-state simulation of the ECO's netlist.
 eco-clock-report: $(ECO_RESULTS)/6_final.odb $(KIT_UPDATE_VIEWS)
 	$(MAKE) --no-print-directory flow-clock-report CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_WORK=$(ECO_DIR)/clock_report \
 	  KIT_SLOW_LIB=$(abspath $(KIT_UPDATE_SLOW_LIB)) KIT_TYPICAL_LIB=$(abspath $(KIT_UPDATE_TYPICAL_LIB)) \
@@ -86,6 +86,8 @@ own-checks-eco: eco-gds
 	  "kit update on a bad case: $(MAKE) --no-print-directory kit-check-bad" \
 	  "equivalence of the ECO netlist: $(MAKE) --no-print-directory eco-equiv" \
 	  "scan shift simulation: $(MAKE) --no-print-directory eco-scan-shift" \
+	  "four-state simulation: $(MAKE) --no-print-directory sim-four-state-eco" \
+	  "four-state simulation without reset: $(MAKE) --no-print-directory sim-four-state-eco-bad" \
 	  "clock insertion and skew at the updated kit: $(MAKE) --no-print-directory eco-clock-report" \
 	  | tee build/own_checks_eco.txt; exit $${PIPESTATUS[0]}
 

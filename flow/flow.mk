@@ -206,12 +206,18 @@ flow-cuts-bad:
 	@echo "cut count rejects an overfull cut"
 
 # SCAN SHIFT SIMULATION
+# The chains are shifted through the routed netlist of the hand-off views, with the clock tree's gate copies,
+# the hold buffers and the repair after routing in place. The flow's own 6_final.v is not taken because it
+# leaves out the antenna diodes. The views' file comes after this one, so a second make call writes the netlist.
 flow-scan-shift: $(FLOW_DIR)/placed/upe.def
-	$(PYTHON) scripts/scan_shift.py --netlist $(FLOW_DIR)/placed/upe.v --chains $(FLOW_DIR)/placed/scan_chains.txt \
+	$(MAKE) --no-print-directory $(VIEWS_NETLIST)
+	$(PYTHON) scripts/scan_shift.py --netlist $(VIEWS_NETLIST) --chains $(FLOW_DIR)/placed/scan_chains.txt \
 	  --lef $(SRAM_LEFS) --work $(FLOW_DIR)/scan_shift --threads $(FLOW_THREADS)
 
 # A broken chain must fail the simulation by its own check, not by a build error.
 flow-scan-shift-bad: $(FLOW_DIR)/placed/upe.def
-	$(PYTHON) scripts/scan_shift.py --netlist $(FLOW_DIR)/placed/upe.v --chains $(FLOW_DIR)/placed/scan_chains.txt \
-	  --lef $(SRAM_LEFS) --work $(FLOW_DIR)/scan_shift_bad --break-chain 3 >$(FLOW_DIR)/scan_shift_bad.log 2>&1; test $$? -eq 1
+	$(MAKE) --no-print-directory $(VIEWS_NETLIST)
+	$(PYTHON) scripts/scan_shift.py --netlist $(VIEWS_NETLIST) --chains $(FLOW_DIR)/placed/scan_chains.txt \
+	  --lef $(SRAM_LEFS) --work $(FLOW_DIR)/scan_shift_bad --break-chain 3 --threads $(FLOW_THREADS) \
+	  >$(FLOW_DIR)/scan_shift_bad.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL chain 3 " $(FLOW_DIR)/scan_shift_bad.log

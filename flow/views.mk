@@ -15,6 +15,17 @@ views: $(VIEWS_GDS) $(VIEWS_SOURCES)
 	$(VIEWS) --db $(VIEWS_DB) --gds $(VIEWS_GDS) --cell-libs $(KIT)/sky130_fd_sc_hd/lib --rules $(RC_RULES) \
 	  --cut-lef $(VIEWS_CUT_LEF) --out $(VIEWS_DIR) | tee $(VIEWS_DIR).log; exit $${PIPESTATUS[0]}
 
+# ROUTED NETLIST ALONE
+# The layout step of the views by itself, for the simulations of the routed block, so that they need no timing
+# views. It writes the same upe.v as the whole build, and its LEF and netlist with supply pins beside it.
+VIEWS_NETLIST = $(VIEWS_DIR)/upe.v
+
+$(VIEWS_NETLIST): $(VIEWS_DB) flow/views.tcl
+	mkdir -p $(VIEWS_DIR)/logs
+	UPE_VIEW_STEP=layout UPE_VIEW_DB=$(abspath $(VIEWS_DB)) UPE_VIEW_OUT=$(abspath $(VIEWS_DIR)) \
+	  UPE_VIEW_LIBS=$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	  $(LAYOUT_TCL) flow/views.tcl >$(VIEWS_DIR)/logs/layout.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/layout.log; rm -f $@; exit 1; }
+
 # The ECO's views take the updated Liberty and extraction rules. The update leaves the cuts' resistance alone.
 # The ECO's database is made by a second make call, so that this file may come before the ECO's own.
 VIEWS_ECO_DIR ?= build/views-eco
