@@ -11,7 +11,9 @@ hazards), recomputed its budgets and reported only faults that they could show
 with a failing case. Every finding below was checked against the plan, and the
 plan was changed as the fix says. Throughput figures in the failing cases come
 from cycle counts and arithmetic, not from runs of the design. Later changes to
-the architecture get the same review.
+the architecture get the same review. The clock plan of release 1.1 was
+reviewed in the same way twice, once with trunk stages of two regions on one
+line (DR-47 to DR-51) and once after the trunk was split into two lines.
 
 The last column names the bench run (``+test=NAME``), the model run
 (``make model``) or the flow stage that covers each finding.
@@ -445,7 +447,8 @@ specification. Two now have a covering run, in the table below.
        three clock edges of a power-up reset, before the synchronized reset
        reaches the core's flops. A write can happen then. From the fourth
        edge to 16 cycles after release every select is known and inactive and
-       every write enable is known, on the RTL and on the placed netlist. The
+       every write enable is known, on the RTL and on the routed netlists of
+       both levels. The
        packet buffers' port 0 only writes, so its write enable is tied active
        and its select alone starts a write.
      - minor
@@ -454,8 +457,9 @@ specification. Two now have a covering run, in the table below.
        select gated by the unsynchronized reset would bring back the
        asynchronous assertion that DR-34 removed. The check fails and is
        listed as pending.
-     - ``make sim-four-state`` (RTL), ``make sim-four-state-placed`` (placed
-       netlist), each with its bad case (resets held unknown)
+     - ``make sim-four-state`` (RTL), ``make sim-four-state-routed`` (closed
+       block's routed netlist), ``make sim-four-state-eco`` (ECO's netlist),
+       each with its bad case (resets held unknown)
 
 One weakness remains open. With a cache full of primed IN streams, the ERDY
 for a stream whose chunk has just arrived can take up to 1,402 cycles
@@ -550,6 +554,47 @@ each.
        keep clear of the macros. The west pins face the west band.
      - global-route overflow at the edge gaps (``runs/place_02.rst``);
        ``make flow-check`` (pin sides)
+   * - DR-47
+     - A ``clkbuf_2`` step in front of a leaf driver is 0.20 to 0.22 ns at
+       ss, not 0.15 ns, so the skew budget's leaf line comes to 0.31 ns and
+       the total to 0.61 ns against the 0.55 ns aim.
+     - minor
+     - The plan gives the step as 0.2 ns and shares the 0.55 ns as 0.10,
+       0.30 and 0.15 ns with no margin of its own.
+     - ``make flow-clock-report`` (skew at three corners), sign-off clocks
+   * - DR-48
+     - A whole tap with a ``clkbuf_16`` pair is only 0.02 to 0.03 ns slower
+       than one with a ``clkinv_16`` pair, not 0.17 ns, because the
+       inverters load the ``clkbuf_8`` five times as much.
+     - minor
+     - Corrected in the plan. The balancing step measures every tap on the
+       global route, so the padding follows the real difference.
+     - ``make flow-clock-report``
+   * - DR-49
+     - At a 0.14 ns input slew the tap input ``clkbuf_8`` takes 0.37 ns and
+       the tap pair 0.18 to 0.22 ns, not 0.45 and 0.16 ns, and the tap input
+       load (0.07 pF) is below the pair's own pins (0.077 pF).
+     - minor
+     - The budget's rows are the routed layout's delays, where the tap
+       input sees 0.30 ns of slew from the trunk. The plan now says so and
+       gives the load as 0.08 pF.
+     - ``runs/clock_05.rst`` (run G, path to the latest sink)
+   * - DR-50
+     - The plan gave the tree's growth in the kit update as 0.08 ns in one
+       section and 0.22 ns in another.
+     - minor
+     - One figure, 8%, from the ECOs of release 1.0 (0.24 ns) and of the
+       new tree (0.25 ns).
+     - ``make eco-clock-report``
+   * - DR-51
+     - One section put the ``ctl_clk`` gate near the root. There its output
+       net would be at least 1,620 um long (0.31 pF), and the gate's output
+       would slew 1.34 to 1.78 ns, over the 1.5 ns limit of the cell.
+     - minor
+     - The plan places the gate beside the control registers everywhere.
+       Only the divider's enable flop stands in the west band.
+     - sign-off electrical; ``make flow-clock-report`` (``ctl_clk``
+       registers)
 
 Surviving mutants
 -----------------

@@ -107,6 +107,11 @@ may be set from 4 to 12. It is set once, after the first synthesis count, to
 the value that comes nearest 37,000 cells. That many streams per pipe
 interleave with no swap.
 
+The planned size is about 37,000 standard cells in the synthesized netlist.
+The sign-off limit on the count (``cells``, 74,000) is a ceiling at twice
+that size, not the size target, because synthesis settings alone move the
+count by about half. The netlist at 4 slots per pipe has 37,356 cells.
+
 Rates
 ~~~~~
 
@@ -378,8 +383,9 @@ Clocks, resets and modes
      - 12.8 ns in ``func``, 50 ns in ``shift``
      - all core logic and the SRAMs
    * - ``ctl_clk``
-     - output of the clock gate ``u_clocks/u_ctl_gate`` near the root, whose
-       enable toggles every cycle (edges 1, 2 and 5 of ``clk``)
+     - output of the clock gate ``u_clocks/u_ctl_gate`` beside the control
+       registers, whose enable toggles every cycle (edges 1, 2 and 5 of
+       ``clk``)
      - 25.6 ns in ``func``, high 6.4 ns and low 19.2 ns. In ``shift`` the gate
        is open and it follows ``clk``
      - control registers and the AXI4-Lite slave
@@ -558,7 +564,7 @@ corner.
      - contents
    * - 0 to 250
      - west band
-     - link registers, ``u_rx``, header decode, clock divider
+     - link registers, ``u_rx``, header decode, the divider's enable flop
    * - 250 to 1,870
      - lookup cluster
      - two rows of macros. Between them the lookup pipeline, the slots,
@@ -821,32 +827,33 @@ so the farthest sinks, in the east corners, lie about 4,963 + 1,243 / 2 =
 a trunk along the strip, a tap for each part of the core, and a leaf tree
 under each tap. The limits are 3.5 ns of insertion delay and 0.7 ns of skew
 at every corner, macro clock pins included. We aim at 3.2 ns and 0.55 ns at
-ss, so that the kit update's 15% of extra capacitance on met1 to met4 can be
-reclosed by the ECO without moving a macro.
+ss on the closed block, so that the kit update's 15% of extra capacitance on
+met1 to met4 still leaves the tree under 3.5 ns after the ECO. Port
+registers must arrive within 0.5 ns of the mean, and the clock pins must see
+less than 150 ps of slew at tt.
 
 Structure
 ^^^^^^^^^
 
 - Trunk. The core is cut into eight regions of 620.4 um along x. The trunk
-  runs on the centre line of the gap between the north and south macro
+  runs along the centre line of the gap between the north and south macro
   rows (y = 629.7 um in the die), which lies inside the lookup channel, the
   middle and the buffer channel, so it crosses no macro. The floorplan may
-  name another corridor. A root of two paralleled
-  ``clkbuf_16`` cells beside the pin drives the trunk through region 0. At
-  the west edge of each further region a stage of three paralleled
-  ``clkinv_16`` cells drives the trunk through that region, so no trunk net
-  reaches beyond its own 620.4 um. Seven stages reach region 7. The
-  budget below was first derived for five regions and four stages, and the
-  routed tree led to eight (see As built).
+  name another corridor. The trunk is two lines, 6 um north and south of the
+  centre line, and each line carries the taps of its side. Each trunk net
+  spans two regions (1,240.8 um). On each line a root of two paralleled
+  ``clkbuf_16`` cells beside the pin drives the first net through regions 0
+  and 1, and a stage of paralleled ``clkinv_16`` cells at the west edge of
+  regions 2, 4 and 6 drives the next. Three stages reach region 7, and the
+  nets of regions 2, 3, 6 and 7 carry the inverted clock.
 - Taps. Each region is cut into four quadrants (west and east half, north
-  and south of the centre line), each 496 by 621 um. The loads of a quadrant
+  and south of the centre line), each 310 by 621 um. The loads of a quadrant
   (its clock gates and branches) are shared among taps of at most 16 loads.
-  A tap is a ``clkbuf_8`` on the trunk driving a pair of paralleled
-  ``clkbuf_16`` cells at the centre of its loads. The trunk inverts at every
-  stage, so the taps of regions 1 and 3 are pairs of ``clkinv_16`` cells and
-  restore the polarity. The ``clkbuf_8`` keeps the trunk's load light and the
-  same before and after balancing, and the delay cells of the balancing step
-  go between it and the pair.
+  A tap is a ``clkbuf_8`` on its side's trunk line driving a pair of
+  paralleled ``clkbuf_16`` cells at the centre of its loads, or of
+  ``clkinv_16`` cells on an inverted trunk net. The ``clkbuf_8`` keeps the
+  trunk's load light and the same before and after balancing, and the delay
+  cells of the balancing step go between it and the pair.
 - Leaves and branches. Registers and SRAM clock pins without a gate are
   gathered into leaves of one ``clkbuf_16`` (at most 28 sinks within a
   half-perimeter of 200 um), and leaves into branches of one ``clkbuf_16`` (at
@@ -860,99 +867,132 @@ Structure
   with a number appended. The gates of ``ctl_clk`` and of the control reset
   synchronizer carry generated clocks and are moved to their registers but
   never copied.
-- Balancing. Region 0 is about 1 ns earlier than region 4 on the trunk. Once
-  the trees stand, the design is routed globally and a script finds the
-  latest sink on that estimate. It puts ``clkbuf_1`` delay cells behind the
-  ``clkbuf_8`` of every tap whose latest sink is early by more than 0.2 ns,
-  then sizes the last of them, and then puts ``clkbuf_2`` cells, about
-  0.15 ns each at ss, in front of every leaf driver whose sinks are early by
-  more than 0.12 ns. The target is 0.3 ns below the latest sink, because the
-  estimate is about that much late on the padded paths. Nothing is delayed
-  past the latest sink, so balancing adds no insertion delay. Delay is added
-  with clock cells, so the taps track each other across corners.
-- Routing. The trunk nets carry a rule of twice the width and spacing on met3
-  and met4. Trunk, tap and branch nets are held to met3 and met4, and only the
-  leaf nets, which reach register and macro clock pins, use the lower layers.
-  The trunk and tap nets have parallel drivers and are kept out of repair.
+- Balancing. Once the trees stand, the design is routed globally and a
+  script finds the latest sink on that estimate. It puts ``clkbuf_1`` delay
+  cells behind the ``clkbuf_8`` of every tap whose latest sink is early by
+  more than 0.2 ns, then sizes the last of them, and then puts ``clkbuf_2``
+  cells, about 0.2 ns each at ss, in front of every leaf driver whose sinks
+  are early by more than 0.12 ns. The target is 0.3 ns below the latest
+  sink, because the estimate is about that much late on the padded paths.
+  Nothing is delayed past the latest sink, so balancing adds no insertion
+  delay. Delay is added with clock cells, so the taps track each other
+  across corners.
+- Routing. The trunk nets carry a rule of twice the spacing on met3 and
+  met4, at the layer's own width. Trunk, tap and branch nets are held to
+  met3 and met4, and only the leaf nets, which reach register and macro
+  clock pins, use the lower layers. The trunk and tap nets have parallel
+  drivers and are kept out of repair.
+- Cells. Every cell of the tree is a clock buffer, clock inverter or clock
+  gate of the kit (``clkbuf``, ``clkinv``, ``sdlclkp``), the delay cells
+  included, so that rise and fall stay balanced at every corner.
+
+Wires
+^^^^^
+
+Sign-off extracts the wires with the kit's rules, which hold one width for
+each layer. A met3 or met4 wire of any width is read as one of 0.3 um, at
+0.232 ohm/um in the max rules (ss), and met1 and met2 at 1.665 ohm/um. A
+trunk of twice the width therefore gains nothing at sign-off, and the
+release's trunk with that rule ran up to 230 um of a net on met1 and met2,
+which doubled its resistance (``runs/clock_04.rst``). With double spacing
+only, the trunk stays on met3 apart from the pin stacks and short pieces of
+met1 and met2 (``runs/clock_05.rst``). The flow's own layer setting gives
+met3 0.157 ohm/um, so placement and the tree see the wires about a third
+lighter than sign-off does.
+
+A trunk net of 1,240.8 um on met3 reads about 290 ohm on its wire. With a
+stage every region (620.4 um, seven stages) the release took 2.24 ns from
+the pin to the last tap input at ss, 0.45 ns of it in wires (sign-off's
+parasitics). With a stage every two regions that is 1.59 ns, 0.27 ns of it
+in wires (the layout tool's extraction). The
+limit is the slew at the far end of a net, which the SDC holds to 0.75 ns.
+One line carrying every tap of a span slewed 0.70 to 0.74 ns there at ss,
+and the update's 15% took it over the limit. Two lines, each with the taps
+of one side, halve the pin load on each net for the same wire, and slew
+0.26 to 0.53 ns. Three regions a stage would double the wire's share of the
+slew again, so we stay at two.
 
 Insertion budget
 ^^^^^^^^^^^^^^^^
 
-We estimate the path to the farthest sink, a gated register in the east
-corner of region 4, from the slow-corner Liberty tables (ss, 1.60 V, 100 C),
-stage by stage, with the input slew of each stage taken from the one before.
-Each wire is a lumped load with its Elmore delay added. The trunk's wide met3
-is taken at 0.26 fF/um and 0.078 ohm/um, and other clock wires at 0.2 fF/um
-and 0.157 ohm/um. Pin loads are 38.3 fF for a ``clkinv_16``, 7.5 fF for a
-``clkbuf_16`` and 2.3 fF for a scan flop's clock pin.
+We budget the path to the latest sink, a free register in the east corner
+of region 7, from the stage delays of the routed layout at ss (1.60 V,
+100 C) with the layout tool's extraction and derates off. The update adds
+15% to the wire capacitance of met1 to met4. On the tree of release 1.0 the
+ECO added 0.24 ns (7%), and on this tree 0.25 ns (8%), most of it on the
+trunk, whose loads are mostly wire. We allow 8% on top of the closed figure.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
      - cells
-     - wire (um)
      - load (pF)
      - delay at ss (ns)
      - arrival (ns)
-   * - root to node 0
-     - 2 x ``clkbuf_16``
-     - 490
-     - 0.268
-     - 0.44
-     - 0.44
-   * - trunk stage 1
-     - 3 x ``clkinv_16``
-     - 993
-     - 0.398
-     - 0.25
-     - 0.70
-   * - trunk stages 2 to 4
-     - 3 x ``clkinv_16`` each
-     - 993 each
-     - 0.398 each
-     - 0.22, 0.22, 0.22
-     - 1.35
+   * - clock pin and root
+     - 2 x ``clkbuf_16`` on a line
+     - 0.33
+     - 0.21 + 0.45
+     - 0.66
+   * - trunk stage 1, with the wire before it
+     - 2 x ``clkinv_16``
+     - 0.41
+     - 0.08 + 0.34
+     - 1.07
+   * - trunk stage 2
+     - 2 x ``clkinv_16``
+     - 0.36
+     - 0.07 + 0.30
+     - 1.45
+   * - trunk stage 3
+     - 2 x ``clkinv_16``
+     - 0.23
+     - 0.07 + 0.24
+     - 1.76
    * - tap input
      - ``clkbuf_8``
-     - 10
-     - 0.017
-     - 0.31
-     - 1.66
-   * - tap, 16 gates
-     - 2 x ``clkbuf_16``
-     - 800
-     - 0.224
-     - 0.37
-     - 2.02
-   * - clock gate
-     - ``sdlclkp_4``
-     - 80
-     - 0.023
-     - 0.42
-     - 2.44
-   * - leaf, 32 flops
+     - 0.08
+     - 0.04 + 0.44
+     - 2.24
+   * - tap pair
+     - 2 x ``clkinv_16``
+     - 0.24
+     - 0.16
+     - 2.40
+   * - branch
      - ``clkbuf_16``
-     - 150
-     - 0.105
-     - 0.36
-     - 2.80
+     - 0.11
+     - 0.02 + 0.40
+     - 2.82
+   * - leaf, 10 flops
+     - ``clkbuf_16``
+     - 0.07
+     - 0.34
+     - 3.17
 
-The farthest gated register arrives at 2.80 ns. A free register passes a
-branch ``clkbuf_16`` (about 0.35 ns) in place of the gate, so both kinds of
-register arrive within about 0.1 ns of each other before balancing. At the
-update's capacitance the same tree gives 2.88 ns. The margin to the 3.2 ns
-aim is 0.4 ns, held for the routed wires (0.26 ns on average in the stock
-tree, less with the trunk on its own rule), for detours round the macros,
-and for the last steps of balancing. The leaf slew is 0.19 ns at ss and
-about 0.12 ns at tt, under the 150 ps limit at the clock pins.
+The latest sink arrives at 3.17 ns, 0.03 ns under the 3.2 ns aim, and the
+update's 8% brings it to about 3.42 ns, 0.08 ns under the limit. A gated
+register passes the gate (0.37 ns) and one buffer of the tree builder
+(0.28 ns) in place of the branch and leaf, and arrives about 0.08 ns
+earlier. The input slew of the tap input is 0.30 ns on the routed trunk,
+which is why the ``clkbuf_8`` takes 0.44 ns there. A ``clkbuf_16`` there was
+no faster on the routed layout (0.446 ns) and doubled the trunk's pin load,
+which made the tree 0.23 ns later (``runs/clock_05.rst``, run D). The leaf
+slew is about 0.14 ns at ss, and sign-off holds the clock pins to 150 ps at
+tt.
 
 Balancing and skew budget
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The nodes of regions 0 to 3 arrive 0.91, 0.66, 0.44 and 0.22 ns ahead of
-region 4, and their taps get that much delay, about 0.15 to 0.35 ns a
-``clkbuf_1`` cell at ss. We share the 0.55 ns of skew at ss as follows.
+The trunk reaches the tap inputs of regions 0 and 1 1.2 to 1.3 ns before
+those of region 7 at ss, regions 2 and 3 0.7 to 0.8 ns before and regions 4
+and 5 0.3 to 0.4 ns before. A whole tap of ``clkbuf_8`` and ``clkbuf_16``
+pair takes about as long as one with a ``clkinv_16`` pair, because the
+inverters load the ``clkbuf_8`` five times as much. The delay goes in as
+``clkbuf_1`` cells of about 0.15 to 0.35 ns each at ss, and the leaves take
+``clkbuf_2`` steps of about 0.2 ns. We share the 0.55 ns of skew at ss as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -961,29 +1001,31 @@ region 4, and their taps get that much delay, about 0.15 to 0.35 ns a
      - skew at ss (ns)
    * - latest sinks of the taps after balancing
      - 0.10
-   * - leaves early by up to one ``clkbuf_2`` step, and spread inside a leaf
-     - 0.25
+   * - leaves within one ``clkbuf_2`` step (0.2 ns) of the target, and
+       spread inside a leaf
+     - 0.30
    * - routed wires against the estimate, not the same for every tap
      - 0.15
-   * - margin
-     - 0.05
    * - total
      - 0.55
+
+The budget leaves no margin of its own. The routed tree of release 1.1 has
+0.386 ns of skew at ss (``runs/clock_05.rst``, run G).
 
 As built
 ^^^^^^^^
 
-The budget takes the trunk on wide met3. The router held the trunk's
-rule on met3 and met4 but still ran long parts of a trunk net on met1: one
-net of the five-region tree had 580 um of met1 and 410 um of met3
-(``runs/clock_02.rst``). Its stage then took about 0.38 ns where the budget
-gives 0.22 ns, and the trunk pins slewed 0.89 ns at ss, over the 0.75 ns
-limit. Shorter trunk nets bound that resistance, so the tree has eight
-regions. On the routed layout the five-region tree gave 3.06 to 4.20 ns at ss
-with 1.14 ns of skew, and the eight-region tree 3.23 to 3.61 ns with 0.38 ns,
-with no slew miss. Seven and nine regions gave 4.43 and 3.72 ns. The
-insertion delay is still 0.1 ns over the limit at ss, and the cause, met1 on
-the trunk nets, is left open.
+The first tree had five regions, and its routed trunk ran 580 um of a net
+on met1 (``runs/clock_02.rst``). Release 1.0 cut the trunk to a stage every
+region (eight regions, seven stages) and reached 3.606 ns at ss with 0.381 ns
+of skew, and 3.849 ns after the ECO. The cause of the met1 was the trunk's
+double width, which the extraction does not see (``runs/clock_04.rst``).
+The tree of release 1.1 has stages of two regions on two lines and a rule
+of double spacing only, and gave 3.175 ns and 0.386 ns at ss on the routed
+layout, and 3.429 ns and 0.459 ns after the ECO (``runs/clock_05.rst``, run
+G). One line with the same stages gave 3.189 ns, but its far-end slews
+passed 0.75 ns in the ECO, whose repair then rerouted a trunk net and
+reached 3.696 ns (run C).
 
 The port registers must arrive within 0.5 ns of the mean, which this budget
 holds. Both ends of a path in one quadrant share the trunk and the tap, so
@@ -1070,8 +1112,9 @@ Two margins are designed in for this ECO.
 
 - Setup slack of 0.3 ns at sign-off. The 2.5 mm leg above takes 2.34 ns at
   the new capacitance, 0.19 ns more, which the reserve covers, and repair
-  covers the rest. The clock tree grows by 0.08 ns (see Clock tree), but the
-  launching and capturing registers of a path share most of that growth.
+  covers the rest. The clock tree grows by about 7% (0.24 ns on the tree of
+  release 1.0, see Clock tree), but the launching and capturing registers of
+  a path share most of that growth.
 - Room for wider cells. A ``sdfrtp_2`` is one site (1.25 um2) wider than a
   ``sdfrtp_1``. Replacing all 9,723 flops of the frozen netlist adds
   9,723 x 1.25 = 12,154 um2, 0.20% of the core. The channels are kept at low cell density for this.

@@ -198,23 +198,37 @@ foreach gate $gates {
 puts "clock gates: [llength $gates], copies added: $gate_copies"
 
 # TRUNK
-# Two clkbuf_16 beside the pin drive the trunk through region 0, and three clkinv_16 at the west edge of each
-# further region drive it through that region, so no trunk net reaches beyond its own region. Every stage
-# inverts, so the nets of odd regions carry the inverted clock.
+# The trunk is two lines, one for the taps north of the corridor's centre line and one for those south of it, so
+# that each net carries half the taps. Each trunk net runs through UPE_CLOCK_TRUNK_SPAN regions. On each line
+# clkbuf_16 cells beside the pin drive the first net, and clkinv_16 cells at the west edge of each later span
+# drive the next, so the nets of odd stages carry the inverted clock. A span of two regions adds about 0.1 ns of
+# wire at ss and saves a stage of about 0.3 ns.
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set root_x [expr {[$core xMin] + 10 * $micron}]
 set root_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-set trunk_nets [list [clock_net clk_trunk_0]]
-for {set copy 0} {$copy < 2} {incr copy} {
-  clock_cell clkbuf_16 clk_root_$copy $root_net [lindex $trunk_nets 0] $root_x $root_y
+set trunk_span $::env(UPE_CLOCK_TRUNK_SPAN)
+set stage_x {}
+for {set stage 1} {$stage * $trunk_span < $region_count} {incr stage} {
+  lappend stage_x [expr {round([$core xMin] + $stage * $trunk_span * $region_width)}]
 }
-for {set region 1} {$region < $region_count} {incr region} {
-  set net [clock_net clk_trunk_$region]
-  set x [expr {round([$core xMin] + $region * $region_width)}]
-  for {set copy 0} {$copy < 3} {incr copy} {
-    clock_cell clkinv_16 clk_trunk_${region}_$copy [lindex $trunk_nets end] $net $x $trunk_y
+set trunk_nets {}
+foreach side {north south} {
+  set line_y [expr {$trunk_y + ($side eq "north" ? 1 : -1) * $::env(UPE_CLOCK_TRUNK_OFFSET) * $micron}]
+  set nets [list [clock_net clk_trunk_${side}_0]]
+  for {set copy 0} {$copy < $::env(UPE_CLOCK_ROOT_CELLS)} {incr copy} {
+    clock_cell clkbuf_16 clk_root_${side}_$copy $root_net [lindex $nets 0] $root_x $root_y
   }
-  lappend trunk_nets $net
+  set stage 0
+  foreach x $stage_x {
+    incr stage
+    set net [clock_net clk_trunk_${side}_$stage]
+    for {set copy 0} {$copy < $::env(UPE_CLOCK_STAGE_CELLS)} {incr copy} {
+      clock_cell clkinv_16 clk_trunk_${side}_${stage}_$copy [lindex $nets end] $net $x $line_y
+    }
+    lappend nets $net
+  }
+  dict set line_nets $side $nets
+  lappend trunk_nets {*}$nets
 }
 
 # LEAVES AND BRANCHES
@@ -266,16 +280,14 @@ dict for {quadrant terms} $free_sinks {
 
 # TAPS
 # The gates and branches of a quadrant are shared among taps of at most UPE_CLOCK_TAP_FANOUT loads. A tap is a
-# pair of clkbuf_16, or of clkinv_16 where the node is inverted, on the trunk at the middle of its loads. A
-# clkbuf_8 in front of each pair keeps the trunk's load light and the same before and after balancing, which
-# later puts its delay cells between the two.
+# pair of clkbuf_16, or of clkinv_16 on an inverted trunk net, at the middle of its loads. A clkbuf_8 in front
+# of each pair keeps the trunk's load light and the same before and after balancing, which later puts its delay
+# cells between the two.
 set tap_count 0
 set parallel_nets $trunk_nets
 dict for {quadrant terms} $tap_loads {
-  set region [lindex [split $quadrant _] 0]
-  set tap_master [expr {$region % 2 ? "clkinv_16" : "clkbuf_16"}]
   set side [lindex [split $quadrant _] 2]
-  set y [expr {$trunk_y + ($side eq "north" ? 1 : -1) * 3 * $micron}]
+  set y [expr {$trunk_y + ($side eq "north" ? 1 : -1) * ($::env(UPE_CLOCK_TRUNK_OFFSET) + 3) * $micron}]
   set index 0
   foreach cluster [clock_split $terms $::env(UPE_CLOCK_TAP_FANOUT) [expr {10 * $cluster_span}]] {
     set net [clock_net clk_tap_${quadrant}_$index]
@@ -283,8 +295,15 @@ dict for {quadrant terms} $tap_loads {
       $term connect $net
     }
     set x [lindex [clock_centre $cluster] 0]
+    set stage 0
+    foreach position $stage_x {
+      if {$x >= $position} {
+        incr stage
+      }
+    }
+    set tap_master [expr {$stage % 2 ? "clkinv_16" : "clkbuf_16"}]
     set input_net [clock_net clk_tap_${quadrant}_${index}_input]
-    clock_cell clkbuf_8 clk_tap_${quadrant}_${index}_input_buf [lindex $trunk_nets $region] $input_net $x $y
+    clock_cell clkbuf_8 clk_tap_${quadrant}_${index}_input_buf [lindex [dict get $line_nets $side] $stage] $input_net $x $y
     for {set copy 0} {$copy < 2} {incr copy} {
       clock_cell $tap_master clk_tap_${quadrant}_${index}_$copy $input_net $net $x $y
     }
@@ -293,7 +312,7 @@ dict for {quadrant terms} $tap_loads {
   }
   incr tap_count $index
 }
-puts "clock tree by script: $tap_count taps, $branch_count branches, $leaf_count leaves"
+puts "clock tree by script: [llength $trunk_nets] trunk nets, $tap_count taps, $branch_count branches, $leaf_count leaves"
 
 # The later steps would otherwise resize or rebuild the cells placed here, and the clock inverter repair would
 # move the inverting taps to their sinks.
@@ -305,9 +324,10 @@ foreach net $parallel_nets {
 }
 
 # ROUTING RULE
-# The trunk nets get twice the width and spacing on met3 and met4, which halves their resistance and keeps
-# neighbours off them.
-create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
+# The trunk nets get twice the spacing on met3 and met4, which keeps neighbours off them. Twice the width gained
+# nothing, since the extraction reads every met3 wire at the layer's minimum width, and it pushed parts of the
+# trunk down to met1.
+create_ndr -name clock_trunk -spacing {met3:met4 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

@@ -55,6 +55,10 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(UPE_HOOKS)/post_place_repair.tcl
 # and the clock gates. Only clock cells are used, so that every stage has a balanced rise and fall.
 export PRE_CTS_TCL = $(UPE_HOOKS)/pre_cts.tcl
 export UPE_CLOCK_REGIONS = 8
+export UPE_CLOCK_TRUNK_SPAN = 2
+export UPE_CLOCK_TRUNK_OFFSET = 6
+export UPE_CLOCK_ROOT_CELLS = 2
+export UPE_CLOCK_STAGE_CELLS = 2
 export UPE_CLOCK_GATE_CLUSTER = 32
 export UPE_CLOCK_TAP_FANOUT = 16
 export UPE_CLOCK_LEAF_SIZE = 28

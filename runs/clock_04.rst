@@ -113,7 +113,7 @@ route drops to met1 the path doubles: ``clk_trunk_3`` runs 230 um on met1
 and met2 (160 um of it on met1 between x = 2,337 and 2,431 um, where its
 guide is met3 only) and reads 546 ohm. The wide rule is the likely cause of
 those pieces, since a second layout with the same trunk and a rule of double
-spacing but normal width put 2 to 45 um of met1 on each trunk net, and one
+spacing but normal width put 1 to 45 um of met1 on each trunk net, and one
 with the wide rule 341 and 537 um on the two western nets
 (``runs/clock_05.rst``).
 

@@ -121,7 +121,7 @@ Trial sign-off of run J
 -----------------------
 
 ``signoff run signoff/upe_eco.toml -j 4 -D
-closed=/var/cache/upe-release/flow/results/sky130hd/upe/base --out
+closed=<release clone>/build/flow/results/sky130hd/upe/base --out
 build/signoff/eco6_test`` on run J (its GDS by ``make eco-gds``, the
 reference netlist of the release run) ran every check and ended ``SIGNOFF
 FAIL upe_eco: 29 passed; failed: clocks, electrical, record``. DRC (3 of 3,

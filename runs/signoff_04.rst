@@ -1,9 +1,8 @@
 Release sign-off of both levels
 ===============================
 
-The release run of ``make signoff`` took a clean clone of ``198203d`` into
-``/work/release`` with ``build/`` on ``/var/cache/upe-release``, on 8
-threads. It built the closed block to GDS (about 7 minutes), the kit update
+The release run of ``make signoff`` took a clean clone of ``198203d``, with
+``build/`` on a folder of its own, on 8 threads. It built the closed block to GDS (about 7 minutes), the kit update
 and the ECO on the closed database (245 s), and ran the own checks of both
 levels. Four things then went wrong, and the record says how each was
 handled.

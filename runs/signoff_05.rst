@@ -1,8 +1,8 @@
 Release sign-off of both levels, with the ECO that keeps the tree
 =================================================================
 
-The release run of ``make signoff`` took a clean clone of ``9895f5d`` into
-``/work/rel4`` with ``build/`` on ``/var/cache/upe-rel4``, on 8 threads, and
+The release run of ``make signoff`` took a clean clone of ``9895f5d``, with
+``build/`` on a folder of its own, on 8 threads, and
 started at 17:07. It synthesized the RTL and built the closed block to GDS
 in about 6 minutes. The closed block's DEF is byte for byte the one of the
 earlier release run (``runs/signoff_04.rst``), since nothing that the closed

@@ -6,7 +6,7 @@ The requirements size the block at about 37,000 standard cells and let
 interleaving that many streams per pipe. The frozen RTL (commit ``1116322``)
 was synthesized in the flow at 4, 5, 6, 7 and 8 slots per pipe, side by
 side, each from a copy of the RTL with only the parameter's default changed
-(folders ``/var/cache/upe-slots/N``, 2 threads each, slow-corner cells,
+(a build folder for each count, 2 threads each, slow-corner cells,
 registers kept). The cell area is that of the standard cells in the
 netlist, macros left out, as the floorplan generator reads it.
 

@@ -129,7 +129,7 @@ reason = "lockup latches where a scan chain passes from clk flops to ctl_clk flo
 [[allow]]
 what = "drivers"
 names = ["clk_trunk_*", "clk_tap_*"]
-reason = "the clock trunk's root and stages and each tap are two or three equal clock cells side by side on one input net, paralleled for drive"
+reason = "the clock trunk's roots and stages and each tap are two equal clock cells side by side on one input net, paralleled for drive"
 
 [[allow]]
 what = "constant_output"
