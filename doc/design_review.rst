@@ -13,7 +13,8 @@ plan was changed as the fix says. Throughput figures in the failing cases come
 from cycle counts and arithmetic, not from runs of the design. Later changes to
 the architecture get the same review. The clock plan of release 1.1 was
 reviewed in the same way twice, once with trunk stages of two regions on one
-line (DR-47 to DR-51) and once after the trunk was split into two lines.
+line (DR-47 to DR-51) and once after the trunk was split into two lines
+(DR-52 to DR-55).
 
 The last column names the bench run (``+test=NAME``), the model run
 (``make model``) or the flow stage that covers each finding.
@@ -595,6 +596,48 @@ each.
        Only the divider's enable flop stands in the west band.
      - sign-off electrical; ``make flow-clock-report`` (``ctl_clk``
        registers)
+   * - DR-52
+     - The plan put the tap pair at the centre of its loads and gave the
+       tap input a load of only the pair's pins. Read so, about 300 um of
+       wire lies between the ``clkbuf_8`` and the pair of the latest tap, and
+       adds 0.07 to 0.15 ns, which takes the ECO's tree to 3.51 to 3.58 ns.
+     - serious
+     - The wording was wrong, not the tree. The ``clkbuf_8`` and the pair
+       stand together beside the trunk line at the x of their loads' centre,
+       and the tap net carries the wire to the loads. The plan now says so.
+       The budget's rows are the routed layout's.
+     - ``make flow-clock-report`` and ``make eco-clock-report`` (3.175 and
+       3.429 ns in ``runs/clock_05.rst``, run G)
+   * - DR-53
+     - The leaf rule (28 sinks within 200 um) allows a ``clkbuf_16`` load of
+       0.133 to 0.149 pF, which slews 150 to 165 ps at tt, over the limit at
+       the clock pins, while meeting the 0.75 ns limit at ss, so the repair
+       of slew would not see it.
+     - serious
+     - The repair after routing splits every clock net whose sinks see more
+       than 0.25 ns at ss (0.22 ns in the ECO), and sign-off's clock-pin
+       check judges the result (135.8 and 147.4 ps at tt in release 1.0). The
+       plan now says so.
+     - sign-off clocks (clock-pin slew at tt) on both levels
+   * - DR-54
+     - With 290 ohm and at most 0.41 pF, a lumped model gives at most
+       0.43 ns of slew at a trunk net's far end, not the 0.70 to 0.74 and
+       0.26 to 0.53 ns in the plan, and halving the tap pins moves it by
+       about 0.03 ns.
+     - minor
+     - The figures are measured on the routed layouts, where each net is a
+       distributed line with a via stack and a stub at each pin, and the
+       two lines also halve each stage's input pins. The plan names the
+       runs and says that a lumped load reads lower.
+     - ``runs/clock_05.rst`` (runs C and G); sign-off electrical
+   * - DR-55
+     - The wire section gave 1.59 ns to the last tap input where the budget
+       gives 1.80 ns, and the gated register's lead as 0.08 ns where the
+       table gives 0.11 ns.
+     - minor
+     - The 1.59 ns counts from the root's input and the text says so. The
+       lead is given as about 0.1 ns.
+     - ``runs/clock_05.rst`` (run G, path to the latest sink)
 
 Surviving mutants
 -----------------

@@ -850,16 +850,22 @@ Structure
   and south of the centre line), each 310 by 621 um. The loads of a quadrant
   (its clock gates and branches) are shared among taps of at most 16 loads.
   A tap is a ``clkbuf_8`` on its side's trunk line driving a pair of
-  paralleled ``clkbuf_16`` cells at the centre of its loads, or of
-  ``clkinv_16`` cells on an inverted trunk net. The ``clkbuf_8`` keeps the
-  trunk's load light and the same before and after balancing, and the delay
-  cells of the balancing step go between it and the pair.
+  paralleled ``clkbuf_16`` cells, or of ``clkinv_16`` cells on an inverted
+  trunk net. All three stand beside the line at the x of the centre of the
+  tap's loads, so the tap net, not the trunk, carries the wire out to the
+  loads. The ``clkbuf_8`` keeps the trunk's load light and the same before
+  and after balancing, and the delay cells of the balancing step go between
+  it and the pair.
 - Leaves and branches. Registers and SRAM clock pins without a gate are
   gathered into leaves of one ``clkbuf_16`` (at most 28 sinks within a
   half-perimeter of 200 um), and leaves into branches of one ``clkbuf_16`` (at
   most 6 leaves within 400 um) under the taps. The script builds these levels itself, so
   that a free register is three cells below the trunk (tap, branch, leaf),
-  as a gated one is (tap, gate, leaf).
+  as a gated one is (tap, gate, leaf). A full leaf of 28 sinks can load its
+  ``clkbuf_16`` with up to 0.15 pF, which slews about 150 ps at tt, so the
+  repair after routing splits every clock net whose sinks see more than
+  0.25 ns at ss with a second driver (0.22 ns in the kit-update ECO, which
+  may also copy the gate).
 - Clock gates. A gate is cloned once for each cluster of at most 32 of its
   sinks within 200 um and one quadrant, and each copy is placed at its
   cluster's centre and hangs on a tap directly. The tree builder then builds
@@ -903,14 +909,18 @@ lighter than sign-off does.
 A trunk net of 1,240.8 um on met3 reads about 290 ohm on its wire. With a
 stage every region (620.4 um, seven stages) the release took 2.24 ns from
 the pin to the last tap input at ss, 0.45 ns of it in wires (sign-off's
-parasitics). With a stage every two regions that is 1.59 ns, 0.27 ns of it
-in wires (the layout tool's extraction). The
-limit is the slew at the far end of a net, which the SDC holds to 0.75 ns.
-One line carrying every tap of a span slewed 0.70 to 0.74 ns there at ss,
-and the update's 15% took it over the limit. Two lines, each with the taps
-of one side, halve the pin load on each net for the same wire, and slew
-0.26 to 0.53 ns. Three regions a stage would double the wire's share of the
-slew again, so we stay at two.
+parasitics). With a stage every two regions that is 1.59 ns from the root's
+input, 0.27 ns of it in wires (the layout tool's extraction). The limit is
+the slew at the far end of a net, which the SDC holds to 0.75 ns. On the
+routed layouts, one line carrying every tap of a span and four
+``clkinv_16`` at each stage slewed 0.70 to 0.74 ns there at ss, and the
+update's 15% took it over the limit. Two lines, each with the taps of one
+side and two ``clkinv_16`` at each stage, halve the pins on each net for the
+same wire, and slewed 0.26 to 0.53 ns (``runs/clock_05.rst``, runs C and
+G). A lumped load gives lower slews than these, because the extracted net
+is a distributed line with a via stack and a stub at every pin. Three
+regions a stage would about double the wire's share of the slew, so we stay
+at two.
 
 Insertion budget
 ^^^^^^^^^^^^^^^^
@@ -974,7 +984,7 @@ trunk, whose loads are mostly wire. We allow 8% on top of the closed figure.
 The latest sink arrives at 3.17 ns, 0.03 ns under the 3.2 ns aim, and the
 update's 8% brings it to about 3.42 ns, 0.08 ns under the limit. A gated
 register passes the gate (0.37 ns) and one buffer of the tree builder
-(0.28 ns) in place of the branch and leaf, and arrives about 0.08 ns
+(0.28 ns) in place of the branch and leaf, and arrives about 0.1 ns
 earlier. The input slew of the tap input is 0.30 ns on the routed trunk,
 which is why the ``clkbuf_8`` takes 0.44 ns there. A ``clkbuf_16`` there was
 no faster on the routed layout (0.446 ns) and doubled the trunk's pin load,
