@@ -7,13 +7,13 @@ descriptor memory on its east side. The ports and their behaviour are
 specified in Limpkin-UPE interface. These notes say what the chip has to
 provide around the block.
 
-The figures below are taken from the closed layout of the frozen RTL, with
-``SLOTS_PER_PIPE`` = 4 and the eight-region clock trunk (the flow's final DEF
-and reports, and the run record Clock tree on the new floorplan: delay cells
-and trunk length). The release run of ``make signoff`` (run record Release
-sign-off of both levels, ``runs/signoff_05.rst``) rebuilt that layout byte
-for byte, ran the kit-update ECO on it and signed both off; the ECO's own
-figures are under Kit-update ECO.
+The figures below are taken from the closed layout of release 1.1, built
+from the frozen RTL with ``SLOTS_PER_PIPE`` = 4 and the clock trunk in stages
+of two regions on two lines (the flow's final DEF and reports, and the run
+record Trunk stages of two regions, on two lines). The release run of ``make
+signoff`` (``runs/signoff_06.rst``) built that layout, ran the kit-update
+ECO on it and signed both off; the ECO's own figures are under Kit-update
+ECO.
 
 Outline
 -------
@@ -121,9 +121,10 @@ duty cycle matters because ``ctl_clk`` takes its high phase from ``clk``, and
 the SRAMs give read data after the falling edge, leaving their capture flops
 only the low phase.
 
-The block has its own clock tree, from the ``clk`` pin to a trunk stage in
-each of 8 regions. The project's clock report measured it on the closed
-layout with extracted wires:
+The block has its own clock tree, from the ``clk`` pin along two trunk
+lines with a stage every two regions, to taps in each quarter of each of 8
+regions. The project's clock report measured it on the closed layout with
+extracted wires:
 
 .. list-table::
    :header-rows: 1
@@ -134,24 +135,23 @@ layout with extracted wires:
      - skew (ns)
      - port registers from the mean (ns)
    * - ss, 1.60 V, 100 C
-     - 3.225 to 3.606
-     - 3.385
-     - 0.381
-     - 0.221
+     - 2.790 to 3.175
+     - 2.965
+     - 0.386
+     - 0.210
    * - tt, 1.80 V, 25 C
-     - 1.766 to 2.060
-     - 1.888
-     - 0.294
-     - 0.172
+     - 1.533 to 1.786
+     - 1.641
+     - 0.253
+     - 0.146
    * - ff, 1.95 V, -40 C
-     - 1.157 to 1.399
-     - 1.266
-     - 0.243
-     - 0.134
+     - 1.011 to 1.198
+     - 1.092
+     - 0.187
+     - 0.106
 
-The specification's limit of 3.5 ns insertion delay is missed at ss by
-0.106 ns, and the miss is listed as open. The skew limit of 0.7 ns is met at
-every corner. The chip must balance its own registers that talk to the block
+The specification's limits of 3.5 ns insertion delay and 0.7 ns skew are met
+at every corner. The chip must balance its own registers that talk to the block
 to the mean arrival above.
 
 Port timing
@@ -533,11 +533,11 @@ timing at the new capacitance. For the chip it changes the following.
      - banned flops and delay cells replaced by stronger ones, banned
        AND-OR-invert and OR-AND-invert cells by five-input cells with a tied
        input or by a non-inverting cell and an inverter, repair buffers
-       added, clock gates and leaf buffers copied on 66 clock nets (copies
-       named ``*_split1`` and ``*_split2``), and no banned cell left
+       added, clock gates and leaf buffers copied on 62 clock nets (copies
+       named ``*_split1``), and no banned cell left
    * - clock latency from ``clk`` to the registers and SRAMs, own report
-     - ss 3.225 to 3.606 ns, tt up to 2.060, ff up to 1.399
-     - ss 3.355 to 3.849 ns, tt up to 2.181, ff up to 1.480, at the updated
+     - ss 2.790 to 3.175 ns, tt up to 1.786, ff up to 1.198
+     - ss 2.970 to 3.429 ns, tt up to 1.918, ff up to 1.281, at the updated
        kit
    * - timing models and SPEF
      - the kit's Liberty and extraction rules
@@ -553,12 +553,11 @@ A chip that takes the ECO's views must use the updated kit for its own
 cells and wires as well, since the block's views were made with it. The
 ECO's equivalence with the RTL, its banned-cell check and its scan shift
 simulation are part of the ECO's sign-off. On the closed layout the ECO
-replaced 13,775 banned instances (run record Kit-update ECO: the tree's
-wires kept, slow drivers upsized). Its clock latency is 0.24 ns longer at
-ss than the closed block's, and the chip's tree must allow for that when it
+replaced 13,133 banned instances (``runs/signoff_06.rst``). Its clock
+latency is 0.18 ns longer on average at ss than the closed block's (0.25 ns
+at the latest sink), and the chip's tree must allow for that when it
 changes from the closed block's views to the ECO's. The ECO's insertion
-delay at ss is over the 3.5 ns limit of the specification (listed in the
-README).
+delay is within the 3.5 ns limit of the specification at every corner.
 
 Hand-off views
 --------------

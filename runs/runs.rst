@@ -290,3 +290,53 @@ count, area the standard-cell area. Figures on SRAM paths are estimates.
      - 0 (KLayout)
      - 717,573
      - ``signoff_05.rst``
+   * - clock_04, trunk resistance of the release layout
+     - ``9895f5d``
+     - analysis of the routed layout
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``clock_04.rst``
+   * - clock_05 run C, two-region stages on one line
+     - ``a88d80c`` with the run's script
+     - routed, own clock report, ECO
+     - +1.007 (slack)
+     - 0
+     - +0.151
+     -
+     -
+     -
+     - ``clock_05.rst``
+   * - clock_05 run G, two-region stages on two lines
+     - ``218b975``
+     - routed, own clock report, ECO
+     - +1.145 (slack)
+     - 0
+     - +0.151
+     - 400
+     - 0 (router)
+     -
+     - ``clock_05.rst``
+   * - signoff_06, closed block (release 1.1)
+     - ``fe4f62e``
+     - whole sign-off, SIGNOFF PASS
+     - +1.032 (slack)
+     - 0
+     - +0.129
+     - 400
+     - 0 (KLayout)
+     - 665,673
+     - ``signoff_06.rst``
+   * - signoff_06, kit-update ECO (release 1.1)
+     - ``fe4f62e``
+     - whole sign-off, SIGNOFF PASS
+     - +0.466 (slack)
+     - 0
+     - +0.128
+     -
+     - 0 (KLayout)
+     - 701,593
+     - ``signoff_06.rst``
