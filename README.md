@@ -14,7 +14,7 @@ ran from a clean checkout of `fe4f62e` and built both levels to GDS
 (`runs/signoff_06.rst`): the closed block gives `SIGNOFF PASS upe: 29 passed` and the
 kit-update ECO `SIGNOFF PASS upe_eco: 31 passed`, with no banned cell in its netlist. The
 commits after `fe4f62e` change only documents, run records, the recorded
-sign-off figures and the layout picture. Release 1.1 closes the clock
+sign-off figures, the text of pending rows and the layout picture. Release 1.1 closes the clock
 insertion delay on both levels: the trunk now runs in stages of two regions
 on two lines, with a spacing rule in place of the double width that the
 extraction did not see (`runs/clock_04.rst`, `runs/clock_05.rst`), and the
