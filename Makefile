@@ -98,6 +98,18 @@ signoff-eco: eco-gds $(ECO_SYNTH_NETLIST)
 signoff-timing: flow-gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff/timing
 
+# REPAIR CELL DIAGNOSIS
+# Reads a finished build and its sign-off folder without building or changing either.
+DIAGNOSIS_BUILD ?= build
+DIAGNOSIS_SIGNOFF ?= $(DIAGNOSIS_BUILD)/signoff/upe
+DIAGNOSIS_OUT ?= build/diagnosis
+
+.PHONY: diagnosis
+diagnosis:
+	DIAGNOSIS_BUILD=$(DIAGNOSIS_BUILD) DIAGNOSIS_SIGNOFF=$(DIAGNOSIS_SIGNOFF) DIAGNOSIS_OUT=$(DIAGNOSIS_OUT) \
+	  DIAGNOSIS_SDC=$(FLOW_SDC) DIAGNOSIS_SHIFT_SDC=constraints/upe_shift.sdc LAYOUT_TOOL="$(LAYOUT_TCL)" \
+	  scripts/diagnosis/run_all.sh
+
 # EXPECTED RESULTS OF THE REFERENCE MODEL
 cases:
 	$(PYTHON) model/upe_model.py --out tests/cases
