@@ -1107,6 +1107,27 @@ holds the 256 fresh bits, and the victim groups and the ACK order added
 about 3,400 cells late in the design. Synthesis names the logic cells
 by the whole block, so the figures by unit count flops only.
 
+Repair cells
+~~~~~~~~~~~~
+
+Release 1.1 closes with 22,783 repair cells of 147,376 um2 out of
+665,673 um2 of standard cells (``runs/recovery_01.rst``). Timing-driven global placement put in 58% of them,
+buffering for slew, load and fanout before the cells had spread. The hold
+cells pad ends to the 0.15 ns margin of ``runs/repair_01.rst``, and 2,878 of
+them sit on scan hops whose clock skew is close to zero. Long nets carry a
+repeater about every 300 um, where a slew-limited ``buf_8`` could go about
+1.5 mm, because the trees also split fanout along the way.
+
+We changed the flow at each of these causes (``runs/recovery_02.rst``) and
+kept none of the changes. Without the buffering of global placement, the
+slew and load repair and the setup repair of the finished placement put it
+back. Removing buffers on paths with over 1.5 ns of slack cut the count by up
+to 3,700 cells, but the area by at most 5,700 um2, and it raised the overflow
+and the count across ``u_context_1``. Scan chains ordered by leaf net cut the
+hold cells only through longer hops. The flow therefore keeps the settings
+of release 1.1 and the 0.15 ns hold margin, and the area, power, overflow
+and cut targets of release 1.2 stay open.
+
 Kit update
 ----------
 

@@ -340,3 +340,173 @@ count, area the standard-cell area. Figures on SRAM paths are estimates.
      - 0 (KLayout)
      - 701,593
      - ``signoff_06.rst``
+   * - recovery_02 run D
+     - ``fe4f62e`` with the run's change
+     - global route, stopped (``GRT-0116``)
+     -
+     -
+     -
+     -
+     -
+     - 708,523 at the tree
+     - ``recovery_02.rst``
+   * - recovery_02 run A
+     - ``fe4f62e`` with the run's change
+     - post-route ECO
+     - +0.985 (flow)
+     - 0
+     - +0.151 (flow)
+     - 1,354
+     - not read
+     - 678,502 at global route
+     - ``recovery_02.rst``
+   * - recovery_02 run B
+     - ``fe4f62e`` with the run's change
+     - post-route ECO
+     - +0.976 (flow)
+     - 0
+     - +0.151 (flow)
+     - 876
+     - not read
+     - 656,193 at global route
+     - ``recovery_02.rst``
+   * - recovery_02 run C
+     - ``fe4f62e`` with the run's change
+     - post-route ECO
+     - +0.506 (flow)
+     - 0
+     - +0.151 (flow)
+     - 1,519
+     - not read
+     - 661,449 at global route
+     - ``recovery_02.rst``
+   * - recovery_02 run E
+     - ``fe4f62e`` with the run's change
+     - post-route ECO
+     - +1.021 (flow)
+     - 0
+     - +0.151 (flow)
+     - 1,927
+     - not read
+     - 659,376 at global route
+     - ``recovery_02.rst``
+   * - recovery_02 run F
+     - ``fe4f62e`` with the run's change
+     - post-route ECO
+     - +0.730 (flow)
+     - 0
+     - +0.151 (flow)
+     - 1,368
+     - not read
+     - 660,117 at global route
+     - ``recovery_02.rst``
+   * - recovery_02 run G
+     - ``fe4f62e`` with the run's change
+     - post-route ECO
+     - +1.258 (flow)
+     - 0
+     - +0.151 (flow)
+     - 426
+     - not read
+     - 664,610 at global route
+     - ``recovery_02.rst``
+   * - recovery_02 run H
+     - ``fe4f62e`` with the run's change
+     - post-route ECO
+     - +0.953 (flow)
+     - 0
+     - +0.151 (flow)
+     - 2,339
+     - not read
+     - 675,393 at global route
+     - ``recovery_02.rst``
+   * - recovery_02 run I
+     - ``fe4f62e`` with the run's change
+     - post-route ECO
+     - +0.886 (flow)
+     - 0
+     - +0.104 (flow)
+     - 1,640
+     - not read
+     - 659,351 at global route
+     - ``recovery_02.rst``
+   * - recovery_02 run J
+     - ``fe4f62e`` with the run's change
+     - post-route ECO
+     - +1.265 (flow)
+     - 0
+     - +0.151 (flow)
+     - 1,680
+     - not read
+     - 653,136 at global route
+     - ``recovery_02.rst``
+   * - recovery_02 run K
+     - ``fe4f62e`` with the run's change
+     - post-route ECO
+     - +1.135 (flow)
+     - 0
+     - +0.151 (flow)
+     - 467
+     - not read
+     - 660,018 at global route
+     - ``recovery_02.rst``
+   * - recovery_02 run L
+     - ``fe4f62e`` with the run's change
+     - post-route ECO
+     - +1.082 (flow)
+     - 0
+     - +0.150 (flow)
+     - 600
+     - not read
+     - 660,971 at global route
+     - ``recovery_02.rst``
+   * - recovery_02 run M
+     - ``fe4f62e`` with the run's change
+     - post-route ECO
+     - +1.329 (flow)
+     - 0
+     - +0.151 (flow)
+     - 567
+     - not read
+     - 661,439 at global route
+     - ``recovery_02.rst``
+   * - recovery_02 run N
+     - ``fe4f62e`` with the run's change
+     - post-route ECO
+     - +1.504 (flow)
+     - 0
+     - +0.151 (flow)
+     - 915
+     - not read
+     - 667,027 at global route
+     - ``recovery_02.rst``
+   * - recovery_02 run O
+     - ``fe4f62e`` with the run's change
+     - post-route ECO
+     - +1.386 (flow)
+     - 0
+     - +0.151 (flow)
+     - 481
+     - not read
+     - 674,448 at global route
+     - ``recovery_02.rst``
+   * - recovery_02 run P
+     - ``fe4f62e`` with the run's change
+     - post-route ECO
+     - +0.734 (flow)
+     - 0
+     - +0.151 (flow)
+     - 686
+     - not read
+     - 658,508 at global route
+     - ``recovery_02.rst``
+   * - recovery_02 run Q
+     - ``fe4f62e`` with the run's change
+     - post-route ECO
+     - +1.165 (flow)
+     - 0
+     - +0.151 (flow)
+     - 770
+     - not read
+     - 658,162 at global route
+     - ``recovery_02.rst``

@@ -15,7 +15,7 @@ PARASITICS=$DIAGNOSIS_SIGNOFF/parasitics
 LIBERTY=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 OUT=$DIAGNOSIS_OUT
 mkdir -p $OUT/names $OUT/classes $OUT/stage $OUT/timing $OUT/setup $OUT/removal $OUT/scan $OUT/sram $OUT/long \
-  $OUT/sizing
+  $OUT/sizing $OUT/power $OUT/channel
 
 # INSTANCES OF EACH STAGE
 for stage in 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_6_place_repair_timing 4_1_cts 5_1_grt 5_3_fillcell \
@@ -93,4 +93,25 @@ for slack in 1.0 3.0; do
   python3 $HERE/gate_sizes.py --timing $OUT/timing/6_final.ss.tsv --before $OUT/timing/3_2_place_iop.ss.tsv \
     --classes $OUT/classes/final.tsv --liberty $LIBERTY --slack $slack
 done >$OUT/sizing/summary.txt
+# POWER BY CLASS
+# From sign-off's own instance table of the workload.
+python3 $HERE/power_by_class.py --classes $OUT/classes/final.tsv --power $DIAGNOSIS_SIGNOFF/power/instances.tsv \
+  >$OUT/power/summary.txt
+
+# LOOKUP CHANNEL AND THE CUT THROUGH U_CONTEXT_1
+# The crossing list is the one that make flow-cuts writes for the build.
+DIAGNOSIS_DB=$BASE/5_route.odb DIAGNOSIS_TABLE=$OUT/channel/places.tsv $LAYOUT_TOOL $HERE/cell_places.tcl \
+  >$OUT/channel/places.log 2>&1
+python3 $HERE/channel_density.py --places $OUT/channel/places.tsv --window 1400 449 1880 811 >$OUT/channel/summary.txt
+crossings=$DIAGNOSIS_BUILD/flow/cuts/crossings.csv
+python3 $HERE/cut_nets.py --crossings $crossings --cut 1640.1 --nets $OUT/channel/cut_nets.txt
+DIAGNOSIS_DB=$BASE/5_1_grt.odb DIAGNOSIS_NETS=$OUT/channel/cut_nets.txt DIAGNOSIS_TABLE=$OUT/channel/cut_pins.tsv \
+  $LAYOUT_TOOL $HERE/cut_nets.tcl >$OUT/channel/cut_pins.log 2>&1
+python3 $HERE/cut_nets.py --crossings $crossings --cut 1640.1 --pins $OUT/channel/cut_pins.tsv >>$OUT/channel/summary.txt
+for adjustments in "met1 0.3 met2 0.3 met3 0.1 met4 0.1" "met1 0.2 met2 0.2 met3 0.1 met4 0.1"; do
+  echo "fresh global route with $adjustments:"
+  DIAGNOSIS_DB=$BASE/5_1_grt.odb DIAGNOSIS_ADJUSTMENTS="$adjustments" $LAYOUT_TOOL $HERE/fresh_route.tcl 2>&1 \
+    | grep -E "GRT-9010|GRT-0018" || echo "FAIL no route summary"
+done >>$OUT/channel/summary.txt
+
 echo "figures in $OUT/*/summary.txt"
