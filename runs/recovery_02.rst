@@ -16,7 +16,8 @@ Runs
 Every run is the flow of ``fe4f62e`` (release 1.1) with the one change given,
 on the release's synthesized netlist, seed 17, 6 or 7 threads, from
 placement through the post-route ECO (``make flow-route``), in a checkout and
-build folder of its own. None went to sign-off. The figures are
+build folder of its own. None went through the whole sign-off, and run Q's
+layout went to its power check alone. The figures are
 
 - repair cells and their area, by ``scripts/repair_classes.py`` on
   ``5_route.odb``;
@@ -73,6 +74,12 @@ Options of the layout tool's own that some runs set are named in
    * - I, J
      - placement density 0.5 and 0.6 in place of 0.40
      - long nets and their repeaters
+   * - R
+     - after global placement, the 1,867 nets whose pins span 500 um or
+       more east to west, and no less north to south, are given met3 and met4
+       as their layers, which the buffers put on them later take over
+     - long nets run 43% of their length on met1 and carry a repeater about
+       every 300 um
 
 Results
 -------
@@ -188,6 +195,12 @@ Results
      - 658,162
      - 770
      - +1.165
+   * - R
+     - 26,590
+     - 172,749
+     - 687,700
+     - 592
+     - +0.866
 
 A run that combined A with the pricing of C and a setup margin of 0.5 ns
 for the tree and global-route repairs (D) stopped in global routing
@@ -280,14 +293,14 @@ Buffering of global placement. Without it the slew and load repair of the
 finished placement finds the work again. In run A it found 5,846 slew
 violations and put in 10,505 buffers, and placement repair then started from
 -1.05 ns on 320 ends and added 11,356 buffers. Placement without timing (B)
-left 2,096 fewer repair cells but only 7,700 um2 less area, and its
-placement is less compact across the lookup channel (876 tracks of
-overflow). Keeping only the second pass (M) changed nothing, since that pass
+left 2,096 fewer repair cells but only 7,700 um2 less area, and its route
+ended with 876 tracks of overflow. Keeping only the second pass (M) changed nothing, since that pass
 then does the work of the first (+27.8% of placed area against +29.9%).
 
-Repair pricing. The settings of runs C, E, K and L moved the repair cells by
--254 to -101 and the repair area by at most 2,200 um2, and barring inverters
-from repair (O) added 339 cells and 9,100 um2.
+Repair pricing. The settings of runs C, E, K and L (C and E with the scan
+order by leaf as well) moved the repair cells by -254 to -101 and the repair
+area by at most 2,200 um2, and barring inverters from repair (O) added 339
+cells and 9,100 um2.
 The overshoot of placement repair costs little area (-0.3% over the step)
 and is not where the area lies.
 
@@ -313,6 +326,12 @@ because the longer hops add delay. ``recovery_01`` shows that chain
 neighbours see little skew (median 0, 90th percentile +0.035 ns at ff), so
 the order by leaf answers no cause and was dropped. The hold cells come from
 the 0.15 ns margin that ``runs/repair_01.rst`` derives, which stays.
+
+Long nets on met3 and met4. Run R moved routing from met1 to met3 (met1
+29% of its global-route capacity against 34% in the release, met3 48%
+against 42%), but every later repair then saw the higher capacitance per um
+that the estimate gives met3 and buffered more. The long class grew to 7,044
+cells and the repair area by 25,400 um2, and the hold classes grew with it.
 
 Placement density. At 0.5 and 0.6 the placer packed the lookup channel
 tighter and the overflow rose to 1,640 and 1,680 tracks. At 0.6 the area at
@@ -355,9 +374,11 @@ at most 1.6%. In sign-off's own instance table of the workload, the repair
 cells carry 27.9 mW, of which 16.5 mW is the long class and 15.2 mW of that
 the switching of the wires that those cells drive, which stays with the wire
 whatever drives it. The clock tree carries 24.6 mW and the registers
-23.4 mW. Run Q's layout was taken
-to sign-off's power check alone (``--only power``), see
-``runs/signoff_07.rst``.
+23.4 mW. Run Q's layout, with 3,289 fewer repair
+cells and 5,700 um2 less area at global route, was taken to sign-off's power
+check alone (``signoff run signoff/upe.toml --only power`` with an output
+folder of its own) and gave 178.7 mW against 181.6 mW, 1.6% less, on the same
+workload.
 
 The channel, cut and power figures come from ``make diagnosis`` on the
 release build (``scripts/diagnosis/cell_places.tcl``,
@@ -368,9 +389,13 @@ and ``power`` folders).
 Not run or not checked
 ----------------------
 
-- Each setting ran once, at one seed. The spread between seeds was not
-  measured, so differences of a few hundred cells or a few thousand um2 are
-  not told apart from noise.
+- Each setting ran once. The release flow run again at seed 23 in place of
+  17 gave the same repair cells (22,783, 147,376 um2) and setup slack after
+  the ECO (+1.145 ns), 663,216 um2 at global route and 392 tracks of
+  overflow, so the seed moves only the route. How far a small change of the
+  placement moves the figures was not measured, so differences of a few
+  hundred cells or a few thousand um2 between runs are not told apart from
+  that.
 - No run went through the kit-update ECO, the clock report of the ECO or
   sign-off, apart from run P's clock report on the closed layout (ss 3.172
   ns, skew 0.497 ns, passing) and run Q's power check.

@@ -510,3 +510,23 @@ count, area the standard-cell area. Figures on SRAM paths are estimates.
      - not read
      - 658,162 at global route
      - ``recovery_02.rst``
+   * - recovery_02, release flow at seed 23
+     - ``fe4f62e``
+     - post-route ECO
+     - +1.145 (flow)
+     - 0
+     - +0.151 (flow)
+     - 392
+     - not read
+     - 663,216 at global route
+     - ``recovery_02.rst``
+   * - recovery_02 run R
+     - ``fe4f62e`` with the run's change
+     - post-route ECO
+     - +0.866 (flow)
+     - 0
+     - +0.152 (flow)
+     - 592
+     - not read
+     - 687,700 at global route
+     - ``recovery_02.rst``
