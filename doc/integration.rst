@@ -13,7 +13,9 @@ of two regions on two lines (the flow's final DEF and reports, and the run
 record Trunk stages of two regions, on two lines). The release run of ``make
 signoff`` (``runs/signoff_06.rst``) built that layout, ran the kit-update
 ECO on it and signed both off; the ECO's own figures are under Kit-update
-ECO.
+ECO. Release 1.2 (``runs/signoff_07.rst``) rebuilt both layouts byte for
+byte and signed them off with the same figures, so everything below holds for
+it too.
 
 Outline
 -------

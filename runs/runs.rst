@@ -530,3 +530,23 @@ count, area the standard-cell area. Figures on SRAM paths are estimates.
      - not read
      - 687,700 at global route
      - ``recovery_02.rst``
+   * - signoff_07, closed block (release 1.2)
+     - ``a522e9c``
+     - whole sign-off, SIGNOFF PASS
+     - +1.032 (slack)
+     - 0
+     - +0.129
+     - 400
+     - 0 (KLayout)
+     - 665,673
+     - ``signoff_07.rst``
+   * - signoff_07, kit-update ECO (release 1.2)
+     - ``a522e9c``
+     - whole sign-off, SIGNOFF PASS
+     - +0.466 (slack)
+     - 0
+     - +0.128
+     -
+     - 0 (KLayout)
+     - 701,593
+     - ``signoff_07.rst``

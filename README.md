@@ -9,27 +9,29 @@ kit-update ECO of the closed block.
 
 ![layout of upe](doc/upe.png)
 
-**Release 1.1** is declared at commit `fe4f62e` (tag `v1.1`). `make signoff`
-ran from a clean checkout of `fe4f62e` and built both levels to GDS
-(`runs/signoff_06.rst`): the closed block gives `SIGNOFF PASS upe: 29 passed` and the
-kit-update ECO `SIGNOFF PASS upe_eco: 31 passed`, with no banned cell in its netlist. The
-commits after `fe4f62e` change only documents, run records, the recorded
-sign-off figures, the text of pending rows and the layout picture. Release 1.1 closes the clock
-insertion delay on both levels: the trunk now runs in stages of two regions
-on two lines, with a spacing rule in place of the double width that the
-extraction did not see (`runs/clock_04.rst`, `runs/clock_05.rst`), and the
-latest sink arrives at 3.175 ns at ss on the closed block and 3.429 ns
-after the ECO. Two of the project's own targets still miss and are listed
-below: the four-state check (SRAM selects unknown on three edges of a
-power-up reset) and the cut count through `u_context_1`; global-route
-overflow is not zero. Release 1.0 stays at tag `v1.0` (`9895f5d`).
+**Release 1.2** is declared at commit `a522e9c` (tag `v1.2`). `make signoff`
+ran from a clean checkout of `a522e9c` and built both levels to GDS
+(`runs/signoff_07.rst`): the closed block gives `SIGNOFF PASS upe: 29 passed` and the
+kit-update ECO `SIGNOFF PASS upe_eco: 31 passed`, with no banned cell in its netlist.
+Release 1.2 set out to recover area and power. It records where the 22,783
+repair cells come from, class by class (`runs/recovery_01.rst`, `make
+diagnosis`), and the flow changes tried at each cause (`runs/recovery_02.rst`).
+None of them met the targets, and those that cut the repair cells by up to
+3,700 raised the overflow and the cut count, so the flow and both layouts
+stay byte for byte those of release 1.1, and every sign-off figure is the
+same. The repair cell, area, power, overflow and cut targets of this release
+are missed and listed below. The testbench is now locked with the limits.
+The commits after `a522e9c` change only documents, run records, the
+layout tool's notes in `tools/README.rst` and the text of pending rows.
+Releases 1.0 and 1.1 stay at tags `v1.0` (`9895f5d`) and `v1.1` (`fe4f62e`).
 
 ## Targets and results
 
 The closed block's figures come from the whole sign-off run `upe` and the
-ECO's from `upe_eco` of the release run (`runs/signoff_06.rst`, commit
-`fe4f62e`), and the clock figures from the project's own clock report on the
-same layouts. SRAM timing rests on typical-only views derated 10%, so every
+ECO's from `upe_eco` of the release run (`runs/signoff_07.rst`, commit
+`a522e9c`), and the clock figures from the project's own clock report on the
+same layouts. Release 1.1 (`runs/signoff_06.rst`, `fe4f62e`) gave the same
+figures on the same layouts. SRAM timing rests on typical-only views derated 10%, so every
 SRAM path figure is an estimate.
 
 | target | limit | closed block | kit-update ECO | met (closed, ECO) |
@@ -57,7 +59,28 @@ SRAM path figure is an estimate.
 | four-state simulation | no control output unknown after reset | passes for control outputs on the RTL and the routed netlist; SRAM selects unknown on 3 edges of power-up reset (listed) | passes for control outputs on its routed netlist; SRAM selects unknown as on the closed block (listed) | yes, yes |
 | standard cells | about 37,000 (the locked `cells` limit of 74,000 is a ceiling at twice that) | 37,356 synthesized at 4 slots per pipe | 39,055 in the reference synthesis without banned cells | yes |
 | outline | 45% start, 4:1 strip, at most 6,304,000 um2 | die 4,983.64 x 1,264.80 um (6,303,308 um2) | same | yes |
+| repair cells (`scripts/repair_classes.py`) | at most 14,000 | 22,783 (147,376 um2) | 24,586 (156,003 um2) | **no** |
+| standard-cell area | at most 610,000 um2 | 665,673 um2 | 701,593 um2 | **no** |
+| power on the workload (sign-off) | at most 170 mW | 181.6 mW (95.3 mW in the SRAMs) | 188.0 mW | **no** |
 | global-route overflow before detailed routing | zero, before detailed routing | 400 tracks; detailed routing clean | | **no** |
+| cut count (`make flow-cuts`) | at most 80% everywhere | 81% through `u_context_1` (1,044 nets, 1,283 tracks) | | **no** |
+
+### Recovery, release 1.1 against 1.2
+
+Both columns are whole sign-off runs on the same layout (`runs/signoff_06.rst`
+at `fe4f62e`, `runs/signoff_07.rst` at `a522e9c`); the last column is the best
+single figure of the runs of `runs/recovery_02.rst`, none of them signed off,
+each on the flow of `fe4f62e` with one change.
+
+| figure | release 1.1 | release 1.2 | best recovery run |
+|---|---|---|---|
+| repair cells, closed block | 22,783 | 22,783 | 19,112 (run P; overflow 686, cut 88%) |
+| repair cells, ECO | 24,586 | 24,586 | not run |
+| standard-cell area, closed block | 665,673 um2 | 665,673 um2 | 653,136 um2 at global route (run J, against 663,862 for the release; overflow 1,680) |
+| power, closed block | 181.6 mW | 181.6 mW | 178.7 mW (run Q, power check alone) |
+| power, ECO | 188.0 mW | 188.0 mW | not run |
+| global-route overflow | 400 | 400 | 392 (release flow, seed 23) |
+| cut through `u_context_1` | 81% | 81% | 81% (no run lower) |
 
 ## Status
 
@@ -65,8 +88,17 @@ What is closed and open as of this commit. Figures are from the runs named
 above.
 
 Closed:
-- Both levels pass the whole sign-off run of release 1.1 (`SIGNOFF PASS upe: 29 passed`,
-  `SIGNOFF PASS upe_eco: 31 passed`, `runs/signoff_06.rst`), recorded in `runs/signoff.csv`.
+- Both levels pass the whole sign-off run of release 1.2 (`SIGNOFF PASS upe: 29 passed`,
+  `SIGNOFF PASS upe_eco: 31 passed`, `runs/signoff_07.rst`), recorded in `runs/signoff.csv`,
+  with the same figures as release 1.1 on the same layouts.
+- Repair cells diagnosed by class on the release layout (`runs/recovery_01.rst`,
+  `make diagnosis`): global placement put in 58% of them, buffering for slew,
+  load and fanout before the cells had spread; hold cells pad scan hops with
+  near-zero skew to the 0.15 ns margin; long nets carry a repeater about every
+  300 um, 43% of their wire on met1. The flow changes tried at these causes
+  are recorded in `runs/recovery_02.rst`.
+- The testbench is locked with the limits (`tb/` equals the locked files,
+  `signoff lock` passes); one pending list (`signoff/pending`).
 - Clock insertion delay within 3.5 ns at every corner on both levels, with
   skew, port registers and clock-pin slew within their limits. The trunk's
   resistance was measured first (`runs/clock_04.rst`): the extraction reads
@@ -103,13 +135,20 @@ Closed:
   timing models is faster at ff than at tt and at tt than at ss.
 
 Open:
+- Recovery targets of release 1.2 missed after the runs of
+  `runs/recovery_02.rst`: repair cells 22,783 (at most 14,000; best run
+  19,112), standard-cell area 665,673 um2 (at most 610,000), power 181.6 mW
+  (at most 170; 95.3 mW of it in the SRAMs, best run 178.7 mW). Without the
+  buffering of global placement the repairs of the finished placement put
+  it back, and buffer removal cut cells but not area.
 - Global routing ends with 400 tracks of overflow (297 in the deciding
   floorplan run), not zero, and the cut through `u_context_1` carries 81% of
-  its tracks (1,044 nets over 1,283 tracks); detailed routing is clean.
-- Hold repair adds 4,202 hold cells to the closed block of release 1.1, two
-  thirds on scan paths (repair cells on scan paths 4,106 and from clock skew
-  1,324, against 5,872 and 2,115 in release 1.0, `runs/signoff_06.rst`);
-  chains ordered by clock branch would cut them further.
+  its tracks (1,044 nets over 1,283 tracks, half of them local wiring of the
+  logic placed in the lookup channel); detailed routing is clean.
+- Hold repair adds 4,202 hold cells to the closed block, 2,878 on scan hops
+  whose clock skew is close to zero, to hold the 0.15 ns margin of
+  `runs/repair_01.rst`; chains ordered by leaf net cut them only through
+  longer hops (`runs/recovery_02.rst`).
 - Every SRAM takes an unknown select on the first three edges of a power-up
   reset (DR-38); the four-state check fails on it (25 samples on the RTL,
   30 on each routed netlist) and it is listed.
@@ -149,7 +188,7 @@ Liberty and extraction rules. Corners are `ss_100C_1v60`, `tt_025C_1v80` and
 | `flow/` | flow configuration, hooks, floorplan generator, grid, pins, scan, clock tree, post-route repair, kit update, ECO and views |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with versions |
 | `signoff/` | sign-off configurations of both levels, locked limits and the pending list |
-| `scripts/` | the project's own checks (floorplan, cuts, scan shift, four-state simulation, clock report, repair classes, banned cells, CI steps) |
+| `scripts/` | the project's own checks (floorplan, cuts, scan shift, four-state simulation, clock report, repair classes, banned cells, CI steps), and the repair diagnosis (`scripts/diagnosis/`) |
 | `doc/` | specification (`plan.rst`, `interface.rst`), integration notes, review table, protocol models |
 | `runs/` | table of runs and records of the runs that decided something |
 
@@ -171,4 +210,5 @@ sign-off. `make model` also needs the Debian package `rumur`.
 | `make kit`, `make eco`, `make eco-gds` | the kit update into `build/kit/`, and the ECO on the closed database into `build/eco/` (about 5 minutes) |
 | `make signoff` | both levels from a clean checkout: GDS, ECO, each level's own checks and its whole sign-off run, with `--record` |
 | `make signoff-timing` | slack, electrical and clock checks between layouts |
+| `make diagnosis` | repair cells by class, inserting stage and cause, channel, cut and power figures of a finished build and its sign-off folder (`DIAGNOSIS_BUILD`, `DIAGNOSIS_OUT`; about 5 minutes) |
 | `make views`, `make views-eco` | the hand-off views of each level |
