@@ -22,7 +22,9 @@ stay byte for byte those of release 1.1, and every sign-off figure is the
 same. The repair cell, area, power, overflow and cut targets of this release
 are missed and listed below. The testbench is now locked with the limits.
 The commits after `a522e9c` change only documents, run records, the
-layout tool's notes in `tools/README.rst` and the text of pending rows.
+channel, cut and power sections of `make diagnosis` (`scripts/diagnosis/`),
+the layout tool's notes in `tools/README.rst` and the text of pending rows;
+none of them touches the flow, the constraints or the RTL.
 Releases 1.0 and 1.1 stay at tags `v1.0` (`9895f5d`) and `v1.1` (`fe4f62e`).
 
 ## Targets and results
