@@ -12,6 +12,7 @@ include flow/flow.mk
 include flow/kit.mk
 include flow/views.mk
 include flow/eco_kit.mk
+include flow/eco_hold.mk
 include protocol/model.mk
 include tools/sim.mk
 
@@ -20,6 +21,10 @@ SIGNOFF_CI_GROUPS ?= lock,design,bench,coverage,mutants
 
 signoff-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_GROUPS) --out build/signoff/function
+
+# The functional ECO's patched copy of the RTL, with the locked bench.
+signoff-function-eco2: $(ECO2_RTL_STAMP)
+	$(SIGNOFF) run signoff/upe_eco2.toml --only lock,design,bench --out build/signoff/function-eco2
 
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff/bench
@@ -35,7 +40,10 @@ ci:
 	  "floorplan targets: $(MAKE) --no-print-directory flow-check" \
 	  "floorplan check on a bad case: $(MAKE) --no-print-directory flow-check-bad" \
 	  "equivalence: $(MAKE) --no-print-directory flow-equiv" \
-	  "early sign-off: $(MAKE) --no-print-directory signoff-early"
+	  "early sign-off: $(MAKE) --no-print-directory signoff-early" \
+	  "function checks of the patched RTL: $(MAKE) --no-print-directory signoff-function-eco2" \
+	  "four-state simulation of the patched RTL: $(MAKE) --no-print-directory sim-four-state-eco2-rtl" \
+	  "four-state simulation of the patched RTL without reset: $(MAKE) --no-print-directory sim-four-state-eco2-rtl-bad"
 
 # WHOLE SIGN-OFF
 # Each level gets the project's own checks first, each beside the bad case that it must reject, then the
@@ -61,8 +69,8 @@ own-checks: flow-gds
 	  "clock report on a lowered limit: $(MAKE) --no-print-directory flow-clock-report-bad" \
 	  | tee build/own_checks.txt; exit $${PIPESTATUS[0]}
 
-.PHONY: signoff-closed signoff-eco own-checks-eco eco-clock-report eco-scan-shift
-signoff: signoff-closed signoff-eco
+.PHONY: signoff-closed signoff-eco own-checks-eco eco-clock-report eco-scan-shift signoff-function-eco2
+signoff: signoff-closed signoff-eco signoff-eco2
 
 signoff-closed: flow-gds
 	-$(MAKE) --no-print-directory own-checks
@@ -94,6 +102,28 @@ own-checks-eco: eco-gds
 signoff-eco: eco-gds $(ECO_SYNTH_NETLIST)
 	-$(MAKE) --no-print-directory own-checks-eco
 	$(SIGNOFF) run signoff/upe_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# The functional ECO's level: the four-state simulation of the patched RTL and of its routed netlist, each
+# beside its run without reset, the netlist's equivalence with the patched RTL, no banned cell, the scan shift
+# through the new chain list, the clock report at the updated kit and the reset order with its bad case.
+.PHONY: own-checks-eco2 signoff-eco2
+own-checks-eco2: eco2-gds
+	@$(PYTHON) scripts/ci_steps.py \
+	  "no banned cell: $(MAKE) --no-print-directory eco2-check-banned" \
+	  "equivalence with the patched RTL: $(MAKE) --no-print-directory eco2-equiv" \
+	  "scan shift simulation: $(MAKE) --no-print-directory eco2-scan-shift" \
+	  "four-state simulation of the patched RTL: $(MAKE) --no-print-directory sim-four-state-eco2-rtl" \
+	  "four-state simulation of the patched RTL without reset: $(MAKE) --no-print-directory sim-four-state-eco2-rtl-bad" \
+	  "four-state simulation of the routed netlist: $(MAKE) --no-print-directory sim-four-state-eco2" \
+	  "four-state simulation of the routed netlist without reset: $(MAKE) --no-print-directory sim-four-state-eco2-bad" \
+	  "clock insertion and skew at the updated kit: $(MAKE) --no-print-directory eco2-clock-report" \
+	  "reset order at the synchronizer and the macros: $(MAKE) --no-print-directory eco2-reset-order" \
+	  "reset order on a margin above the clock period: $(MAKE) --no-print-directory eco2-reset-order-bad" \
+	  | tee build/own_checks_eco2.txt; exit $${PIPESTATUS[0]}
+
+signoff-eco2: eco2-gds $(ECO2_SYNTH_NETLIST)
+	-$(MAKE) --no-print-directory own-checks-eco2
+	$(SIGNOFF) run signoff/upe_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-timing: flow-gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff/timing

@@ -74,7 +74,7 @@ export CTS_BUF_LIST = $(foreach cell,clkbuf_16 clkbuf_8 clkbuf_4,sky130_fd_sc_hd
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(UPE_HOOKS)/post_cts.tcl
 # On the same layout, sign-off read hold up to 0.11 ns below the flow's final figure, and 15% more wire
-# capacitance took up to 0.012 ns more, so the margin stays at 0.15 ns.
+# capacitance moved each end's hold by -0.012 to +0.034 ns (runs/repair_01.rst), so the margin stays at 0.15 ns.
 export HOLD_SLACK_MARGIN = 0.15
 
 # ROUTING

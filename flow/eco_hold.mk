@@ -1,0 +1,149 @@
+# FUNCTIONAL ECO: SRAM SELECTS HELD FROM POWER-UP
+# The locked RTL is copied and patched under ECO2_DIR. The ECO starts from the kit-update ECO's routed database,
+# which make builds only when it is missing, so that a newer script never reroutes the frozen design.
+ECO2_DIR ?= build/eco2
+ECO2_RESULTS = $(ECO2_DIR)/results
+ECO2_STEPS = $(ECO2_DIR)/steps
+ECO2_REPORTS = $(ECO2_DIR)/reports
+ECO2_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO2_START_DB ?= $(ECO_RESULTS)/6_final.odb
+ECO2_START_DEF ?= $(ECO_RESULTS)/6_final.def
+ECO2_OUTPUTS = $(addprefix $(ECO2_RESULTS)/,6_final.odb 6_final.def upe.v upe.sdc scan_chains.txt)
+ECO2_GDS = $(ECO2_RESULTS)/6_final.gds
+
+# PATCHED COPY
+# The copy holds every locked RTL file and the four-state bench, patched, and the files that the patches add.
+# Its design description is design.json with the copy's files in place of the locked ones.
+ECO2_RTL_DIR = $(ECO2_DIR)/rtl
+ECO2_RTL_STAMP = $(ECO2_DIR)/rtl.stamp
+ECO2_DESIGN = $(ECO2_DIR)/design.json
+ECO2_FOUR_STATE_TB = $(ECO2_DIR)/scripts/four_state_tb.sv
+
+$(ECO2_RTL_STAMP): $(FLOW_RTL) scripts/four_state_tb.sv $(ECO2_PATCHES) design.json scripts/eco_design.py
+	rm -rf $(ECO2_RTL_DIR) $(ECO2_DIR)/scripts
+	mkdir -p $(ECO2_RTL_DIR) $(ECO2_DIR)/scripts
+	cp $(FLOW_RTL) $(ECO2_RTL_DIR)
+	cp scripts/four_state_tb.sv $(ECO2_DIR)/scripts
+	for patch in $(ECO2_PATCHES); do patch -p1 -d $(ECO2_DIR) --no-backup-if-mismatch <$$patch || exit 1; done
+	$(PYTHON) scripts/eco_design.py --design design.json --rtl $(ECO2_RTL_DIR) --out $(ECO2_DESIGN) >$@.tmp
+	mv $@.tmp $@
+
+.PHONY: eco2-rtl
+eco2-rtl: $(ECO2_RTL_STAMP)
+
+# REFERENCE NETLIST
+# The patched RTL synthesized as the kit-update ECO's reference is, with the updated kit's banned cells left out.
+ECO2_SYNTH_DIR = $(ECO2_DIR)/reference
+ECO2_SYNTH_NETLIST = $(ECO2_DIR)/reference.v
+
+$(ECO2_SYNTH_NETLIST): $(ECO2_RTL_STAMP) $(KIT_UPDATE_DONT_USE) $(FLOW_SDC_FILES) $(FLOW_VIEWS)
+	$(MAKE) --no-print-directory flow-synth SYNTH_DIR=$(ECO2_SYNTH_DIR) FLOW_RTL="$$(cat $(ECO2_RTL_STAMP))" \
+	  FLOW_DONT_USE="$(FLOW_DONT_USE) $$(tr '\n' ' ' <$(KIT_UPDATE_DONT_USE))"
+	cp $(ECO2_SYNTH_DIR)/upe.v $@
+
+.PHONY: eco2-synth
+eco2-synth: $(ECO2_SYNTH_NETLIST)
+
+# LAYOUT
+# The hold flops take the names that synthesis gives the patched registers.
+ECO2_HOLD_FIRST = u_sram_hold.meta_q$$_DFF_PN1_
+ECO2_HOLD_LAST = u_sram_hold.hold_q$$_DFF_PN1_
+ECO2_HOLD_WIRE ?= 600
+ECO2_ENV = ECO_KIT=$(ECO_KIT) ECO_START_DB=$(ECO2_START_DB) ECO_STEPS=$(ECO2_STEPS) ECO_RESULTS=$(ECO2_RESULTS) \
+  ECO_REPORTS=$(ECO2_REPORTS) ECO_SRAM_LIBS="$(SRAM_LIBS)" ECO_SDC=$(FLOW_SDC) ECO_SEED=$(ECO_SEED) \
+  ECO_THREADS=$(FLOW_THREADS) ECO_ROUTE_TRIES=$(ECO_ROUTE_TRIES) UPE_HOOKS=$(CURDIR)/flow/hooks \
+  MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+  MIN_CLK_ROUTING_LAYER=$(call flow_setting,MIN_CLK_ROUTING_LAYER) \
+  ECO_CHAINS=$(FLOW_DIR)/placed/scan_chains.txt ECO_HOLD_FIRST='$(ECO2_HOLD_FIRST)' ECO_HOLD_LAST='$(ECO2_HOLD_LAST)' \
+  ECO_HOLD_WIRE=$(ECO2_HOLD_WIRE) FILL_CELLS="$(foreach size,1 2 4 8,sky130_fd_sc_hd__fill_$(size))" \
+  FILL_CONFIG=$(FLOW_HOME)/platforms/sky130hd/fill.json
+
+$(ECO2_OUTPUTS) &: flow/eco_hold.tcl flow/eco_kit_views.tcl $(KIT_UPDATE_VIEWS) $(SRAM_LIBS) $(FLOW_SDC_FILES) \
+    $(if $(wildcard $(ECO2_START_DB)),,$(ECO_OUTPUTS))
+	rm -rf $(ECO2_RESULTS) $(ECO2_STEPS)
+	mkdir -p $(ECO2_REPORTS)
+	start=$$(date +%s); \
+	$(ECO2_ENV) $(LAYOUT_TCL) flow/eco_hold.tcl >$(ECO2_DIR)/eco_hold.log 2>&1 || { tail -40 $(ECO2_DIR)/eco_hold.log; exit 1; }; \
+	echo "functional ECO: $$(( $$(date +%s) - start )) s" | tee $(ECO2_DIR)/runtime.txt
+	grep -E "^(start:|select gates|nets with changed pins|detailed route|outline|cells added)" $(ECO2_DIR)/eco_hold.log
+
+$(ECO2_GDS): $(ECO2_RESULTS)/6_final.def $(FLOW_LYT) flow/gds_pins.py flow/gds_holes.py
+	mkdir -p $(ECO2_DIR)/merge/logs
+	$(ORFS) WORK_HOME=$(abspath $(ECO2_DIR))/merge RESULTS_DIR=$(abspath $(ECO2_RESULTS)) \
+	  LOG_DIR=$(abspath $(ECO2_DIR))/merge/logs KLAYOUT_TECH_FILE=$(abspath $(FLOW_LYT)) do-gds
+	klayout -zz -r flow/gds_pins.py -rd gds=$@ -rd top=upe || { rm -f $@; exit 1; }
+	klayout -zz -r flow/gds_holes.py -rd gds=$@ -rd top=upe || { rm -f $@; exit 1; }
+
+.PHONY: eco2 eco2-gds eco2-timing eco2-check-banned eco2-equiv eco2-scan-shift eco2-clock-report views-eco2
+eco2: $(ECO2_OUTPUTS)
+eco2-gds: $(ECO2_GDS)
+
+eco2-timing: $(ECO2_RESULTS)/6_final.odb $(KIT_UPDATE_VIEWS)
+	ECO_TIMING_DB=$< ECO_TIMING_OUT=$(ECO2_REPORTS)/timing \
+	  ECO_SLOW_LIB=$(KIT_UPDATE_SLOW_LIB) ECO_FAST_LIB=$(KIT_UPDATE_FAST_LIB) \
+	  ECO_RULES_MAX=$(KIT_UPDATE_RC_RULES).max.calibre ECO_RULES_MIN=$(KIT_UPDATE_RC_RULES).min.calibre \
+	  $(ECO_TIMING) >$(ECO2_REPORTS)/timing.log 2>&1 || { tail -20 $(ECO2_REPORTS)/timing.log; exit 1; }
+	grep -E "worst setup|^tns|misses" $(ECO2_REPORTS)/timing/timing.rpt
+
+# OWN CHECKS
+eco2-check-banned: $(ECO2_RESULTS)/upe.v $(KIT_UPDATE_DONT_USE)
+	$(PYTHON) scripts/check_banned.py --netlist $< --dont-use $(KIT_UPDATE_DONT_USE) --rule
+
+# The synthesis stages of the patched RTL serve as hints.
+eco2-equiv: $(ECO2_RESULTS)/upe.v $(ECO2_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory flow-equiv EQUIV_NETLIST=$(ECO2_RESULTS)/upe.v EQUIV_DIR=$(ECO2_DIR)/equiv \
+	  FLOW_RTL="$$(cat $(ECO2_RTL_STAMP))" SYNTH_DIR=$(ECO2_SYNTH_DIR) -o $(ECO2_SYNTH_DIR)/upe.v -o $(ECO2_RESULTS)/upe.v
+
+eco2-scan-shift: $(ECO2_RESULTS)/upe.v
+	$(PYTHON) scripts/scan_shift.py --netlist $(ECO2_RESULTS)/upe.v --chains $(ECO2_RESULTS)/scan_chains.txt \
+	  --lef $(SRAM_LEFS) --work $(ECO2_DIR)/scan_shift --threads $(FLOW_THREADS)
+
+eco2-clock-report: $(ECO2_RESULTS)/6_final.odb $(KIT_UPDATE_VIEWS)
+	$(MAKE) --no-print-directory flow-clock-report CLOCK_DB=$(ECO2_RESULTS)/6_final.odb CLOCK_WORK=$(ECO2_DIR)/clock_report \
+	  KIT_SLOW_LIB=$(abspath $(KIT_UPDATE_SLOW_LIB)) KIT_TYPICAL_LIB=$(abspath $(KIT_UPDATE_TYPICAL_LIB)) \
+	  KIT_FAST_LIB=$(abspath $(KIT_UPDATE_FAST_LIB)) RC_RULES=$(abspath $(KIT_UPDATE_RC_RULES))
+
+views-eco2:
+	$(MAKE) --no-print-directory views-eco VIEWS_ECO_DIR=build/views-eco2 VIEWS_ECO_DB=$(ECO2_RESULTS)/6_final.odb \
+	  VIEWS_ECO_GDS=$(ECO2_GDS)
+
+# FOUR-STATE SIMULATION OF THE PATCH
+ECO2_FOUR_STATE = sim-four-state-eco2-rtl sim-four-state-eco2-rtl-bad sim-four-state-eco2 sim-four-state-eco2-bad
+$(ECO2_FOUR_STATE): FOUR_STATE_BENCH = $(abspath $(wildcard macros/*.v) $(ECO2_FOUR_STATE_TB))
+
+.PHONY: sim-four-state-eco2-rtl sim-four-state-eco2-rtl-bad sim-four-state-eco2 sim-four-state-eco2-bad
+sim-four-state-eco2-rtl: $(ECO2_RTL_STAMP)
+	$(call four_state_good,eco2_rtl,$(abspath $(shell cat $(ECO2_RTL_STAMP))))
+
+sim-four-state-eco2-rtl-bad: $(ECO2_RTL_STAMP)
+	$(call four_state_bad,eco2_rtl_bad,$(abspath $(shell cat $(ECO2_RTL_STAMP))))
+
+sim-four-state-eco2: $(ECO2_RESULTS)/upe.v $(ECO2_RTL_STAMP)
+	$(call four_state_good,eco2,$(abspath $(ECO2_RESULTS)/upe.v))
+
+sim-four-state-eco2-bad: $(ECO2_RESULTS)/upe.v $(ECO2_RTL_STAMP)
+	$(call four_state_bad,eco2_bad,$(abspath $(ECO2_RESULTS)/upe.v))
+
+# RESET ORDER
+# The core synchronizer must take the fall of rst_n no later than any macro is deselected by it, so that no
+# access is cut before the core reset is under way. The earliest arrival at the 26 gated macro pins must come
+# ECO2_ORDER_MARGIN after the latest at the synchronizer's input, at ss and at ff. The bad case asks for more
+# than a clock period and must fail.
+ECO2_ORDER_MARGIN ?= 0.3
+ECO2_ORDER = ORDER_THREADS=$(FLOW_THREADS) ORDER_SLOW_LIB=$(KIT_UPDATE_SLOW_LIB) ORDER_FAST_LIB=$(KIT_UPDATE_FAST_LIB) \
+  ORDER_SRAM_LIBS="$(SRAM_LIBS)" ORDER_DB=$(ECO2_RESULTS)/6_final.odb ORDER_SDC=$(FLOW_SDC) \
+  ORDER_RULES_MAX=$(KIT_UPDATE_RC_RULES).max.calibre ORDER_RULES_MIN=$(KIT_UPDATE_RC_RULES).min.calibre \
+  ORDER_SYNC_PIN='u_core_reset_sync.meta_q$$_DFF_P_/D' ORDER_PINS=26
+
+.PHONY: eco2-reset-order eco2-reset-order-bad
+eco2-reset-order: $(ECO2_RESULTS)/6_final.odb $(KIT_UPDATE_VIEWS)
+	mkdir -p $(ECO2_DIR)/reset_order
+	$(ECO2_ORDER) ORDER_MARGIN=$(ECO2_ORDER_MARGIN) ORDER_WORK=$(ECO2_DIR)/reset_order $(LAYOUT_TCL) scripts/reset_order.tcl \
+	  >$(ECO2_DIR)/reset_order.log 2>&1; status=$$?; grep -E "^(PASS|FAIL)" $(ECO2_DIR)/reset_order.log; exit $$status
+
+eco2-reset-order-bad: $(ECO2_RESULTS)/6_final.odb $(KIT_UPDATE_VIEWS)
+	mkdir -p $(ECO2_DIR)/reset_order_bad
+	$(ECO2_ORDER) ORDER_MARGIN=13.0 ORDER_WORK=$(ECO2_DIR)/reset_order_bad $(LAYOUT_TCL) scripts/reset_order.tcl \
+	  >$(ECO2_DIR)/reset_order_bad.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL ss: .* under the margin of 13.0 ns" $(ECO2_DIR)/reset_order_bad.log
+	@echo "reset order check rejects a margin above the clock period"
