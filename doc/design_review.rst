@@ -453,14 +453,19 @@ specification. Two now have a covering run, in the table below.
        packet buffers' port 0 only writes, so its write enable is tied active
        and its select alone starts a write.
      - minor
-     - None. Such a write lands in memory that holds no state yet, because
-       the valid bits and packet entries are flops cleared by the reset. A
-       select gated by the unsynchronized reset would bring back the
-       asynchronous assertion that DR-34 removed. The check fails and is
-       listed as pending.
+     - None on ``upe`` and ``upe_eco``. Such a write lands in memory that
+       holds no state yet, because the valid bits and packet entries are
+       flops cleared by the reset. The check fails there and is listed as
+       pending. On ``upe_eco2`` a chain set asynchronously by ``rst_n``
+       gates every select and write enable. Its asynchronous assertion
+       reaches only the core's own macros, and the reset order keeps it
+       from cutting an access before the core reset is under way (DR-56 to
+       DR-66).
      - ``make sim-four-state`` (RTL), ``make sim-four-state-routed`` (closed
        block's routed netlist), ``make sim-four-state-eco`` (ECO's netlist),
-       each with its bad case (resets held unknown)
+       each with its bad case (resets held unknown). On ``upe_eco2``: ``make
+       sim-four-state-eco2-rtl`` and ``make sim-four-state-eco2``, with their
+       bad cases
 
 One weakness remains open. With a cache full of primed IN streams, the ERDY
 for a stream whose chunk has just arrived can take up to 1,402 cycles
@@ -638,6 +643,119 @@ each.
      - The 1.59 ns counts from the root's input and the text says so. The
        lead is given as about 0.1 ns.
      - ``runs/clock_05.rst`` (run G, path to the latest sink)
+
+Review of the functional ECO
+----------------------------
+
+The SRAM hold chain of ``upe_eco2`` was reviewed once, before the patch was
+written, by a reviewer who had only the requirements, the plan with the
+change's design, the interface's reset section, DR-34 and DR-38, and the
+SRAM model, and who worked the cases out by hand. Eleven findings came back.
+The plan and the interface were changed as the fix column says. Findings
+DR-57 and DR-60 are left open and listed as weaknesses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-56
+     - Nothing ordered the two paths of ``rst_n``. If a macro is deselected
+       on the edge before the core synchronizer takes the fall (a shorter
+       path, or a first stage that resolves late), a cut context read
+       passes stage R and leaves on ``link_tx`` on edge 3 as a header with
+       unknown fields, to which the link layer adds a valid CRC-16.
+     - serious
+     - The hold chain stands beside the synchronizer on the same reset net,
+       and the layout must give the fall of ``rst_n`` an earliest arrival
+       at every gated macro pin 1.0 ns after its latest arrival at the
+       synchronizer, at ss and ff. Data of a cut access then reach an
+       output register no earlier than edge 3, where the reset clears it.
+     - ``make eco2-reset-order`` and its bad case
+   * - DR-57
+     - A pulse on ``rst_n`` that the synchronizer misses still sets the
+       chain, so fills, write-backs and buffer writes are dropped for two
+       or three edges while the core keeps its valid bits.
+     - minor
+     - Not fixed. The interface forbids pulses under 8 cycles and now
+       states the outcome. Feeding the synchronizer from the chain would
+       fix it but moves the core's release by two edges, which the
+       interface and the locked bench fix at three. Listed as a weakness.
+     - none
+   * - DR-58
+     - The plan said that ``sram_hold`` reaches no flop and keeps DR-34. It
+       reaches the macros' input registers while the core runs, and the two
+       synchronizers of ``rst_n`` reconverge at the macros.
+     - minor
+     - The plan says so and why it is accepted. The control domain reads
+       only flops that the synchronizer forces on edge 2. Sign-off does not
+       judge reconvergence, and the reset order is the project's check.
+     - sign-off crossings of ``upe_eco2``; ``make eco2-reset-order``
+   * - DR-59
+     - No simulation shows that an unknown word is never read as valid.
+       The SRAM model does not corrupt words on a cut select, and an
+       unknown index makes a four-state run go unknown.
+     - minor
+     - Not fixed. The plan states that the argument is not simulated.
+     - none
+   * - DR-60
+     - The path from ``rst_n`` through the set arcs to the macros is not
+       timed by default, so the plan's claim that the ``rst_n`` bound covers
+       it was wrong. Macros up to 3.3 mm apart see the fall on different
+       edges.
+     - minor
+     - The plan calls the path asynchronous by design, with no exception,
+       and measures only its order, with set and clear arcs enabled. The
+       ``sram_hold`` paths to the macro pins are timed as single-cycle
+       paths.
+     - ``make eco2-reset-order``; sign-off slack of ``upe_eco2``
+   * - DR-61
+     - The level, its patch, sign-off configuration, equivalence and
+       hand-off role were not defined, and the plan still said that there
+       is no ``eco/`` folder.
+     - minor
+     - Plan section Patch and level. The chip takes ``upe_eco2``.
+     - ``make signoff`` (level ``upe_eco2``); ``make eco2-equiv``
+   * - DR-62
+     - The plan named ``sdfstp`` without a drive, and the kit update bans
+       ``sdfstp_1``. Re-optimized logic around the selects could bring in
+       other banned cells.
+     - minor
+     - The layout adds ``sdfstp_2`` and ``or2_2`` beside the pins and
+       touches no other logic. The reference netlist is synthesized
+       without the banned cells.
+     - ``make eco2-check-banned``
+   * - DR-63
+     - One OR at a shared select driver would also gate the capture
+       enables and forwarding logic.
+     - note
+     - One gate at each of the 26 pins, after the last branch.
+     - ``make eco2-equiv``; sign-off equivalence of ``upe_eco2``
+   * - DR-64
+     - The scan chain and clock leaf of the two new flops were not stated.
+     - note
+     - Chain 2, ahead of the core synchronizer's first stage (1,218 flops),
+       on the synchronizer's clock leaf. The chain list is written with the
+       netlist.
+     - ``make eco2-scan-shift``; ``make eco2-clock-report``
+   * - DR-65
+     - DR-38 still said that no fix exists and that gating the selects
+       with the unsynchronized reset undoes DR-34.
+     - note
+     - DR-38 updated, and this table added.
+     - none
+   * - DR-66
+     - The power-up hold needs ``rst_n`` low before the first clock edge,
+       which the interface did not require.
+     - note
+     - The interface requires it. The four-state bench of ``upe_eco2``
+       drives ``rst_n`` low 1 ns into power-up.
+     - ``make sim-four-state-eco2-rtl`` and ``make sim-four-state-eco2``,
+       with their bad cases (reset held unknown)
 
 Surviving mutants
 -----------------

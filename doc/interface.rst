@@ -854,6 +854,23 @@ one of the first three edges after a reset input falls may be lost. After
 power-up the outputs are unknown until the logic is in reset, which takes 3
 ``clk`` edges for the core and at most 6 ``clk`` edges for the control logic.
 
+The SRAMs' selects and write enables differ between the levels. On ``upe``
+and ``upe_eco`` they come from core flops, so after power-up they are unknown
+on the first three ``clk`` edges (before the core is in reset), and a write
+into a memory may happen then (DR-38). On ``upe_eco2`` a two-flop chain that
+``rst_n`` sets asynchronously holds every select and write enable of every
+macro inactive from the moment ``rst_n`` is low until the second edge that
+samples it high, so no macro is accessed from power-up to the end of reset.
+This needs ``rst_n`` to be low before the first rising edge of ``clk`` after
+power-up. In a core reset alone in traffic the chain deselects every macro
+from edge 1, up to two edges before the core is in reset, so an access near
+the fall of ``rst_n`` may be cut and later ones are dropped. The memories
+then hold unknown words, which nothing reads before writing them, and no
+port carries data of a cut access. A pulse on ``rst_n`` shorter than the
+minimum above can drop accesses on ``upe_eco2`` without resetting the core,
+which leaves stale data in the memories. Limpkin-UPE design plan, section
+Functional ECO: memory selects held from power-up, gives the details.
+
 While the core logic is in reset, ``link_rx_ready``, ``s_axis_tready`` and
 ``ctx_rsp_ready`` are low and ``link_tx_valid``, ``m_axis_tvalid`` and
 ``ctx_req_valid`` are low. From edge 2, ``STATUS`` bits 3 to 0 and the

@@ -1257,8 +1257,10 @@ flow's final database, after the block is closed. The RTL, constraints and
 flow scripts of the closed design stay as they are, so ``make flow-gds``
 still rebuilds that database. ``make eco`` writes the ECO's database, DEF,
 netlist and SDC to ``build/eco/results``, and ``make eco-gds`` adds the GDS,
-merged and mended as the flow does it for the closed block. The ECO changes
-no RTL and no test, so there is no patch to apply and no ``eco/`` folder.
+merged and mended as the flow does it for the closed block. This ECO changes
+no RTL and no test, so it applies no patch. The ``eco/`` folder holds the
+patches of the functional ECO (section Functional ECO: memory selects held
+from power-up).
 
 The banned cells are found by query. The script reads the update's list of
 banned cells, finds the masters of the database that it names, and replaces
@@ -1375,6 +1377,201 @@ eco-check-banned-bad`` runs it on the closed design, which must fail.
 ``make eco-equiv`` proves the ECO's netlist equal to the RTL, as the flow's
 own equivalence check does for the placed design.
 
+Functional ECO: memory selects held from power-up
+-------------------------------------------------
+
+The level ``upe_eco2`` changes the function of the kit-update ECO's routed
+database (``upe_eco``) by one small patch, so that no SRAM is selected, and no
+select or write enable is unknown, on any clock edge from power-up. It fixes
+DR-38, which ``upe`` and ``upe_eco`` keep. There the selects come from core
+flops that are unknown until the third edge of a power-up reset, because the
+core reset is synchronized on assertion as well as on release (DR-34). The
+locked RTL stays as it is, and the patch is applied to a copy (see Patch and
+level below). The chip takes the database of ``upe_eco2``.
+
+Design of the change
+~~~~~~~~~~~~~~~~~~~~
+
+A new unit ``u_sram_hold`` (module ``upe_sram_hold``) in ``upe`` holds two
+flops on ``clk``, both set asynchronously while the ``rst_n`` port is low.
+The first takes a constant 0 and the second takes the first, so the output
+``sram_hold`` is high from the moment ``rst_n`` falls and falls after the
+second rising edge that samples ``rst_n`` high. The flops are mux-D scan
+flops with an asynchronous set (``sky130_fd_sc_hd__sdfstp_2``, since the
+updated kit bans drive 1).
+
+``sram_hold`` gates every select and write enable of every macro. Each
+wrapper takes it as an input, and each active-low macro pin becomes the OR of
+its old value and ``sram_hold``, from one ``sky130_fd_sc_hd__or2_2`` placed at
+the pin, after the last branch of the old net. That makes 26 gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - pins gated
+     - pin tied
+   * - ``u_stream_table_out``, ``u_stream_table_in``
+     - ``csb0``, ``web0`` (both from the fill's write), ``csb1``
+     -
+   * - ``u_context_0`` to ``u_context_3``
+     - ``csb0``, ``web0``, ``csb1``
+     -
+   * - ``u_packet_0`` to ``u_packet_3``
+     - ``csb0``, ``csb1``
+     - ``web0`` low (port 0 only writes), as before
+
+Nothing else changes. The read capture enables, the valid bits and the rest
+of the core take the ungated selects, and no flop outside the macros reads
+``sram_hold``.
+
+In the layout the two flops stand beside the core reset synchronizer, on its
+clock leaf (``clk_leaf_2_east_north_3``), its scan enable net and the net
+that feeds its first stage from ``rst_n``. They enter scan chain 2 together
+and in order, ahead of the synchronizer's first stage, so the chain grows
+from 1,216 to 1,218 flops and the chains stay within 1% of each other. The
+chain list of the level is written beside its netlist. The ``sram_hold``
+net gets repeaters from the repair, and no other net is repaired.
+
+Reset order
+~~~~~~~~~~~
+
+The core synchronizer and the hold chain both take ``rst_n``. Because the
+core keeps running until edge 3, a macro must not be deselected on an edge
+before the synchronizer has taken the fall (edge 1). Otherwise a read cut on
+that earlier edge could pass stage R on edge 2 and leave on ``link_tx`` as a
+header with unknown fields on edge 3, with a valid CRC-16 added by the link
+layer.
+
+The layout therefore has to give the fall of ``rst_n`` a later earliest
+arrival at every one of the 26 macro pins than its latest arrival at the
+synchronizer's input, by a margin that covers the synchronizer's setup and
+hold window. We require 1.0 ns at ss and at ff. The hold chain's set-to-output
+delay and the repeaters of the ``sram_hold`` net supply it. With that order,
+a macro is first deselected on edge 1 or later, its read data are captured
+on edge 2 or later, and stage R would load them into an output register on
+edge 3, where the core reset clears it. No port carries data of a cut access.
+
+``make eco2-reset-order`` measures both arrivals on the extracted layout,
+with the timer's set and clear arcs enabled, and fails under the margin.
+``make eco2-reset-order-bad`` asks for 13 ns, more than a clock period, and
+must fail.
+
+Behaviour of the selects and write enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Edges are rising edges of ``clk``, counted as in Limpkin-UPE interface,
+section Clocks and resets.
+
+- Power-up with ``rst_n`` low before the first edge: ``sram_hold`` is high
+  before the first edge, so on every edge every ``csb0``, ``csb1`` and gated
+  ``web0`` is high (known and inactive). This holds while the core flops are
+  still unknown (edges 1 and 2) and while the core is in reset (from edge 3).
+  No macro is accessed.
+- Release of ``rst_n``: ``sram_hold`` falls after edge 2, or after edge 3 if
+  the first stage resolves late. The core leaves reset on edge 3, its flops
+  hold their reset values until then, and the engine starts no access before
+  firmware writes ``COMMAND.START``. The first access therefore finds the
+  gates open.
+- Core reset alone in traffic (``rst_n`` falls while ``ctl_rst_n`` stays
+  high): ``sram_hold`` rises at once. Each macro is deselected on edge 1 at
+  the earliest (see Reset order), and up to two edges before the core is in
+  reset. An access whose select changes inside the macro's setup or hold
+  window is cut, and later accesses until the core reset are dropped. The
+  macros lie up to 3.3 mm from the hold chain, so different macros, and the
+  four 32-bit parts of one context or beat, can be cut on different edges.
+- Control reset alone: no effect, since ``sram_hold`` follows ``rst_n``
+  only.
+- ``scan_mode`` high: ``rst_n`` sets both flops directly, as it resets every
+  core flop in that mode. In ``shift`` the port is held high, so the two
+  flops shift like the others.
+- A pulse on ``rst_n`` shorter than the interface's 8 cycles, which the
+  synchronizer can miss, still sets the chain. Accesses are then dropped for
+  two or three edges while the core runs on with its valid bits, and the
+  memories can hold stale words that the core then reads as valid. The
+  interface forbids such pulses. The change does not guard against them, and
+  the case is listed as a weakness.
+
+What the memories hold
+~~~~~~~~~~~~~~~~~~~~~~
+
+After power-up every word of every macro is unknown, as before the change.
+After a core reset in traffic the words that the dropped or cut accesses
+addressed are unknown, and the design treats every word as unknown, as at
+power-up, because a select that changes inside the setup or hold window of
+the macro's input registers has no defined effect on the macro.
+
+Nothing reads such a word as valid data. The core reset clears the valid,
+in-slot and primed bits of every cache entry and every packet buffer
+entry, which are flops. A stream table word is only a cache index. The
+lookup accepts it only if the entry is valid and the stream field of the
+context word equals the header's stream, so an unknown word gives a cache
+miss and a fill, which writes the table word and the context words before
+they are used. Context words are read for valid entries only, and packet
+buffer words only for entries written since the reset. This argument is
+not simulated. The SRAM model neither corrupts words nor takes a select
+that changes near the edge as unknown, and a four-state run cannot show a
+cache miss on an unknown index.
+
+Crossings and timing
+~~~~~~~~~~~~~~~~~~~~
+
+``sram_hold`` changes asynchronously at the assertion of ``rst_n``, and it
+reaches the input registers inside the core's own macros while the core
+still runs. That is accepted for the reasons above, and the reset order keeps
+it from reaching a port. No flop of the control domain sees it. The signals
+that the control domain reads from the core are flops that the core
+synchronizer forces on edge 2, so no capture register reaches them through
+logic alone.
+
+- Crossing configuration of ``upe_eco2``: ``rst_n`` reaches the first stage
+  of the core reset synchronizer as before, and the set pins of both
+  ``u_sram_hold`` flops, listed with scheme ``reset`` and its reason. The
+  two synchronizers of ``rst_n`` meet again at the macros. Sign-off does not
+  judge reconvergence, and the reset order above is the project's own check
+  of it.
+- Timing: the path from ``sram_hold`` to the macro pins is a single-cycle
+  path on ``clk``, with no exception. The timer does not search through set
+  and clear arcs by default, so the path from ``rst_n`` through the set pins
+  to the macros is not timed, and it needs no exception. It is asynchronous
+  by design, and only its order against the synchronizer matters, which the
+  reset order check measures. Recovery at the set pins falls under the
+  ``rst_n`` bound of 12.8 ns of the constraints, and removal under its hold
+  false path, both unchanged. No false or multicycle path is added inside a
+  clock.
+
+Patch and level
+~~~~~~~~~~~~~~~
+
+The change is two patches in ``eco/``, which make applies to a copy under
+``build/eco2``: ``sram_hold.patch`` adds ``upe_sram_hold`` and the gating to
+the RTL, and ``four_state_tb.patch`` drives ``rst_n`` low 1 ns into
+power-up in the four-state bench, because a variable that starts low gives
+an asynchronous set no falling edge in simulation. The locked bench runs on
+the patched RTL unchanged. ``build/eco2/design.json`` lists the copy in
+place of the locked files.
+
+- Reference netlist: the patched RTL synthesized with the updated kit's
+  banned cells left out (``build/eco2/reference.v``), which is
+  ``files.synth`` of ``signoff/upe_eco2.toml``.
+- Layout (``make eco2``, ``flow/eco_hold.tcl``): the kit-update ECO's routed
+  database is read, fillers and metal fill are removed, the two flops, a tie
+  cell and the 26 gates are added and placed beside their loads, and only
+  they are legalized, every other cell locked. The repair buffers the
+  ``sram_hold`` net with every other cell and net held. Nets whose pins
+  changed lose their wires and are routed incrementally, the rest keep
+  theirs, and the route must end with no violation. Fill, GDS and the
+  frame check (outline, pins and macros) follow as in the kit-update ECO.
+- Sign-off configuration (``signoff/upe_eco2.toml``): the locked limits and
+  the updated kit as for ``upe_eco``, and a ``[frozen]`` table that starts
+  at the kit-update ECO's final DEF and keeps ports, pin shapes, pin order
+  and the outline.
+- Own checks (``make own-checks-eco2``): no banned cell, equivalence of the
+  netlist with the patched RTL, scan shift through the new chain list, the
+  four-state run of the patched RTL and of the routed netlist with their
+  bad cases, the reset order with its bad case, and the clock report at the
+  updated kit. ``make views-eco2`` writes the hand-off views.
+
 Names fixed for sign-off
 ------------------------
 
@@ -1385,6 +1582,10 @@ Names fixed for sign-off
      - name
    * - level and top module
      - ``upe``
+   * - ECO levels
+     - ``upe_eco`` (kit update), ``upe_eco2`` (functional ECO)
+   * - SRAM hold chain (``upe_eco2``)
+     - ``u_sram_hold``
    * - clocks
      - ``clk``, ``ctl_clk``, ``axil_clk``
    * - modes
