@@ -81,3 +81,26 @@ sim-bench:
 	  if grep -E "BENCH (PASS|FAIL)" $(BENCH_SIM_DIR)/$$test.log | tail -1 | grep -q "BENCH PASS"; then \
 	    echo "PASS $$test"; else echo "FAIL $$test"; failed=1; fi; \
 	done; test -z "$$failed"
+
+# FUNCTIONAL ECO: EVERY SRAM WORD STALE AFTER A CORE RESET
+# The patched RTL runs the core reset and workload tests of the locked bench with every SRAM filled with random
+# words at each fall of rst_n, as if every access then had been cut. The bad case fills them once in traffic,
+# with no reset, and the workload must fail.
+SCRAMBLE_DIR = build/eco2/scramble
+scramble_sim = mkdir -p $(SCRAMBLE_DIR) && $(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY= -v $(KIT_VERILOG)/primitives.v \
+  -v $(KIT_VERILOG)/sky130_fd_sc_hd.v $$(cat $(ECO2_RTL_STAMP)) $(wildcard macros/*.v) tb/upe_tb_pkg.sv \
+  tb/upe_tb_memory.sv tb/upe_tb.sv scripts/sram_scramble.sv --top upe_tb +test=$(1) $(2) >$(SCRAMBLE_DIR)/$(3).log 2>&1
+
+.PHONY: sim-bench-eco2-scramble sim-bench-eco2-scramble-bad
+sim-bench-eco2-scramble: $(ECO2_RTL_STAMP)
+	@for test in resets workload; do \
+	  $(call scramble_sim,$$test,,$$test); \
+	  if grep -E "BENCH (PASS|FAIL)" $(SCRAMBLE_DIR)/$$test.log | tail -1 | grep -q "BENCH PASS"; then \
+	    echo "PASS $$test, $$(grep -o "at [0-9]* falls" $(SCRAMBLE_DIR)/$$test.log)"; else echo "FAIL $$test"; failed=1; fi; \
+	done; test -z "$$failed"
+
+sim-bench-eco2-scramble-bad: $(ECO2_RTL_STAMP)
+	-$(call scramble_sim,workload,+scramble_in_traffic,workload_bad)
+	grep -q "^scramble: every SRAM filled with random words in traffic" $(SCRAMBLE_DIR)/workload_bad.log
+	grep -E "BENCH (PASS|FAIL)" $(SCRAMBLE_DIR)/workload_bad.log | tail -1 | grep -q "BENCH FAIL"
+	@echo "the workload fails with the SRAMs filled in traffic"
