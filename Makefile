@@ -43,7 +43,9 @@ ci:
 	  "early sign-off: $(MAKE) --no-print-directory signoff-early" \
 	  "function checks of the patched RTL: $(MAKE) --no-print-directory signoff-function-eco2" \
 	  "four-state simulation of the patched RTL: $(MAKE) --no-print-directory sim-four-state-eco2-rtl" \
-	  "four-state simulation of the patched RTL without reset: $(MAKE) --no-print-directory sim-four-state-eco2-rtl-bad"
+	  "four-state simulation of the patched RTL without reset: $(MAKE) --no-print-directory sim-four-state-eco2-rtl-bad" \
+	  "bench on the patched RTL with every SRAM word stale after a core reset: $(MAKE) --no-print-directory sim-bench-eco2-scramble" \
+	  "bench with the SRAM words replaced in traffic: $(MAKE) --no-print-directory sim-bench-eco2-scramble-bad"
 
 # WHOLE SIGN-OFF
 # Each level gets the project's own checks first, each beside the bad case that it must reject, then the
@@ -105,7 +107,8 @@ signoff-eco: eco-gds $(ECO_SYNTH_NETLIST)
 
 # The functional ECO's level: the four-state simulation of the patched RTL and of its routed netlist, each
 # beside its run without reset, the netlist's equivalence with the patched RTL, no banned cell, the scan shift
-# through the new chain list, the clock report at the updated kit and the reset order with its bad case.
+# through the new chain list, the clock report at the updated kit, the reset order and the bench with stale SRAM
+# words, each with its bad case.
 .PHONY: own-checks-eco2 signoff-eco2
 own-checks-eco2: eco2-gds
 	@$(PYTHON) scripts/ci_steps.py \
@@ -119,6 +122,8 @@ own-checks-eco2: eco2-gds
 	  "clock insertion and skew at the updated kit: $(MAKE) --no-print-directory eco2-clock-report" \
 	  "reset order at the synchronizer and the macros: $(MAKE) --no-print-directory eco2-reset-order" \
 	  "reset order on a margin above the clock period: $(MAKE) --no-print-directory eco2-reset-order-bad" \
+	  "bench with every SRAM word stale after a core reset: $(MAKE) --no-print-directory sim-bench-eco2-scramble" \
+	  "bench with the SRAM words replaced in traffic: $(MAKE) --no-print-directory sim-bench-eco2-scramble-bad" \
 	  | tee build/own_checks_eco2.txt; exit $${PIPESTATUS[0]}
 
 signoff-eco2: eco2-gds $(ECO2_SYNTH_NETLIST)

@@ -651,8 +651,8 @@ The SRAM hold chain of ``upe_eco2`` was reviewed once, before the patch was
 written, by a reviewer who had only the requirements, the plan with the
 change's design, the interface's reset section, DR-34 and DR-38, and the
 SRAM model, and who worked the cases out by hand. Eleven findings came back.
-The plan and the interface were changed as the fix column says. Findings
-DR-57 and DR-60 are left open and listed as weaknesses.
+The plan and the interface were changed as the fix column says, and one
+test was added. Finding DR-57 is left open and listed as a weakness.
 
 .. list-table::
    :header-rows: 1
@@ -671,10 +671,11 @@ DR-57 and DR-60 are left open and listed as weaknesses.
        unknown fields, to which the link layer adds a valid CRC-16.
      - serious
      - The hold chain stands beside the synchronizer on the same reset net,
-       and the layout must give the fall of ``rst_n`` an earliest arrival
-       at every gated macro pin 1.0 ns after its latest arrival at the
-       synchronizer, at ss and ff. Data of a cut access then reach an
-       output register no earlier than edge 3, where the reset clears it.
+       and the layout must leave the fall of ``rst_n`` 0.3 ns more to spare
+       at the synchronizer (latest arrival) than at any gated macro pin
+       (earliest arrival), each against its own clock, at ss and ff. Data
+       of a cut access then reach an output register no earlier than edge
+       3, where the reset clears it.
      - ``make eco2-reset-order`` and its bad case
    * - DR-57
      - A pulse on ``rst_n`` that the synchronizer misses still sets the
@@ -700,8 +701,11 @@ DR-57 and DR-60 are left open and listed as weaknesses.
        The SRAM model does not corrupt words on a cut select, and an
        unknown index makes a four-state run go unknown.
      - minor
-     - Not fixed. The plan states that the argument is not simulated.
-     - none
+     - The locked bench's core reset and workload tests run on the patched
+       RTL with every SRAM word filled with random data at each fall of
+       ``rst_n``. A run that fills them in traffic without a reset must
+       fail.
+     - ``make sim-bench-eco2-scramble`` and its bad case
    * - DR-60
      - The path from ``rst_n`` through the set arcs to the macros is not
        timed by default, so the plan's claim that the ``rst_n`` bound covers

@@ -1443,19 +1443,23 @@ that earlier edge could pass stage R on edge 2 and leave on ``link_tx`` as a
 header with unknown fields on edge 3, with a valid CRC-16 added by the link
 layer.
 
-The layout therefore has to give the fall of ``rst_n`` a later earliest
-arrival at every one of the 26 macro pins than its latest arrival at the
-synchronizer's input, by a margin that covers the synchronizer's setup and
-hold window. We require 1.0 ns at ss and at ff. The hold chain's set-to-output
-delay and the repeaters of the ``sram_hold`` net supply it. With that order,
+The layout therefore has to leave the fall of ``rst_n`` more time to spare
+at the synchronizer's input than at any of the 26 macro pins. Each is timed
+against its own clock pin: the synchronizer's setup slack for the latest
+arrival of the fall must exceed each macro pin's setup slack for the
+earliest arrival by 0.3 ns at ss and at ff. The margin covers the window in
+which the synchronizer's first stage can resolve either way. The hold
+chain's set-to-output delay and the repeaters of the ``sram_hold`` net
+supply the lead. With that order,
 a macro is first deselected on edge 1 or later, its read data are captured
 on edge 2 or later, and stage R would load them into an output register on
 edge 3, where the core reset clears it. No port carries data of a cut access.
 
-``make eco2-reset-order`` measures both arrivals on the extracted layout,
-with the timer's set and clear arcs enabled, and fails under the margin.
-``make eco2-reset-order-bad`` asks for 13 ns, more than a clock period, and
-must fail.
+``make eco2-reset-order`` measures both on the extracted layout, with the
+timer's set and clear arcs enabled and the reset exceptions of the
+constraints taken off, and fails under the margin. ``make
+eco2-reset-order-bad`` asks for 13 ns, more than a clock period, and must
+fail.
 
 Behaviour of the selects and write enables
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1508,10 +1512,15 @@ lookup accepts it only if the entry is valid and the stream field of the
 context word equals the header's stream, so an unknown word gives a cache
 miss and a fill, which writes the table word and the context words before
 they are used. Context words are read for valid entries only, and packet
-buffer words only for entries written since the reset. This argument is
-not simulated. The SRAM model neither corrupts words nor takes a select
-that changes near the edge as unknown, and a four-state run cannot show a
-cache miss on an unknown index.
+buffer words only for entries written since the reset.
+
+The SRAM model neither corrupts words nor takes a select that changes near
+the edge as unknown, and a four-state run cannot show a cache miss on an
+unknown index, so ``make sim-bench-eco2-scramble`` runs the locked bench's
+core reset and workload tests on the patched RTL with every word of every
+macro filled with random data at each fall of ``rst_n``
+(``scripts/sram_scramble.sv``). Both must pass. In its bad case the words
+are filled once in traffic, with no reset, and the workload must fail.
 
 Crossings and timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -1569,8 +1578,9 @@ place of the locked files.
 - Own checks (``make own-checks-eco2``): no banned cell, equivalence of the
   netlist with the patched RTL, scan shift through the new chain list, the
   four-state run of the patched RTL and of the routed netlist with their
-  bad cases, the reset order with its bad case, and the clock report at the
-  updated kit. ``make views-eco2`` writes the hand-off views.
+  bad cases, the reset order with its bad case, the bench with stale SRAM
+  words with its bad case, and the clock report at the updated kit. ``make
+  views-eco2`` writes the hand-off views.
 
 Names fixed for sign-off
 ------------------------

@@ -126,9 +126,9 @@ sim-four-state-eco2-bad: $(ECO2_RESULTS)/upe.v $(ECO2_RTL_STAMP)
 
 # RESET ORDER
 # The core synchronizer must take the fall of rst_n no later than any macro is deselected by it, so that no
-# access is cut before the core reset is under way. The earliest arrival at the 26 gated macro pins must come
-# ECO2_ORDER_MARGIN after the latest at the synchronizer's input, at ss and at ff. The bad case asks for more
-# than a clock period and must fail.
+# access is cut before the core reset is under way. The synchronizer's setup slack on the latest fall must
+# exceed that of each of the 26 gated macro pins on the earliest fall by ECO2_ORDER_MARGIN, at ss and at ff.
+# The bad case asks for more than a clock period and must fail.
 ECO2_ORDER_MARGIN ?= 0.3
 ECO2_ORDER = ORDER_THREADS=$(FLOW_THREADS) ORDER_SLOW_LIB=$(KIT_UPDATE_SLOW_LIB) ORDER_FAST_LIB=$(KIT_UPDATE_FAST_LIB) \
   ORDER_SRAM_LIBS="$(SRAM_LIBS)" ORDER_DB=$(ECO2_RESULTS)/6_final.odb ORDER_SDC=$(FLOW_SDC) \
