@@ -23,7 +23,7 @@ signoff-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_GROUPS) --out build/signoff/function
 
 # The functional ECO's patched copy of the RTL, with the locked bench.
-signoff-function-eco2: $(ECO2_RTL_STAMP)
+signoff-function-eco2: $(ECO2_RTL_STAMP) $(KIT_UPDATE_VIEWS)
 	$(SIGNOFF) run signoff/upe_eco2.toml --only lock,design,bench --out build/signoff/function-eco2
 
 bench:
