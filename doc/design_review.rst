@@ -742,7 +742,7 @@ test was added. Finding DR-57 is left open and listed as a weakness.
    * - DR-64
      - The scan chain and clock leaf of the two new flops were not stated.
      - note
-     - Chain 2, ahead of the core synchronizer's first stage (1,218 flops),
+     - Chain 2, ahead of the core synchronizer's first stage (1,217 flops),
        on the synchronizer's clock leaf. The chain list is written with the
        netlist.
      - ``make eco2-scan-shift``; ``make eco2-clock-report``

@@ -263,6 +263,13 @@ section Clocks and resets, gives every count. The chip must keep to two rules:
 - Each reset input is held low for at least 8 ``clk`` cycles. A shorter pulse
   may be missed.
 
+On ``upe_eco2``, the level that the chip takes, ``rst_n`` must also be low
+before the first rising edge of ``clk`` after power-up, so that the SRAM
+hold chain is set before any edge. A shorter pulse on ``rst_n`` can there
+drop memory accesses without resetting the core, so the chip must never
+produce one (plan section Functional ECO: memory selects held from
+power-up).
+
 The reset inputs need no timing against ``clk``. Until the logic behind a
 reset is in reset, its ports keep working, so a beat transferred in the first
 three cycles after a reset input falls may be lost. Outside logic that shares
@@ -564,8 +571,10 @@ delay is within the 3.5 ns limit of the specification at every corner.
 Hand-off views
 --------------
 
-The views are built from the final database by ``make views``, and from the
-ECO's database by ``make views-eco`` (file list in the README). Each corner's
+The views are built from the final database by ``make views``, from the
+kit-update ECO's database by ``make views-eco``, and from the functional
+ECO's database by ``make views-eco2`` into ``build/views-eco2/`` (file list
+in the README). The chip takes the views of ``upe_eco2``. Each corner's
 timing model and SPEF are written in a session that has only that corner's
 libraries loaded, with the corner's own extraction rules (max RC at ss, nominal
 at tt, min at ff). Each SDC is written from a session with all three corners

@@ -1429,7 +1429,8 @@ In the layout the two flops stand beside the core reset synchronizer, on its
 clock leaf (``clk_leaf_2_east_north_3``), its scan enable net and the net
 that feeds its first stage from ``rst_n``. They enter scan chain 2 together
 and in order, ahead of the synchronizer's first stage, so the chain grows
-from 1,216 to 1,218 flops and the chains stay within 1% of each other. The
+from 1,215 to 1,217 flops (with one lockup latch) and the eight chains
+stay within 1,215 to 1,217 flops. The
 chain list of the level is written beside its netlist. The ``sram_hold``
 net gets repeaters from the repair, and no other net is repaired.
 
@@ -1633,6 +1634,10 @@ the plan (DR-33 to DR-36) were fixed, with only that default changed. The
 bench takes the slot count from the STATUS register and passes its 12 runs at
 4 to 8 slots. Later RTL changes need a reason from a report, a review or a
 failing test, named in the commit.
+
+The RTL is now locked with the limits and the testbench, as ``rtl/*.sv`` of
+commit ``1287118``. The functional ECO of release 1.3 changes the RTL only
+through the patch in ``eco/``, applied to a copy.
 
 The outline is fixed from 45% starting utilization of the frozen netlist at
 ``SLOTS_PER_PIPE`` = 4 (400,623 um2 of cells with 10 macros of 2,307,551 um2,

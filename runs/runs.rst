@@ -550,3 +550,23 @@ count, area the standard-cell area. Figures on SRAM paths are estimates.
      - 0 (KLayout)
      - 701,593
      - ``signoff_07.rst``
+   * - eco2_01 run 1
+     - ``d0a7d49`` before its layer settings
+     - stopped in the first hook, no edit
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco2_01.rst``
+   * - eco2_01 run 2, functional ECO on the release 1.2 database
+     - ``d0a7d49``
+     - routed, filled, own checks
+     - +0.472 (own extraction)
+     - 0
+     - +0.127 (own extraction)
+     -
+     - 0 (router)
+     - 702,027
+     - ``eco2_01.rst``
