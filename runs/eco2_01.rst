@@ -120,6 +120,50 @@ Its bad case fills the words once in traffic, after the 400th beat on
 ``link_tx``, and the workload fails (``IN stream 64 byte 800 is fa,
 expected d5`` and more).
 
+Equivalence at sign-off
+-----------------------
+
+The first release run (commit ``56a02f8``, ``make -j3 signoff``, stopped
+when memory ran out) gave the level's sign-off equivalence check as an
+error: 22 of 9,726 registers undecided, all of them ``u_outp.term_value``,
+the CRC-32 data term. Their next states are XOR networks of up to 243
+inputs. The routed netlist inherits the network of the closed block's
+synthesis. The patched RTL's synthesis draws its cells anew (37,548 cells
+against 39,055 for the kit-update ECO's reference from the locked RTL), and
+its cone of ``term_value[0]`` has 277 cells against 358 in that reference,
+with another split of the XOR terms. The check's solver stops at its
+conflict limit on such a pair. The rest of its miter (4,546 AND nodes) did
+not resolve in a run of the solver with a larger limit either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reference for ``upe_eco2``
+     - cells
+     - undecided registers
+   * - patched RTL synthesized, as ``upe_eco``'s reference
+     - 37,548
+     - 22
+   * - the same, operators built as in ``upe_eco``'s reference
+     - 37,548 (the same netlist)
+     - 22
+   * - the same, operators built as in the closed block's synthesis
+     - 37,729
+     - 24
+   * - the locked RTL with the hold unit alone added, unconnected
+       (synthesis only, no check)
+     - 37,540
+     -
+
+The last row shows that the draw changes with any addition to the text, so
+no setting ties the CRC network to the database's. The reference stays the
+patched RTL synthesized plainly, the item is listed as pending with a
+``tool:`` reason, and the project's own check stands in: ``make
+eco2-equiv`` proves the routed netlist equal to the patched RTL. A
+reference built from ``upe_eco``'s reference netlist with the patch added
+as gates would likely be decided, but it is not the patched RTL's
+synthesis, so it was not taken.
+
 Not checked here
 ----------------
 
