@@ -766,7 +766,9 @@ Surviving mutants
 
 Two mutants of the sign-off's draw survive the bench, and no port can show
 either of them. Both act only between edges 3 and 4 of a core reset, the
-cycles in which the core logic enters reset.
+cycles in which the core logic enters reset. On ``upe_eco2`` the draw adds a
+third, in the SRAM hold chain, which the locked bench cannot see and the
+level's four-state run catches.
 
 .. list-table::
    :header-rows: 1
@@ -789,3 +791,9 @@ cycles in which the core logic enters reset.
        reads it is then in reset, except the sequence and retry bits of an OUT
        slot, which the slot loads again before its next use.
      - ``+test=resets`` (core resets that cut an OUT packet)
+   * - ``u_sram_hold.hold_q`` stuck at 0 (``upe_eco2`` only)
+     - The hold only matters on the first edges of a power-up reset, where
+       the SRAMs hold no state and the bench checks no SRAM pin, so no
+       output of the bench changes.
+     - ``make sim-four-state-eco2-rtl``: the patched RTL with the hold tied
+       to 0 fails it with 25 samples (``runs/signoff_08.rst``)

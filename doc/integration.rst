@@ -13,9 +13,10 @@ of two regions on two lines (the flow's final DEF and reports, and the run
 record Trunk stages of two regions, on two lines). The release run of ``make
 signoff`` (``runs/signoff_06.rst``) built that layout, ran the kit-update
 ECO on it and signed both off; the ECO's own figures are under Kit-update
-ECO. Release 1.2 (``runs/signoff_07.rst``) rebuilt both layouts byte for
-byte and signed them off with the same figures, so everything below holds for
-it too.
+ECO. Releases 1.2 (``runs/signoff_07.rst``) and 1.3 (``runs/signoff_08.rst``)
+rebuilt both layouts byte for byte, so everything below holds for them too.
+Release 1.3 adds the functional ECO, which the chip takes, and its changes
+are under Functional ECO.
 
 Outline
 -------
@@ -567,6 +568,48 @@ latency is 0.18 ns longer on average at ss than the closed block's (0.25 ns
 at the latest sink), and the chip's tree must allow for that when it
 changes from the closed block's views to the ECO's. The ECO's insertion
 delay is within the 3.5 ns limit of the specification at every corner.
+
+Functional ECO
+--------------
+
+The functional ECO (``upe_eco2``) holds every SRAM select and write enable
+inactive from power-up (Limpkin-UPE design plan, section Functional ECO:
+memory selects held from power-up). It starts from the kit-update ECO's
+database, and the chip takes its views. For the chip it changes the
+following against the kit-update ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - kit-update ECO
+     - functional ECO
+   * - outline, pins, pin order, macros
+     - as above
+     - the same (held by the level's frozen check and the ECO script)
+   * - netlist
+     - as above
+     - two flops ``u_sram_hold.meta_q$_DFF_PN1_`` and
+       ``u_sram_hold.hold_q$_DFF_PN1_``, a tie cell, an OR gate at each of
+       the 26 gated SRAM pins (``*.csb0_hold``, ``*.csb1_hold``,
+       ``*.web0_hold``) and 20 buffers on the hold net. No cell of the
+       kit-update ECO moved or changed
+   * - scan chains
+     - 8 chains of 1,215 to 1,216 flops
+     - chain 2 takes the two flops ahead of ``u_core_reset_sync``, so it
+       holds 1,217 flops. The chain list of the level is
+       ``build/eco2/results/scan_chains.txt``
+   * - clock latency, own report at the updated kit
+     - ss up to 3.429 ns, tt 1.918, ff 1.281
+     - ss up to 3.409 ns, tt 1.901, ff 1.265
+   * - resets
+     - as under Resets
+     - ``rst_n`` must also be low before the first rising edge of ``clk``
+       after power-up, and a pulse shorter than 8 cycles can leave stale
+       data in the memories
+   * - timing models, SPEF, GDS
+     - updated kit
+     - updated kit. 293 nets are routed again, the rest keep their wires
 
 Hand-off views
 --------------

@@ -132,8 +132,9 @@ synthesis. The patched RTL's synthesis draws its cells anew (37,548 cells
 against 39,055 for the kit-update ECO's reference from the locked RTL), and
 its cone of ``term_value[0]`` has 277 cells against 358 in that reference,
 with another split of the XOR terms. The check's solver stops at its
-conflict limit on such a pair. The rest of its miter (4,546 AND nodes) did
-not resolve in a run of the solver with a larger limit either.
+conflict limit on such a pair. The rest of its miter (4,546 AND nodes) was
+still open after 400 s of a separate proof run in ABC with no conflict
+limit.
 
 .. list-table::
    :header-rows: 1

@@ -570,3 +570,33 @@ count, area the standard-cell area. Figures on SRAM paths are estimates.
      - 0 (router)
      - 702,027
      - ``eco2_01.rst``
+   * - signoff_08, closed block (release 1.3)
+     - ``77a20c2``
+     - whole sign-off, SIGNOFF PASS
+     - +1.032 (slack)
+     - 0
+     - +0.129
+     - 400
+     - 0 (KLayout)
+     - 665,673
+     - ``signoff_08.rst``
+   * - signoff_08, kit-update ECO (release 1.3)
+     - ``77a20c2``
+     - whole sign-off, SIGNOFF PASS
+     - +0.466 (slack)
+     - 0
+     - +0.128
+     -
+     - 0 (KLayout)
+     - 701,593
+     - ``signoff_08.rst``
+   * - signoff_08, functional ECO (release 1.3)
+     - ``77a20c2``
+     - whole sign-off, SIGNOFF OPEN (equivalence)
+     - +0.465 (slack)
+     - 0
+     - +0.128
+     -
+     - 0 (KLayout)
+     - 702,027
+     - ``signoff_08.rst``

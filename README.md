@@ -9,63 +9,85 @@ kit-update ECO of the closed block.
 
 ![layout of upe](doc/upe.png)
 
-**Release 1.2** is declared at commit `a522e9c` (tag `v1.2`). `make signoff`
-ran from a clean checkout of `a522e9c` and built both levels to GDS
-(`runs/signoff_07.rst`): the closed block gives `SIGNOFF PASS upe: 29 passed` and the
-kit-update ECO `SIGNOFF PASS upe_eco: 31 passed`, with no banned cell in its netlist.
-Release 1.2 set out to recover area and power. It records where the 22,783
-repair cells come from, class by class (`runs/recovery_01.rst`, `make
-diagnosis`), and the flow changes tried at each cause (`runs/recovery_02.rst`).
-None of them met the targets, and those that cut the repair cells by up to
-3,700 raised the overflow and the cut count, so the flow and both layouts
-stay byte for byte those of release 1.1, and every sign-off figure is the
-same. The repair cell, area, power, overflow and cut targets of this release
-are missed and listed below. The testbench is now locked with the limits.
-The commits after `a522e9c` change only documents, run records, the
-channel, cut and power sections of `make diagnosis` (`scripts/diagnosis/`),
-the layout tool's notes in `tools/README.rst` and the text of pending rows;
-none of them touches the flow, the constraints or the RTL.
-Releases 1.0 and 1.1 stay at tags `v1.0` (`9895f5d`) and `v1.1` (`fe4f62e`).
+**Release 1.3** is declared at commit `77a20c2`. `make signoff` ran from a
+clean checkout of `77a20c2` and built the three levels to GDS
+(`runs/signoff_08.rst`): the closed block gives `SIGNOFF PASS upe: 29 passed`, the kit-update
+ECO `SIGNOFF PASS upe_eco: 31 passed`, and the functional ECO `SIGNOFF OPEN upe_eco2: 30 passed; open: equiv`. The chip
+takes the database and views of the functional ECO, `upe_eco2`.
+
+Release 1.3 is a functional ECO on the kit-update ECO's routed database. A
+two-flop chain that `rst_n` sets asynchronously holds every select and write
+enable of the ten SRAMs inactive from power-up (DR-38). It comes as a patch
+in `eco/` to a copy of the locked RTL and as a scripted ECO of 49 cells on
+the routed database (`flow/eco_hold.tcl`), with no start cell moved and 293
+nets rerouted. Its design, the reset order that keeps it from cutting an
+access before the core reset, and what the memories hold afterwards are in
+`doc/plan.rst` (Functional ECO: memory selects held from power-up), and its
+review is DR-56 to DR-66 of `doc/design_review.rst`. `upe` and `upe_eco`
+and their flow are unchanged, and their DEFs are byte for byte those of
+release 1.2. The recovery targets of release 1.2 stay missed and listed.
+The repository carries no tags, so releases are named by commit: 1.0 at
+`9895f5d`, 1.1 at `fe4f62e`, 1.2 at `a522e9c`. Commits after `77a20c2`
+change only documents and run records.
 
 ## Targets and results
 
-The closed block's figures come from the whole sign-off run `upe` and the
-ECO's from `upe_eco` of the release run (`runs/signoff_07.rst`, commit
-`a522e9c`), and the clock figures from the project's own clock report on the
-same layouts. Release 1.1 (`runs/signoff_06.rst`, `fe4f62e`) gave the same
-figures on the same layouts. SRAM timing rests on typical-only views derated 10%, so every
-SRAM path figure is an estimate.
+Each level's figures come from its whole sign-off run in the release run
+(`runs/signoff_08.rst`, commit `77a20c2`), and the clock figures from the
+project's own clock report on the same layouts. Releases 1.1 and 1.2 gave the
+same figures for `upe` and `upe_eco` on the same layouts. SRAM timing rests on
+typical-only views derated 10%, so every SRAM path figure is an estimate.
 
-| target | limit | closed block | kit-update ECO | met (closed, ECO) |
+| target | limit | closed block | kit-update ECO | functional ECO | met (closed, ECO, functional ECO) |
+|---|---|---|---|---|---|
+| core clock at ss, 1.60 V, 100 C (setup, both modes, all corners) | 12.8 ns, 0.38 ns uncertainty, 5% OCV; 0.3 ns kept for the ECO | +1.032 ns | +0.466 ns | +0.465 ns | yes, yes, yes |
+| hold (both modes, all corners) | 0.05 ns uncertainty | +0.129 ns | +0.128 ns | +0.128 ns | yes, yes, yes |
+| control clock, scan shift | 25.6 ns, 50 ns | slack check passes (42 items) | slack check passes (42 items) | slack check passes (42 items) | yes, yes, yes |
+| port budgets (link 5.8, stream 5.1, context 7.0, AXI4-Lite 12.8 ns) | against the mean arrival | sdc, constrained and exceptions pass | sdc, constrained and exceptions pass | sdc, constrained and exceptions pass | yes, yes, yes |
+| port registers from the mean arrival | 0.5 ns | 0.210 ns at ss | 0.282 ns at ss | 0.277 ns at ss | yes, yes, yes |
+| clock insertion delay | 3.5 ns | 3.175 ns at ss, 1.786 tt, 1.198 ff | 3.429 ns at ss, 1.918 tt, 1.281 ff | 3.409 ns at ss, 1.901 tt, 1.265 ff | yes, yes, yes |
+| clock skew | 0.7 ns | 0.386 ns at ss, 0.253 tt, 0.187 ff | 0.459 ns at ss, 0.305 tt, 0.225 ff | 0.449 ns at ss, 0.297 tt, 0.218 ff; sign-off 0.639 ns (0.6389, against 0.6387 on `upe_eco`) | yes, yes, yes |
+| clock-pin slew at tt, sign-off clocks check | 150 ps | 140.7 ps (22 items) | 143.1 ps (22 items) | 143.1 ps (22 items) | yes, yes, yes |
+| slew, capacitance, fanout (Liberty and SDC 0.75 ns) | none over | none over | none over | none over | yes, yes, yes |
+| static IR drop | 3% per rail, 6 mW per SRAM | 0.05% (0.91 mV) at 181.6 mW, grid fed over its top straps | 0.05% (0.91 mV) at 188.0 mW | 0.05% (0.91 mV) at 188.0 mW | yes, yes, yes |
+| OUT and IN payload rate (workload) | at least 1,000 MB/s each | 1,196 and 1,096 MB/s | same RTL and bench | 1,196 and 1,096 MB/s on the patched RTL | yes, yes |
+| uncontended stream switch | at most 6 cycles | 6 | same | 6 | yes, yes |
+| miss swap, memory at 32 cycles | at most 64 cycles | 50 | same | 50 | yes, yes |
+| mutants (all / control) | 85% of 30 / 70% of 20 | pass (two survivors, `doc/design_review.rst`) | pass | pass, 28 of 30 and 19 of 20 caught (`upe_eco` 29 of 30); a third survivor, `u_sram_hold.hold_q` stuck at 0, which the locked bench cannot see and the four-state run catches | yes, yes, yes |
+| coverage, bench, equivalence, crossings, gate-level simulation | pass | pass | pass | coverage, bench, crossings (with the hold chain) and gate-level simulation pass; equivalence leaves 22 registers undecided (pending, `tool:`), proved by the own check | yes, yes, **no** (equivalence) |
+| DRC, LVS | clean | clean / clean | clean / clean | clean / clean | yes, yes, yes |
+| antennas, routing, grid, placement, macros, power | pass | pass | pass | pass | yes, yes, yes |
+| frozen ports, pins, pin order, outline | unchanged |  | pass (4 items) | pass (4 items); 49 cells added, none removed, resized or moved, 293 nets rerouted | yes, yes |
+| banned cells in the netlist | none | 13,133 (before the update) | 0 | 0 (`make eco2-check-banned`) | yes, yes |
+| scan | full scan, 8 chains within 1% | 9,723 flops in 8 chains of 1,215 to 1,217; shift simulation of the routed netlist passes | shift simulation of the routed netlist passes | 9,725 flops in 8 chains of 1,215 to 1,217; shift simulation of the routed netlist passes | yes, yes, yes |
+| four-state simulation | no control output unknown after reset | passes for control outputs on the RTL and the routed netlist; SRAM selects unknown on 3 edges of power-up reset (listed) | passes for control outputs on its routed netlist; SRAM selects unknown as on the closed block (listed) | passes on the patched RTL and the routed netlist, for control outputs and for every SRAM select and write enable from the first edge; the bad cases fail | yes, yes, yes |
+| standard cells | about 37,000 (the locked `cells` limit of 74,000 is a ceiling at twice that) | 37,356 synthesized at 4 slots per pipe | 39,055 in the reference synthesis without banned cells | 37,548 in the reference synthesis of the patched RTL | yes, yes |
+| outline | 45% start, 4:1 strip, at most 6,304,000 um2 | die 4,983.64 x 1,264.80 um (6,303,308 um2) | same | same | yes, yes |
+| repair cells (`scripts/repair_classes.py`) | at most 14,000 | 22,783 (147,376 um2) | 24,586 (156,003 um2) | not a target of the ECO | **no**, - |
+| standard-cell area | at most 610,000 um2 | 665,673 um2 | 701,593 um2 | 702,027 um2 | **no**, - |
+| power on the workload (sign-off) | at most 170 mW | 181.6 mW (95.3 mW in the SRAMs) | 188.0 mW | 188.0 mW | **no**, - |
+| global-route overflow before detailed routing | zero, before detailed routing | 400 tracks; detailed routing clean |  |  | **no**, - |
+| cut count (`make flow-cuts`) | at most 80% everywhere | 81% through `u_context_1` (1,044 nets, 1,283 tracks) |  |  | **no** |
+
+### Functional ECO, release 1.3
+
+`upe_eco2` against the level it starts from (`upe_eco`), both from the
+release run (`runs/signoff_08.rst`) and the own checks of that run.
+
+| figure | `upe_eco` | `upe_eco2` | target | met |
 |---|---|---|---|---|
-| core clock at ss, 1.60 V, 100 C (setup, both modes, all corners) | 12.8 ns, 0.38 ns uncertainty, 5% OCV; 0.3 ns kept for the ECO | +1.032 ns | +0.466 ns | yes, yes |
-| hold (both modes, all corners) | 0.05 ns uncertainty | +0.129 ns | +0.128 ns | yes, yes |
-| control clock, scan shift | 25.6 ns, 50 ns | slack check passes (42 items) | slack check passes (42 items) | yes, yes |
-| port budgets (link 5.8, stream 5.1, context 7.0, AXI4-Lite 12.8 ns) | against the mean arrival | sdc, constrained and exceptions pass | sdc, constrained and exceptions pass | yes, yes |
-| port registers from the mean arrival | 0.5 ns | 0.210 ns at ss | 0.282 ns at ss | yes, yes |
-| clock insertion delay | 3.5 ns | 3.175 ns at ss, 1.786 tt, 1.198 ff | 3.429 ns at ss, 1.918 tt, 1.281 ff | yes, yes |
-| clock skew | 0.7 ns | 0.386 ns at ss, 0.253 tt, 0.187 ff | 0.459 ns at ss, 0.305 tt, 0.225 ff | yes, yes |
-| clock-pin slew at tt, sign-off clocks check | 150 ps | 140.7 ps (22 items) | 143.1 ps (22 items) | yes, yes |
-| slew, capacitance, fanout (Liberty and SDC 0.75 ns) | none over | none over | none over | yes, yes |
-| static IR drop | 3% per rail, 6 mW per SRAM | 0.05% (0.91 mV) at 181.6 mW, grid fed over its top straps | 0.05% (0.91 mV) at 188.0 mW | yes, yes |
-| OUT and IN payload rate (workload) | at least 1,000 MB/s each | 1,196 and 1,096 MB/s | same RTL and bench | yes |
-| uncontended stream switch | at most 6 cycles | 6 | same | yes |
-| miss swap, memory at 32 cycles | at most 64 cycles | 50 | same | yes |
-| mutants (all / control) | 85% of 30 / 70% of 20 | pass (two survivors, `doc/design_review.rst`) | pass | yes, yes |
-| coverage, bench, equivalence, crossings, gate-level simulation | pass | pass | pass | yes, yes |
-| DRC, LVS | clean | clean / clean | clean / clean | yes, yes |
-| antennas, routing, grid, placement, macros, power | pass | pass | pass | yes, yes |
-| frozen ports, pins, pin order, outline | unchanged | | pass (4 items) | yes |
-| banned cells in the netlist | none | 13,133 (before the update) | 0 | yes |
-| scan | full scan, 8 chains within 1% | 9,723 flops in 8 chains of 1,215 to 1,217; shift simulation of the routed netlist passes | shift simulation of the routed netlist passes | yes, yes |
-| four-state simulation | no control output unknown after reset | passes for control outputs on the RTL and the routed netlist; SRAM selects unknown on 3 edges of power-up reset (listed) | passes for control outputs on its routed netlist; SRAM selects unknown as on the closed block (listed) | yes, yes |
-| standard cells | about 37,000 (the locked `cells` limit of 74,000 is a ceiling at twice that) | 37,356 synthesized at 4 slots per pipe | 39,055 in the reference synthesis without banned cells | yes |
-| outline | 45% start, 4:1 strip, at most 6,304,000 um2 | die 4,983.64 x 1,264.80 um (6,303,308 um2) | same | yes |
-| repair cells (`scripts/repair_classes.py`) | at most 14,000 | 22,783 (147,376 um2) | 24,586 (156,003 um2) | **no** |
-| standard-cell area | at most 610,000 um2 | 665,673 um2 | 701,593 um2 | **no** |
-| power on the workload (sign-off) | at most 170 mW | 181.6 mW (95.3 mW in the SRAMs) | 188.0 mW | **no** |
-| global-route overflow before detailed routing | zero, before detailed routing | 400 tracks; detailed routing clean | | **no** |
-| cut count (`make flow-cuts`) | at most 80% everywhere | 81% through `u_context_1` (1,044 nets, 1,283 tracks) | | **no** |
+| sign-off | `SIGNOFF PASS upe_eco: 31 passed` | `SIGNOFF OPEN upe_eco2: 30 passed; open: equiv` | `SIGNOFF PASS upe_eco2` with frozen, equivalence to the patched RTL, and bench, coverage and mutants on the patched copy | **no** (equivalence open, listed) |
+| four-state run | SRAM selects unknown on 3 edges (30 samples on the routed netlist) | no SRAM selected, no select or write enable unknown, from the first edge, on the patched RTL and the routed netlist; bad cases fail | none unknown at any edge | yes |
+| banned cells | 0 | 0 | 0 | yes |
+| setup at ss / hold | +0.466 / +0.128 ns | +0.465 / +0.128 ns, both modes, all corners | at least +0.4 / +0.1 ns | yes |
+| clock insertion / skew at ss (own report) | 3.429 / 0.459 ns | 3.409 / 0.449 ns (tt 1.901 / 0.297, ff 1.265 / 0.218) | at most 3.5 / 0.7 ns at every corner | yes |
+| sign-off ECO clock skew | 0.639 ns | 0.639 ns (0.6389, against 0.6387 on `upe_eco`) | not above 0.639 ns | yes |
+| frozen figures | | 49 cells added (2 flops, a tie cell, 26 gates, 20 buffers), 0 removed, 0 resized, 0 moved, 293 nets rerouted (0.4%) | at most 1% moved, 2% rerouted | yes |
+| throughput, switch, miss swap | 1,196 / 1,096 MB/s, 6, 50 cycles | the same on the patched RTL | locked goals | yes |
+| scan shift | passes on 8 chains | passes on 8 chains of 1,215 to 1,217 flops | passes, chains within 1% | yes |
+| IR drop, power | 0.05%, 188.0 mW | 0.05%, 188.0 mW | at most 3%, power stated | yes |
+| reset order lead (own check) | | 0.913 ns at ss, 0.344 ns at ff | at least 0.3 ns | yes |
+| hand-off views | built | `make views-eco2` builds all seven | built | yes |
 
 ### Recovery, release 1.1 against 1.2
 
@@ -90,9 +112,20 @@ What is closed and open as of this commit. Figures are from the runs named
 above.
 
 Closed:
-- Both levels pass the whole sign-off run of release 1.2 (`SIGNOFF PASS upe: 29 passed`,
-  `SIGNOFF PASS upe_eco: 31 passed`, `runs/signoff_07.rst`), recorded in `runs/signoff.csv`,
-  with the same figures as release 1.1 on the same layouts.
+- `upe` and `upe_eco` pass the whole sign-off run of release 1.3 (`SIGNOFF PASS upe: 29 passed`,
+  `SIGNOFF PASS upe_eco: 31 passed`, `runs/signoff_08.rst`), recorded in `runs/signoff.csv`, on the
+  layouts of releases 1.1 and 1.2.
+- Functional ECO `upe_eco2` (release 1.3): every SRAM select and write enable
+  held inactive from power-up by a chain that `rst_n` sets (DR-38 fixed on
+  this level), reviewed before the patch (DR-56 to DR-66), applied as a patch
+  to a copy of the locked RTL and as a script on the routed database (49
+  cells, none moved, 293 nets rerouted). The four-state runs of the patched
+  RTL and of the routed netlist pass with their bad cases failing, the
+  netlist is proved equal to the patched RTL by the project's own
+  equivalence check, the reset order leaves the core synchronizer ahead of
+  every macro (0.913 ns at ss, 0.344 ns at ff), and the bench passes with
+  every SRAM word stale after each core reset (`runs/eco2_01.rst`).
+  Sign-off: `SIGNOFF OPEN upe_eco2: 30 passed; open: equiv`.
 - Repair cells diagnosed by class on the release layout (`runs/recovery_01.rst`,
   `make diagnosis`): global placement put in 58% of them, buffering for slew,
   load and fanout before the cells had spread; hold cells pad scan hops with
@@ -130,11 +163,12 @@ Closed:
   left, netlist proved equal to the RTL; the tree's wires kept, slow drivers
   upsized, slow gated leaf nets split (`runs/eco_kit_01.rst`,
   `runs/eco_kit_02.rst`).
-- Scan shift and four-state simulation run on the routed netlists that the
-  views hand off, on both levels.
-- Hand-off views of both levels (`make views`, `make views-eco`), built in
-  the release run's clone; every one of the 862 output arcs of each level's
-  timing models is faster at ff than at tt and at tt than at ss.
+- Scan shift and four-state simulation run on the routed netlists of the
+  three levels.
+- Hand-off views of `upe_eco2` (`make views-eco2`), built in the release
+  run's clone of `77a20c2`; every one of its timing models' 862 output arcs
+  is faster at ff than at tt and at tt than at ss. The views of `upe` and
+  `upe_eco` were built so in the release 1.1 run on the same layouts.
 
 Open:
 - Recovery targets of release 1.2 missed after the runs of
@@ -151,9 +185,18 @@ Open:
   whose clock skew is close to zero, to hold the 0.15 ns margin of
   `runs/repair_01.rst`; chains ordered by leaf net cut them only through
   longer hops (`runs/recovery_02.rst`).
-- Every SRAM takes an unknown select on the first three edges of a power-up
-  reset (DR-38); the four-state check fails on it (25 samples on the RTL,
-  30 on each routed netlist) and it is listed.
+- On `upe` and `upe_eco`, every SRAM takes an unknown select on the first
+  three edges of a power-up reset (DR-38); the four-state check fails on it
+  (25 samples on the RTL, 30 on each routed netlist) and it is listed.
+  `upe_eco2` fixes it.
+- The sign-off equivalence check of `upe_eco2` leaves 22 registers undecided
+  (`u_outp.term_value`, the CRC-32 data term), whose XOR networks the patched
+  RTL's synthesis splits otherwise than the database; listed as pending with
+  a `tool:` reason, with `make eco2-equiv` proving the netlist equal to the
+  patched RTL (`runs/eco2_01.rst`).
+- On `upe_eco2` a pulse on `rst_n` shorter than the interface's minimum can
+  drop SRAM accesses without resetting the core (DR-57); no run covers it.
+  The reset order's lead at ff is 0.344 ns against a margin of 0.3 ns.
 - The ECO's tree has 0.07 ns of margin to the insertion limit at ss
   (3.429 ns) and sign-off reads its skew at 0.639 ns against 0.7.
 - Two mutants survive with written reasons why no port shows them, and the
@@ -162,26 +205,28 @@ Open:
 
 ## Hand-off views
 
-`make views` writes the views of the closed block into `build/views/`, and
-`make views-eco` those of the ECO into `build/views-eco/`, with the updated
-Liberty and extraction rules. Corners are `ss_100C_1v60`, `tt_025C_1v80` and
+`make views` writes the views of the closed block into `build/views/`,
+`make views-eco` those of the kit-update ECO into `build/views-eco/`, and
+`make views-eco2` those of the functional ECO into `build/views-eco2/`, both
+with the updated Liberty and extraction rules. The chip takes those of
+`upe_eco2`. Corners are `ss_100C_1v60`, `tt_025C_1v80` and
 `ff_n40C_1v95`, and modes `func` and `shift`. Nothing of these is committed.
 
 | view | file | make target |
 |---|---|---|
-| layout | `upe.gds` | `views`, `views-eco` |
-| LEF abstract | `upe.lef` | `views`, `views-eco` |
-| timing model, one per corner | `upe_<corner>.lib` | `views`, `views-eco` |
-| netlist | `upe.v` | `views`, `views-eco` |
-| netlist with supply pins | `upe_pwr.v` | `views`, `views-eco` |
-| parasitics, one per corner | `upe_<corner>.spef` | `views`, `views-eco` |
-| constraints, one per mode | `upe_<mode>.sdc` | `views`, `views-eco` |
+| layout | `upe.gds` | `views`, `views-eco`, `views-eco2` |
+| LEF abstract | `upe.lef` | `views`, `views-eco`, `views-eco2` |
+| timing model, one per corner | `upe_<corner>.lib` | `views`, `views-eco`, `views-eco2` |
+| netlist | `upe.v` | `views`, `views-eco`, `views-eco2` |
+| netlist with supply pins | `upe_pwr.v` | `views`, `views-eco`, `views-eco2` |
+| parasitics, one per corner | `upe_<corner>.spef` | `views`, `views-eco`, `views-eco2` |
+| constraints, one per mode | `upe_<mode>.sdc` | `views`, `views-eco`, `views-eco2` |
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file, top `upe` |
+| `rtl/` | SystemVerilog RTL, one module per file, top `upe`, locked with the limits |
 | `macros/` | simulation models of the kit's SRAM macros |
 | `tb/` | self-checking top-level testbench |
 | `model/` | Python reference model; `tests/cases/` holds the vectors it writes (`make cases`) |
@@ -189,8 +234,9 @@ Liberty and extraction rules. Corners are `ss_100C_1v60`, `tt_025C_1v80` and
 | `constraints/` | SDC by mode (`upe_func.sdc`, `upe_shift.sdc`, shared `upe_interfaces.sdc`) |
 | `flow/` | flow configuration, hooks, floorplan generator, grid, pins, scan, clock tree, post-route repair, kit update, ECO and views |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with versions |
-| `signoff/` | sign-off configurations of both levels, locked limits and the pending list |
-| `scripts/` | the project's own checks (floorplan, cuts, scan shift, four-state simulation, clock report, repair classes, banned cells, CI steps), and the repair diagnosis (`scripts/diagnosis/`) |
+| `signoff/` | sign-off configurations of the three levels, locked limits and the pending list |
+| `eco/` | patches of the functional ECO, applied by make to a copy under `build/eco2/` |
+| `scripts/` | the project's own checks (floorplan, cuts, scan shift, four-state simulation, clock report, repair classes, banned cells, reset order, stale SRAM words, CI steps), the patched copy's design description, and the repair diagnosis (`scripts/diagnosis/`) |
 | `doc/` | specification (`plan.rst`, `interface.rst`), integration notes, review table, protocol models |
 | `runs/` | table of runs and records of the runs that decided something |
 
@@ -204,13 +250,15 @@ sign-off. `make model` also needs the Debian package `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (CI calls it): the function checks of the sign-off command (lock, design, bench, coverage, mutants), the bench in the four-state simulator, the flow through placement, the floorplan and scan check and its bad case, the equivalence of the placed netlist with the RTL, and the early sign-off on the placed design; about 12 minutes |
+| `make ci` | the test command (CI calls it): the function checks of the sign-off command (lock, design, bench, coverage, mutants), the bench in the four-state simulator, the flow through placement, the floorplan and scan check and its bad case, the equivalence of the placed netlist with the RTL, the early sign-off on the placed design, and on the functional ECO's patched copy the function checks (lock, design, bench), the four-state run and the bench with stale SRAM words, each with its bad case; about 11 minutes |
 | `make model` | the protocol models, outside CI (about 5 minutes) |
 | `make sim-bench` | every bench run in the four-state simulator (about 30 s) |
 | `make flow-place`, `make flow-gds` | the flow into `build/flow/`, through placement or to GDS (about 7 minutes on 8 threads) |
 | `make own-checks`, `make own-checks-eco` | the project's own checks on each level, each beside the bad case it must reject |
 | `make kit`, `make eco`, `make eco-gds` | the kit update into `build/kit/`, and the ECO on the closed database into `build/eco/` (about 5 minutes) |
-| `make signoff` | both levels from a clean checkout: GDS, ECO, each level's own checks and its whole sign-off run, with `--record` |
+| `make eco2`, `make eco2-gds` | the functional ECO on the kit-update ECO's database into `build/eco2/` (under a minute), and its GDS |
+| `make own-checks-eco2` | the functional ECO's own checks, each beside the bad case it must reject |
+| `make signoff` | the three levels from a clean checkout: GDS, ECOs, each level's own checks and its whole sign-off run, with `--record` (`make -j2 signoff`: about 2.6 hours) |
 | `make signoff-timing` | slack, electrical and clock checks between layouts |
 | `make diagnosis` | repair cells by class, inserting stage and cause, channel, cut and power figures of a finished build and its sign-off folder (`DIAGNOSIS_BUILD`, `DIAGNOSIS_OUT`; about 5 minutes) |
-| `make views`, `make views-eco` | the hand-off views of each level |
+| `make views`, `make views-eco`, `make views-eco2` | the hand-off views of each level |
