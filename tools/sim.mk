@@ -104,3 +104,38 @@ sim-bench-eco2-scramble-bad: $(ECO2_RTL_STAMP)
 	grep -q "^scramble: every SRAM filled with random words in traffic" $(SCRAMBLE_DIR)/workload_bad.log
 	grep -E "BENCH (PASS|FAIL)" $(SCRAMBLE_DIR)/workload_bad.log | tail -1 | grep -q "BENCH FAIL"
 	@echo "the workload fails with the SRAMs filled in traffic"
+
+# SRAM SELECTS IN RESET FROM A RANDOM START
+# The functional ECO's extra bench runs on the patched RTL from drawn register and memory values, one run a
+# seed. The bad case is a copy whose last hold flop is stuck at 0, and every seed must fail.
+SELECT_WATCH_DIR = build/eco2/select_watch
+SELECT_WATCH_SEEDS = 2 3 4 5
+select_watch_sim = $(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY= -v $(KIT_VERILOG)/primitives.v \
+  -v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(1) $(wildcard macros/*.v) tests/eco2_select_watch_tb.sv \
+  --top eco2_select_watch_tb --seed $(2) --two-state=random:$(2) --two-state-module upe >$(3) 2>&1
+
+.PHONY: sim-eco2-select-watch sim-eco2-select-watch-bad
+sim-eco2-select-watch: $(ECO2_RTL_STAMP)
+	@mkdir -p $(SELECT_WATCH_DIR)
+	@for seed in $(SELECT_WATCH_SEEDS); do \
+	  log=$(SELECT_WATCH_DIR)/seed_$$seed.log; \
+	  $(call select_watch_sim,$$(cat $(ECO2_RTL_STAMP)),$$seed,$$log); status=$$?; \
+	  if [ $$status -eq 0 ] && grep -E "BENCH (PASS|FAIL)" $$log | tail -1 | grep -q "BENCH PASS"; then \
+	    echo "PASS seed $$seed, $$(grep -o "[0-9]* samples, 0 active or unknown" $$log)"; \
+	  else echo "FAIL seed $$seed"; grep -E "^(SRAM|ERROR)" $$log | head -5; failed=1; fi; \
+	done; test -z "$$failed"
+
+sim-eco2-select-watch-bad: $(ECO2_RTL_STAMP)
+	@rm -rf $(SELECT_WATCH_DIR)/stuck_rtl
+	@mkdir -p $(SELECT_WATCH_DIR)/stuck_rtl
+	@cp $$(cat $(ECO2_RTL_STAMP)) $(SELECT_WATCH_DIR)/stuck_rtl
+	@sed -i "s/hold_q <= .*;/hold_q <= 1'b0;/" $(SELECT_WATCH_DIR)/stuck_rtl/upe_sram_hold.sv
+	@test $$(grep -c "hold_q <= 1'b0;" $(SELECT_WATCH_DIR)/stuck_rtl/upe_sram_hold.sv) -eq 2
+	@for seed in $(SELECT_WATCH_SEEDS); do \
+	  log=$(SELECT_WATCH_DIR)/stuck_seed_$$seed.log; \
+	  $(call select_watch_sim,$$(cat $(ECO2_RTL_STAMP) | sed 's|[^ ]*/|$(SELECT_WATCH_DIR)/stuck_rtl/|g'),$$seed,$$log); \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "samples of an SRAM select or write enable active or unknown in reset" $$log; then \
+	    echo "fails as it must, seed $$seed, $$(grep -o "[0-9]* samples, [0-9]* active or unknown" $$log)"; \
+	  else echo "PASSED on the stuck hold, seed $$seed"; failed=1; fi; \
+	done; test -z "$$failed"

@@ -27,11 +27,21 @@ $(SYNTH_NETLIST): $(FLOW_RTL) $(FLOW_SDC_FILES) tools/synth.tcl $(FLOW_VIEWS)
 	mv $@.tmp $@
 	grep -E "^(Cells|Registers|Area|WNS|TNS)" $(SYNTH_DIR)/synth.log || true
 
+# SYNTHESIS OF A PATCH
+# A small module of changed logic, mapped with the block's cells and register rules, for a join into a netlist.
+# Called as $(SYNTH_PATCH) NETLIST TOP SOURCES, with the banned cells in PATCH_DONT_USE.
+SYNTH_PATCH_SCRIPTS = tools/synth_patch.tcl
+SYNTH_PATCH = UPE_TECH_LEF=$(KIT_TECH_LEF) UPE_CELL_LEF=$(KIT_CELL_LEF) UPE_DONT_USE="$(PATCH_DONT_USE)" \
+  UPE_THREADS=$(FLOW_THREADS) $(GATESYN) tools/synth_patch.tcl
+
 # EQUIVALENCE
 # The checker refuses paths through a symbolic link and inputs in its working folder, so it runs in the real
 # folder with its inputs one level below.
 EQUIV_DIR = $(FLOW_DIR)/eqcheck
 EQUIV_NETLIST ?= $(FLOW_DIR)/placed/upe.v
+
+# A bad case counts only where the checker found a difference, never where it gave no answer.
+EQUIV_REFUTED = refuted() { grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $$1/eqcheck.log; }; refuted
 
 .PHONY: flow-equiv
 flow-equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
