@@ -45,7 +45,11 @@ ci:
 	  "four-state simulation of the patched RTL: $(MAKE) --no-print-directory sim-four-state-eco2-rtl" \
 	  "four-state simulation of the patched RTL without reset: $(MAKE) --no-print-directory sim-four-state-eco2-rtl-bad" \
 	  "bench on the patched RTL with every SRAM word stale after a core reset: $(MAKE) --no-print-directory sim-bench-eco2-scramble" \
-	  "bench with the SRAM words replaced in traffic: $(MAKE) --no-print-directory sim-bench-eco2-scramble-bad"
+	  "bench with the SRAM words replaced in traffic: $(MAKE) --no-print-directory sim-bench-eco2-scramble-bad" \
+	  "SRAM selects in reset from random starts: $(MAKE) --no-print-directory sim-eco2-select-watch" \
+	  "SRAM selects in reset with the hold stuck at 0: $(MAKE) --no-print-directory sim-eco2-select-watch-bad" \
+	  "synthesis of the functional ECO's patch: $(MAKE) --no-print-directory eco2-patch" \
+	  "patch generator on a select gated by AND: $(MAKE) --no-print-directory eco2-patch-bad"
 
 # WHOLE SIGN-OFF
 # Each level gets the project's own checks first, each beside the bad case that it must reject, then the
@@ -107,8 +111,9 @@ signoff-eco: eco-gds $(ECO_SYNTH_NETLIST)
 
 # The functional ECO's level: the four-state simulation of the patched RTL and of its routed netlist, each
 # beside its run without reset, the netlist's equivalence with the patched RTL, no banned cell, the scan shift
-# through the new chain list, the clock report at the updated kit, the reset order and the bench with stale SRAM
-# words, each with its bad case.
+# through the new chain list, the clock report at the updated kit, the reset order, the bench with stale SRAM
+# words, the select watch from random starts, and the reference netlist's equivalence with the patched RTL and
+# its scripts, each with its bad case.
 .PHONY: own-checks-eco2 signoff-eco2
 own-checks-eco2: eco2-gds
 	@$(PYTHON) scripts/ci_steps.py \
@@ -124,6 +129,12 @@ own-checks-eco2: eco2-gds
 	  "reset order on a margin above the clock period: $(MAKE) --no-print-directory eco2-reset-order-bad" \
 	  "bench with every SRAM word stale after a core reset: $(MAKE) --no-print-directory sim-bench-eco2-scramble" \
 	  "bench with the SRAM words replaced in traffic: $(MAKE) --no-print-directory sim-bench-eco2-scramble-bad" \
+	  "SRAM selects in reset from random starts: $(MAKE) --no-print-directory sim-eco2-select-watch" \
+	  "SRAM selects in reset with the hold stuck at 0: $(MAKE) --no-print-directory sim-eco2-select-watch-bad" \
+	  "reference netlist against the patched RTL: $(MAKE) --no-print-directory eco2-reference-equiv" \
+	  "reference check on a select gate that reads another pin: $(MAKE) --no-print-directory eco2-reference-equiv-bad" \
+	  "patch generator on a select gated by AND: $(MAKE) --no-print-directory eco2-patch-bad" \
+	  "join on a gated macro that the base netlist lacks: $(MAKE) --no-print-directory eco2-join-bad" \
 	  | tee build/own_checks_eco2.txt; exit $${PIPESTATUS[0]}
 
 signoff-eco2: eco2-gds $(ECO2_SYNTH_NETLIST)

@@ -1561,9 +1561,24 @@ an asynchronous set no falling edge in simulation. The locked bench runs on
 the patched RTL unchanged. ``build/eco2/design.json`` lists the copy in
 place of the locked files.
 
-- Reference netlist: the patched RTL synthesized with the updated kit's
-  banned cells left out (``build/eco2/reference.v``), which is
-  ``files.synth`` of ``signoff/upe_eco2.toml``.
+- Reference netlist (``build/eco2/reference.v``, ``files.synth`` of
+  ``signoff/upe_eco2.toml``): the kit-update ECO's reference netlist with
+  only the changed logic synthesized anew, as an ECO's reference is
+  normally built. ``scripts/eco2_patch_rtl.py`` compares the patched copy
+  with the locked RTL and writes one module that holds the copy's
+  ``upe_sram_hold`` and, for each macro pin whose patched expression is its
+  old one ORed with the hold, that OR. It stops on any other change of a
+  wrapper, and when the hold net does not reach every changed wrapper
+  through the ports of ``upe``, ``upe_lookup`` and ``upe_inp``. The module
+  is synthesized alone with the updated kit's banned cells left out, and
+  ``scripts/eco2_reference.py`` joins it to the kit-update ECO's reference
+  at the 26 macro pins, which it finds by instance and pin name. The hold
+  flops keep the names of the patched RTL's synthesis, so both
+  equivalence checks pair them with the layout's flops. The flat reference
+  keeps no wrapper boundary (a wrapper's inverted select is merged into the
+  lookup's logic), so the wrappers cannot be swapped whole. The whole
+  patched RTL synthesized anew (``make eco2-resynth``) stays as the hints of
+  the own equivalence checks.
 - Layout (``make eco2``, ``flow/eco_hold.tcl``): the kit-update ECO's routed
   database is read, fillers and metal fill are removed, the two flops, a tie
   cell and the 26 gates are added and placed beside their loads, and only
@@ -1576,12 +1591,24 @@ place of the locked files.
   the updated kit as for ``upe_eco``, and a ``[frozen]`` table that starts
   at the kit-update ECO's final DEF and keeps ports, pin shapes, pin order
   and the outline.
+- Extra bench (``tests/eco2_select_watch_tb.sv``, an ``[[extra_bench]]``
+  of the level, so the coverage and mutants checks run it too): from drawn
+  register and memory values (four seeds) and from all ones, ``rst_n``
+  falls 1 ns into power-up and rises after 12 cycles. A checker bound to
+  the three SRAM models fails on any active or unknown select or write
+  enable on any clock edge from the first edge with ``rst_n`` low to edge
+  3 after the release, where the core leaves reset. The run also fails
+  unless all 10 macros and 26 pins were sampled. The locked bench starts
+  from zeros, where no select is active before the core reset, so it
+  cannot see a hold stuck at 0.
 - Own checks (``make own-checks-eco2``): no banned cell, equivalence of the
-  netlist with the patched RTL, scan shift through the new chain list, the
-  four-state run of the patched RTL and of the routed netlist with their
-  bad cases, the reset order with its bad case, the bench with stale SRAM
-  words with its bad case, and the clock report at the updated kit. ``make
-  views-eco2`` writes the hand-off views.
+  netlist and of the reference netlist with the patched RTL, scan shift
+  through the new chain list, the four-state run of the patched RTL and of
+  the routed netlist with their bad cases, the reset order with its bad
+  case, the bench with stale SRAM words with its bad case, the select
+  watch in the simulator with a hold stuck at 0 as its bad case, the
+  reference scripts on bad inputs, and the clock report at the updated
+  kit. ``make views-eco2`` writes the hand-off views.
 
 Names fixed for sign-off
 ------------------------

@@ -31,18 +31,95 @@ $(ECO2_RTL_STAMP): $(FLOW_RTL) scripts/four_state_tb.sv $(ECO2_PATCHES) design.j
 .PHONY: eco2-rtl
 eco2-rtl: $(ECO2_RTL_STAMP)
 
-# REFERENCE NETLIST
+# FULL RESYNTHESIS
 # The patched RTL synthesized as the kit-update ECO's reference is, with the updated kit's banned cells left out.
-ECO2_SYNTH_DIR = $(ECO2_DIR)/reference
+# Its stages guide the equivalence checks of the level. As a reference it left 22 registers undecided.
+ECO2_RESYNTH_DIR = $(ECO2_DIR)/resynth
+ECO2_RESYNTH_NETLIST = $(ECO2_DIR)/resynth.v
+
+$(ECO2_RESYNTH_NETLIST): $(ECO2_RTL_STAMP) $(KIT_UPDATE_DONT_USE) $(FLOW_SDC_FILES) $(FLOW_VIEWS)
+	$(MAKE) --no-print-directory flow-synth SYNTH_DIR=$(ECO2_RESYNTH_DIR) FLOW_RTL="$$(cat $(ECO2_RTL_STAMP))" \
+	  FLOW_DONT_USE="$(FLOW_DONT_USE) $$(tr '\n' ' ' <$(KIT_UPDATE_DONT_USE))"
+	cp $(ECO2_RESYNTH_DIR)/upe.v $@
+
+.PHONY: eco2-resynth
+eco2-resynth: $(ECO2_RESYNTH_NETLIST)
+
+# REFERENCE NETLIST
+# Only the logic that the patch changes is synthesized anew. A generated module holds the patched copy's hold
+# unit and, for every macro pin whose patched expression is its old one ORed with the hold, that OR. It is
+# synthesized alone with the updated kit's banned cells left out and joined to the kit-update ECO's reference
+# netlist at the macro pins, so the rest of the reference is the netlist that upe_eco's sign-off proved.
+ECO2_PATCH_DIR = $(ECO2_DIR)/patch
+ECO2_PATCH_RTL = $(ECO2_PATCH_DIR)/upe_eco2_patch.sv
+ECO2_PATCH_MAP = $(ECO2_PATCH_DIR)/gates.json
+ECO2_PATCH_NETLIST = $(ECO2_PATCH_DIR)/patch.v
 ECO2_SYNTH_NETLIST = $(ECO2_DIR)/reference.v
 
-$(ECO2_SYNTH_NETLIST): $(ECO2_RTL_STAMP) $(KIT_UPDATE_DONT_USE) $(FLOW_SDC_FILES) $(FLOW_VIEWS)
-	$(MAKE) --no-print-directory flow-synth SYNTH_DIR=$(ECO2_SYNTH_DIR) FLOW_RTL="$$(cat $(ECO2_RTL_STAMP))" \
-	  FLOW_DONT_USE="$(FLOW_DONT_USE) $$(tr '\n' ' ' <$(KIT_UPDATE_DONT_USE))"
-	cp $(ECO2_SYNTH_DIR)/upe.v $@
+$(ECO2_PATCH_RTL) $(ECO2_PATCH_MAP) &: $(ECO2_RTL_STAMP) scripts/eco2_patch_rtl.py
+	mkdir -p $(ECO2_PATCH_DIR)
+	$(PYTHON) scripts/eco2_patch_rtl.py --locked rtl --patched $(ECO2_RTL_DIR) --out $(ECO2_PATCH_RTL) \
+	  --map $(ECO2_PATCH_MAP)
 
-.PHONY: eco2-synth
+$(ECO2_PATCH_NETLIST): PATCH_DONT_USE = $(FLOW_DONT_USE) $$(tr '\n' ' ' <$(KIT_UPDATE_DONT_USE))
+$(ECO2_PATCH_NETLIST): $(ECO2_PATCH_RTL) $(KIT_UPDATE_DONT_USE) $(SYNTH_PATCH_SCRIPTS)
+	$(SYNTH_PATCH) $@.tmp upe_eco2_patch $(ECO2_RTL_DIR)/upe_sram_hold.sv $(ECO2_PATCH_RTL) \
+	  >$(ECO2_PATCH_DIR)/synth.log 2>&1 || { tail -20 $(ECO2_PATCH_DIR)/synth.log; exit 1; }
+	mv $@.tmp $@
+	grep -E "^(cells|registers)" $(ECO2_PATCH_DIR)/synth.log
+
+$(ECO2_SYNTH_NETLIST): $(ECO_SYNTH_NETLIST) $(ECO2_PATCH_NETLIST) $(ECO2_PATCH_MAP) scripts/eco2_reference.py
+	$(PYTHON) scripts/eco2_reference.py --base $(ECO_SYNTH_NETLIST) --patch $(ECO2_PATCH_NETLIST) \
+	  --map $(ECO2_PATCH_MAP) --out $@.tmp
+	mv $@.tmp $@
+
+# The bad copy's first gate reads another macro pin's old value.
+ECO2_SYNTH_BAD = $(ECO2_PATCH_DIR)/reference_bad.v
+
+$(ECO2_SYNTH_BAD): $(ECO_SYNTH_NETLIST) $(ECO2_PATCH_NETLIST) $(ECO2_PATCH_MAP) scripts/eco2_reference.py
+	$(PYTHON) scripts/eco2_reference.py --base $(ECO_SYNTH_NETLIST) --patch $(ECO2_PATCH_NETLIST) \
+	  --map $(ECO2_PATCH_MAP) --out $@ --bad
+
+# Both scripts must stop where the text does not have the form they take: a wrapper pin whose patched
+# expression is not its old one ORed with the hold, and a gated macro that the base netlist lacks.
+ECO2_PATCH_BAD = $(ECO2_PATCH_DIR)/bad
+
+.PHONY: eco2-patch-bad eco2-join-bad
+eco2-patch-bad: $(ECO2_RTL_STAMP) scripts/eco2_patch_rtl.py
+	rm -rf $(ECO2_PATCH_BAD)
+	mkdir -p $(ECO2_PATCH_BAD)/rtl
+	cp $(ECO2_RTL_DIR)/*.sv $(ECO2_PATCH_BAD)/rtl
+	sed -i 's/(~port1_select | hold)/(~port1_select \& hold)/' $(ECO2_PATCH_BAD)/rtl/upe_sram_context.sv
+	$(PYTHON) scripts/eco2_patch_rtl.py --locked rtl --patched $(ECO2_PATCH_BAD)/rtl --out $(ECO2_PATCH_BAD)/patch.sv \
+	  --map $(ECO2_PATCH_BAD)/gates.json >$(ECO2_PATCH_BAD)/patch.log; test $$? -eq 1
+	grep -q "^FAIL upe_sram_context.u_macro.csb1: '~port1_select & hold' is not '~port1_select | hold'" \
+	  $(ECO2_PATCH_BAD)/patch.log
+	@echo "patch generator rejects a select gated by AND"
+
+eco2-join-bad: $(ECO_SYNTH_NETLIST) $(ECO2_PATCH_NETLIST) $(ECO2_PATCH_MAP) scripts/eco2_reference.py
+	mkdir -p $(ECO2_PATCH_BAD)
+	sed 's/u_lookup\.u_context_3\.u_macro/u_lookup.u_context_9.u_macro/' $(ECO2_PATCH_MAP) >$(ECO2_PATCH_BAD)/gates.json
+	$(PYTHON) scripts/eco2_reference.py --base $(ECO_SYNTH_NETLIST) --patch $(ECO2_PATCH_NETLIST) \
+	  --map $(ECO2_PATCH_BAD)/gates.json --out $(ECO2_PATCH_BAD)/reference.v >$(ECO2_PATCH_BAD)/join.log; test $$? -eq 1
+	grep -q "^FAIL macro u_lookup.u_context_9.u_macro found 0 times in the base netlist" $(ECO2_PATCH_BAD)/join.log
+	@echo "join rejects a gated macro that the base netlist lacks"
+
+.PHONY: eco2-patch eco2-synth eco2-reference-equiv eco2-reference-equiv-bad
+eco2-patch: $(ECO2_PATCH_NETLIST)
 eco2-synth: $(ECO2_SYNTH_NETLIST)
+
+# The reference against the patched RTL, with the full resynthesis's stages as hints.
+eco2-reference-equiv: $(ECO2_SYNTH_NETLIST) $(ECO2_RESYNTH_NETLIST)
+	$(MAKE) --no-print-directory flow-equiv EQUIV_NETLIST=$(ECO2_SYNTH_NETLIST) EQUIV_DIR=$(ECO2_DIR)/reference_equiv \
+	  FLOW_RTL="$$(cat $(ECO2_RTL_STAMP))" SYNTH_DIR=$(ECO2_RESYNTH_DIR) -o $(ECO2_RESYNTH_DIR)/upe.v \
+	  -o $(ECO2_SYNTH_NETLIST)
+
+eco2-reference-equiv-bad: $(ECO2_SYNTH_BAD) $(ECO2_RESYNTH_NETLIST)
+	-$(MAKE) --no-print-directory flow-equiv EQUIV_NETLIST=$(ECO2_SYNTH_BAD) EQUIV_DIR=$(ECO2_DIR)/reference_equiv_bad \
+	  FLOW_RTL="$$(cat $(ECO2_RTL_STAMP))" SYNTH_DIR=$(ECO2_RESYNTH_DIR) -o $(ECO2_RESYNTH_DIR)/upe.v \
+	  -o $(ECO2_SYNTH_BAD) >$(ECO2_DIR)/reference_equiv_bad.log 2>&1
+	$(EQUIV_REFUTED) $(ECO2_DIR)/reference_equiv_bad
+	@echo "equivalence check rejects a reference whose select gate reads another pin"
 
 # LAYOUT
 # The hold flops take the names that synthesis gives the patched registers.
@@ -90,9 +167,9 @@ eco2-check-banned: $(ECO2_RESULTS)/upe.v $(KIT_UPDATE_DONT_USE)
 	$(PYTHON) scripts/check_banned.py --netlist $< --dont-use $(KIT_UPDATE_DONT_USE) --rule
 
 # The synthesis stages of the patched RTL serve as hints.
-eco2-equiv: $(ECO2_RESULTS)/upe.v $(ECO2_SYNTH_NETLIST)
+eco2-equiv: $(ECO2_RESULTS)/upe.v $(ECO2_RESYNTH_NETLIST)
 	$(MAKE) --no-print-directory flow-equiv EQUIV_NETLIST=$(ECO2_RESULTS)/upe.v EQUIV_DIR=$(ECO2_DIR)/equiv \
-	  FLOW_RTL="$$(cat $(ECO2_RTL_STAMP))" SYNTH_DIR=$(ECO2_SYNTH_DIR) -o $(ECO2_SYNTH_DIR)/upe.v -o $(ECO2_RESULTS)/upe.v
+	  FLOW_RTL="$$(cat $(ECO2_RTL_STAMP))" SYNTH_DIR=$(ECO2_RESYNTH_DIR) -o $(ECO2_RESYNTH_DIR)/upe.v -o $(ECO2_RESULTS)/upe.v
 
 eco2-scan-shift: $(ECO2_RESULTS)/upe.v
 	$(PYTHON) scripts/scan_shift.py --netlist $(ECO2_RESULTS)/upe.v --chains $(ECO2_RESULTS)/scan_chains.txt \

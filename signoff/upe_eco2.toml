@@ -6,9 +6,9 @@ start = "build/eco/results"
 results = "build/eco2/results"
 kit = "build/kit"
 
-# The functional ECO's layout at the updated kit, and the patched RTL synthesized with the banned cells left out
-# as the reference for the equivalence check. The design description lists the patched copy of the RTL, so the
-# bench, coverage and mutants run on it.
+# The functional ECO's layout at the updated kit. The equivalence check's reference is the kit-update ECO's
+# reference netlist with the logic that the patch changes synthesized alone and joined at the macro pins. The
+# design description lists the patched copy of the RTL, so the bench, coverage, mutants and rtl check run on it.
 [files]
 synth = "build/eco2/reference.v"
 def = "$results/6_final.def"
@@ -73,6 +73,17 @@ scheme = "reset"
 from = ["rst_n", "ctl_rst_n"]
 modes = ["func"]
 reason = "outside resets, sampled for assertion and release by two-flop synchronizers on clk"
+
+# SRAM SELECTS IN RESET
+# The locked bench starts from zeros, where no select is active before the core reset. This bench starts from
+# drawn register and memory values, and fails on any active or unknown select or write enable from the first
+# edge with rst_n low to the edge on which the core leaves reset. The last run starts from all ones.
+[[extra_bench]]
+top = "eco2_select_watch_tb"
+files = ["tests/eco2_select_watch_tb.sv"]
+plusargs = ["+verilator+rand+reset+2 +verilator+seed+2", "+verilator+rand+reset+2 +verilator+seed+3",
+            "+verilator+rand+reset+2 +verilator+seed+4", "+verilator+rand+reset+2 +verilator+seed+5",
+            "+verilator+rand+reset+1"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
