@@ -767,8 +767,10 @@ Surviving mutants
 Two mutants of the sign-off's draw survive the bench, and no port can show
 either of them. Both act only between edges 3 and 4 of a core reset, the
 cycles in which the core logic enters reset. On ``upe_eco2`` the draw adds a
-third, in the SRAM hold chain, which the locked bench cannot see and the
-level's four-state run catches.
+third, in the SRAM hold chain, which the locked bench cannot see. Release
+1.3 left it surviving. The level's extra bench now catches it
+(``runs/eco2_02.rst``), and it is kept in the table below for the locked
+bench, which still cannot see it.
 
 .. list-table::
    :header-rows: 1
@@ -795,5 +797,8 @@ level's four-state run catches.
      - The hold only matters on the first edges of a power-up reset, where
        the SRAMs hold no state and the bench checks no SRAM pin, so no
        output of the bench changes.
-     - ``make sim-four-state-eco2-rtl``: the patched RTL with the hold tied
-       to 0 fails it with 25 samples (``runs/signoff_08.rst``)
+     - the level's extra bench ``tests/eco2_select_watch_tb.sv``, from drawn
+       register and memory values: sign-off's mutants check marks the
+       mutant caught, and ``make sim-eco2-select-watch-bad`` fails on every
+       seed (``runs/eco2_02.rst``). The four-state run also fails with 25
+       samples (``runs/signoff_08.rst``)

@@ -611,6 +611,20 @@ following against the kit-update ECO.
      - updated kit
      - updated kit. 293 nets are routed again, the rest keep their wires
 
+The reference of the level's equivalence check (``files.synth`` of
+``signoff/upe_eco2.toml``) is ``build/eco2/reference.v``. It is the
+kit-update ECO's reference netlist (``build/eco/reference.v``, the locked
+RTL synthesized without the banned cells) with the changed logic of the
+patch, the hold unit and one OR gate at each of the 26 gated macro pins,
+synthesized alone from the patched copy and joined at those pins (plan
+section Functional ECO: memory selects held from power-up, Patch and
+level). Sign-off proves the routed netlist equal to that reference, the
+project's own check proves the reference equal to the patched RTL, and
+sign-off's rtl check compares the routed netlist with the patched RTL
+directly (``runs/eco2_02.rst``). A chip flow that runs its own equivalence
+check on the block can take the patched RTL or this netlist as the golden
+design.
+
 Hand-off views
 --------------
 

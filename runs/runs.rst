@@ -600,3 +600,14 @@ count, area the standard-cell area. Figures on SRAM paths are estimates.
      - 0 (KLayout)
      - 702,027
      - ``signoff_08.rst``
+   * - eco2_02, functional ECO reference from the kit-update ECO's
+       reference and the changed logic alone
+     - ``af5e7db``
+     - sign-off equiv, mutants, gatesim (``--only``), layouts of release 1.3
+     -
+     -
+     -
+     -
+     -
+     - 702,027
+     - ``eco2_02.rst``
