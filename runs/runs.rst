@@ -611,3 +611,33 @@ count, area the standard-cell area. Figures on SRAM paths are estimates.
      -
      - 702,027
      - ``eco2_02.rst``
+   * - signoff_09, closed block (release 1.4)
+     - ``af5e7db``
+     - whole sign-off, SIGNOFF PASS
+     - +1.032 (slack)
+     - 0
+     - +0.129
+     - 400
+     - 0 (KLayout)
+     - 665,673
+     - ``signoff_09.rst``
+   * - signoff_09, kit-update ECO (release 1.4)
+     - ``af5e7db``
+     - whole sign-off, SIGNOFF PASS
+     - +0.466 (slack)
+     - 0
+     - +0.128
+     -
+     - 0 (KLayout)
+     - 701,593
+     - ``signoff_09.rst``
+   * - signoff_09, functional ECO (release 1.4)
+     - ``af5e7db``
+     - whole sign-off, SIGNOFF PASS
+     - +0.465 (slack)
+     - 0
+     - +0.128
+     -
+     - 0 (KLayout)
+     - 702,027
+     - ``signoff_09.rst``

@@ -47,6 +47,6 @@ upe_eco2,max_delays_ns,12.8
 upe_eco2,period_ns,12.8
 upe_eco2,power_mw,187.969
 upe_eco2,setup_slack_ns,0.465079
-upe_eco2,synth_cells,37538
+upe_eco2,synth_cells,39084
 upe_eco2,timed_endpoints,46836
 upe_eco2,wire_length_um,6.37562e+06

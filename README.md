@@ -9,33 +9,47 @@ kit-update ECO of the closed block.
 
 ![layout of upe](doc/upe.png)
 
-**Release 1.3** is declared at commit `77a20c2`. `make signoff` ran from a
-clean checkout of `77a20c2` and built the three levels to GDS
-(`runs/signoff_08.rst`): the closed block gives `SIGNOFF PASS upe: 29 passed`, the kit-update
-ECO `SIGNOFF PASS upe_eco: 31 passed`, and the functional ECO `SIGNOFF OPEN upe_eco2: 30 passed; open: equiv`. The chip
-takes the database and views of the functional ECO, `upe_eco2`.
+**Release 1.4** is declared at commit `af5e7db`. `make signoff` ran from a
+clean checkout of `af5e7db` and built the three levels to GDS
+(`runs/signoff_09.rst`): the closed block gives `SIGNOFF PASS upe: 29 passed`,
+the kit-update ECO `SIGNOFF PASS upe_eco: 31 passed`, and the functional ECO
+`SIGNOFF PASS upe_eco2: 31 passed`. The chip takes the database and views of
+the functional ECO, `upe_eco2`, which is now signed off.
 
-Release 1.3 is a functional ECO on the kit-update ECO's routed database. A
-two-flop chain that `rst_n` sets asynchronously holds every select and write
-enable of the ten SRAMs inactive from power-up (DR-38). It comes as a patch
-in `eco/` to a copy of the locked RTL and as a scripted ECO of 49 cells on
-the routed database (`flow/eco_hold.tcl`), with no start cell moved and 293
-nets rerouted. Its design, the reset order that keeps it from cutting an
-access before the core reset, and what the memories hold afterwards are in
-`doc/plan.rst` (Functional ECO: memory selects held from power-up), and its
-review is DR-56 to DR-66 of `doc/design_review.rst`. `upe` and `upe_eco`
-and their flow are unchanged, and their DEFs are byte for byte those of
-release 1.2. The recovery targets of release 1.2 stay missed and listed.
-The repository carries no tags, so releases are named by commit: 1.0 at
-`9895f5d`, 1.1 at `fe4f62e`, 1.2 at `a522e9c`. Commits after `77a20c2`
-change only documents and run records.
+Release 1.4 changes only how `upe_eco2` is judged. Its equivalence reference
+is now the kit-update ECO's reference netlist with only the logic that the
+patch changes (the hold unit and one OR gate at each of the 26 gated SRAM
+pins) synthesized anew and joined at the macro pins, as an ECO's reference
+is normally built (`runs/eco2_02.rst`). Sign-off's equivalence check decides
+every register against it, where the full resynthesis of release 1.3 left
+22 undecided. An extra bench of the level starts from drawn register and
+memory values and fails on any SRAM select or write enable active in reset,
+which catches the mutant `u_sram_hold.hold_q` stuck at 0 that survived
+release 1.3. The RTL, the bench, the limits, the patch and the three
+layouts are unchanged: each `6_final.def` is byte for byte that of release
+1.3.
+
+Release 1.3 (`77a20c2`) brought the functional ECO on the kit-update ECO's
+routed database. A two-flop chain that `rst_n` sets asynchronously holds
+every select and write enable of the ten SRAMs inactive from power-up
+(DR-38). It comes as a patch in `eco/` to a copy of the locked RTL and as a
+scripted ECO of 49 cells on the routed database (`flow/eco_hold.tcl`), with
+no start cell moved and 293 nets rerouted. Its design, the reset order that
+keeps it from cutting an access before the core reset, and what the
+memories hold afterwards are in `doc/plan.rst` (Functional ECO: memory
+selects held from power-up), and its review is DR-56 to DR-66 of
+`doc/design_review.rst`. The recovery targets of release 1.2 stay missed and
+listed. The repository carries no tags, so releases are named by commit:
+1.0 at `9895f5d`, 1.1 at `fe4f62e`, 1.2 at `a522e9c`, 1.3 at `77a20c2`.
+Commits after `af5e7db` change only documents and run records.
 
 ## Targets and results
 
 Each level's figures come from its whole sign-off run in the release run
-(`runs/signoff_08.rst`, commit `77a20c2`), and the clock figures from the
-project's own clock report on the same layouts. Releases 1.1 and 1.2 gave the
-same figures for `upe` and `upe_eco` on the same layouts. SRAM timing rests on
+(`runs/signoff_09.rst`, commit `af5e7db`), and the clock figures from the
+project's own clock report on the same layouts. Releases 1.1 to 1.3 gave the
+same figures for `upe` and `upe_eco` on the same layouts, and release 1.3 for
+`upe_eco2` but where the table names release 1.4. SRAM timing rests on
 typical-only views derated 10%, so every SRAM path figure is an estimate.
 
 | target | limit | closed block | kit-update ECO | functional ECO | met (closed, ECO, functional ECO) |
@@ -53,15 +67,15 @@ typical-only views derated 10%, so every SRAM path figure is an estimate.
 | OUT and IN payload rate (workload) | at least 1,000 MB/s each | 1,196 and 1,096 MB/s | same RTL and bench | 1,196 and 1,096 MB/s on the patched RTL | yes, yes |
 | uncontended stream switch | at most 6 cycles | 6 | same | 6 | yes, yes |
 | miss swap, memory at 32 cycles | at most 64 cycles | 50 | same | 50 | yes, yes |
-| mutants (all / control) | 85% of 30 / 70% of 20 | pass (two survivors, `doc/design_review.rst`) | pass | pass, 28 of 30 and 19 of 20 caught (`upe_eco` 29 of 30); a third survivor, `u_sram_hold.hold_q` stuck at 0, which the locked bench cannot see and the four-state run catches | yes, yes, yes |
-| coverage, bench, equivalence, crossings, gate-level simulation | pass | pass | pass | coverage, bench, crossings (with the hold chain) and gate-level simulation pass; equivalence leaves 22 registers undecided (pending, `tool:`), proved by the own check | yes, yes, **no** (equivalence) |
+| mutants (all / control) | 85% of 30 / 70% of 20 | pass (two survivors, `doc/design_review.rst`) | pass | pass, 29 of 30 and 19 of 20 caught (release 1.4); `u_sram_hold.hold_q` stuck at 0 is caught by the level's extra bench from drawn starts (28 of 30 by the locked bench alone) | yes, yes, yes |
+| coverage, bench, equivalence, crossings, gate-level simulation | pass | pass | pass | pass; equivalence against the kit-update ECO's reference with the changed logic joined (release 1.4, `runs/eco2_02.rst`), where release 1.3's full resynthesis left 22 registers undecided | yes, yes, yes |
 | DRC, LVS | clean | clean / clean | clean / clean | clean / clean | yes, yes, yes |
 | antennas, routing, grid, placement, macros, power | pass | pass | pass | pass | yes, yes, yes |
 | frozen ports, pins, pin order, outline | unchanged |  | pass (4 items) | pass (4 items); 49 cells added, none removed, resized or moved, 293 nets rerouted | yes, yes |
 | banned cells in the netlist | none | 13,133 (before the update) | 0 | 0 (`make eco2-check-banned`) | yes, yes |
 | scan | full scan, 8 chains within 1% | 9,723 flops in 8 chains of 1,215 to 1,217; shift simulation of the routed netlist passes | shift simulation of the routed netlist passes | 9,725 flops in 8 chains of 1,215 to 1,217; shift simulation of the routed netlist passes | yes, yes, yes |
 | four-state simulation | no control output unknown after reset | passes for control outputs on the RTL and the routed netlist; SRAM selects unknown on 3 edges of power-up reset (listed) | passes for control outputs on its routed netlist; SRAM selects unknown as on the closed block (listed) | passes on the patched RTL and the routed netlist, for control outputs and for every SRAM select and write enable from the first edge; the bad cases fail | yes, yes, yes |
-| standard cells | about 37,000 (the locked `cells` limit of 74,000 is a ceiling at twice that) | 37,356 synthesized at 4 slots per pipe | 39,055 in the reference synthesis without banned cells | 37,548 in the reference synthesis of the patched RTL | yes, yes |
+| standard cells | about 37,000 (the locked `cells` limit of 74,000 is a ceiling at twice that) | 37,356 synthesized at 4 slots per pipe | 39,055 in the reference synthesis without banned cells | 39,084 in the reference (the kit-update ECO's 39,055 and the 29 cells of the patch, release 1.4) | yes, yes |
 | outline | 45% start, 4:1 strip, at most 6,304,000 um2 | die 4,983.64 x 1,264.80 um (6,303,308 um2) | same | same | yes, yes |
 | repair cells (`scripts/repair_classes.py`) | at most 14,000 | 22,783 (147,376 um2) | 24,586 (156,003 um2) | not a target of the ECO | **no**, - |
 | standard-cell area | at most 610,000 um2 | 665,673 um2 | 701,593 um2 | 702,027 um2 | **no**, - |
@@ -69,14 +83,18 @@ typical-only views derated 10%, so every SRAM path figure is an estimate.
 | global-route overflow before detailed routing | zero, before detailed routing | 400 tracks; detailed routing clean |  |  | **no**, - |
 | cut count (`make flow-cuts`) | at most 80% everywhere | 81% through `u_context_1` (1,044 nets, 1,283 tracks) |  |  | **no** |
 
-### Functional ECO, release 1.3
+### Functional ECO, release 1.4
 
 `upe_eco2` against the level it starts from (`upe_eco`), both from the
-release run (`runs/signoff_08.rst`) and the own checks of that run.
+release run (`runs/signoff_09.rst`, commit `af5e7db`) and the own checks of
+that run. The layout and its figures are those of release 1.3
+(`runs/signoff_08.rst`), and the rows that release 1.4 changed say so.
 
 | figure | `upe_eco` | `upe_eco2` | target | met |
 |---|---|---|---|---|
-| sign-off | `SIGNOFF PASS upe_eco: 31 passed` | `SIGNOFF OPEN upe_eco2: 30 passed; open: equiv` | `SIGNOFF PASS upe_eco2` with frozen, equivalence to the patched RTL, and bench, coverage and mutants on the patched copy | **no** (equivalence open, listed) |
+| sign-off | `SIGNOFF PASS upe_eco: 31 passed` | `SIGNOFF PASS upe_eco2: 31 passed` (release 1.4; release 1.3 `SIGNOFF OPEN`, open: equiv) | `SIGNOFF PASS upe_eco2` with frozen, equivalence to the patched RTL, and bench, coverage and mutants on the patched copy | yes |
+| equivalence, undecided registers | 0 | 0: 9,726 of 9,726 next states, 427 outputs and 532 macro inputs proved against the joined reference (release 1.4; 22 of 9,726 undecided against release 1.3's full resynthesis) | 0 | yes |
+| mutant `u_sram_hold.hold_q` stuck at 0 | | caught by the extra bench `tests/eco2_select_watch_tb.sv` (release 1.4; survived release 1.3) | caught by a bench of the level | yes |
 | four-state run | SRAM selects unknown on 3 edges (30 samples on the routed netlist) | no SRAM selected, no select or write enable unknown, from the first edge, on the patched RTL and the routed netlist; bad cases fail | none unknown at any edge | yes |
 | banned cells | 0 | 0 | 0 | yes |
 | setup at ss / hold | +0.466 / +0.128 ns | +0.465 / +0.128 ns, both modes, all corners | at least +0.4 / +0.1 ns | yes |
@@ -112,9 +130,11 @@ What is closed and open as of this commit. Figures are from the runs named
 above.
 
 Closed:
-- `upe` and `upe_eco` pass the whole sign-off run of release 1.3 (`SIGNOFF PASS upe: 29 passed`,
-  `SIGNOFF PASS upe_eco: 31 passed`, `runs/signoff_08.rst`), recorded in `runs/signoff.csv`, on the
-  layouts of releases 1.1 and 1.2.
+- All three levels pass the whole sign-off run of release 1.4
+  (`SIGNOFF PASS upe: 29 passed`, `SIGNOFF PASS upe_eco: 31 passed`,
+  `SIGNOFF PASS upe_eco2: 31 passed`, `runs/signoff_09.rst`), recorded in
+  `runs/signoff.csv`. `upe` and `upe_eco` are on the layouts of releases 1.1
+  to 1.3, and `upe_eco2` on that of release 1.3.
 - Functional ECO `upe_eco2` (release 1.3): every SRAM select and write enable
   held inactive from power-up by a chain that `rst_n` sets (DR-38 fixed on
   this level), reviewed before the patch (DR-56 to DR-66), applied as a patch
@@ -125,7 +145,11 @@ Closed:
   equivalence check, the reset order leaves the core synchronizer ahead of
   every macro (0.913 ns at ss, 0.344 ns at ff), and the bench passes with
   every SRAM word stale after each core reset (`runs/eco2_01.rst`).
-  Sign-off: `SIGNOFF OPEN upe_eco2: 30 passed; open: equiv`.
+  Release 1.4 builds its equivalence reference from the kit-update ECO's
+  reference with only the changed logic synthesized anew (sign-off decides
+  every register, the own check proves the reference equal to the patched
+  RTL and fails on a bad copy), and adds a bench from drawn starts that
+  catches the hold stuck at 0 (`runs/eco2_02.rst`).
 - Repair cells diagnosed by class on the release layout (`runs/recovery_01.rst`,
   `make diagnosis`): global placement put in 58% of them, buffering for slew,
   load and fanout before the cells had spread; hold cells pad scan hops with
@@ -166,7 +190,7 @@ Closed:
 - Scan shift and four-state simulation run on the routed netlists of the
   three levels.
 - Hand-off views of `upe_eco2` (`make views-eco2`), built in the release
-  run's clone of `77a20c2`; every one of its timing models' 862 output arcs
+  run's clone of `af5e7db`; every one of its timing models' 862 output arcs
   is faster at ff than at tt and at tt than at ss. The views of `upe` and
   `upe_eco` were built so in the release 1.1 run on the same layouts.
 
@@ -189,11 +213,11 @@ Open:
   three edges of a power-up reset (DR-38); the four-state check fails on it
   (25 samples on the RTL, 30 on each routed netlist) and it is listed.
   `upe_eco2` fixes it.
-- The sign-off equivalence check of `upe_eco2` leaves 22 registers undecided
-  (`u_outp.term_value`, the CRC-32 data term), whose XOR networks the patched
-  RTL's synthesis splits otherwise than the database; listed as pending with
-  a `tool:` reason, with `make eco2-equiv` proving the netlist equal to the
-  patched RTL (`runs/eco2_01.rst`).
+- The extra bench of `upe_eco2` catches a stuck hold only where the drawn
+  start leaves some core select active: 12 of seeds 1 to 300 missed it in
+  Verilator. Its five runs include an all-ones start, which always caught
+  it. Sign-off does not count an extra bench in a `--release` run, where the
+  locked bench alone gives 28 of 30 mutants (`runs/eco2_02.rst`).
 - On `upe_eco2` a pulse on `rst_n` shorter than the interface's minimum can
   drop SRAM accesses without resetting the core (DR-57); no run covers it.
   The reset order's lead at ff is 0.344 ns against a margin of 0.3 ns.
@@ -230,13 +254,14 @@ with the updated Liberty and extraction rules. The chip takes those of
 | `macros/` | simulation models of the kit's SRAM macros |
 | `tb/` | self-checking top-level testbench |
 | `model/` | Python reference model; `tests/cases/` holds the vectors it writes (`make cases`) |
+| `tests/` | the vectors of the model, and the functional ECO's extra bench (`eco2_select_watch_tb.sv`) |
 | `protocol/` | Murphi models of the stream protocol and the lookup pipeline (`make model`) |
 | `constraints/` | SDC by mode (`upe_func.sdc`, `upe_shift.sdc`, shared `upe_interfaces.sdc`) |
 | `flow/` | flow configuration, hooks, floorplan generator, grid, pins, scan, clock tree, post-route repair, kit update, ECO and views |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with versions |
 | `signoff/` | sign-off configurations of the three levels, locked limits and the pending list |
 | `eco/` | patches of the functional ECO, applied by make to a copy under `build/eco2/` |
-| `scripts/` | the project's own checks (floorplan, cuts, scan shift, four-state simulation, clock report, repair classes, banned cells, reset order, stale SRAM words, CI steps), the patched copy's design description, and the repair diagnosis (`scripts/diagnosis/`) |
+| `scripts/` | the project's own checks (floorplan, cuts, scan shift, four-state simulation, clock report, repair classes, banned cells, reset order, stale SRAM words, CI steps), the patched copy's design description, the functional ECO's patch generator and reference join, and the repair diagnosis (`scripts/diagnosis/`) |
 | `doc/` | specification (`plan.rst`, `interface.rst`), integration notes, review table, protocol models |
 | `runs/` | table of runs and records of the runs that decided something |
 
