@@ -296,8 +296,11 @@ each piece must share it.
      - A beat held in the port across a core reset could be stored as another
        stream's context, and a torn write-back would make the memory take the
        next fetch as data. The memory must discard a write-back that the reset
-       cuts in half. Answers still pending may be dropped or sent, because
-       the engine drops answers that match no outstanding fetch.
+       cuts in half, and must send no answer after the reset to a fetch that
+       it took before it. The engine matches answers against the fetches that
+       it has started, including one not yet on ``ctx_req``, so an old answer
+       that arrives after ``START`` would be stored in place of the context
+       that firmware restored.
    * - ``rst_n``
      - core (``clk``)
      - the DMA fabric's ``s_axis`` source and ``m_axis`` sink
@@ -376,8 +379,9 @@ The link layer keeps these duties, and none of them reaches the engine.
 - It passes each header packet as one beat with ``header``, ``last`` and all
   16 byte enables high.
 - It passes a DPH followed at once by its DPP on the same port, with no other
-  packet between them. The engine does the same on ``link_tx``, though
-  ``link_tx_valid`` may be low between beats.
+  packet between them, though ``link_rx_valid`` may be low between beats. The
+  engine does the same on ``link_tx``, where ``link_tx_valid`` may be low
+  between beats.
 - It holds a beat while ``link_rx_ready`` is low, which can happen in any
   cycle.
 

@@ -322,9 +322,9 @@ from byte 0 up to the last byte. A DPP of ``n`` payload bytes has ``n + 4``
 bytes in ``ceil((n + 4) / 16)`` beats. A zero-length packet has a single DPP
 beat of four CRC bytes. Payloads are at most 1,024 bytes. On ``link_rx`` only
 a DPH is followed by payload beats, and a beat with ``link_rx_header`` low
-that is not part of a DPP is discarded. On ``link_tx`` the DPP beats follow their
-DPH with no other packet between them, but ``link_tx_valid`` may be low
-between any two beats.
+that is not part of a DPP is discarded. On both ports the DPP beats follow their
+DPH with no other packet between them, but ``link_rx_valid`` and
+``link_tx_valid`` may be low between any two beats of a packet.
 
 The CRC-32 is the one of IEEE 802.3, which the USB 3.2 Specification uses for
 data payloads: polynomial 0x04C11DB7, reflected input and output, initial
@@ -468,7 +468,9 @@ contexts for both pipes together) and active when it holds one of the pipe's
 slots (``SLOTS_PER_PIPE``, 4 in this build). Only an active stream moves
 data. An active stream is busy while a data packet of it is in flight (an OUT
 packet whose CRC-32 result is not yet known, or an IN packet that awaits
-acknowledgment), and idle otherwise. A request for a cached stream that is not
+acknowledgment), and in the cycle after its IN acknowledgment or good OUT
+CRC-32 result, while its pointer and remaining are updated. It is idle
+otherwise. A request for a cached stream that is not
 active takes an empty slot of its pipe, or else the slot of an idle active
 stream, whose context then goes back to the cache. When every slot of the
 pipe is busy, the stream cannot become active. A request for a cached stream
@@ -478,7 +480,9 @@ that is not cached starts a miss swap: the engine fetches the context from the
 descriptor memory, writing another cached context back to make room when the
 cache is full. The context written back to make room is never one in a
 slot. It is taken from the first of these groups that is not empty, each
-group in turn around the cache from the previous choice:
+group in turn around the cache from the previous choice. The group and the
+position are judged as they stand at some cycle between the previous victim
+read and this one.
 
 - entries never used since reset;
 - contexts that are not primed and have taken a slot since they were stored;
@@ -501,7 +505,7 @@ cached but unable to take a slot, or (IN) without a buffered packet. It then
 marks the stream primed. A primed stream gets an ERDY from the engine when it
 becomes able to move data: it is cached, it is active or its pipe has an empty
 or idle slot, it is not busy, and (IN) a packet of the stream is buffered. The
-ERDY is sent only while the host has primed the pipe (see Prime Pipe and
+ERDY is queued only while the host has primed the pipe (see Prime Pipe and
 NoStream below). The one exception is the ERDY of a primed context that is
 written back to make room, which is sent whether or not the host has primed
 the pipe and, on the IN pipe, whether or not a packet is buffered. The
@@ -550,7 +554,8 @@ number.
      - ACK(S, seq ``E``, Rty 1)
      - retry set
 
-Payloads dropped by the rows of this table are not counted in
+Where two rows fit (the retry bit set and ``N`` equal to ``E - 1``), the first
+of them applies. Payloads dropped by the rows of this table are not counted in
 ``DROP_COUNT``.
 
 A forwarded payload leaves on ``m_axis`` with ``m_axis_tid`` set to ``S``.
@@ -558,10 +563,16 @@ Its first byte goes to byte lane ``pointer[3:0]`` of the first beat, and the
 following bytes fill the lanes in order, so the byte enables of the first beat
 start at that lane and those of the last beat end at the last byte. The CRC
 bytes are not forwarded. A zero-length payload is not forwarded at all. The
-ACK of a forwarded packet is queued once its CRC-32 result is known, at most
-16 cycles after its last payload beat has arrived; every other response is
-queued when the header is handled. The payload is forwarded cut-through, so ``m_axis`` may
-see its first beats before the last beat arrives on ``link_rx``.
+payload is forwarded cut-through, so ``m_axis`` may see its first beats before
+the last beat arrives on ``link_rx``.
+
+The ACK of a forwarded packet is queued once its CRC-32 result is known. The
+result is formed where the payload leaves for ``m_axis``, and that path stops
+while ``m_axis`` is held, so the ACK is queued at most 16 cycles after the
+later of the packet's last payload beat on ``link_rx`` and its last beat on
+``m_axis``. For a zero-length packet the second is the last ``m_axis`` beat of
+the packets before it. Every other response is decided with the header and
+queued 5 cycles after the header's transfer on ``link_rx`` (see Registers).
 
 IN pipe
 -------
@@ -596,8 +607,8 @@ most one).
      - action
    * - a packet ``M`` is outstanding and ``N`` equals ``M + 1``
      - packet ``M`` is acknowledged: its entry is freed, sequence becomes
-       ``N``, pointer ``+`` its length, remaining ``-`` its length; then as
-       for a request below
+       ``N``, pointer ``+`` its length, remaining ``-`` its length (stops at
+       0); then as for a request below
    * - a packet ``M`` is outstanding and ``N`` equals ``M``
      - packet ``M`` is sent again (DPH with sequence ``M`` and its payload),
        whatever ``R`` and ``P`` are
@@ -609,9 +620,10 @@ most one).
 A request (``P`` not 0) for an active stream sends the oldest buffered packet
 of ``S``: DPH(S, seq ``E``, its length) and its DPP, with the CRC-32 appended.
 Without a buffered packet of ``S`` the answer is NRDY(S) and ``S`` is primed.
-``P`` equal to 0 asks for nothing and gets no response. For a stream that is
-not cached, or is not active and cannot become active, the sequence number is
-not examined: the answer is NRDY(S) and ``S`` is primed, as on the OUT pipe.
+For an active stream, ``P`` equal to 0 asks for nothing and gets no response.
+For a stream that is not cached, or is not active and cannot become active,
+the sequence number is not examined: whatever ``P`` is, the answer is NRDY(S)
+and ``S`` is primed, as on the OUT pipe.
 
 Prime Pipe and NoStream
 -----------------------
@@ -623,6 +635,12 @@ reset. ``STATUS`` shows it for each pipe as ``OUT_HOST_PRIMED`` and
 ``IN_HOST_PRIMED``. It is unrelated to the primed mark of a stream, which
 only records that the stream is owed an ERDY. Both handshakes are requests in the
 sense above and keep the order of responses.
+
+A NoStream is decided 5 cycles after its transfer on ``link_rx``. ERDYs of the
+pipe queued up to and in that cycle are still sent, possibly after
+NRDY(NoStream). Later ones wait for the next Prime Pipe, except the ERDY of a
+primed context that is written back, which is queued whether or not the
+host has primed the pipe.
 
 Transmitted headers
 -------------------
@@ -673,9 +691,10 @@ Where requests meet
 - An ERDY is queued between two other responses at a point that the engine
   chooses. Its order against responses for other streams is free. Its order
   against responses for its own stream follows the rule above.
-- When a chunk of stream ``S`` completes in the same cycle as a request for
-  ``S`` is handled, the answer is either the DPH or an NRDY followed by an
-  ERDY. Both are correct.
+- A request for ``S`` sees a chunk of ``S`` only when the chunk's last beat
+  was transferred on ``s_axis`` at least 2 cycles before the request's header
+  was transferred on ``link_rx``. A chunk that completes later is not seen by
+  that request, which is answered NRDY followed by ERDY.
 - A header on ``link_rx`` and a completion on ``s_axis`` never wait for each
   other, except through the ready outputs.
 - A request for a stream whose context is being written back to make room,
@@ -687,9 +706,16 @@ Where requests meet
   earlier request is answered NRDY and its stream is primed, as if the fill
   came later. A stream is never fetched twice by one miss.
 - A request transferred on ``link_rx`` within 4 cycles after the request that
-  gave up its stream's slot, or for a stream whose context is still being
-  updated after an acknowledgment in the previous cycle, may be answered NRDY
-  followed by ERDY.
+  gave up its stream's slot may be answered NRDY followed by ERDY.
+- A request that needs a slot in the cycle after that slot's stream had its IN
+  acknowledgment or good OUT CRC-32 result finds the slot busy and is answered
+  NRDY followed by ERDY. An example is a request transferred on ``link_rx`` in
+  the cycle after an IN ACK that acknowledged the packet of the only slot that
+  would otherwise be idle.
+- A request that must take over an idle slot, handled in the cycle after
+  another request took over one, is answered NRDY followed by ERDY when a fill
+  is stored in that cycle, because the first context's write-back waits behind
+  the fill on the cache's write port.
 
 Descriptor memory port
 ----------------------
@@ -706,11 +732,19 @@ consecutive cycles are answered in cycles 32 to 39 after the first. A
 write-back is stored before any later request is handled.
 
 The engine keeps ``ctx_rsp_ready`` high outside a core reset. It has at most 4
-fetches outstanding. A response beat whose index matches no outstanding fetch
-is dropped together with the rest of its response. The engine never fetches a
-stream whose write-back has not yet been sent, and it sends fetches ahead of
-write-backs that are waiting, so a fetch may pass the write-back of another
-stream.
+fetches outstanding. A response beat is matched against the fetches that the
+engine has started, including one not yet transferred on ``ctx_req``, and a
+beat that matches none is dropped together with the rest of its response. The
+engine never fetches a stream whose write-back has not yet been sent, and it
+sends fetches ahead of write-backs that are waiting, so a fetch may pass the
+write-back of another stream. The write-backs of different misses may leave
+in any order.
+
+The engine cannot tell an answer to a fetch made before a core reset from the
+answer to a new fetch of the same index. The memory's port, which is reset
+with ``rst_n``, must therefore send no answer after a core reset to a fetch
+that it took before it. An old answer that arrived after ``START`` would be
+stored, and the context that firmware restored would be lost.
 
 Registers
 ---------
@@ -758,12 +792,14 @@ ignored. ``s_axil_wstrb`` selects the bytes written.
      - ``OUT_PACKETS``
      - RO
      - 0
-     - OUT packets forwarded with a good CRC-32
+     - OUT packets with ``N`` equal to ``E`` and a good CRC-32, zero-length
+       ones included
    * - 0x24
      - ``OUT_CRC_ERRORS``
      - RO
      - 0
-     - OUT packets forwarded with a bad CRC-32
+     - OUT packets with ``N`` equal to ``E`` and a bad CRC-32, zero-length
+       ones included
    * - 0x28
      - ``IN_PACKETS``
      - RO
@@ -798,11 +834,11 @@ ignored. ``s_axil_wstrb`` selects the bytes written.
 ``CTRL`` and ``DEVICE`` are control registers, set to 0 by the control reset
 only. ``COMMAND`` bits act once each, in the core, when the write completes.
 ``START`` makes the engine accept traffic (``RUNNING`` set) and has no effect
-while it runs. A ``START`` that completes while the core logic is in reset,
-up to and including the third rising edge of ``clk`` after ``rst_n`` rises,
-has no effect,
-so firmware writes it after the core reset has ended and can poll
-``STATUS.RUNNING`` to see it taken. ``CLEAR_COUNTERS`` sets every counter to 0; an event in the
+while it runs. A ``START`` whose write response comes while ``rst_n`` is
+sampled low, or on the first rising edge of ``clk`` that samples it high, has
+no effect. One whose response comes on the second edge or later starts the
+engine, on the fourth edge at the earliest. Firmware writes it after the core
+reset and polls ``STATUS.RUNNING`` to see it taken. ``CLEAR_COUNTERS`` sets every counter to 0; an event in the
 same core cycle is lost. The counters count core events in the core clock
 domain, wrap at 2^32, and are set to 0 by the core reset. A counter read gives
 its value at some cycle between the acceptance of the read address and the
@@ -810,8 +846,8 @@ read data, and may miss events of the same cycle. ``STATUS.RUNNING`` and the
 host-primed bits are 0 during and after a core reset until ``START``.
 
 A header is classified with the values that ``CTRL`` and ``DEVICE`` hold in
-the cycle in which it is handled. The order of a register write against
-headers already received is free.
+the cycle after its transfer on ``link_rx``, and the responses decided with it
+are queued 5 cycles after that transfer.
 
 The slave takes one write and one read at a time. It accepts a write's address
 and data in either order or together, and sends the write response once it
@@ -884,7 +920,8 @@ beat, and it accepts no link or DMA beat until firmware writes
 without ``link_rx_header`` are then taken and discarded until a header starts
 the first packet, and the first beat on ``s_axis`` starts a chunk. Firmware
 restores the descriptor memory before ``START``, since the contexts that were
-in the engine are lost.
+in the engine are lost. The memory's port must send no answer after the reset
+to a fetch that it took before it (see Descriptor memory port).
 
 While the control logic is in reset, ``s_axil_awready``, ``s_axil_wready`` and
 ``s_axil_arready`` are low and ``s_axil_bvalid`` and ``s_axil_rvalid`` are low.
