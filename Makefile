@@ -58,8 +58,15 @@ ci:
 SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?= --record
 
+# A failing own check is a listed miss only where signoff/pending gives its row and every figure that the check
+# printed. Any other failure fails the level's sign-off target, after the sign-off command has run.
+OWN_CHECKS = $(PYTHON) scripts/ci_steps.py --pending signoff/pending
+SRAM_RESET_MISS = sram-reset=([0-9,]+) SRAM port samples selected or unknown
+
 own-checks: flow-gds
-	@$(PYTHON) scripts/ci_steps.py \
+	@$(OWN_CHECKS) --listed "nets across the floorplan cuts=floorplan-cuts=FAIL cut [^ ]*: ([0-9,]+) nets" \
+	  --listed "four-state simulation=$(SRAM_RESET_MISS)" \
+	  --listed "four-state simulation of the routed netlist=$(SRAM_RESET_MISS)" \
 	  "floorplan and scan targets: $(MAKE) --no-print-directory flow-check" \
 	  "floorplan check on a bad case: $(MAKE) --no-print-directory flow-check-bad" \
 	  "nets across the floorplan cuts: $(MAKE) --no-print-directory flow-cuts" \
@@ -75,12 +82,25 @@ own-checks: flow-gds
 	  "clock report on a lowered limit: $(MAKE) --no-print-directory flow-clock-report-bad" \
 	  | tee build/own_checks.txt; exit $${PIPESTATUS[0]}
 
+# The listing must fail a check whose figure the pending row does not give, and pass one whose figure it does.
+.PHONY: own-checks-listing-bad
+own-checks-listing-bad:
+	mkdir -p build
+	$(OWN_CHECKS) --listed "cut=floorplan-cuts=FAIL cut [^ ]*: ([0-9,]+) nets" \
+	  "cut: echo 'FAIL cut u_context_1: 1,045 nets over 80% of 1,283 tracks'; exit 1" >build/listing_bad.log; \
+	  test $$? -eq 1
+	grep -q "figure 1,045 is not in pending row floorplan-cuts" build/listing_bad.log
+	$(OWN_CHECKS) --listed "cut=floorplan-cuts=FAIL cut [^ ]*: ([0-9,]+) nets" \
+	  "cut: echo 'FAIL cut u_context_1: $$(grep -o '[0-9],[0-9]* nets' signoff/pending | head -1)'; exit 1" \
+	  >build/listing_good.log
+	@echo "own-check listing rejects a figure that the pending row does not give"
+
 .PHONY: signoff-closed signoff-eco own-checks-eco eco-clock-report eco-scan-shift signoff-function-eco2
 signoff: signoff-closed signoff-eco signoff-eco2
 
 signoff-closed: flow-gds
-	-$(MAKE) --no-print-directory own-checks
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory own-checks; own=$$?; \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) && exit $$own
 
 # The ECO level: no banned cell (and the check's failure on the closed database), equivalence with the RTL,
 # the clock report at the updated kit, and the scan shift and four-state simulation of the ECO's netlist.
@@ -94,7 +114,7 @@ eco-scan-shift: $(ECO_RESULTS)/upe.v
 	  --lef $(SRAM_LEFS) --work $(ECO_DIR)/scan_shift --threads $(FLOW_THREADS)
 
 own-checks-eco: eco-gds
-	@$(PYTHON) scripts/ci_steps.py \
+	@$(OWN_CHECKS) --listed "four-state simulation=$(SRAM_RESET_MISS)" \
 	  "no banned cell: $(MAKE) --no-print-directory eco-check-banned" \
 	  "banned cell check on the closed database: $(MAKE) --no-print-directory eco-check-banned-bad" \
 	  "kit update on a bad case: $(MAKE) --no-print-directory kit-check-bad" \
@@ -106,8 +126,8 @@ own-checks-eco: eco-gds
 	  | tee build/own_checks_eco.txt; exit $${PIPESTATUS[0]}
 
 signoff-eco: eco-gds $(ECO_SYNTH_NETLIST)
-	-$(MAKE) --no-print-directory own-checks-eco
-	$(SIGNOFF) run signoff/upe_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory own-checks-eco; own=$$?; \
+	  $(SIGNOFF) run signoff/upe_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) && exit $$own
 
 # The functional ECO's level: the four-state simulation of the patched RTL and of its routed netlist, each
 # beside its run without reset, the netlist's equivalence with the patched RTL, no banned cell, the scan shift
@@ -116,7 +136,7 @@ signoff-eco: eco-gds $(ECO_SYNTH_NETLIST)
 # its scripts, each with its bad case.
 .PHONY: own-checks-eco2 signoff-eco2
 own-checks-eco2: eco2-gds
-	@$(PYTHON) scripts/ci_steps.py \
+	@$(OWN_CHECKS) \
 	  "no banned cell: $(MAKE) --no-print-directory eco2-check-banned" \
 	  "equivalence with the patched RTL: $(MAKE) --no-print-directory eco2-equiv" \
 	  "scan shift simulation: $(MAKE) --no-print-directory eco2-scan-shift" \
@@ -138,8 +158,8 @@ own-checks-eco2: eco2-gds
 	  | tee build/own_checks_eco2.txt; exit $${PIPESTATUS[0]}
 
 signoff-eco2: eco2-gds $(ECO2_SYNTH_NETLIST)
-	-$(MAKE) --no-print-directory own-checks-eco2
-	$(SIGNOFF) run signoff/upe_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory own-checks-eco2; own=$$?; \
+	  $(SIGNOFF) run signoff/upe_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) && exit $$own
 
 signoff-timing: flow-gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff/timing
