@@ -152,6 +152,21 @@ flow-clock-report-bad: $(CLOCK_DB)
 	grep -q "^FAIL slow: insertion delay .* over 0.5 ns" $(FLOW_DIR)/clock_report_bad.txt
 	@echo "clock report rejects a limit below the tree's latency"
 
+# PORT 1 CAPTURE OF THE PACKET BUFFERS
+# Distance of each packet buffer's read capture registers from their macro pins, and their worst setup slack at
+# the slow corner on extracted wires.
+CAPTURE_DB ?= $(ORFS_RESULTS)/6_final.odb
+CAPTURE_WORK ?= $(FLOW_DIR)/capture
+CAPTURE_ENV = CAPTURE_THREADS=$(FLOW_THREADS) CAPTURE_SRAM_LIBS="$(SRAM_LIBS)" CAPTURE_SDC=$(FLOW_SDC) \
+  CAPTURE_DB=$(CAPTURE_DB) CAPTURE_WORK=$(CAPTURE_WORK)
+
+.PHONY: flow-capture-report
+flow-capture-report: $(CAPTURE_DB)
+	mkdir -p $(CAPTURE_WORK)
+	$(CAPTURE_ENV) CAPTURE_SLOW_LIB=$(KIT_SLOW_LIB) CAPTURE_RULES=$(RC_RULES).max.calibre $(LAYOUT_TCL) \
+	  scripts/capture_report.tcl >$(CAPTURE_WORK)/capture.log 2>&1; status=$$?; \
+	  grep -E "^(u_inp|FAIL)" $(CAPTURE_WORK)/capture.log | tee $(CAPTURE_WORK).txt; exit $$status
+
 # PICTURES
 FLOW_LYP = $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp
 .PHONY: flow-picture flow-congestion-picture

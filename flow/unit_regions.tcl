@@ -55,7 +55,7 @@ set bands [dict create \
 # every cycle, stay free: the former are placed beside their pins, the latter between the buffer and the
 # scheduler.
 set members {
-  free {*.u_context_*.port1_rdata* *.u_stream_table_*.port1_rdata* *.u_packet_*.port1_rdata*
+  free {*.u_context_*.port1_rdata* *.u_stream_table_*.port1_rdata* *.u_packet_*.read_data*
     u_inp.g_entry*.stream_value* u_inp.g_entry*.length_value* u_inp.g_entry*.g_order* u_inp.entry_state*}
   west {u_rx.* u_hdr.* u_clocks.*}
   control {u_ctl.*}
@@ -105,6 +105,7 @@ if {[llength $captures] != 4} {
 # catch-all.
 set order [list {*}$captures free west control east buffer]
 set labels [dict create]
+set taken [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential] && ![string match *dlclkp* [$master getName]]} {
@@ -115,6 +116,7 @@ foreach inst [$block getInsts] {
     foreach pattern [dict get $members $band] {
       if {[string match $pattern $name]} {
         dict set labels $inst $band
+        dict incr taken $pattern
         break
       }
     }
@@ -124,6 +126,15 @@ foreach inst [$block getInsts] {
   }
   if {![dict exists $labels $inst]} {
     dict set labels $inst free
+  }
+}
+
+# A pattern that takes no register names a register that synthesis no longer keeps.
+foreach band $order {
+  foreach pattern [dict get $members $band] {
+    if {![dict exists $taken $pattern]} {
+      error "unit_regions: pattern $pattern of the $band band matches no register"
+    }
   }
 }
 
