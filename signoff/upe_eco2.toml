@@ -85,6 +85,15 @@ plusargs = ["+verilator+rand+reset+2 +verilator+seed+2", "+verilator+rand+reset+
             "+verilator+rand+reset+2 +verilator+seed+4", "+verilator+rand+reset+2 +verilator+seed+5",
             "+verilator+rand+reset+1"]
 
+# IN RESEND AFTER AN ACKNOWLEDGMENT
+# Packet M of an IN stream is asked for again twice, with two 1,024-byte packets between the requests, and the
+# host acknowledges M after the first resend while a chunk waits for a free buffer entry. Every DPP after a
+# DPH(S, seq M) must carry M's payload. The sweep moves the acknowledgment over 160 cycles in steps of 4.
+[[extra_bench]]
+top = "eco2_in_resend_tb"
+files = ["tb/upe_tb_pkg.sv", "tests/eco2_in_resend_tb.sv"]
+plusargs = ["+test=same_length", "+test=shorter_chunk", "+test=own_next", "+test=ack_sweep"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
