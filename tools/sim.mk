@@ -139,3 +139,45 @@ sim-eco2-select-watch-bad: $(ECO2_RTL_STAMP)
 	    echo "fails as it must, seed $$seed, $$(grep -o "[0-9]* samples, [0-9]* active or unknown" $$log)"; \
 	  else echo "PASSED on the stuck hold, seed $$seed"; failed=1; fi; \
 	done; test -z "$$failed"
+
+# IN RESEND AFTER AN ACKNOWLEDGMENT
+# The extra bench asks twice for a packet of an IN stream again, with two long packets between the requests, and
+# acknowledges it after the first resend while a chunk waits for a free entry. Every test runs at 4 and 12 slots
+# per pipe. The bad case runs them on a copy patched without the repair, and each must fail on a DPP that is not
+# its packet's payload.
+IN_RESEND_DIR = build/eco2/in_resend
+IN_RESEND_BAD_DIR = $(IN_RESEND_DIR)/unrepaired
+IN_RESEND_TESTS = same_length shorter_chunk own_next ack_sweep
+IN_RESEND_TOPS = eco2_in_resend_tb eco2_in_resend_12_tb
+in_resend_sim = $(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY= -v $(KIT_VERILOG)/primitives.v \
+  -v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(1) $(wildcard macros/*.v) tb/upe_tb_pkg.sv tests/eco2_in_resend_tb.sv \
+  --top $(2) +test=$(3) >$(4) 2>&1
+
+.PHONY: sim-eco2-in-resend sim-eco2-in-resend-bad
+sim-eco2-in-resend: $(ECO2_RTL_STAMP)
+	@mkdir -p $(IN_RESEND_DIR)
+	@for top in $(IN_RESEND_TOPS); do for test in $(IN_RESEND_TESTS); do \
+	  log=$(IN_RESEND_DIR)/$${top}_$$test.log; \
+	  $(call in_resend_sim,$$(cat $(ECO2_RTL_STAMP)),$$top,$$test,$$log); status=$$?; \
+	  if [ $$status -eq 0 ] && grep -E "BENCH (PASS|FAIL)" $$log | tail -1 | grep -q "BENCH PASS"; then \
+	    echo "PASS $$top $$test"; \
+	  else echo "FAIL $$top $$test"; grep "^ERROR" $$log | head -3; failed=1; fi; \
+	done; done; test -z "$$failed"
+
+# The copy takes every patch but the repair, and its file list is read from the copy itself, so that a file
+# that only the repair adds is not named.
+sim-eco2-in-resend-bad: $(FLOW_RTL) $(ECO2_PATCHES)
+	@rm -rf $(IN_RESEND_BAD_DIR)
+	@mkdir -p $(IN_RESEND_BAD_DIR)/rtl $(IN_RESEND_BAD_DIR)/scripts
+	@cp $(FLOW_RTL) $(IN_RESEND_BAD_DIR)/rtl
+	@cp scripts/four_state_tb.sv $(IN_RESEND_BAD_DIR)/scripts
+	@for patch in $(filter-out eco/repair.patch,$(ECO2_PATCHES)); do \
+	  patch -s -p1 -d $(IN_RESEND_BAD_DIR) --no-backup-if-mismatch <$$patch || exit 1; done
+	@for top in $(IN_RESEND_TOPS); do for test in $(IN_RESEND_TESTS); do \
+	  log=$(IN_RESEND_DIR)/bad_$${top}_$$test.log; \
+	  files="$(IN_RESEND_BAD_DIR)/rtl/upe_pkg.sv $$(ls $(IN_RESEND_BAD_DIR)/rtl/*.sv | grep -v /upe_pkg.sv)"; \
+	  $(call in_resend_sim,$$files,$$top,$$test,$$log); status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "^ERROR: cycle [0-9]*: DPP after DPH" $$log; then \
+	    echo "fails as it must, $$top $$test: $$(grep -c "^ERROR: cycle [0-9]*: DPP after DPH" $$log) errors on DPPs$$(grep -o "[0-9]* of [0-9]* rounds failed" $$log | sed "s/^/, /")"; \
+	  else echo "PASSED without the repair, $$top $$test"; failed=1; fi; \
+	done; done; test -z "$$failed"
