@@ -94,6 +94,23 @@ top = "eco2_in_resend_tb"
 files = ["tb/upe_tb_pkg.sv", "tests/eco2_in_resend_tb.sv"]
 plusargs = ["+test=same_length", "+test=shorter_chunk", "+test=own_next", "+test=ack_sweep"]
 
+# MISS QUEUE
+# Rounds of seven misses against a full cache, the memory answering in 32 cycles, with the last stream asked
+# for again while its miss waits, at every position of the queue. No stream may be fetched twice, and a lap of
+# misses follows.
+[[extra_bench]]
+top = "eco2_miss_queue_tb"
+files = ["tb/upe_tb_pkg.sv", "tb/upe_tb_memory.sv", "tests/eco2_miss_queue_tb.sv"]
+plusargs = ["+test=rounds"]
+
+# VICTIM ORDER
+# Victims must go round the cache and leave the entries just filled for a lap, and a stream fetched among
+# steady misses must still be cached when its host comes back 150 cycles after its ERDY.
+[[extra_bench]]
+top = "eco2_victim_order_tb"
+files = ["tb/upe_tb_pkg.sv", "tb/upe_tb_memory.sv", "tests/eco2_victim_order_tb.sv"]
+plusargs = ["+test=lap", "+test=return"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
