@@ -181,3 +181,69 @@ sim-eco2-in-resend-bad: $(FLOW_RTL) $(ECO2_PATCHES)
 	    echo "fails as it must, $$top $$test: $$(grep -c "^ERROR: cycle [0-9]*: DPP after DPH" $$log) errors on DPPs$$(grep -o "[0-9]* of [0-9]* rounds failed" $$log | sed "s/^/, /")"; \
 	  else echo "PASSED without the repair, $$top $$test"; failed=1; fi; \
 	done; done; test -z "$$failed"
+
+# MISS QUEUE AND VICTIM ORDER
+# The swap benches of the level run on the patched copy at 4 and 12 slots per pipe, one run a test, and every
+# run must pass. The bad cases run them on a copy built with every patch but the repair, where every run must
+# fail with the message of its own rule.
+SWAP_BENCH_DIR = build/eco2/swap_benches
+SWAP_BENCH_SLOTS = 4 12
+SWAP_BENCH_FILES = $(wildcard macros/*.v) tb/upe_tb_pkg.sv tb/upe_tb_memory.sv
+UNREPAIRED_DIR = $(SWAP_BENCH_DIR)/unrepaired
+UNREPAIRED_PATCHES = $(filter-out eco/repair.patch,$(ECO2_PATCHES))
+UNREPAIRED_STAMP = $(UNREPAIRED_DIR)/rtl.stamp
+
+$(UNREPAIRED_STAMP): $(FLOW_RTL) scripts/four_state_tb.sv $(UNREPAIRED_PATCHES) design.json scripts/eco_design.py
+	rm -rf $(UNREPAIRED_DIR)
+	mkdir -p $(UNREPAIRED_DIR)/rtl $(UNREPAIRED_DIR)/scripts
+	cp $(FLOW_RTL) $(UNREPAIRED_DIR)/rtl
+	cp scripts/four_state_tb.sv $(UNREPAIRED_DIR)/scripts
+	for patch in $(UNREPAIRED_PATCHES); do patch -p1 -d $(UNREPAIRED_DIR) --no-backup-if-mismatch <$$patch || exit 1; done
+	$(PYTHON) scripts/eco_design.py --design design.json --rtl $(UNREPAIRED_DIR)/rtl --out $(UNREPAIRED_DIR)/design.json >$@.tmp
+	mv $@.tmp $@
+
+# design files, bench, test, slots per pipe, log
+swap_bench_sim = $(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY= -v $(KIT_VERILOG)/primitives.v \
+  -v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(1) $(SWAP_BENCH_FILES) tests/$(2).sv --top $(2) +test=$(3) \
+  -G SLOTS_PER_PIPE=$(4) >$(5) 2>&1
+
+# stamp, bench, tests
+define swap_bench_good
+	@mkdir -p $(SWAP_BENCH_DIR)
+	@for test in $(3); do for slots in $(SWAP_BENCH_SLOTS); do \
+	  log=$(SWAP_BENCH_DIR)/$(2)_$${test}_$$slots.log; \
+	  $(call swap_bench_sim,$$(cat $(1)),$(2),$$test,$$slots,$$log); status=$$?; \
+	  if [ $$status -eq 0 ] && grep -E "BENCH (PASS|FAIL)" $$log | tail -1 | grep -q "BENCH PASS"; then \
+	    echo "PASS $(2) $$test, $$slots slots"; \
+	  else echo "FAIL $(2) $$test, $$slots slots"; grep "^ERROR" $$log | head -4; failed=1; fi; \
+	done; done; test -z "$$failed"
+endef
+
+# stamp, bench, runs as test|message
+define swap_bench_bad
+	@mkdir -p $(SWAP_BENCH_DIR)
+	@for run in $(3); do for slots in $(SWAP_BENCH_SLOTS); do \
+	  test=$${run%%|*}; says=$${run#*|}; log=$(SWAP_BENCH_DIR)/$(2)_$${test}_$${slots}_unrepaired.log; \
+	  $(call swap_bench_sim,$$(cat $(1)),$(2),$$test,$$slots,$$log); status=$$?; \
+	  if [ $$status -ne 0 ] && grep -E "BENCH (PASS|FAIL)" $$log | tail -1 | grep -q "BENCH FAIL" && \
+	     grep -q -E "$$says" $$log; then \
+	    echo "fails as it must, $(2) $$test, $$slots slots: $$(grep -m1 -E "$$says" $$log | cut -c1-160)"; \
+	  else echo "DID NOT FAIL for its rule, $(2) $$test, $$slots slots"; failed=1; fi; \
+	done; done; test -z "$$failed"
+endef
+
+MISS_QUEUE_BAD_RUNS = "rounds|fetched again, its fetch at cycle"
+VICTIM_ORDER_BAD_RUNS = "lap|before a lap of the cache|the search went back" "return|before its host came back"
+
+.PHONY: sim-eco2-miss-queue sim-eco2-miss-queue-bad sim-eco2-victim-order sim-eco2-victim-order-bad
+sim-eco2-miss-queue: $(ECO2_RTL_STAMP)
+	$(call swap_bench_good,$(ECO2_RTL_STAMP),eco2_miss_queue_tb,rounds)
+
+sim-eco2-miss-queue-bad: $(UNREPAIRED_STAMP)
+	$(call swap_bench_bad,$(UNREPAIRED_STAMP),eco2_miss_queue_tb,$(MISS_QUEUE_BAD_RUNS))
+
+sim-eco2-victim-order: $(ECO2_RTL_STAMP)
+	$(call swap_bench_good,$(ECO2_RTL_STAMP),eco2_victim_order_tb,lap return)
+
+sim-eco2-victim-order-bad: $(UNREPAIRED_STAMP)
+	$(call swap_bench_bad,$(UNREPAIRED_STAMP),eco2_victim_order_tb,$(VICTIM_ORDER_BAD_RUNS))
