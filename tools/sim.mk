@@ -146,7 +146,6 @@ sim-eco2-select-watch-bad: $(ECO2_RTL_STAMP)
 # per pipe. The bad case runs them on a copy patched without the repair, and each must fail on a DPP that is not
 # its packet's payload.
 IN_RESEND_DIR = build/eco2/in_resend
-IN_RESEND_BAD_DIR = $(IN_RESEND_DIR)/unrepaired
 IN_RESEND_TESTS = same_length shorter_chunk own_next ack_sweep
 IN_RESEND_TOPS = eco2_in_resend_tb eco2_in_resend_12_tb
 in_resend_sim = $(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY= -v $(KIT_VERILOG)/primitives.v \
@@ -164,19 +163,10 @@ sim-eco2-in-resend: $(ECO2_RTL_STAMP)
 	  else echo "FAIL $$top $$test"; grep "^ERROR" $$log | head -3; failed=1; fi; \
 	done; done; test -z "$$failed"
 
-# The copy takes every patch but the repair, and its file list is read from the copy itself, so that a file
-# that only the repair adds is not named.
-sim-eco2-in-resend-bad: $(FLOW_RTL) $(ECO2_PATCHES)
-	@rm -rf $(IN_RESEND_BAD_DIR)
-	@mkdir -p $(IN_RESEND_BAD_DIR)/rtl $(IN_RESEND_BAD_DIR)/scripts
-	@cp $(FLOW_RTL) $(IN_RESEND_BAD_DIR)/rtl
-	@cp scripts/four_state_tb.sv $(IN_RESEND_BAD_DIR)/scripts
-	@for patch in $(filter-out eco/repair.patch,$(ECO2_PATCHES)); do \
-	  patch -s -p1 -d $(IN_RESEND_BAD_DIR) --no-backup-if-mismatch <$$patch || exit 1; done
+sim-eco2-in-resend-bad: $(ECO2_UNREPAIRED_STAMP)
 	@for top in $(IN_RESEND_TOPS); do for test in $(IN_RESEND_TESTS); do \
 	  log=$(IN_RESEND_DIR)/bad_$${top}_$$test.log; \
-	  files="$(IN_RESEND_BAD_DIR)/rtl/upe_pkg.sv $$(ls $(IN_RESEND_BAD_DIR)/rtl/*.sv | grep -v /upe_pkg.sv)"; \
-	  $(call in_resend_sim,$$files,$$top,$$test,$$log); status=$$?; \
+	  $(call in_resend_sim,$$(cat $(ECO2_UNREPAIRED_STAMP)),$$top,$$test,$$log); status=$$?; \
 	  if [ $$status -ne 0 ] && grep -q "^ERROR: cycle [0-9]*: DPP after DPH" $$log; then \
 	    echo "fails as it must, $$top $$test: $$(grep -c "^ERROR: cycle [0-9]*: DPP after DPH" $$log) errors on DPPs$$(grep -o "[0-9]* of [0-9]* rounds failed" $$log | sed "s/^/, /")"; \
 	  else echo "PASSED without the repair, $$top $$test"; failed=1; fi; \
@@ -189,19 +179,6 @@ sim-eco2-in-resend-bad: $(FLOW_RTL) $(ECO2_PATCHES)
 SWAP_BENCH_DIR = build/eco2/swap_benches
 SWAP_BENCH_SLOTS = 4 12
 SWAP_BENCH_FILES = $(wildcard macros/*.v) tb/upe_tb_pkg.sv tb/upe_tb_memory.sv
-UNREPAIRED_DIR = $(SWAP_BENCH_DIR)/unrepaired
-UNREPAIRED_PATCHES = $(filter-out eco/repair.patch,$(ECO2_PATCHES))
-UNREPAIRED_STAMP = $(UNREPAIRED_DIR)/rtl.stamp
-
-$(UNREPAIRED_STAMP): $(FLOW_RTL) scripts/four_state_tb.sv $(UNREPAIRED_PATCHES) design.json scripts/eco_design.py
-	rm -rf $(UNREPAIRED_DIR)
-	mkdir -p $(UNREPAIRED_DIR)/rtl $(UNREPAIRED_DIR)/scripts
-	cp $(FLOW_RTL) $(UNREPAIRED_DIR)/rtl
-	cp scripts/four_state_tb.sv $(UNREPAIRED_DIR)/scripts
-	for patch in $(UNREPAIRED_PATCHES); do patch -p1 -d $(UNREPAIRED_DIR) --no-backup-if-mismatch <$$patch || exit 1; done
-	$(PYTHON) scripts/eco_design.py --design design.json --rtl $(UNREPAIRED_DIR)/rtl --out $(UNREPAIRED_DIR)/design.json >$@.tmp
-	mv $@.tmp $@
-
 # design files, bench, test, slots per pipe, log
 swap_bench_sim = $(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY= -v $(KIT_VERILOG)/primitives.v \
   -v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(1) $(SWAP_BENCH_FILES) tests/$(2).sv --top $(2) +test=$(3) \
@@ -239,11 +216,59 @@ VICTIM_ORDER_BAD_RUNS = "lap|before a lap of the cache|the search went back" "re
 sim-eco2-miss-queue: $(ECO2_RTL_STAMP)
 	$(call swap_bench_good,$(ECO2_RTL_STAMP),eco2_miss_queue_tb,rounds)
 
-sim-eco2-miss-queue-bad: $(UNREPAIRED_STAMP)
-	$(call swap_bench_bad,$(UNREPAIRED_STAMP),eco2_miss_queue_tb,$(MISS_QUEUE_BAD_RUNS))
+sim-eco2-miss-queue-bad: $(ECO2_UNREPAIRED_STAMP)
+	$(call swap_bench_bad,$(ECO2_UNREPAIRED_STAMP),eco2_miss_queue_tb,$(MISS_QUEUE_BAD_RUNS))
 
 sim-eco2-victim-order: $(ECO2_RTL_STAMP)
 	$(call swap_bench_good,$(ECO2_RTL_STAMP),eco2_victim_order_tb,lap return)
 
-sim-eco2-victim-order-bad: $(UNREPAIRED_STAMP)
-	$(call swap_bench_bad,$(UNREPAIRED_STAMP),eco2_victim_order_tb,$(VICTIM_ORDER_BAD_RUNS))
+sim-eco2-victim-order-bad: $(ECO2_UNREPAIRED_STAMP)
+	$(call swap_bench_bad,$(ECO2_UNREPAIRED_STAMP),eco2_victim_order_tb,$(VICTIM_ORDER_BAD_RUNS))
+
+# ERDY STREAM IDS AND ACK ORDER AFTER A HELD LINK_TX
+# Two extra benches of the level, each test at 4 and 12 slots per pipe, on the patched copy where each must pass.
+# The bad cases run them on a copy that takes every patch but the repair, and each test must fail for its own
+# reason: an ERDY that answers no NRDY, or a round whose answers leave link_tx out of order.
+REPAIR_BENCH_DIR = build/eco2/repair_benches
+ERDY_OWNER_TESTS = out mixed
+ACK_ORDER_TESTS = dph nrdy both
+repair_bench_sim = $(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY= -v $(KIT_VERILOG)/primitives.v \
+  -v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(1) $(wildcard macros/*.v) tb/upe_tb_pkg.sv tests/eco2_$(2)_tb.sv \
+  --top $(3) +test=$(4) >$(5) 2>&1
+
+# bench name, tests, design files
+define repair_bench_good
+	@mkdir -p $(REPAIR_BENCH_DIR)
+	@for top in eco2_$(1)_tb eco2_$(1)_12_tb; do for test in $(2); do \
+	  log=$(REPAIR_BENCH_DIR)/$${top}_$$test.log; \
+	  $(call repair_bench_sim,$(3),$(1),$$top,$$test,$$log); status=$$?; \
+	  if [ $$status -eq 0 ] && grep -E "BENCH (PASS|FAIL)" $$log | tail -1 | grep -q "BENCH PASS"; then \
+	    echo "PASS $$top $$test"; \
+	  else echo "FAIL $$top $$test"; grep "^ERROR" $$log | head -3; failed=1; fi; \
+	done; done; test -z "$$failed"
+endef
+
+# bench name, tests, the error line that the test must give, another that it must also give
+define repair_bench_bad
+	@for top in eco2_$(1)_tb eco2_$(1)_12_tb; do for test in $(2); do \
+	  log=$(REPAIR_BENCH_DIR)/bad_$${top}_$$test.log; \
+	  $(call repair_bench_sim,$$(cat $(ECO2_UNREPAIRED_STAMP)),$(1),$$top,$$test,$$log); status=$$?; \
+	  if [ $$status -ne 0 ] && grep -E -q "^ERROR: cycle [0-9]*: $(3)" $$log \
+	    $(if $(4),&& grep -E -q "^ERROR: cycle [0-9]*: $(4)" $$log); then \
+	    echo "fails as it must, $$top $$test: $$(grep -E "^ERROR: cycle [0-9]*: $(3)" $$log | head -1)"; \
+	  else echo "PASSED without the repair, $$top $$test"; failed=1; fi; \
+	done; done; test -z "$$failed"
+endef
+
+.PHONY: sim-eco2-erdy-owner sim-eco2-erdy-owner-bad sim-eco2-ack-order sim-eco2-ack-order-bad
+sim-eco2-erdy-owner: $(ECO2_RTL_STAMP)
+	$(call repair_bench_good,erdy_owner,$(ERDY_OWNER_TESTS),$$(cat $(ECO2_RTL_STAMP)))
+
+sim-eco2-erdy-owner-bad: $(ECO2_UNREPAIRED_STAMP)
+	$(call repair_bench_bad,erdy_owner,$(ERDY_OWNER_TESTS),ERDY.* answers no NRDY,.* still owed an ERDY)
+
+sim-eco2-ack-order: $(ECO2_RTL_STAMP)
+	$(call repair_bench_good,ack_order,$(ACK_ORDER_TESTS),$$(cat $(ECO2_RTL_STAMP)))
+
+sim-eco2-ack-order-bad: $(ECO2_UNREPAIRED_STAMP)
+	$(call repair_bench_bad,ack_order,$(ACK_ORDER_TESTS),round [0-9]* .*link_tx sent)
