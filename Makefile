@@ -49,7 +49,18 @@ ci:
 	  "SRAM selects in reset from random starts: $(MAKE) --no-print-directory sim-eco2-select-watch" \
 	  "SRAM selects in reset with the hold stuck at 0: $(MAKE) --no-print-directory sim-eco2-select-watch-bad" \
 	  "synthesis of the functional ECO's patch: $(MAKE) --no-print-directory eco2-patch" \
-	  "patch generator on a select gated by AND: $(MAKE) --no-print-directory eco2-patch-bad"
+	  "patch generator on a select gated by AND: $(MAKE) --no-print-directory eco2-patch-bad" \
+	  "stream asked for again while its miss waits: $(MAKE) --no-print-directory sim-eco2-miss-queue" \
+	  "miss queue without the repair: $(MAKE) --no-print-directory sim-eco2-miss-queue-bad" \
+	  "victims round the cache: $(MAKE) --no-print-directory sim-eco2-victim-order" \
+	  "victim order without the repair: $(MAKE) --no-print-directory sim-eco2-victim-order-bad" \
+	  "ERDY stream IDs: $(MAKE) --no-print-directory sim-eco2-erdy-owner" \
+	  "ERDY stream IDs without the repair: $(MAKE) --no-print-directory sim-eco2-erdy-owner-bad" \
+	  "IN resend after an acknowledgment: $(MAKE) --no-print-directory sim-eco2-in-resend" \
+	  "IN resend without the repair: $(MAKE) --no-print-directory sim-eco2-in-resend-bad" \
+	  "ACK order after a held link_tx: $(MAKE) --no-print-directory sim-eco2-ack-order" \
+	  "ACK order without the repair: $(MAKE) --no-print-directory sim-eco2-ack-order-bad" \
+	  "own-check listing on a figure missing from its row: $(MAKE) --no-print-directory own-checks-listing-bad"
 
 # WHOLE SIGN-OFF
 # Each level gets the project's own checks first, each beside the bad case that it must reject, then the
@@ -133,7 +144,7 @@ signoff-eco: eco-gds $(ECO_SYNTH_NETLIST)
 # beside its run without reset, the netlist's equivalence with the patched RTL, no banned cell, the scan shift
 # through the new chain list, the clock report at the updated kit, the reset order, the bench with stale SRAM
 # words, the select watch from random starts, and the reference netlist's equivalence with the patched RTL and
-# its scripts, each with its bad case.
+# its scripts, and the benches of the design repairs, each with its bad case.
 .PHONY: own-checks-eco2 signoff-eco2
 own-checks-eco2: eco2-gds
 	@$(OWN_CHECKS) \
@@ -155,6 +166,16 @@ own-checks-eco2: eco2-gds
 	  "reference check on a select gate that reads another pin: $(MAKE) --no-print-directory eco2-reference-equiv-bad" \
 	  "patch generator on a select gated by AND: $(MAKE) --no-print-directory eco2-patch-bad" \
 	  "join on a gated macro that the base netlist lacks: $(MAKE) --no-print-directory eco2-join-bad" \
+	  "stream asked for again while its miss waits: $(MAKE) --no-print-directory sim-eco2-miss-queue" \
+	  "miss queue without the repair: $(MAKE) --no-print-directory sim-eco2-miss-queue-bad" \
+	  "victims round the cache: $(MAKE) --no-print-directory sim-eco2-victim-order" \
+	  "victim order without the repair: $(MAKE) --no-print-directory sim-eco2-victim-order-bad" \
+	  "ERDY stream IDs: $(MAKE) --no-print-directory sim-eco2-erdy-owner" \
+	  "ERDY stream IDs without the repair: $(MAKE) --no-print-directory sim-eco2-erdy-owner-bad" \
+	  "IN resend after an acknowledgment: $(MAKE) --no-print-directory sim-eco2-in-resend" \
+	  "IN resend without the repair: $(MAKE) --no-print-directory sim-eco2-in-resend-bad" \
+	  "ACK order after a held link_tx: $(MAKE) --no-print-directory sim-eco2-ack-order" \
+	  "ACK order without the repair: $(MAKE) --no-print-directory sim-eco2-ack-order-bad" \
 	  | tee build/own_checks_eco2.txt; exit $${PIPESTATUS[0]}
 
 signoff-eco2: eco2-gds $(ECO2_SYNTH_NETLIST)

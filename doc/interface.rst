@@ -486,8 +486,8 @@ read and this one.
 
 - entries never used since reset;
 - contexts that are not primed and have taken a slot since they were stored;
-- primed contexts;
-- contexts that have not taken a slot since they were stored.
+- primed contexts that have taken a slot since they were stored;
+- contexts that have not taken a slot since they were stored, primed or not.
 
 Before a primed context is written back, its ERDY is queued and its primed
 mark cleared, so the host comes back for the stream and finds it missing. At

@@ -217,9 +217,13 @@ pipeline model run by ``make model`` holds the same set.
    whenever the miss queue could not take every header already in the
    pipeline. No miss is lost.
 5. The victim is taken from the entries never used since reset, then those
-   that are valid, not in-slot, not primed and not fresh, then primed ones,
-   then fresh ones, each group in turn around the cache from the last
-   victim, so a context just fetched is not the next one written back. An
+   that are valid, not in-slot, not primed and not fresh, then primed ones
+   that are not fresh, then fresh ones, primed or not, each group in turn
+   around the cache from the last victim, so a context just fetched is not
+   the next one written back. The search pointer only moves forward, to the
+   entry after each victim, and for two cycles after a victim read only an
+   entry after the victim in its own group of 16 is taken, since the group
+   choice of those cycles still stems from the old pointer. An
    entry is fresh from its fill until its stream first takes a slot or the
    entry is read as a victim, so two uncached streams cannot evict each other
    before the host comes back for them. A primed candidate is held while the
@@ -1381,9 +1385,11 @@ Functional ECO: memory selects held from power-up
 -------------------------------------------------
 
 The level ``upe_eco2`` changes the function of the kit-update ECO's routed
-database (``upe_eco``) by one small patch, so that no SRAM is selected, and no
-select or write enable is unknown, on any clock edge from power-up. It fixes
-DR-38, which ``upe`` and ``upe_eco`` keep. There the selects come from core
+database by one small patch, so that no SRAM is selected, and no select or
+write enable is unknown, on any clock edge from power-up. The database is
+that of the repaired RTL (see Functional ECO: design repairs), laid out
+again by the closed block's flow and the kit-update ECO. It fixes DR-38,
+which ``upe`` and ``upe_eco`` keep. There the selects come from core
 flops that are unknown until the third edge of a power-up reset, because the
 core reset is synchronized on assertion as well as on release (DR-34). The
 locked RTL stays as it is, and the patch is applied to a copy (see Patch and
@@ -1553,25 +1559,34 @@ logic alone.
 Patch and level
 ~~~~~~~~~~~~~~~
 
-The change is two patches in ``eco/``, which make applies to a copy under
-``build/eco2``: ``sram_hold.patch`` adds ``upe_sram_hold`` and the gating to
-the RTL, and ``four_state_tb.patch`` drives ``rst_n`` low 1 ns into
-power-up in the four-state bench, because a variable that starts low gives
-an asynchronous set no falling edge in simulation. The locked bench runs on
-the patched RTL unchanged. ``build/eco2/design.json`` lists the copy in
-place of the locked files.
+The change is three patches in ``eco/``, which make applies to a copy under
+``build/eco2``: ``repair.patch`` holds the design repairs (see Functional
+ECO: design repairs), ``sram_hold.patch`` adds ``upe_sram_hold`` and the
+gating to the RTL, and ``four_state_tb.patch`` drives ``rst_n`` low 1 ns
+into power-up in the four-state bench, because a variable that starts low
+gives an asynchronous set no falling edge in simulation. The locked bench
+runs on the patched RTL unchanged. ``build/eco2/design.json`` lists the copy
+in place of the locked files.
+
+- Repaired base (``make eco2-base``): the locked RTL with ``repair.patch``
+  alone runs the closed block's flow and the kit-update ECO again, in
+  ``build/eco2/flow`` and ``build/eco2/kit``, with the closed block's pins
+  (its pin placement is read back in place of the flow's) and the packet
+  buffers' read capture registers placed free. The hold ECO below starts
+  from that routed database, and the kit-update ECO's reference of the
+  repaired RTL is the base of the level's reference netlist.
 
 - Reference netlist (``build/eco2/reference.v``, ``files.synth`` of
-  ``signoff/upe_eco2.toml``): the kit-update ECO's reference netlist with
-  only the changed logic synthesized anew, as an ECO's reference is
+  ``signoff/upe_eco2.toml``): the repaired base's reference netlist with
+  only the hold logic synthesized anew, as an ECO's reference is
   normally built. ``scripts/eco2_patch_rtl.py`` compares the patched copy
-  with the locked RTL and writes one module that holds the copy's
+  with the repaired base's RTL and writes one module that holds the copy's
   ``upe_sram_hold`` and, for each macro pin whose patched expression is its
   old one ORed with the hold, that OR. It stops on any other change of a
   wrapper, and when the hold net does not reach every changed wrapper
   through the ports of ``upe``, ``upe_lookup`` and ``upe_inp``. The module
   is synthesized alone with the updated kit's banned cells left out, and
-  ``scripts/eco2_reference.py`` joins it to the kit-update ECO's reference
+  ``scripts/eco2_reference.py`` joins it to the repaired base's reference
   at the 26 macro pins, which it finds by instance and pin name. The hold
   flops keep the names of the patched RTL's synthesis, so both
   equivalence checks pair them with the layout's flops. The flat reference
@@ -1579,7 +1594,7 @@ place of the locked files.
   lookup's logic), so the wrappers cannot be swapped whole. The whole
   patched RTL synthesized anew (``make eco2-resynth``) stays as the hints of
   the own equivalence checks.
-- Layout (``make eco2``, ``flow/eco_hold.tcl``): the kit-update ECO's routed
+- Layout (``make eco2``, ``flow/eco_hold.tcl``): the repaired base's routed
   database is read, fillers and metal fill are removed, the two flops, a tie
   cell and the 26 gates are added and placed beside their loads, and only
   they are legalized, every other cell locked. The repair buffers the
@@ -1609,6 +1624,43 @@ place of the locked files.
   watch in the simulator with a hold stuck at 0 as its bad case, the
   reference scripts on bad inputs, and the clock report at the updated
   kit. ``make views-eco2`` writes the hand-off views.
+
+Functional ECO: design repairs
+------------------------------
+
+The level ``upe_eco2`` also carries five repairs of the locked RTL, in
+``eco/repair.patch``. ``upe`` and ``upe_eco`` keep the faults.
+
+- Miss queue (``upe_swap``): the check that a stream is already queued takes
+  the difference of a queue position and the head in the queue pointer's
+  two bits. At three bits a wrapped position was never found, so a second
+  request for a stream queued there fetched it again and stored it in two
+  entries, which later stopped the engine.
+- Victim order (``upe_swap``): the groups are those of hazard 5, with an
+  entry that has not taken a slot since its fill in the last group whether
+  or not it is primed. A fill marks its entry primed, and the old masks put
+  every primed entry ahead of the fresh ones, so a stream just fetched was
+  the next victim. The search pointer no longer moves back to the first
+  entry of a stale group choice after a victim read.
+- ERDY owner (``upe_sched``): a visit reads an entry's owner tag two cycles
+  before it checks the entry's valid and primed bits. A fill of the entry
+  between the two now cancels the check (``erdy_refilled``), and the new
+  owner is visited later from the list of recent fills. Before, the
+  previous owner got an ERDY that it was not owed and the new owner lost
+  its own.
+- IN resend (``upe_inp``, ``upe_sched``): each buffer entry counts the DPHs
+  of it that wait in the response queue, and an acknowledged entry is freed
+  only when that count is 0 and no read is open. A resend queued ahead of
+  the acknowledgment otherwise read the next chunk stored in the entry.
+- Transmit order (``upe_tx``): a response is taken from the queue only when
+  the output register is empty or leaves in that cycle, never into the skid
+  register, so an ACK of a forwarded OUT packet that becomes known while
+  ``link_tx`` is held still leaves ahead of the queued responses. With
+  ``link_tx_ready`` high the timing is unchanged. ``link_tx_ready`` now
+  reaches the queue's pop.
+
+Each repair has an extra bench of the level (``tests/eco2_*_tb.sv``), which
+fails on a copy without ``repair.patch`` and passes on the level's copy.
 
 Names fixed for sign-off
 ------------------------

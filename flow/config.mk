@@ -37,6 +37,7 @@ export UPE_REGION_EDGE = 12
 export UPE_REGION_GAP = 30
 export UPE_REGION_MAX_FANOUT = 40
 export UPE_STREAM_CORE_WIDTH = 1100
+export UPE_PACKET_CAPTURE ?= buffer
 
 # PLACEMENT
 # At 0.55 the stream core packed into the lookup channel's east end and overflowed on its own wiring.

@@ -1,13 +1,16 @@
-# FUNCTIONAL ECO: SRAM SELECTS HELD FROM POWER-UP
-# The locked RTL is copied and patched under ECO2_DIR. The ECO starts from the kit-update ECO's routed database,
-# which make builds only when it is missing, so that a newer script never reroutes the frozen design.
+# FUNCTIONAL ECO: DESIGN REPAIRS AND SRAM SELECTS HELD FROM POWER-UP
+# The locked RTL is copied and patched under ECO2_DIR. The repaired copy, without the SRAM hold, runs the closed
+# block's flow and the kit-update ECO in folders of their own, and the hold ECO starts from that routed database.
 ECO2_DIR ?= build/eco2
 ECO2_RESULTS = $(ECO2_DIR)/results
 ECO2_STEPS = $(ECO2_DIR)/steps
 ECO2_REPORTS = $(ECO2_DIR)/reports
 ECO2_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO2_START_DB ?= $(ECO_RESULTS)/6_final.odb
-ECO2_START_DEF ?= $(ECO_RESULTS)/6_final.def
+ECO2_REPAIR_PATCH = eco/repair.patch
+ECO2_FLOW_DIR = $(ECO2_DIR)/flow
+ECO2_KIT_DIR = $(ECO2_DIR)/kit
+ECO2_START_DB = $(ECO2_KIT_DIR)/results/6_final.odb
+ECO2_BASE_SYNTH = $(ECO2_KIT_DIR)/reference.v
 ECO2_OUTPUTS = $(addprefix $(ECO2_RESULTS)/,6_final.odb 6_final.def upe.v upe.sdc scan_chains.txt)
 ECO2_GDS = $(ECO2_RESULTS)/6_final.gds
 
@@ -18,6 +21,37 @@ ECO2_RTL_DIR = $(ECO2_DIR)/rtl
 ECO2_RTL_STAMP = $(ECO2_DIR)/rtl.stamp
 ECO2_DESIGN = $(ECO2_DIR)/design.json
 ECO2_FOUR_STATE_TB = $(ECO2_DIR)/scripts/four_state_tb.sv
+
+# REPAIRED BASE
+# The locked RTL with the design repairs alone. Its layout is that of the closed block and the kit-update ECO,
+# each run again by make in the level's folders whenever the copy or a flow script changes. The pins are those
+# of the closed block, and the packet buffers' capture registers are placed free.
+ECO2_BASE_DIR = $(ECO2_DIR)/base
+ECO2_BASE_RTL_DIR = $(ECO2_BASE_DIR)/rtl
+ECO2_BASE_STAMP = $(ECO2_BASE_DIR)/rtl.stamp
+ECO2_PIN_PLACES = $(ORFS_RESULTS)/3_2_place_iop.tcl
+ECO2_CHAIN = FLOW_DIR=$(ECO2_FLOW_DIR) ECO_DIR=$(ECO2_KIT_DIR) FLOW_RTL="$$(cat $(ECO2_BASE_STAMP))" FLOW_PACKET_CAPTURE=free \
+  FLOW_PIN_PLACES=$(ECO2_PIN_PLACES)
+
+$(ECO2_BASE_STAMP): $(FLOW_RTL) $(ECO2_REPAIR_PATCH)
+	rm -rf $(ECO2_BASE_RTL_DIR)
+	mkdir -p $(ECO2_BASE_RTL_DIR)
+	cp $(FLOW_RTL) $(ECO2_BASE_RTL_DIR)
+	patch -p1 -d $(ECO2_BASE_DIR) --no-backup-if-mismatch <$(ECO2_REPAIR_PATCH)
+	echo $(addprefix $(ECO2_BASE_RTL_DIR)/,$(notdir $(FLOW_RTL))) >$@
+
+# The stamp is touched only when the chain rebuilt its database or reference, so the hold ECO runs again only
+# then.
+ECO2_BASE_DONE = $(ECO2_DIR)/base.done
+
+.PHONY: eco2-base eco2-base-force
+eco2-base: $(ECO2_BASE_DONE)
+
+$(ECO2_BASE_DONE): $(ECO2_BASE_STAMP) $(FLOW_DIR)/placed/upe.def eco2-base-force
+	$(MAKE) --no-print-directory $(ECO2_CHAIN) ECO_AFTER_FLOW=1 eco eco-synth
+	if [ ! -f $@ ] || [ $(ECO2_START_DB) -nt $@ ] || [ $(ECO2_BASE_SYNTH) -nt $@ ]; then touch $@; fi
+
+eco2-base-force:
 
 $(ECO2_RTL_STAMP): $(FLOW_RTL) scripts/four_state_tb.sv $(ECO2_PATCHES) design.json scripts/eco_design.py
 	rm -rf $(ECO2_RTL_DIR) $(ECO2_DIR)/scripts
@@ -30,6 +64,23 @@ $(ECO2_RTL_STAMP): $(FLOW_RTL) scripts/four_state_tb.sv $(ECO2_PATCHES) design.j
 
 .PHONY: eco2-rtl
 eco2-rtl: $(ECO2_RTL_STAMP)
+
+# UNREPAIRED COPY
+# Every patch but the design repairs, for the bad cases of the repairs' benches.
+ECO2_UNREPAIRED_DIR = $(ECO2_DIR)/unrepaired
+ECO2_UNREPAIRED_PATCHES = $(filter-out $(ECO2_REPAIR_PATCH),$(ECO2_PATCHES))
+ECO2_UNREPAIRED_STAMP = $(ECO2_UNREPAIRED_DIR)/rtl.stamp
+
+$(ECO2_UNREPAIRED_STAMP): $(FLOW_RTL) scripts/four_state_tb.sv $(ECO2_UNREPAIRED_PATCHES) design.json scripts/eco_design.py
+	rm -rf $(ECO2_UNREPAIRED_DIR)
+	mkdir -p $(ECO2_UNREPAIRED_DIR)/rtl $(ECO2_UNREPAIRED_DIR)/scripts
+	cp $(FLOW_RTL) $(ECO2_UNREPAIRED_DIR)/rtl
+	cp scripts/four_state_tb.sv $(ECO2_UNREPAIRED_DIR)/scripts
+	for patch in $(ECO2_UNREPAIRED_PATCHES); do \
+	  patch -p1 -d $(ECO2_UNREPAIRED_DIR) --no-backup-if-mismatch <$$patch || exit 1; done
+	$(PYTHON) scripts/eco_design.py --design design.json --rtl $(ECO2_UNREPAIRED_DIR)/rtl \
+	  --out $(ECO2_UNREPAIRED_DIR)/design.json >$@.tmp
+	mv $@.tmp $@
 
 # FULL RESYNTHESIS
 # The patched RTL synthesized as the kit-update ECO's reference is, with the updated kit's banned cells left out.
@@ -56,9 +107,9 @@ ECO2_PATCH_MAP = $(ECO2_PATCH_DIR)/gates.json
 ECO2_PATCH_NETLIST = $(ECO2_PATCH_DIR)/patch.v
 ECO2_SYNTH_NETLIST = $(ECO2_DIR)/reference.v
 
-$(ECO2_PATCH_RTL) $(ECO2_PATCH_MAP) &: $(ECO2_RTL_STAMP) scripts/eco2_patch_rtl.py
+$(ECO2_PATCH_RTL) $(ECO2_PATCH_MAP) &: $(ECO2_RTL_STAMP) $(ECO2_BASE_STAMP) scripts/eco2_patch_rtl.py
 	mkdir -p $(ECO2_PATCH_DIR)
-	$(PYTHON) scripts/eco2_patch_rtl.py --locked rtl --patched $(ECO2_RTL_DIR) --out $(ECO2_PATCH_RTL) \
+	$(PYTHON) scripts/eco2_patch_rtl.py --locked $(ECO2_BASE_RTL_DIR) --patched $(ECO2_RTL_DIR) --out $(ECO2_PATCH_RTL) \
 	  --map $(ECO2_PATCH_MAP)
 
 $(ECO2_PATCH_NETLIST): PATCH_DONT_USE = $(FLOW_DONT_USE) $$(tr '\n' ' ' <$(KIT_UPDATE_DONT_USE))
@@ -68,16 +119,16 @@ $(ECO2_PATCH_NETLIST): $(ECO2_PATCH_RTL) $(KIT_UPDATE_DONT_USE) $(SYNTH_PATCH_SC
 	mv $@.tmp $@
 	grep -E "^(cells|registers)" $(ECO2_PATCH_DIR)/synth.log
 
-$(ECO2_SYNTH_NETLIST): $(ECO_SYNTH_NETLIST) $(ECO2_PATCH_NETLIST) $(ECO2_PATCH_MAP) scripts/eco2_reference.py
-	$(PYTHON) scripts/eco2_reference.py --base $(ECO_SYNTH_NETLIST) --patch $(ECO2_PATCH_NETLIST) \
+$(ECO2_SYNTH_NETLIST): $(ECO2_BASE_DONE) $(ECO2_PATCH_NETLIST) $(ECO2_PATCH_MAP) scripts/eco2_reference.py
+	$(PYTHON) scripts/eco2_reference.py --base $(ECO2_BASE_SYNTH) --patch $(ECO2_PATCH_NETLIST) \
 	  --map $(ECO2_PATCH_MAP) --out $@.tmp
 	mv $@.tmp $@
 
 # The bad copy's first gate reads another macro pin's old value.
 ECO2_SYNTH_BAD = $(ECO2_PATCH_DIR)/reference_bad.v
 
-$(ECO2_SYNTH_BAD): $(ECO_SYNTH_NETLIST) $(ECO2_PATCH_NETLIST) $(ECO2_PATCH_MAP) scripts/eco2_reference.py
-	$(PYTHON) scripts/eco2_reference.py --base $(ECO_SYNTH_NETLIST) --patch $(ECO2_PATCH_NETLIST) \
+$(ECO2_SYNTH_BAD): $(ECO2_BASE_DONE) $(ECO2_PATCH_NETLIST) $(ECO2_PATCH_MAP) scripts/eco2_reference.py
+	$(PYTHON) scripts/eco2_reference.py --base $(ECO2_BASE_SYNTH) --patch $(ECO2_PATCH_NETLIST) \
 	  --map $(ECO2_PATCH_MAP) --out $@ --bad
 
 # Both scripts must stop where the text does not have the form they take: a wrapper pin whose patched
@@ -85,21 +136,21 @@ $(ECO2_SYNTH_BAD): $(ECO_SYNTH_NETLIST) $(ECO2_PATCH_NETLIST) $(ECO2_PATCH_MAP) 
 ECO2_PATCH_BAD = $(ECO2_PATCH_DIR)/bad
 
 .PHONY: eco2-patch-bad eco2-join-bad
-eco2-patch-bad: $(ECO2_RTL_STAMP) scripts/eco2_patch_rtl.py
+eco2-patch-bad: $(ECO2_RTL_STAMP) $(ECO2_BASE_STAMP) scripts/eco2_patch_rtl.py
 	rm -rf $(ECO2_PATCH_BAD)
 	mkdir -p $(ECO2_PATCH_BAD)/rtl
 	cp $(ECO2_RTL_DIR)/*.sv $(ECO2_PATCH_BAD)/rtl
 	sed -i 's/(~port1_select | hold)/(~port1_select \& hold)/' $(ECO2_PATCH_BAD)/rtl/upe_sram_context.sv
-	$(PYTHON) scripts/eco2_patch_rtl.py --locked rtl --patched $(ECO2_PATCH_BAD)/rtl --out $(ECO2_PATCH_BAD)/patch.sv \
+	$(PYTHON) scripts/eco2_patch_rtl.py --locked $(ECO2_BASE_RTL_DIR) --patched $(ECO2_PATCH_BAD)/rtl --out $(ECO2_PATCH_BAD)/patch.sv \
 	  --map $(ECO2_PATCH_BAD)/gates.json >$(ECO2_PATCH_BAD)/patch.log; test $$? -eq 1
 	grep -q "^FAIL upe_sram_context.u_macro.csb1: '~port1_select & hold' is not '~port1_select | hold'" \
 	  $(ECO2_PATCH_BAD)/patch.log
 	@echo "patch generator rejects a select gated by AND"
 
-eco2-join-bad: $(ECO_SYNTH_NETLIST) $(ECO2_PATCH_NETLIST) $(ECO2_PATCH_MAP) scripts/eco2_reference.py
+eco2-join-bad: $(ECO2_BASE_DONE) $(ECO2_PATCH_NETLIST) $(ECO2_PATCH_MAP) scripts/eco2_reference.py
 	mkdir -p $(ECO2_PATCH_BAD)
 	sed 's/u_lookup\.u_context_3\.u_macro/u_lookup.u_context_9.u_macro/' $(ECO2_PATCH_MAP) >$(ECO2_PATCH_BAD)/gates.json
-	$(PYTHON) scripts/eco2_reference.py --base $(ECO_SYNTH_NETLIST) --patch $(ECO2_PATCH_NETLIST) \
+	$(PYTHON) scripts/eco2_reference.py --base $(ECO2_BASE_SYNTH) --patch $(ECO2_PATCH_NETLIST) \
 	  --map $(ECO2_PATCH_BAD)/gates.json --out $(ECO2_PATCH_BAD)/reference.v >$(ECO2_PATCH_BAD)/join.log; test $$? -eq 1
 	grep -q "^FAIL macro u_lookup.u_context_9.u_macro found 0 times in the base netlist" $(ECO2_PATCH_BAD)/join.log
 	@echo "join rejects a gated macro that the base netlist lacks"
@@ -131,12 +182,12 @@ ECO2_ENV = ECO_KIT=$(ECO_KIT) ECO_START_DB=$(ECO2_START_DB) ECO_STEPS=$(ECO2_STE
   ECO_THREADS=$(FLOW_THREADS) ECO_ROUTE_TRIES=$(ECO_ROUTE_TRIES) UPE_HOOKS=$(CURDIR)/flow/hooks \
   MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
   MIN_CLK_ROUTING_LAYER=$(call flow_setting,MIN_CLK_ROUTING_LAYER) \
-  ECO_CHAINS=$(FLOW_DIR)/placed/scan_chains.txt ECO_HOLD_FIRST='$(ECO2_HOLD_FIRST)' ECO_HOLD_LAST='$(ECO2_HOLD_LAST)' \
+  ECO_CHAINS=$(ECO2_FLOW_DIR)/placed/scan_chains.txt ECO_HOLD_FIRST='$(ECO2_HOLD_FIRST)' ECO_HOLD_LAST='$(ECO2_HOLD_LAST)' \
   ECO_HOLD_WIRE=$(ECO2_HOLD_WIRE) FILL_CELLS="$(foreach size,1 2 4 8,sky130_fd_sc_hd__fill_$(size))" \
   FILL_CONFIG=$(FLOW_HOME)/platforms/sky130hd/fill.json
 
 $(ECO2_OUTPUTS) &: flow/eco_hold.tcl flow/eco_kit_views.tcl $(KIT_UPDATE_VIEWS) $(SRAM_LIBS) $(FLOW_SDC_FILES) \
-    $(if $(wildcard $(ECO2_START_DB)),,$(ECO_OUTPUTS))
+    $(ECO2_BASE_DONE)
 	rm -rf $(ECO2_RESULTS) $(ECO2_STEPS)
 	mkdir -p $(ECO2_REPORTS)
 	start=$$(date +%s); \

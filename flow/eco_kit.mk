@@ -1,6 +1,7 @@
 # KIT-UPDATE ECO
 # The closed database is taken as it stands. Make builds it only when it is missing, so that a newer flow
-# script never reroutes the frozen design under the ECO.
+# script never reroutes the frozen design under the ECO. ECO_AFTER_FLOW=1 brings it up to date first, for the
+# functional ECO's repaired base.
 ECO_DIR ?= build/eco
 ECO_RESULTS = $(ECO_DIR)/results
 ECO_STEPS = $(ECO_DIR)/steps
@@ -8,6 +9,7 @@ ECO_REPORTS = $(ECO_DIR)/reports
 ECO_KIT = $(KIT_UPDATE_DIR)
 ECO_START_DB ?= $(ORFS_RESULTS)/6_final.odb
 ECO_START_DEF ?= $(FINAL_DEF)
+ECO_AFTER_FLOW ?=
 ECO_SEED ?= $(FLOW_SEED)
 ECO_ROUTE_ITERATIONS ?= 20
 ECO_ROUTE_TRIES ?= 3
@@ -45,7 +47,8 @@ ECO_REPAIR_ENV = UPE_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) UPE_ECO_CLONE_GATES=1 WORK
   LAYER_PARASITICS_FILE=$(abspath $(KIT_UPDATE_SET_RC)) RCX_RULES=$(abspath $(KIT_UPDATE_RC_RULES)).max.calibre
 
 $(ECO_OUTPUTS) &: flow/eco_kit.tcl flow/eco_kit_finish.tcl flow/eco_kit_views.tcl flow/eco.tcl $(PNR_TOOL_SCRIPTS) \
-    $(KIT_UPDATE_VIEWS) $(SRAM_LIBS) $(FLOW_SDC_FILES) $(if $(wildcard $(ECO_START_DB)),,$(FINAL_DEF))
+    $(KIT_UPDATE_VIEWS) $(SRAM_LIBS) $(FLOW_SDC_FILES) \
+    $(if $(or $(ECO_AFTER_FLOW),$(if $(wildcard $(ECO_START_DB)),,missing)),$(FINAL_DEF))
 	rm -rf $(ECO_RESULTS) $(ECO_STEPS) $(ECO_REPAIR)
 	mkdir -p $(ECO_REPORTS) $(ECO_REPAIR)/results
 	start=$$(date +%s); \

@@ -6,6 +6,9 @@ FLOW_SDC ?= constraints/upe_func.sdc
 FLOW_SDC_FILES = $(wildcard constraints/*.sdc)
 FLOW_THREADS ?= 8
 FLOW_SEED ?= 17
+FLOW_PACKET_CAPTURE ?= buffer
+# Pins of another run, as place_pin commands, take the place of pin placement. Empty lets the flow place them.
+FLOW_PIN_PLACES ?=
 PYTHON ?= python3
 
 # Core size from the cell area of the netlist at RTL freeze, so that the outline stays fixed. Empty takes
@@ -45,7 +48,8 @@ ORFS_RESULTS = $(ORFS_WORK)/results/sky130hd/upe/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(ORFS_WORK) UPE_ROOT=$(CURDIR) UPE_FLOW_DIR=$(abspath $(FLOW_DIR)) \
   UPE_PLATFORM_COPY=$(abspath $(PLATFORM_COPY)) UPE_NETLIST=$(abspath $(SYNTH_NETLIST)) \
-  UPE_SDC=$(abspath $(FLOW_DIR)/upe.sdc) NUM_CORES=$(FLOW_THREADS) OR_SEED=$(FLOW_SEED) $(PNR_TOOL_VARIABLES)
+  UPE_SDC=$(abspath $(FLOW_DIR)/upe.sdc) NUM_CORES=$(FLOW_THREADS) OR_SEED=$(FLOW_SEED) \
+  UPE_PACKET_CAPTURE=$(FLOW_PACKET_CAPTURE) FOOTPRINT_TCL=$(FLOW_PIN_PLACES) $(PNR_TOOL_VARIABLES)
 PLACE_STEPS = do-yosys do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
   do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
   do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
@@ -54,7 +58,8 @@ PLACE_SCRIPTS = flow/macro_place.tcl flow/pdn.tcl flow/edge_blockages.tcl flow/u
   flow/scan_replace.tcl flow/scan_stitch.tcl $(addprefix flow/hooks/,post_synth.tcl post_macro_place.tcl post_pdn.tcl \
   post_global_place.tcl post_place_repair.tcl pad_tie_cells.tcl)
 
-$(FLOW_DIR)/placed/upe.def: $(FLOW_DIR)/floorplan/floorplan.mk $(FLOW_DIR)/upe.sdc $(FLOW_SDC_FILES) $(PLACE_SCRIPTS) flow/config.mk
+$(FLOW_DIR)/placed/upe.def: $(FLOW_DIR)/floorplan/floorplan.mk $(FLOW_DIR)/upe.sdc $(FLOW_SDC_FILES) $(PLACE_SCRIPTS) flow/config.mk \
+    $(FLOW_PIN_PLACES)
 	rm -rf $(addprefix $(ORFS_WORK)/,results logs reports objects) $(dir $@)
 	mkdir -p $(dir $@)
 	start=$$(date +%s); \

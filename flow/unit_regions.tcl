@@ -53,9 +53,10 @@ set bands [dict create \
 # pins, the DMA and context port registers at the east edge, and the packet buffer control under its macros.
 # The read capture registers of every macro and the packet entry table, which the scheduler reads in full
 # every cycle, stay free: the former are placed beside their pins, the latter between the buffer and the
-# scheduler.
+# scheduler. The layout of upe, signed off before this was mended, keeps the packet buffers' capture registers
+# in the buffer band (UPE_PACKET_CAPTURE=buffer).
 set members {
-  free {*.u_context_*.port1_rdata* *.u_stream_table_*.port1_rdata* *.u_packet_*.read_data*
+  free {*.u_context_*.port1_rdata* *.u_stream_table_*.port1_rdata*
     u_inp.g_entry*.stream_value* u_inp.g_entry*.length_value* u_inp.g_entry*.g_order* u_inp.entry_state*}
   west {u_rx.* u_hdr.* u_clocks.*}
   control {u_ctl.*}
@@ -63,6 +64,12 @@ set members {
     u_outp.u_hold_gate.* u_outp.u_east_gate.* u_inp.input_* u_inp.s_axis_tready* u_swap.g_port_entry* u_swap.port_*
     u_swap.ctx_rsp_ready*}
   buffer {u_inp.*}
+}
+set packet_capture *.u_packet_*.read_data*
+switch $::env(UPE_PACKET_CAPTURE) {
+  free { dict set members free [linsert [dict get $members free] 0 $packet_capture] }
+  buffer { dict set members buffer [linsert [dict get $members buffer] 0 $packet_capture] }
+  default { error "unit_regions: UPE_PACKET_CAPTURE is $::env(UPE_PACKET_CAPTURE), not free or buffer" }
 }
 
 # PORT 0 CAPTURE

@@ -6,8 +6,8 @@ start = "build/eco/results"
 results = "build/eco2/results"
 kit = "build/kit"
 
-# The functional ECO's layout at the updated kit. The equivalence check's reference is the kit-update ECO's
-# reference netlist with the logic that the patch changes synthesized alone and joined at the macro pins. The
+# The functional ECO's layout at the updated kit. The equivalence check's reference is the repaired RTL's
+# reference netlist at the updated kit, with the hold logic synthesized alone and joined at the macro pins. The
 # design description lists the patched copy of the RTL, so the bench, coverage, mutants and rtl check run on it.
 [files]
 synth = "build/eco2/reference.v"
@@ -111,6 +111,25 @@ top = "eco2_victim_order_tb"
 files = ["tb/upe_tb_pkg.sv", "tb/upe_tb_memory.sv", "tests/eco2_victim_order_tb.sv"]
 plusargs = ["+test=lap", "+test=return"]
 
+# ERDY STREAM IDS
+# Once the cache is full, uncached streams miss every 8 to 20 cycles and the descriptor memory answers in 1 to 32.
+# The bench fails on an ERDY for a stream that no NRDY has left owed one, and on a stream still owed its ERDY
+# after the traffic drains. The mixed run makes every third miss an IN stream, which keeps its primed mark until
+# it is written back, so its ERDY is a victim's.
+[[extra_bench]]
+top = "eco2_erdy_owner_tb"
+files = ["tb/upe_tb_pkg.sv", "tests/eco2_erdy_owner_tb.sv"]
+plusargs = ["+test=out", "+test=mixed"]
+
+# ACK ORDER AFTER A HELD LINK_TX
+# With ACK(A) shown on a held link_tx, one or two IN requests and an OUT packet of C arrive, and link_tx is
+# released at least 17 cycles after C's last beat. The answers must be ACK(A), ACK(C), then the IN answers in
+# their order: a DPH, an NRDY, or both.
+[[extra_bench]]
+top = "eco2_ack_order_tb"
+files = ["tb/upe_tb_pkg.sv", "tests/eco2_ack_order_tb.sv"]
+plusargs = ["+test=dph", "+test=nrdy", "+test=both"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -188,8 +207,8 @@ names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awa
 reason = "the registers are word-aligned and hold no bits at DEVICE bit 7 or above bit 15, so these address, data and strobe bits are ignored"
 
 # FROZEN DESIGN
-# Ports, pin shapes, pin order and the outline must stay as in the kit-update ECO. The netlist, placement, clock
-# tree and layers change where the hold chain, its gates and buffers go in, and the figures give how much.
+# Ports, pin shapes, pin order and the outline must stay as in the kit-update ECO. The repaired RTL is laid out
+# anew, so the netlist, placement, clock tree and layers all change.
 [frozen]
 start = "$start/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
