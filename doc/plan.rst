@@ -630,7 +630,14 @@ routing.
 The read capture registers of every macro take the pins with no logic in
 between, because read data come after the falling edge, so both ports' reads
 are half-cycle paths. Port 1 capture registers are left out of the unit
-bands, and global placement puts each beside its port-1 data pins. The port 0
+bands, and global placement puts those of the context and stream table macros
+beside their port-1 data pins. Those of the packet buffers are pulled towards
+the transmit path instead, 420 to 1,130 um from their pins on ``upe_eco2``
+with at least 3.19 ns of setup slack at ss. A fence under the pins in the
+base of ``upe_eco2`` packed the stream core into the lookup channel, so they
+stay free (``runs/eco2_03.rst``). The layouts of ``upe`` and ``upe_eco``
+were signed off with them in the buffer band, 51 to 1,318 um from their
+pins, with at least 3.45 ns of setup slack at ss. The port 0
 capture registers of the context macros (victim and tag reads) are fenced
 into the edge strip over the span of the port-0 data pins, which keeps the
 context strips free of other cells. Left free, global placement had pulled
@@ -1573,8 +1580,9 @@ in place of the locked files.
   ``build/eco2/flow`` and ``build/eco2/kit``, with the closed block's pins
   (its pin placement is read back in place of the flow's) and the packet
   buffers' read capture registers placed free. The hold ECO below starts
-  from that routed database, and the kit-update ECO's reference of the
-  repaired RTL is the base of the level's reference netlist.
+  from that routed database, and the kit-update ECO's
+  reference of the repaired RTL is the base of the level's reference
+  netlist.
 
 - Reference netlist (``build/eco2/reference.v``, ``files.synth`` of
   ``signoff/upe_eco2.toml``): the repaired base's reference netlist with

@@ -58,6 +58,7 @@ proc slew_violator_nets {block} {
     if {[llength $pin]} {
       set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
       dict set nets [$net getName] $net
+      dict lappend ::slow_pins [$net getName] $name
     }
   }
   return [dict values $nets]
@@ -337,6 +338,7 @@ proc upsize_drivers {block db drivers} {
     }
     if {![llength $larger]} {
       puts "no larger drive for $name ($reported)"
+      incr upsized [split_late_loads $block $inst]
       continue
     }
     set cell_name [lindex [lsort -integer -index 0 $larger] 0 1]
@@ -351,9 +353,47 @@ proc upsize_drivers {block db drivers} {
   return $upsized
 }
 
+# A driver at its largest drive whose net still misses gets a buffer at the loads over the limit, which then
+# drives them alone. The net's wire to them is the cause, and only a stage near them shortens it.
+proc split_late_loads {block driver} {
+  set split 0
+  foreach term [$driver getITerms] {
+    set net [$term getNet]
+    if {![$term isOutputSignal] || $net eq "NULL" || ![dict exists $::slow_pins [$net getName]]} {
+      continue
+    }
+    set loads {}
+    foreach load [lsort -unique [dict get $::slow_pins [$net getName]]] {
+      set pin [get_pins -quiet [list $load]]
+      if {[llength $pin] && [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] eq [$net getName]} {
+        lappend loads $load
+      }
+    }
+    if {![llength $loads]} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+      set location [sta::sta_to_db_pin [get_pins $load]]
+      lassign [$location getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set x [ord::dbu_to_microns [expr {round($x / [llength $loads])}]]
+    set y [ord::dbu_to_microns [expr {round($y / [llength $loads])}]]
+    set buffer [insert_buffer -load_pins [get_pins $loads] -buffer_cell sky130_fd_sc_hd__buf_8 \
+      -location [list $x $y] -buffer_name slew_split -net_name slew_split]
+    puts "net [$net getName]: [llength $loads] loads over the slew limit split off at $x $y"
+    incr split
+  }
+  return $split
+}
+
 set ::upsized_drivers {}
 set rerouted -1
 for {set round 1} {$round <= $::env(UPE_ECO_SLEW_ROUNDS)} {incr round} {
+  set ::slow_pins [dict create]
   extract_and_report $spef $report
   set slow_nets [slew_violator_nets $block]
   set slow [slow_drivers $slow_nets]

@@ -202,7 +202,7 @@ $(ECO2_GDS): $(ECO2_RESULTS)/6_final.def $(FLOW_LYT) flow/gds_pins.py flow/gds_h
 	klayout -zz -r flow/gds_pins.py -rd gds=$@ -rd top=upe || { rm -f $@; exit 1; }
 	klayout -zz -r flow/gds_holes.py -rd gds=$@ -rd top=upe || { rm -f $@; exit 1; }
 
-.PHONY: eco2 eco2-gds eco2-timing eco2-check-banned eco2-equiv eco2-scan-shift eco2-clock-report views-eco2
+.PHONY: eco2 eco2-gds eco2-timing eco2-capture-report eco2-check-banned eco2-equiv eco2-scan-shift eco2-clock-report views-eco2
 eco2: $(ECO2_OUTPUTS)
 eco2-gds: $(ECO2_GDS)
 
@@ -230,6 +230,14 @@ eco2-clock-report: $(ECO2_RESULTS)/6_final.odb $(KIT_UPDATE_VIEWS)
 	$(MAKE) --no-print-directory flow-clock-report CLOCK_DB=$(ECO2_RESULTS)/6_final.odb CLOCK_WORK=$(ECO2_DIR)/clock_report \
 	  KIT_SLOW_LIB=$(abspath $(KIT_UPDATE_SLOW_LIB)) KIT_TYPICAL_LIB=$(abspath $(KIT_UPDATE_TYPICAL_LIB)) \
 	  KIT_FAST_LIB=$(abspath $(KIT_UPDATE_FAST_LIB)) RC_RULES=$(abspath $(KIT_UPDATE_RC_RULES))
+
+# The packet buffers' capture registers at the updated kit.
+eco2-capture-report: $(ECO2_RESULTS)/6_final.odb $(KIT_UPDATE_VIEWS)
+	mkdir -p $(ECO2_DIR)/capture
+	$(CAPTURE_ENV) CAPTURE_DB=$(ECO2_RESULTS)/6_final.odb CAPTURE_WORK=$(ECO2_DIR)/capture \
+	  CAPTURE_SLOW_LIB=$(KIT_UPDATE_SLOW_LIB) CAPTURE_RULES=$(KIT_UPDATE_RC_RULES).max.calibre $(LAYOUT_TCL) \
+	  scripts/capture_report.tcl >$(ECO2_DIR)/capture/capture.log 2>&1; status=$$?; \
+	  grep -E "^(u_inp|FAIL)" $(ECO2_DIR)/capture/capture.log | tee $(ECO2_DIR)/capture.txt; exit $$status
 
 views-eco2:
 	$(MAKE) --no-print-directory views-eco VIEWS_ECO_DIR=build/views-eco2 VIEWS_ECO_DB=$(ECO2_RESULTS)/6_final.odb \
