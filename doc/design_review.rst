@@ -742,8 +742,8 @@ test was added. Finding DR-57 is left open and listed as a weakness.
    * - DR-64
      - The scan chain and clock leaf of the two new flops were not stated.
      - note
-     - Chain 2, ahead of the core synchronizer's first stage (1,217 flops),
-       on the synchronizer's clock leaf. The chain list is written with the
+     - The core synchronizer's chain, ahead of its first stage, on the
+       synchronizer's clock leaf. The chain list is written with the
        netlist.
      - ``make eco2-scan-shift``; ``make eco2-clock-report``
    * - DR-65
@@ -760,6 +760,75 @@ test was added. Finding DR-57 is left open and listed as a weakness.
        drives ``rst_n`` low 1 ns into power-up.
      - ``make sim-four-state-eco2-rtl`` and ``make sim-four-state-eco2``,
        with their bad cases (reset held unknown)
+
+Faults found at the ports after release 1.4
+--------------------------------------------
+
+Five faults of the design and two of the flow were found after release 1.4,
+each with a failing case at the ports of ``upe_eco2`` or in the flow's own
+output. The design faults are repaired on ``upe_eco2`` alone
+(``eco/repair.patch``, plan section Functional ECO: design repairs), and
+``upe`` and ``upe_eco`` keep them (``runs/eco2_03.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-67
+     - A stream asked for again while its miss waits in a queue position
+       below the head is fetched twice and stored in two entries, and the
+       engine stops for good when the search reaches the second copy.
+     - serious
+     - The queue position difference wraps at the pointer's two bits.
+     - ``make sim-eco2-miss-queue`` and its bad case
+   * - DR-68
+     - Under steady misses the victim search moves back to entries it has
+       just filled, and a stream fetched for its host is written back
+       before the host comes back, so its data never moves.
+     - serious
+     - Fresh entries are the last group, primed or not, and the pointer
+       never moves back after a victim read.
+     - ``make sim-eco2-victim-order`` and its bad case
+   * - DR-69
+     - A refill between an ERDY visit's tag read and its check sends the
+       ERDY under the previous owner's stream ID, and the new owner never
+       gets its own.
+     - serious
+     - A fill of the visited entry between read and check cancels the
+       check.
+     - ``make sim-eco2-erdy-owner`` and its bad case
+   * - DR-70
+     - A resend queued before an acknowledgment reads the next chunk stored
+       in the freed entry and sends its bytes under the acknowledged
+       packet's header.
+     - minor
+     - An entry is freed only when no DPH of it waits in the response
+       queue.
+     - ``make sim-eco2-in-resend`` and its bad case
+   * - DR-71
+     - After ``link_tx`` is held, the response behind the shown one leaves
+       ahead of a forwarded ACK that became known during the hold.
+     - minor
+     - No response is taken into the transmit skid register.
+     - ``make sim-eco2-ack-order`` and its bad case
+   * - DR-72
+     - ``make signoff`` discarded the exit status of every own check.
+     - minor
+     - Each level's sign-off target fails on an own check that fails,
+       unless ``signoff/pending`` gives its row and figures.
+     - ``make own-checks-listing-bad``
+   * - DR-73
+     - The unit regions named the packet buffers' read capture registers
+       by a pattern that matched nothing, so they stood in the buffer band.
+     - minor
+     - The pattern names them, and a pattern that matches nothing stops
+       the placement. ``upe`` keeps its signed-off placement.
+     - ``make flow-capture-report``, ``make eco2-capture-report``
 
 Surviving mutants
 -----------------

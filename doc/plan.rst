@@ -1439,12 +1439,11 @@ of the core take the ungated selects, and no flop outside the macros reads
 ``sram_hold``.
 
 In the layout the two flops stand beside the core reset synchronizer, on its
-clock leaf (``clk_leaf_2_east_north_3``), its scan enable net and the net
-that feeds its first stage from ``rst_n``. They enter scan chain 2 together
-and in order, ahead of the synchronizer's first stage, so the chain grows
-from 1,215 to 1,217 flops (with one lockup latch) and the eight chains
-stay within 1,215 to 1,217 flops. The
-chain list of the level is written beside its netlist. The ``sram_hold``
+clock leaf (``clk_leaf_1_west_south_2`` in the repaired base), its scan
+enable net and the net that feeds its first stage from ``rst_n``. They enter
+the synchronizer's scan chain (chain 5) together and in order, ahead of its
+first stage, so the eight chains hold 1,221 to 1,224 flops. The chain list
+of the level is written beside its netlist. The ``sram_hold``
 net gets repeaters from the repair, and no other net is repaired.
 
 Reset order
