@@ -182,11 +182,18 @@ ECO2_ENV = ECO_KIT=$(ECO_KIT) ECO_START_DB=$(ECO2_START_DB) ECO_STEPS=$(ECO2_STE
   ECO_THREADS=$(FLOW_THREADS) ECO_ROUTE_TRIES=$(ECO_ROUTE_TRIES) UPE_HOOKS=$(CURDIR)/flow/hooks \
   MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
   MIN_CLK_ROUTING_LAYER=$(call flow_setting,MIN_CLK_ROUTING_LAYER) \
-  ECO_CHAINS=$(ECO2_FLOW_DIR)/placed/scan_chains.txt ECO_HOLD_FIRST='$(ECO2_HOLD_FIRST)' ECO_HOLD_LAST='$(ECO2_HOLD_LAST)' \
+  ECO_PIN_BOXES=$(ECO2_PIN_BOXES) ECO_CHAINS=$(ECO2_FLOW_DIR)/placed/scan_chains.txt ECO_HOLD_FIRST='$(ECO2_HOLD_FIRST)' ECO_HOLD_LAST='$(ECO2_HOLD_LAST)' \
   ECO_HOLD_WIRE=$(ECO2_HOLD_WIRE) FILL_CELLS="$(foreach size,1 2 4 8,sky130_fd_sc_hd__fill_$(size))" \
   FILL_CONFIG=$(FLOW_HOME)/platforms/sky130hd/fill.json
 
-$(ECO2_OUTPUTS) &: flow/eco_hold.tcl flow/eco_kit_views.tcl $(KIT_UPDATE_VIEWS) $(SRAM_LIBS) $(FLOW_SDC_FILES) \
+# The closed block's pin shapes, which the layout of the level takes back.
+ECO2_PIN_BOXES = $(ECO2_DIR)/pin_boxes.txt
+
+$(ECO2_PIN_BOXES): $(FINAL_DEF) scripts/pin_boxes.py
+	mkdir -p $(ECO2_DIR)
+	$(PYTHON) scripts/pin_boxes.py --def $(FINAL_DEF) --out $@
+
+$(ECO2_OUTPUTS) &: flow/eco_hold.tcl flow/eco_kit_views.tcl $(ECO2_PIN_BOXES) $(KIT_UPDATE_VIEWS) $(SRAM_LIBS) $(FLOW_SDC_FILES) \
     $(ECO2_BASE_DONE)
 	rm -rf $(ECO2_RESULTS) $(ECO2_STEPS)
 	mkdir -p $(ECO2_REPORTS)

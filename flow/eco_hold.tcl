@@ -22,6 +22,42 @@ proc net_pins {net} {
   lsort [lmap term [$net getITerms] { list [[$term getInst] getName] [[$term getMTerm] getName] }]
 }
 
+# PINS OF THE CLOSED BLOCK
+# The repaired base took the closed block's pin places as place_pin commands, which draw the north pins 5 nm
+# longer. Each pin gets the closed block's shape back, and its net is routed again below.
+set pin_nets [dict create]
+if {[info exists ::env(ECO_PIN_BOXES)] && $::env(ECO_PIN_BOXES) ne ""} {
+  set tech [$db getTech]
+  set file [open $::env(ECO_PIN_BOXES)]
+  set listed 0
+  foreach line [split [string trim [read $file]] "\n"] {
+    lassign $line name layer_name x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    set layer [$tech findLayer $layer_name]
+    if {$bterm eq "NULL" || $layer eq "NULL" || [llength [$bterm getBPins]] != 1} {
+      error "pin $name on $layer_name is not one pin of this block"
+    }
+    incr listed
+    set bpin [lindex [$bterm getBPins] 0]
+    set box [lindex [$bpin getBoxes] 0]
+    if {[list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq [list $layer_name $x1 $y1 $x2 $y2]} {
+      continue
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus $status
+    dict set pin_nets [[$bterm getNet] getName] 1
+  }
+  close $file
+  set signal_pins [llength [lsearch -all [lmap term [$block getBTerms] { $term getSigType }] SIGNAL]]
+  if {$listed != $signal_pins} {
+    error "$listed pins listed, the block has $signal_pins signal pins"
+  }
+  puts "pins set to the closed block's shapes: [dict size $pin_nets] of $listed"
+}
+
 set start_places [cell_places $block]
 set start_frame [frame $block]
 set start_cells [llength [$block getInsts]]
@@ -229,7 +265,8 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net]} {
+  if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net]
+      && ![dict exists $pin_nets $name]} {
     continue
   }
   if {[$net getWire] ne "NULL"} {

@@ -52,9 +52,10 @@ set bands [dict create \
 # Link input, header decode and the clock divider sit at the west edge by the clock pin, control under its
 # pins, the DMA and context port registers at the east edge, and the packet buffer control under its macros.
 # The read capture registers of every macro and the packet entry table, which the scheduler reads in full
-# every cycle, stay free: the former are placed beside their pins, the latter between the buffer and the
-# scheduler. The layout of upe, signed off before this was mended, keeps the packet buffers' capture registers
-# in the buffer band (UPE_PACKET_CAPTURE=buffer).
+# every cycle, stay free: the context and stream table captures are placed beside their pins, the packet
+# buffers' towards the transmit path, and the entry table between the buffer and the scheduler. A fence
+# beside the packet buffers' pins packed the stream core into the lookup channel. The layout of upe, signed
+# off before the pattern named them, keeps them in the buffer band (UPE_PACKET_CAPTURE=buffer).
 set members {
   free {*.u_context_*.port1_rdata* *.u_stream_table_*.port1_rdata*
     u_inp.g_entry*.stream_value* u_inp.g_entry*.length_value* u_inp.g_entry*.g_order* u_inp.entry_state*}
