@@ -442,7 +442,10 @@ lockup latches where a chain passes from ``clk`` flops to ``ctl_clk`` flops
 (the flow's chain list of the closed layout). One load of the longest chain
 takes 1,217 x 50 ns = 60.85 us. The kit-update ECO replaces the banned flops
 by their drive-strength-2 versions under the same names, so the chains keep
-their order, and its scan shift simulation runs on that order.
+their order, and its scan shift simulation runs on that order. The
+functional ECO's level, laid out again from the repaired RTL, has 9,772 scan
+flops in 8 chains of 1,221 to 1,226 elements with 4 lockup latches, so one
+load takes 1,226 x 50 ns = 61.3 us (``build/eco2/results/scan_chains.txt``).
 
 Power grid
 ----------
@@ -577,10 +580,12 @@ Functional ECO
 --------------
 
 The functional ECO (``upe_eco2``) holds every SRAM select and write enable
-inactive from power-up (Limpkin-UPE design plan, section Functional ECO:
-memory selects held from power-up). It starts from the kit-update ECO's
-database, and the chip takes its views. For the chip it changes the
-following against the kit-update ECO.
+inactive from power-up, and it carries five design repairs (Limpkin-UPE
+design plan, sections Functional ECO: memory selects held from power-up and
+Functional ECO: design repairs). The repaired RTL is laid out again by the
+closed block's flow and the kit-update ECO, and the hold is then added by
+the scripted ECO. The chip takes the views of this level. For the chip it
+changes the following against the kit-update ECO.
 
 .. list-table::
    :header-rows: 1
@@ -590,22 +595,28 @@ following against the kit-update ECO.
      - functional ECO
    * - outline, pins, pin order, macros
      - as above
-     - the same (held by the level's frozen check and the ECO script)
+     - the same: every pin has the closed block's shape (held by the level's
+       frozen check and the ECO script)
+   * - function
+     - the locked RTL
+     - the locked RTL with ``eco/repair.patch`` and ``eco/sram_hold.patch``.
+       The faults DR-67 to DR-71 are repaired, and the interface's
+       statements on victim order, ERDYs, IN resends and ACK order hold
    * - netlist
      - as above
-     - two flops ``u_sram_hold.meta_q$_DFF_PN1_`` and
-       ``u_sram_hold.hold_q$_DFF_PN1_``, a tie cell, an OR gate at each of
-       the 26 gated SRAM pins (``*.csb0_hold``, ``*.csb1_hold``,
-       ``*.web0_hold``) and 20 buffers on the hold net. No cell of the
-       kit-update ECO moved or changed
+     - a new netlist of the repaired RTL, with the two flops
+       ``u_sram_hold.meta_q$_DFF_PN1_`` and ``u_sram_hold.hold_q$_DFF_PN1_``,
+       a tie cell, an OR gate at each of the 26 gated SRAM pins
+       (``*.csb0_hold``, ``*.csb1_hold``, ``*.web0_hold``) and 23 buffers on
+       the hold net
    * - scan chains
      - 8 chains of 1,215 to 1,216 flops
-     - chain 2 takes the two flops ahead of ``u_core_reset_sync``, so it
-       holds 1,217 flops. The chain list of the level is
+     - 8 chains of 1,221 to 1,224 flops. Chain 5 takes the two hold flops
+       ahead of ``u_core_reset_sync``. The chain list of the level is
        ``build/eco2/results/scan_chains.txt``
    * - clock latency, own report at the updated kit
      - ss up to 3.429 ns, tt 1.918, ff 1.281
-     - ss up to 3.409 ns, tt 1.901, ff 1.265
+     - ss up to 3.418 ns, tt 1.903, ff 1.267
    * - resets
      - as under Resets
      - ``rst_n`` must also be low before the first rising edge of ``clk``
@@ -613,19 +624,19 @@ following against the kit-update ECO.
        data in the memories
    * - timing models, SPEF, GDS
      - updated kit
-     - updated kit. 293 nets are routed again, the rest keep their wires
+     - updated kit, from the new layout
 
 The reference of the level's equivalence check (``files.synth`` of
 ``signoff/upe_eco2.toml``) is ``build/eco2/reference.v``. It is the
-kit-update ECO's reference netlist (``build/eco/reference.v``, the locked
-RTL synthesized without the banned cells) with the changed logic of the
-patch, the hold unit and one OR gate at each of the 26 gated macro pins,
-synthesized alone from the patched copy and joined at those pins (plan
-section Functional ECO: memory selects held from power-up, Patch and
+repaired RTL synthesized without the banned cells (``build/eco2/kit/reference.v``,
+as the kit-update ECO's reference is built) with the changed logic of the
+hold patch, the hold unit and one OR gate at each of the 26 gated macro
+pins, synthesized alone from the patched copy and joined at those pins
+(plan section Functional ECO: memory selects held from power-up, Patch and
 level). Sign-off proves the routed netlist equal to that reference, the
 project's own check proves the reference equal to the patched RTL, and
 sign-off's rtl check compares the routed netlist with the patched RTL
-directly (``runs/eco2_02.rst``). A chip flow that runs its own equivalence
+directly (``runs/eco2_03.rst``). A chip flow that runs its own equivalence
 check on the block can take the patched RTL or this netlist as the golden
 design.
 

@@ -1602,11 +1602,14 @@ in place of the locked files.
   patched RTL synthesized anew (``make eco2-resynth``) stays as the hints of
   the own equivalence checks.
 - Layout (``make eco2``, ``flow/eco_hold.tcl``): the repaired base's routed
-  database is read, fillers and metal fill are removed, the two flops, a tie
+  database is read, and every pin takes the closed block's exact shape from
+  its DEF (``scripts/pin_boxes.py``), since the pin places read back into
+  the base draw the north pins 5 nm longer. Fillers and metal fill are
+  removed, the two flops, a tie
   cell and the 26 gates are added and placed beside their loads, and only
   they are legalized, every other cell locked. The repair buffers the
   ``sram_hold`` net with every other cell and net held. Nets whose pins
-  changed lose their wires and are routed incrementally, the rest keep
+  or pin shapes changed lose their wires and are routed incrementally, the rest keep
   theirs, and the route must end with no violation. Fill, GDS and the
   frame check (outline, pins and macros) follow as in the kit-update ECO.
 - Sign-off configuration (``signoff/upe_eco2.toml``): the locked limits and
