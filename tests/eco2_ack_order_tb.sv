@@ -2,7 +2,11 @@
 `timescale 1ns/1ps
 
 module eco2_ack_order_tb #(
+`ifdef ECO2_BENCH_SLOTS
+  parameter int SLOTS = `ECO2_BENCH_SLOTS
+`else
   parameter int SLOTS = 4
+`endif
 );
   import upe_tb_pkg::*;
 
@@ -80,7 +84,13 @@ module eco2_ack_order_tb #(
   logic [31:0]  s_axil_rdata;
   logic [1:0]   s_axil_rresp;
 
+  // The design's own parameter is named only where a run asks for another slot count, because the
+  // sign-off command's mutant builds take the design with its parameters set.
+`ifdef ECO2_BENCH_SLOTS
   upe #(.SLOTS_PER_PIPE(SLOTS)) dut (
+`else
+  upe dut (
+`endif
     .clk            (clk),
     .rst_n          (rst_n),
     .ctl_rst_n      (ctl_rst_n),
@@ -710,8 +720,4 @@ module eco2_ack_order_tb #(
     $finish;
   end
 
-endmodule
-
-module eco2_ack_order_12_tb;
-  eco2_ack_order_tb #(.SLOTS(12)) bench ();
 endmodule
