@@ -147,29 +147,29 @@ sim-eco2-select-watch-bad: $(ECO2_RTL_STAMP)
 # its packet's payload.
 IN_RESEND_DIR = build/eco2/in_resend
 IN_RESEND_TESTS = same_length shorter_chunk own_next ack_sweep
-IN_RESEND_TOPS = eco2_in_resend_tb eco2_in_resend_12_tb
+IN_RESEND_SLOTS = 4 12
 in_resend_sim = $(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY= -v $(KIT_VERILOG)/primitives.v \
   -v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(1) $(wildcard macros/*.v) tb/upe_tb_pkg.sv tests/eco2_in_resend_tb.sv \
-  --top $(2) +test=$(3) >$(4) 2>&1
+  --top eco2_in_resend_tb -DECO2_BENCH_SLOTS=$(2) +test=$(3) >$(4) 2>&1
 
 .PHONY: sim-eco2-in-resend sim-eco2-in-resend-bad
 sim-eco2-in-resend: $(ECO2_RTL_STAMP)
 	@mkdir -p $(IN_RESEND_DIR)
-	@for top in $(IN_RESEND_TOPS); do for test in $(IN_RESEND_TESTS); do \
-	  log=$(IN_RESEND_DIR)/$${top}_$$test.log; \
-	  $(call in_resend_sim,$$(cat $(ECO2_RTL_STAMP)),$$top,$$test,$$log); status=$$?; \
+	@for slots in $(IN_RESEND_SLOTS); do for test in $(IN_RESEND_TESTS); do \
+	  log=$(IN_RESEND_DIR)/$${test}_$$slots.log; \
+	  $(call in_resend_sim,$$(cat $(ECO2_RTL_STAMP)),$$slots,$$test,$$log); status=$$?; \
 	  if [ $$status -eq 0 ] && grep -E "BENCH (PASS|FAIL)" $$log | tail -1 | grep -q "BENCH PASS"; then \
-	    echo "PASS $$top $$test"; \
-	  else echo "FAIL $$top $$test"; grep "^ERROR" $$log | head -3; failed=1; fi; \
+	    echo "PASS eco2_in_resend_tb $$test, $$slots slots"; \
+	  else echo "FAIL eco2_in_resend_tb $$test, $$slots slots"; grep "^ERROR" $$log | head -3; failed=1; fi; \
 	done; done; test -z "$$failed"
 
 sim-eco2-in-resend-bad: $(ECO2_UNREPAIRED_STAMP)
-	@for top in $(IN_RESEND_TOPS); do for test in $(IN_RESEND_TESTS); do \
-	  log=$(IN_RESEND_DIR)/bad_$${top}_$$test.log; \
-	  $(call in_resend_sim,$$(cat $(ECO2_UNREPAIRED_STAMP)),$$top,$$test,$$log); status=$$?; \
+	@for slots in $(IN_RESEND_SLOTS); do for test in $(IN_RESEND_TESTS); do \
+	  log=$(IN_RESEND_DIR)/bad_$${test}_$$slots.log; \
+	  $(call in_resend_sim,$$(cat $(ECO2_UNREPAIRED_STAMP)),$$slots,$$test,$$log); status=$$?; \
 	  if [ $$status -ne 0 ] && grep -q "^ERROR: cycle [0-9]*: DPP after DPH" $$log; then \
-	    echo "fails as it must, $$top $$test: $$(grep -c "^ERROR: cycle [0-9]*: DPP after DPH" $$log) errors on DPPs$$(grep -o "[0-9]* of [0-9]* rounds failed" $$log | sed "s/^/, /")"; \
-	  else echo "PASSED without the repair, $$top $$test"; failed=1; fi; \
+	    echo "fails as it must, eco2_in_resend_tb $$test, $$slots slots: $$(grep -c "^ERROR: cycle [0-9]*: DPP after DPH" $$log) errors on DPPs$$(grep -o "[0-9]* of [0-9]* rounds failed" $$log | sed "s/^/, /")"; \
+	  else echo "PASSED without the repair, eco2_in_resend_tb $$test, $$slots slots"; failed=1; fi; \
 	done; done; test -z "$$failed"
 
 # MISS QUEUE AND VICTIM ORDER
@@ -182,7 +182,7 @@ SWAP_BENCH_FILES = $(wildcard macros/*.v) tb/upe_tb_pkg.sv tb/upe_tb_memory.sv
 # design files, bench, test, slots per pipe, log
 swap_bench_sim = $(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY= -v $(KIT_VERILOG)/primitives.v \
   -v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(1) $(SWAP_BENCH_FILES) tests/$(2).sv --top $(2) +test=$(3) \
-  -G SLOTS_PER_PIPE=$(4) >$(5) 2>&1
+  -DECO2_BENCH_SLOTS=$(4) >$(5) 2>&1
 
 # stamp, bench, tests
 define swap_bench_good
@@ -234,29 +234,29 @@ ERDY_OWNER_TESTS = out mixed
 ACK_ORDER_TESTS = dph nrdy both
 repair_bench_sim = $(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY= -v $(KIT_VERILOG)/primitives.v \
   -v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(1) $(wildcard macros/*.v) tb/upe_tb_pkg.sv tests/eco2_$(2)_tb.sv \
-  --top $(3) +test=$(4) >$(5) 2>&1
+  --top eco2_$(2)_tb -DECO2_BENCH_SLOTS=$(3) +test=$(4) >$(5) 2>&1
 
 # bench name, tests, design files
 define repair_bench_good
 	@mkdir -p $(REPAIR_BENCH_DIR)
-	@for top in eco2_$(1)_tb eco2_$(1)_12_tb; do for test in $(2); do \
-	  log=$(REPAIR_BENCH_DIR)/$${top}_$$test.log; \
-	  $(call repair_bench_sim,$(3),$(1),$$top,$$test,$$log); status=$$?; \
+	@for slots in 4 12; do for test in $(2); do \
+	  log=$(REPAIR_BENCH_DIR)/$(1)_$${test}_$$slots.log; \
+	  $(call repair_bench_sim,$(3),$(1),$$slots,$$test,$$log); status=$$?; \
 	  if [ $$status -eq 0 ] && grep -E "BENCH (PASS|FAIL)" $$log | tail -1 | grep -q "BENCH PASS"; then \
-	    echo "PASS $$top $$test"; \
-	  else echo "FAIL $$top $$test"; grep "^ERROR" $$log | head -3; failed=1; fi; \
+	    echo "PASS eco2_$(1)_tb $$test, $$slots slots"; \
+	  else echo "FAIL eco2_$(1)_tb $$test, $$slots slots"; grep "^ERROR" $$log | head -3; failed=1; fi; \
 	done; done; test -z "$$failed"
 endef
 
 # bench name, tests, the error line that the test must give, another that it must also give
 define repair_bench_bad
-	@for top in eco2_$(1)_tb eco2_$(1)_12_tb; do for test in $(2); do \
-	  log=$(REPAIR_BENCH_DIR)/bad_$${top}_$$test.log; \
-	  $(call repair_bench_sim,$$(cat $(ECO2_UNREPAIRED_STAMP)),$(1),$$top,$$test,$$log); status=$$?; \
+	@for slots in 4 12; do for test in $(2); do \
+	  log=$(REPAIR_BENCH_DIR)/bad_$(1)_$${test}_$$slots.log; \
+	  $(call repair_bench_sim,$$(cat $(ECO2_UNREPAIRED_STAMP)),$(1),$$slots,$$test,$$log); status=$$?; \
 	  if [ $$status -ne 0 ] && grep -E -q "^ERROR: cycle [0-9]*: $(3)" $$log \
 	    $(if $(4),&& grep -E -q "^ERROR: cycle [0-9]*: $(4)" $$log); then \
-	    echo "fails as it must, $$top $$test: $$(grep -E "^ERROR: cycle [0-9]*: $(3)" $$log | head -1)"; \
-	  else echo "PASSED without the repair, $$top $$test"; failed=1; fi; \
+	    echo "fails as it must, eco2_$(1)_tb $$test, $$slots slots: $$(grep -E "^ERROR: cycle [0-9]*: $(3)" $$log | head -1)"; \
+	  else echo "PASSED without the repair, eco2_$(1)_tb $$test, $$slots slots"; failed=1; fi; \
 	done; done; test -z "$$failed"
 endef
 
