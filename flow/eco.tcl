@@ -157,6 +157,7 @@ for {set round 1} {$round <= $::env(UPE_ECO_ROUNDS)} {incr round} {
   # add a stage. Where UPE_ECO_CLONE_GATES is 1, a clock gate gets a copy on the same clock, enable and test
   # enable in the same way, unless its output is the source of a generated clock, which the constraints name.
   set register_slew_limit $::env(UPE_ECO_CLOCK_SLEW)
+  set split_sinks [expr {[info exists ::env(UPE_ECO_SPLIT_SINKS)] ? $::env(UPE_ECO_SPLIT_SINKS) : 4}]
   set clone_gates [expr {[info exists ::env(UPE_ECO_CLONE_GATES)] && $::env(UPE_ECO_CLONE_GATES)}]
   set generated_sources {}
   foreach clock [all_clocks] {
@@ -187,7 +188,7 @@ for {set round 1} {$round <= $::env(UPE_ECO_ROUNDS)} {incr round} {
         lappend sinks $term
       }
     }
-    if {$driver eq "" || [llength $sinks] < 4 || !$over} {
+    if {$driver eq "" || [llength $sinks] < $split_sinks || !$over} {
       continue
     }
     set driver_inst [$driver getInst]

@@ -31,7 +31,7 @@ ECO2_BASE_RTL_DIR = $(ECO2_BASE_DIR)/rtl
 ECO2_BASE_STAMP = $(ECO2_BASE_DIR)/rtl.stamp
 ECO2_PIN_PLACES = $(ORFS_RESULTS)/3_2_place_iop.tcl
 ECO2_CHAIN = FLOW_DIR=$(ECO2_FLOW_DIR) ECO_DIR=$(ECO2_KIT_DIR) FLOW_RTL="$$(cat $(ECO2_BASE_STAMP))" FLOW_PACKET_CAPTURE=free \
-  FLOW_PIN_PLACES=$(ECO2_PIN_PLACES)
+  FLOW_PIN_PLACES=$(ECO2_PIN_PLACES) ECO_SPLIT_SINKS=2
 
 $(ECO2_BASE_STAMP): $(FLOW_RTL) $(ECO2_REPAIR_PATCH)
 	rm -rf $(ECO2_BASE_RTL_DIR)
@@ -237,6 +237,12 @@ eco2-clock-report: $(ECO2_RESULTS)/6_final.odb $(KIT_UPDATE_VIEWS)
 	$(MAKE) --no-print-directory flow-clock-report CLOCK_DB=$(ECO2_RESULTS)/6_final.odb CLOCK_WORK=$(ECO2_DIR)/clock_report \
 	  KIT_SLOW_LIB=$(abspath $(KIT_UPDATE_SLOW_LIB)) KIT_TYPICAL_LIB=$(abspath $(KIT_UPDATE_TYPICAL_LIB)) \
 	  KIT_FAST_LIB=$(abspath $(KIT_UPDATE_FAST_LIB)) RC_RULES=$(abspath $(KIT_UPDATE_RC_RULES))
+
+# The level's layout picture, committed as doc/upe_eco2.png.
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_GDS)
+	klayout -zz -r scripts/layout_picture.py -rd layout=$< -rd layers=$(FLOW_LYP) -rd width=1600 \
+	  -rd out=$(ECO2_DIR)/upe_eco2.png
 
 # The packet buffers' capture registers at the updated kit.
 eco2-capture-report: $(ECO2_RESULTS)/6_final.odb $(KIT_UPDATE_VIEWS)

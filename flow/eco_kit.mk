@@ -36,12 +36,15 @@ ECO_ENV = ECO_KIT=$(ECO_KIT) ECO_START_DB=$(ECO_START_DB) ECO_STEPS=$(ECO_STEPS)
 # see more than ECO_CLOCK_SLEW at ss, where the closed flow takes 0.25 ns, and copies clock gates as well as
 # buffers to do so.
 ECO_CLOCK_SLEW ?= 0.22
+# A clock net is split only from this many sinks. On the functional ECO's repaired base a clock gate copy with
+# three registers stayed at 0.27 ns at ss, and sign-off read 159 ps at tt, so that level splits from two.
+ECO_SPLIT_SINKS ?= 4
 # The repair sizes drivers to its own wire estimate, and took the five-input AND-OR-invert cells that the swap
 # puts in place of a211oi down to drive 0, a four-high pull-up stack that the extraction gave up to 1.6 ns at
 # ss on nets of 10 to 30 um. The ECO's repair may not pick that drive (runs/eco_kit_02.rst, runs J and L).
 ECO_REPAIR_DONT_USE = sky130_fd_sc_hd__a2111oi_0
 ECO_REPAIR = $(abspath $(ECO_DIR))/repair
-ECO_REPAIR_ENV = UPE_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) UPE_ECO_CLONE_GATES=1 WORK_HOME=$(ECO_REPAIR) RESULTS_DIR=$(ECO_REPAIR)/results LOG_DIR=$(ECO_REPAIR)/logs \
+ECO_REPAIR_ENV = UPE_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) UPE_ECO_SPLIT_SINKS=$(ECO_SPLIT_SINKS) UPE_ECO_CLONE_GATES=1 WORK_HOME=$(ECO_REPAIR) RESULTS_DIR=$(ECO_REPAIR)/results LOG_DIR=$(ECO_REPAIR)/logs \
   REPORTS_DIR=$(ECO_REPAIR)/reports OBJECTS_DIR=$(ECO_REPAIR)/objects UPE_SDC=$(abspath $(FLOW_SDC)) \
   SLOW_LIB_FILES="$(abspath $(KIT_UPDATE_SLOW_LIB) $(SRAM_LIBS))" FAST_LIB_FILES="$(abspath $(KIT_UPDATE_FAST_LIB) $(SRAM_LIBS))" \
   LAYER_PARASITICS_FILE=$(abspath $(KIT_UPDATE_SET_RC)) RCX_RULES=$(abspath $(KIT_UPDATE_RC_RULES)).max.calibre
