@@ -632,8 +632,8 @@ between, because read data come after the falling edge, so both ports' reads
 are half-cycle paths. Port 1 capture registers are left out of the unit
 bands, and global placement puts those of the context and stream table macros
 beside their port-1 data pins. Those of the packet buffers are pulled towards
-the transmit path instead, 420 to 1,130 um from their pins on ``upe_eco2``
-with at least 3.19 ns of setup slack at ss. A fence under the pins in the
+the transmit path instead, 10 to 1,132 um from their pins on ``upe_eco2``
+with at least 3.20 ns of setup slack at ss. A fence under the pins in the
 base of ``upe_eco2`` packed the stream core into the lookup channel, so they
 stay free (``runs/eco2_03.rst``). The layouts of ``upe`` and ``upe_eco``
 were signed off with them in the buffer band, 51 to 1,318 um from their
@@ -1725,8 +1725,9 @@ bench takes the slot count from the STATUS register and passes its 12 runs at
 failing test, named in the commit.
 
 The RTL is now locked with the limits and the testbench, as ``rtl/*.sv`` of
-commit ``1287118``. The functional ECO of release 1.3 changes the RTL only
-through the patch in ``eco/``, applied to a copy.
+commit ``1287118``. The functional ECO changes the RTL only through the
+patches in ``eco/``, applied to a copy: the SRAM hold since release 1.3 and
+the design repairs since release 1.5.
 
 The outline is fixed from 45% starting utilization of the frozen netlist at
 ``SLOTS_PER_PIPE`` = 4 (400,623 um2 of cells with 10 macros of 2,307,551 um2,

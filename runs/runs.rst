@@ -641,3 +641,53 @@ count, area the standard-cell area. Figures on SRAM paths are estimates.
      - 0 (KLayout)
      - 702,027
      - ``signoff_09.rst``
+   * - eco2_03 run A, repaired base with the flow's own pins
+     - ``aee3a15``
+     - functional ECO to GDS
+     - +0.484 (own timing)
+     - 0
+     - +0.137
+     - 730
+     - 0 (router)
+     -
+     - ``eco2_03.rst``
+   * - eco2_03, ``upe`` with the packet capture registers free
+     - ``aee3a15``
+     - global route, stopped (GRT-0116)
+     -
+     -
+     -
+     - 50,716
+     -
+     -
+     - ``eco2_03.rst``
+   * - eco2_03 run C, packet capture registers fenced under their pins
+     - ``ebdd41b`` with the fence, which was not kept
+     - global route, stopped (GRT-0116)
+     -
+     -
+     -
+     - 68,286
+     -
+     -
+     - ``eco2_03.rst``
+   * - signoff_10 run 2, functional ECO (run D with the pin shapes)
+     - ``dbc8d27``
+     - whole sign-off, SIGNOFF FAIL (mutants, clocks)
+     - +0.691 (slack)
+     - 0
+     - +0.131
+     - 2,345
+     - 0 (KLayout)
+     - 709,292
+     - ``signoff_10.rst``
+   * - signoff_10 run 3, functional ECO (release 1.5, run E)
+     - ``c4ae2d0``
+     - whole sign-off, SIGNOFF PASS
+     - +0.699 (slack)
+     - 0
+     - +0.129
+     - 2,345
+     - 0 (KLayout)
+     - 709,552
+     - ``signoff_10.rst``

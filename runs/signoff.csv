@@ -37,16 +37,16 @@ upe_eco2,bench_in_mbytes_per_s,1096
 upe_eco2,bench_out_mbytes_per_s,1196
 upe_eco2,bench_swap_cycles,50
 upe_eco2,bench_switch_cycles,6
-upe_eco2,cell_area_um2,702027
+upe_eco2,cell_area_um2,709552
 upe_eco2,core_area_um2,6.1697e+06
 upe_eco2,die_area_um2,6.30331e+06
 upe_eco2,excepted_endpoints,26
 upe_eco2,exceptions,8
-upe_eco2,hold_slack_ns,0.127908
+upe_eco2,hold_slack_ns,0.128708
 upe_eco2,max_delays_ns,12.8
 upe_eco2,period_ns,12.8
-upe_eco2,power_mw,187.969
-upe_eco2,setup_slack_ns,0.465079
-upe_eco2,synth_cells,39084
-upe_eco2,timed_endpoints,46836
-upe_eco2,wire_length_um,6.37562e+06
+upe_eco2,power_mw,189.214
+upe_eco2,setup_slack_ns,0.699495
+upe_eco2,synth_cells,37534
+upe_eco2,timed_endpoints,46902
+upe_eco2,wire_length_um,6.95328e+06

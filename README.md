@@ -9,103 +9,116 @@ kit-update ECO of the closed block.
 
 ![layout of upe](doc/upe.png)
 
-**Release 1.4** is declared at commit `af5e7db`. `make signoff` ran from a
-clean checkout of `af5e7db` and built the three levels to GDS
-(`runs/signoff_09.rst`): the closed block gives `SIGNOFF PASS upe: 29 passed`,
-the kit-update ECO `SIGNOFF PASS upe_eco: 31 passed`, and the functional ECO
-`SIGNOFF PASS upe_eco2: 31 passed`. The chip takes the database and views of
-the functional ECO, `upe_eco2`, which is now signed off.
+**Release 1.5** is declared at commit `c4ae2d0`. It repairs five faults of
+the design on the functional ECO `upe_eco2`, the level that the chip takes,
+and lays that level out again from the repaired RTL (`runs/eco2_03.rst`).
+The whole sign-off of `upe_eco2` ran on the build of `c4ae2d0` and gave
+`SIGNOFF PASS upe_eco2: 31 passed`, with its 28 own checks passing beside it (run 3 of
+`runs/signoff_10.rst`). The layouts of `upe` and `upe_eco` rebuild byte for
+byte as in release 1.4, so that release's whole sign-off stands for them
+(`SIGNOFF PASS upe: 29 passed`, `SIGNOFF PASS upe_eco: 31 passed`,
+`runs/signoff_09.rst`, commit `af5e7db`), and their own checks pass on this
+build with only the listed misses. Those two levels keep the design faults.
+The functional ECO of releases 1.3 and 1.4, on the kit-update ECO's routed
+database, is built at commit `af5e7db`.
 
-Release 1.4 changes only how `upe_eco2` is judged. Its equivalence reference
-is now the kit-update ECO's reference netlist with only the logic that the
-patch changes (the hold unit and one OR gate at each of the 26 gated SRAM
-pins) synthesized anew and joined at the macro pins, as an ECO's reference
-is normally built (`runs/eco2_02.rst`). Sign-off's equivalence check decides
-every register against it, where the full resynthesis of release 1.3 left
-22 undecided. An extra bench of the level starts from drawn register and
-memory values and fails on any SRAM select or write enable active in reset,
-which catches the mutant `u_sram_hold.hold_q` stuck at 0 that survived
-release 1.3. The RTL, the bench, the limits, the patch and the three
-layouts are unchanged: each `6_final.def` is byte for byte that of release
-1.3.
+The repairs are a third patch in `eco/` (`repair.patch`) to the copy of the
+locked RTL. A stream whose miss waited in a wrapped queue position was
+fetched twice and could stop the engine (DR-67), the victim search took the
+entries it had just filled and starved streams under steady misses (DR-68),
+an ERDY could go out under the previous occupant's stream ID (DR-69), a
+queued IN resend could carry another chunk's bytes (DR-70), and a response
+could leave ahead of a forwarded ACK after `link_tx` was held (DR-71). Each
+repair has an extra bench of the level that fails without it. The repaired
+RTL runs the closed block's flow and the kit-update ECO again, with the
+closed block's pins, and the hold ECO of release 1.3 follows on that
+database. `make signoff` now fails on an own check that fails unless
+`signoff/pending` gives it with its figures (DR-72), and the unit regions
+name the packet buffers' capture registers (DR-73).
 
-Release 1.3 (`77a20c2`) brought the functional ECO on the kit-update ECO's
-routed database. A two-flop chain that `rst_n` sets asynchronously holds
-every select and write enable of the ten SRAMs inactive from power-up
-(DR-38). It comes as a patch in `eco/` to a copy of the locked RTL and as a
-scripted ECO of 49 cells on the routed database (`flow/eco_hold.tcl`), with
-no start cell moved and 293 nets rerouted. Its design, the reset order that
-keeps it from cutting an access before the core reset, and what the
-memories hold afterwards are in `doc/plan.rst` (Functional ECO: memory
-selects held from power-up), and its review is DR-56 to DR-66 of
-`doc/design_review.rst`. The recovery targets of release 1.2 stay missed and
-listed. The repository carries no tags, so releases are named by commit:
-1.0 at `9895f5d`, 1.1 at `fe4f62e`, 1.2 at `a522e9c`, 1.3 at `77a20c2`.
-Commits after `af5e7db` change only documents and run records.
+Release 1.4 (`af5e7db`) changed only how `upe_eco2` was judged: its
+equivalence reference became the kit-update ECO's reference with only the
+changed logic synthesized anew and joined at the 26 macro pins, and an extra
+bench from drawn starts catches the hold stuck at 0 (`runs/eco2_02.rst`).
+Release 1.3 (`77a20c2`) brought the functional ECO: a two-flop chain that
+`rst_n` sets asynchronously holds every select and write enable of the ten
+SRAMs inactive from power-up (DR-38), as a patch in `eco/` and a scripted
+ECO on the routed database (`flow/eco_hold.tcl`). Its design, the reset
+order and what the memories hold afterwards are in `doc/plan.rst`
+(Functional ECO: memory selects held from power-up), and its review is
+DR-56 to DR-66 of `doc/design_review.rst`. The recovery targets of release
+1.2 stay missed and listed. The repository carries no tags, so releases are
+named by commit: 1.0 at `9895f5d`, 1.1 at `fe4f62e`, 1.2 at `a522e9c`, 1.3
+at `77a20c2`, 1.4 at `af5e7db`.
 
 ## Targets and results
 
-Each level's figures come from its whole sign-off run in the release run
-(`runs/signoff_09.rst`, commit `af5e7db`), and the clock figures from the
-project's own clock report on the same layouts. Releases 1.1 to 1.3 gave the
-same figures for `upe` and `upe_eco` on the same layouts, and release 1.3 for
-`upe_eco2` but where the table names release 1.4. SRAM timing rests on
+The figures of `upe` and `upe_eco` come from their whole sign-off runs in the
+release run of release 1.4 (`runs/signoff_09.rst`, commit `af5e7db`), on
+layouts that this commit rebuilds byte for byte, and those of `upe_eco2` from
+run 3 of `runs/signoff_10.rst` (build of `c4ae2d0`); the clock figures come
+from the project's own clock report on the same layouts. SRAM timing rests on
 typical-only views derated 10%, so every SRAM path figure is an estimate.
 
 | target | limit | closed block | kit-update ECO | functional ECO | met (closed, ECO, functional ECO) |
 |---|---|---|---|---|---|
-| core clock at ss, 1.60 V, 100 C (setup, both modes, all corners) | 12.8 ns, 0.38 ns uncertainty, 5% OCV; 0.3 ns kept for the ECO | +1.032 ns | +0.466 ns | +0.465 ns | yes, yes, yes |
-| hold (both modes, all corners) | 0.05 ns uncertainty | +0.129 ns | +0.128 ns | +0.128 ns | yes, yes, yes |
+| core clock at ss, 1.60 V, 100 C (setup, both modes, all corners) | 12.8 ns, 0.38 ns uncertainty, 5% OCV; 0.3 ns kept for the ECO | +1.032 ns | +0.466 ns | +0.699 ns | yes, yes, yes |
+| hold (both modes, all corners) | 0.05 ns uncertainty | +0.129 ns | +0.128 ns | +0.129 ns | yes, yes, yes |
 | control clock, scan shift | 25.6 ns, 50 ns | slack check passes (42 items) | slack check passes (42 items) | slack check passes (42 items) | yes, yes, yes |
 | port budgets (link 5.8, stream 5.1, context 7.0, AXI4-Lite 12.8 ns) | against the mean arrival | sdc, constrained and exceptions pass | sdc, constrained and exceptions pass | sdc, constrained and exceptions pass | yes, yes, yes |
-| port registers from the mean arrival | 0.5 ns | 0.210 ns at ss | 0.282 ns at ss | 0.277 ns at ss | yes, yes, yes |
-| clock insertion delay | 3.5 ns | 3.175 ns at ss, 1.786 tt, 1.198 ff | 3.429 ns at ss, 1.918 tt, 1.281 ff | 3.409 ns at ss, 1.901 tt, 1.265 ff | yes, yes, yes |
-| clock skew | 0.7 ns | 0.386 ns at ss, 0.253 tt, 0.187 ff | 0.459 ns at ss, 0.305 tt, 0.225 ff | 0.449 ns at ss, 0.297 tt, 0.218 ff; sign-off 0.639 ns (0.6389, against 0.6387 on `upe_eco`) | yes, yes, yes |
-| clock-pin slew at tt, sign-off clocks check | 150 ps | 140.7 ps (22 items) | 143.1 ps (22 items) | 143.1 ps (22 items) | yes, yes, yes |
+| port registers from the mean arrival | 0.5 ns | 0.210 ns at ss | 0.282 ns at ss | 0.304 ns at ss (own report) | yes, yes, yes |
+| clock insertion delay | 3.5 ns | 3.175 ns at ss, 1.786 tt, 1.198 ff | 3.429 ns at ss, 1.918 tt, 1.281 ff | 3.415 ns at ss, 1.900 tt, 1.264 ff | yes, yes, yes |
+| clock skew | 0.7 ns | 0.386 ns at ss, 0.253 tt, 0.187 ff | 0.459 ns at ss, 0.305 tt, 0.225 ff | 0.526 ns at ss, 0.332 tt, 0.231 ff; sign-off 0.643 ns | yes, yes, yes |
+| clock-pin slew at tt, sign-off clocks check | 150 ps | 140.7 ps (22 items) | 143.1 ps (22 items) | 138.2 ps (22 items) | yes, yes, yes |
 | slew, capacitance, fanout (Liberty and SDC 0.75 ns) | none over | none over | none over | none over | yes, yes, yes |
-| static IR drop | 3% per rail, 6 mW per SRAM | 0.05% (0.91 mV) at 181.6 mW, grid fed over its top straps | 0.05% (0.91 mV) at 188.0 mW | 0.05% (0.91 mV) at 188.0 mW | yes, yes, yes |
+| static IR drop | 3% per rail, 6 mW per SRAM | 0.05% (0.91 mV) at 181.6 mW, grid fed over its top straps | 0.05% (0.91 mV) at 188.0 mW | 0.05% (0.91 mV) at 189.2 mW | yes, yes, yes |
 | OUT and IN payload rate (workload) | at least 1,000 MB/s each | 1,196 and 1,096 MB/s | same RTL and bench | 1,196 and 1,096 MB/s on the patched RTL | yes, yes |
 | uncontended stream switch | at most 6 cycles | 6 | same | 6 | yes, yes |
 | miss swap, memory at 32 cycles | at most 64 cycles | 50 | same | 50 | yes, yes |
-| mutants (all / control) | 85% of 30 / 70% of 20 | pass (two survivors, `doc/design_review.rst`) | pass | pass, 29 of 30 and 19 of 20 caught (release 1.4); `u_sram_hold.hold_q` stuck at 0 is caught by the level's extra bench from drawn starts (28 of 30 by the locked bench alone) | yes, yes, yes |
-| coverage, bench, equivalence, crossings, gate-level simulation | pass | pass | pass | pass; equivalence against the kit-update ECO's reference with the changed logic joined (release 1.4, `runs/eco2_02.rst`), where release 1.3's full resynthesis left 22 registers undecided | yes, yes, yes |
+| mutants (all / control) | 85% of 30 / 70% of 20 | pass (two survivors, `doc/design_review.rst`) | pass | pass, 29 of 30 and 19 of 20 (96.7% / 95.0%), survivors 14 and 91 | yes, yes, yes |
+| coverage, bench, equivalence, crossings, gate-level simulation | pass | pass | pass | pass; equivalence against the repaired RTL's reference with the hold logic joined (release 1.5, `runs/signoff_10.rst`) | yes, yes, yes |
 | DRC, LVS | clean | clean / clean | clean / clean | clean / clean | yes, yes, yes |
 | antennas, routing, grid, placement, macros, power | pass | pass | pass | pass | yes, yes, yes |
-| frozen ports, pins, pin order, outline | unchanged |  | pass (4 items) | pass (4 items); 49 cells added, none removed, resized or moved, 293 nets rerouted | yes, yes |
+| frozen ports, pins, pin order, outline | unchanged |  | pass (4 items) | pass (4 items); the level is laid out again, its pins set to the closed block's shapes | yes, yes |
 | banned cells in the netlist | none | 13,133 (before the update) | 0 | 0 (`make eco2-check-banned`) | yes, yes |
-| scan | full scan, 8 chains within 1% | 9,723 flops in 8 chains of 1,215 to 1,217; shift simulation of the routed netlist passes | shift simulation of the routed netlist passes | 9,725 flops in 8 chains of 1,215 to 1,217; shift simulation of the routed netlist passes | yes, yes, yes |
+| scan | full scan, 8 chains within 1% | 9,723 flops in 8 chains of 1,215 to 1,217; shift simulation of the routed netlist passes | shift simulation of the routed netlist passes | 9,772 flops in 8 chains of 1,221 to 1,224; shift simulation of the routed netlist passes | yes, yes, yes |
 | four-state simulation | no control output unknown after reset | passes for control outputs on the RTL and the routed netlist; SRAM selects unknown on 3 edges of power-up reset (listed) | passes for control outputs on its routed netlist; SRAM selects unknown as on the closed block (listed) | passes on the patched RTL and the routed netlist, for control outputs and for every SRAM select and write enable from the first edge; the bad cases fail | yes, yes, yes |
-| standard cells | about 37,000 (the locked `cells` limit of 74,000 is a ceiling at twice that) | 37,356 synthesized at 4 slots per pipe | 39,055 in the reference synthesis without banned cells | 39,084 in the reference (the kit-update ECO's 39,055 and the 29 cells of the patch, release 1.4) | yes, yes |
+| standard cells | about 37,000 (the locked `cells` limit of 74,000 is a ceiling at twice that) | 37,356 synthesized at 4 slots per pipe | 39,055 in the reference synthesis without banned cells | 37,534 in the reference (the repaired RTL without banned cells, with the 29 cells of the hold patch) | yes, yes |
 | outline | 45% start, 4:1 strip, at most 6,304,000 um2 | die 4,983.64 x 1,264.80 um (6,303,308 um2) | same | same | yes, yes |
 | repair cells (`scripts/repair_classes.py`) | at most 14,000 | 22,783 (147,376 um2) | 24,586 (156,003 um2) | not a target of the ECO | **no**, - |
-| standard-cell area | at most 610,000 um2 | 665,673 um2 | 701,593 um2 | 702,027 um2 | **no**, - |
-| power on the workload (sign-off) | at most 170 mW | 181.6 mW (95.3 mW in the SRAMs) | 188.0 mW | 188.0 mW | **no**, - |
-| global-route overflow before detailed routing | zero, before detailed routing | 400 tracks; detailed routing clean |  |  | **no**, - |
+| standard-cell area | at most 610,000 um2 | 665,673 um2 | 701,593 um2 | 709,552 um2 | **no**, -, **no** |
+| power on the workload (sign-off) | at most 170 mW | 181.6 mW (95.3 mW in the SRAMs) | 188.0 mW | 189.2 mW | **no**, -, **no** |
+| global-route overflow before detailed routing | zero, before detailed routing | 400 tracks; detailed routing clean |  | 2,345 tracks on the repaired base; detailed routing clean | **no**, -, **no** |
 | cut count (`make flow-cuts`) | at most 80% everywhere | 81% through `u_context_1` (1,044 nets, 1,283 tracks) |  |  | **no** |
 
-### Functional ECO, release 1.4
+### Functional ECO, release 1.5
 
-`upe_eco2` against the level it starts from (`upe_eco`), both from the
-release run (`runs/signoff_09.rst`, commit `af5e7db`) and the own checks of
-that run. The layout and its figures are those of release 1.3
-(`runs/signoff_08.rst`), and the rows that release 1.4 changed say so.
+`upe_eco2` against the kit-update ECO, whose layout it no longer starts
+from: the repaired RTL is laid out again (`runs/eco2_03.rst`). `upe_eco2`
+figures are from run 3 of `runs/signoff_10.rst` (build of `c4ae2d0`) and the
+own checks beside it, `upe_eco` figures from release 1.4
+(`runs/signoff_09.rst`).
 
 | figure | `upe_eco` | `upe_eco2` | target | met |
 |---|---|---|---|---|
-| sign-off | `SIGNOFF PASS upe_eco: 31 passed` | `SIGNOFF PASS upe_eco2: 31 passed` (release 1.4; release 1.3 `SIGNOFF OPEN`, open: equiv) | `SIGNOFF PASS upe_eco2` with frozen, equivalence to the patched RTL, and bench, coverage and mutants on the patched copy | yes |
-| equivalence, undecided registers | 0 | 0: 9,726 of 9,726 next states, 427 outputs and 532 macro inputs proved against the joined reference (release 1.4; 22 of 9,726 undecided against release 1.3's full resynthesis) | 0 | yes |
-| mutant `u_sram_hold.hold_q` stuck at 0 | | caught by the extra bench `tests/eco2_select_watch_tb.sv` (release 1.4; survived release 1.3) | caught by a bench of the level | yes |
+| sign-off | `SIGNOFF PASS upe_eco: 31 passed` | SIGNOFF PASS upe_eco2: 31 passed | `SIGNOFF PASS upe_eco2` | yes |
+| design faults DR-67 to DR-71 | present | repaired; each extra bench fails on the copy without `repair.patch` and passes on the level's copy | repaired, each with a failing test before | yes |
+| equivalence | 0 undecided | 0 undecided (equiv 6 of 6, against the repaired reference with the hold logic joined) | 0 undecided | yes |
+| mutants (all / control) | pass | pass, 29 of 30 and 19 of 20 (96.7% / 95.0%), survivors 14 and 91 | 85% / 70% | yes |
 | four-state run | SRAM selects unknown on 3 edges (30 samples on the routed netlist) | no SRAM selected, no select or write enable unknown, from the first edge, on the patched RTL and the routed netlist; bad cases fail | none unknown at any edge | yes |
 | banned cells | 0 | 0 | 0 | yes |
-| setup at ss / hold | +0.466 / +0.128 ns | +0.465 / +0.128 ns, both modes, all corners | at least +0.4 / +0.1 ns | yes |
-| clock insertion / skew at ss (own report) | 3.429 / 0.459 ns | 3.409 / 0.449 ns (tt 1.901 / 0.297, ff 1.265 / 0.218) | at most 3.5 / 0.7 ns at every corner | yes |
-| sign-off ECO clock skew | 0.639 ns | 0.639 ns (0.6389, against 0.6387 on `upe_eco`) | not above 0.639 ns | yes |
-| frozen figures | | 49 cells added (2 flops, a tie cell, 26 gates, 20 buffers), 0 removed, 0 resized, 0 moved, 293 nets rerouted (0.4%) | at most 1% moved, 2% rerouted | yes |
-| throughput, switch, miss swap | 1,196 / 1,096 MB/s, 6, 50 cycles | the same on the patched RTL | locked goals | yes |
-| scan shift | passes on 8 chains | passes on 8 chains of 1,215 to 1,217 flops | passes, chains within 1% | yes |
-| IR drop, power | 0.05%, 188.0 mW | 0.05%, 188.0 mW | at most 3%, power stated | yes |
-| reset order lead (own check) | | 0.913 ns at ss, 0.344 ns at ff | at least 0.3 ns | yes |
-| hand-off views | built | `make views-eco2` builds all seven | built | yes |
+| setup / hold, sign-off | +0.466 / +0.128 ns | +0.699 / +0.129 ns, both modes, all corners | at least +0.4 / +0.1 ns | yes |
+| clock insertion / skew at ss (own report) | 3.429 / 0.459 ns | 3.415 / 0.526 ns (tt 1.900 / 0.332, ff 1.264 / 0.231) | at most 3.5 / 0.7 ns at every corner | yes |
+| clock-pin slew at tt, sign-off | 143.1 ps | 138.2 ps (22 items) | at most 150 ps | yes |
+| frozen ports, pins, pin order, outline | pass | pass (4 items) on the relaid level, pins given the closed block's shapes | unchanged | yes |
+| throughput, switch, miss swap | 1,196 / 1,096 MB/s, 6, 50 cycles | 1,196 / 1,096 MB/s, 6, 50 cycles on the patched RTL | locked goals | yes |
+| scan shift | passes on 8 chains | passes on 8 chains of 1,221 to 1,224 flops (9,772 flops) | passes, chains within 1% | yes |
+| IR drop, power | 0.05%, 188.0 mW | 0.05% (0.91 mV), 189.2 mW | at most 3%, power stated | yes |
+| standard-cell area | 701,593 um2 | 709,552 um2 | (recovery target 610,000) | no, - |
+| reset order lead (own check) | | 1.088 ns at ss, 0.402 ns at ff | at least 0.3 ns | yes |
+| packet capture registers from their pins | 51 to 1,318 um, at least +3.458 ns | 10 to 1,132 um, at least +3.202 ns | beside their pins (plan) | **no** |
+| global route overflow of the base | 400 (closed block) | 2,345 (repaired base); detailed routing clean | zero | **no** |
+| hand-off views | built | `make views-eco2` builds all seven on run E's layout | built | yes |
 
 ### Recovery, release 1.1 against 1.2
 
@@ -130,21 +143,33 @@ What is closed and open as of this commit. Figures are from the runs named
 above.
 
 Closed:
-- All three levels pass the whole sign-off run of release 1.4
-  (`SIGNOFF PASS upe: 29 passed`, `SIGNOFF PASS upe_eco: 31 passed`,
-  `SIGNOFF PASS upe_eco2: 31 passed`, `runs/signoff_09.rst`), recorded in
-  `runs/signoff.csv`. `upe` and `upe_eco` are on the layouts of releases 1.1
-  to 1.3, and `upe_eco2` on that of release 1.3.
+- `upe_eco2` passes its whole sign-off run on the relaid level of release
+  1.5 (`SIGNOFF PASS upe_eco2: 31 passed`, run 3 of `runs/signoff_10.rst`, build of `c4ae2d0`), and `upe` and `upe_eco` pass that of release 1.4 on layouts
+  that rebuild byte for byte (`SIGNOFF PASS upe: 29 passed`, `SIGNOFF PASS
+  upe_eco: 31 passed`, `runs/signoff_09.rst`), all recorded in
+  `runs/signoff.csv`.
+- Design repairs of `upe_eco2` (release 1.5, DR-67 to DR-71): miss queue
+  position, victim groups and search pointer, ERDY check after a refill, IN
+  entries kept while a DPH of them is queued, no response taken into the
+  transmit skid. Each extra bench (`tests/eco2_*_tb.sv`) fails on the copy
+  without `repair.patch` and passes on the level's copy, at 4 and 12 slots
+  per pipe in the simulator and at 4 in sign-off (`runs/eco2_03.rst`).
+- Own checks gate `make signoff` (DR-72): a failing check is a listed miss
+  only with its pending row and figures, and `make own-checks-listing-bad`
+  shows a missing figure failing. On this build `upe` gives 10 passed and 3
+  listed, `upe_eco` 7 passed and 1 listed, `upe_eco2` 28 passed.
 - Functional ECO `upe_eco2` (release 1.3): every SRAM select and write enable
   held inactive from power-up by a chain that `rst_n` sets (DR-38 fixed on
   this level), reviewed before the patch (DR-56 to DR-66), applied as a patch
   to a copy of the locked RTL and as a script on the routed database (49
-  cells, none moved, 293 nets rerouted). The four-state runs of the patched
+  cells, none moved, 293 nets rerouted in release 1.3; on the relaid level
+  of release 1.5, 54 cells and 196 nets). The four-state runs of the patched
   RTL and of the routed netlist pass with their bad cases failing, the
   netlist is proved equal to the patched RTL by the project's own
   equivalence check, the reset order leaves the core synchronizer ahead of
-  every macro (0.913 ns at ss, 0.344 ns at ff), and the bench passes with
-  every SRAM word stale after each core reset (`runs/eco2_01.rst`).
+  every macro (0.913 ns at ss, 0.344 ns at ff in release 1.3, 1.088 ns at ss, 0.402 ns at ff on the
+  relaid level), and the bench passes with every SRAM word stale after each
+  core reset (`runs/eco2_01.rst`).
   Release 1.4 builds its equivalence reference from the kit-update ECO's
   reference with only the changed logic synthesized anew (sign-off decides
   every register, the own check proves the reference equal to the patched
@@ -189,12 +214,25 @@ Closed:
   `runs/eco_kit_02.rst`).
 - Scan shift and four-state simulation run on the routed netlists of the
   three levels.
-- Hand-off views of `upe_eco2` (`make views-eco2`), built in the release
-  run's clone of `af5e7db`; every one of its timing models' 862 output arcs
-  is faster at ff than at tt and at tt than at ss. The views of `upe` and
+- Hand-off views of `upe_eco2` (`make views-eco2`), built on the layout of
+  release 1.5 (run E of `runs/eco2_03.rst`); every one of its timing models'
+  862 output arcs is faster at ff than at tt and at tt than at ss. The views of `upe` and
   `upe_eco` were built so in the release 1.1 run on the same layouts.
 
 Open:
+- The packet buffers' read capture registers are not beside their pins, as
+  the plan's rule for port 1 captures asks: on `upe_eco2` they stand 10 to
+  1,132 um away (free, pulled towards the transmit path), with at least
+  +3.202 ns of setup slack at ss, and on `upe` and `upe_eco` 51 to 1,318 um
+  (buffer band), with at least 3.458 ns. A fence under their pins made the
+  placement pack the stream core into the lookup channel (68,286 tracks of
+  overflow, `runs/eco2_03.rst`).
+- The victim order bench does not catch the search pointer's fault alone:
+  under the repaired groups its input puts every entry in one group. The IN
+  resend sweep steps by 4 cycles, and the 12-slot runs are made only in the
+  simulator (`runs/eco2_03.rst`).
+- The repaired base of `upe_eco2` ends global routing with 2,345 tracks of
+  overflow (the closed block 400); detailed routing is clean.
 - Recovery targets of release 1.2 missed after the runs of
   `runs/recovery_02.rst`: repair cells 22,783 (at most 14,000; best run
   19,112), standard-cell area 665,673 um2 (at most 610,000), power 181.6 mW
@@ -220,9 +258,9 @@ Open:
   locked bench alone gives 28 of 30 mutants (`runs/eco2_02.rst`).
 - On `upe_eco2` a pulse on `rst_n` shorter than the interface's minimum can
   drop SRAM accesses without resetting the core (DR-57); no run covers it.
-  The reset order's lead at ff is 0.344 ns against a margin of 0.3 ns.
+  The reset order's lead at ff is 0.402 ns against a margin of 0.3 ns.
 - The ECO's tree has 0.07 ns of margin to the insertion limit at ss
-  (3.429 ns) and sign-off reads its skew at 0.639 ns against 0.7.
+  (3.429 ns; 3.415 ns on `upe_eco2`) and sign-off reads its skew at 0.639 ns against 0.7.
 - Two mutants survive with written reasons why no port shows them, and the
   ERDY of a stream in a cache full of primed IN streams can take 1,402
   cycles (`doc/design_review.rst`).
@@ -254,14 +292,14 @@ with the updated Liberty and extraction rules. The chip takes those of
 | `macros/` | simulation models of the kit's SRAM macros |
 | `tb/` | self-checking top-level testbench |
 | `model/` | Python reference model; `tests/cases/` holds the vectors it writes (`make cases`) |
-| `tests/` | the vectors of the model, and the functional ECO's extra bench (`eco2_select_watch_tb.sv`) |
+| `tests/` | the vectors of the model, and the functional ECO's extra benches (the select watch and one for each design repair, `eco2_*_tb.sv`) |
 | `protocol/` | Murphi models of the stream protocol and the lookup pipeline (`make model`) |
 | `constraints/` | SDC by mode (`upe_func.sdc`, `upe_shift.sdc`, shared `upe_interfaces.sdc`) |
 | `flow/` | flow configuration, hooks, floorplan generator, grid, pins, scan, clock tree, post-route repair, kit update, ECO and views |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with versions |
 | `signoff/` | sign-off configurations of the three levels, locked limits and the pending list |
-| `eco/` | patches of the functional ECO, applied by make to a copy under `build/eco2/` |
-| `scripts/` | the project's own checks (floorplan, cuts, scan shift, four-state simulation, clock report, repair classes, banned cells, reset order, stale SRAM words, CI steps), the patched copy's design description, the functional ECO's patch generator and reference join, and the repair diagnosis (`scripts/diagnosis/`) |
+| `eco/` | patches of the functional ECO (design repairs, SRAM hold, four-state bench), applied by make to a copy under `build/eco2/` |
+| `scripts/` | the project's own checks (floorplan, cuts, scan shift, four-state simulation, clock report, repair classes, banned cells, reset order, stale SRAM words, packet capture distances, CI steps with the pending list), the patched copy's design description, the functional ECO's patch generator, reference join and pin shapes, and the repair diagnosis (`scripts/diagnosis/`) |
 | `doc/` | specification (`plan.rst`, `interface.rst`), integration notes, review table, protocol models |
 | `runs/` | table of runs and records of the runs that decided something |
 
@@ -275,15 +313,16 @@ sign-off. `make model` also needs the Debian package `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (CI calls it): the function checks of the sign-off command (lock, design, bench, coverage, mutants), the bench in the four-state simulator, the flow through placement, the floorplan and scan check and its bad case, the equivalence of the placed netlist with the RTL, the early sign-off on the placed design, and on the functional ECO's patched copy the function checks (lock, design, bench), the four-state run and the bench with stale SRAM words, each with its bad case; about 11 minutes |
+| `make ci` | the test command (CI calls it): the function checks of the sign-off command (lock, design, bench, coverage, mutants), the bench in the four-state simulator, the flow through placement, the floorplan and scan check and its bad case, the equivalence of the placed netlist with the RTL, the early sign-off on the placed design, and on the functional ECO's patched copy the function checks (lock, design, bench), the four-state run, the bench with stale SRAM words, the select watch and the benches of the design repairs, each with its bad case, and the own-check listing's bad case; about 12 minutes |
 | `make model` | the protocol models, outside CI (about 5 minutes) |
 | `make sim-bench` | every bench run in the four-state simulator (about 30 s) |
 | `make flow-place`, `make flow-gds` | the flow into `build/flow/`, through placement or to GDS (about 7 minutes on 8 threads) |
 | `make own-checks`, `make own-checks-eco` | the project's own checks on each level, each beside the bad case it must reject |
 | `make kit`, `make eco`, `make eco-gds` | the kit update into `build/kit/`, and the ECO on the closed database into `build/eco/` (about 5 minutes) |
-| `make eco2`, `make eco2-gds` | the functional ECO on the kit-update ECO's database into `build/eco2/` (under a minute), and its GDS |
+| `make eco2-base` | the repaired RTL through the closed block's flow and the kit-update ECO into `build/eco2/flow` and `build/eco2/kit` (about 15 minutes) |
+| `make eco2`, `make eco2-gds` | the functional ECO on the repaired base's database into `build/eco2/` (about a minute after the base), and its GDS |
 | `make own-checks-eco2` | the functional ECO's own checks, each beside the bad case it must reject |
-| `make signoff` | the three levels from a clean checkout: GDS, ECOs, each level's own checks and its whole sign-off run, with `--record` (`make -j2 signoff`: about 2.6 hours) |
+| `make signoff` | the three levels from a clean checkout: GDS, ECOs, each level's own checks and its whole sign-off run, with `--record`; fails on an own check that the pending list does not give (`make -j2 signoff`: about 3 hours) |
 | `make signoff-timing` | slack, electrical and clock checks between layouts |
 | `make diagnosis` | repair cells by class, inserting stage and cause, channel, cut and power figures of a finished build and its sign-off folder (`DIAGNOSIS_BUILD`, `DIAGNOSIS_OUT`; about 5 minutes) |
 | `make views`, `make views-eco`, `make views-eco2` | the hand-off views of each level |
