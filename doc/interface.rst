@@ -702,9 +702,10 @@ Where requests meet
   stream is fetched again after its write-back, is primed when the fetch is
   stored, and gets an ERDY.
 - A request sees a fill when its header is transferred on ``link_rx`` at least
-  3 cycles after the second beat of that fetch's response on ``ctx_rsp``. An
-  earlier request is answered NRDY and its stream is primed, as if the fill
-  came later. A stream is never fetched twice by one miss.
+  3 cycles after the second beat of that fetch's response on ``ctx_rsp``, and
+  may see it when transferred 2 cycles after. An earlier request is answered
+  NRDY and its stream is primed, as if the fill came later. A stream is never
+  fetched twice by one miss.
 - A request transferred on ``link_rx`` within 4 cycles after the request that
   gave up its stream's slot may be answered NRDY followed by ERDY.
 - A request that needs a slot in the cycle after that slot's stream had its IN
@@ -712,8 +713,8 @@ Where requests meet
   NRDY followed by ERDY. An example is a request transferred on ``link_rx`` in
   the cycle after an IN ACK that acknowledged the packet of the only slot that
   would otherwise be idle.
-- A request that must take over an idle slot, handled in the cycle after
-  another request took over one, is answered NRDY followed by ERDY when a fill
+- A request that must take over an idle slot, handled in the cycle after an
+  IN request took over one, is answered NRDY followed by ERDY when a fill
   is stored in that cycle, because the first context's write-back waits behind
   the fill on the cache's write port.
 
