@@ -144,10 +144,15 @@ signoff-eco: eco-gds $(ECO_SYNTH_NETLIST)
 # beside its run without reset, the netlist's equivalence with the patched RTL, no banned cell, the scan shift
 # through the new chain list, the clock report at the updated kit, the reset order, the bench with stale SRAM
 # words, the select watch from random starts, and the reference netlist's equivalence with the patched RTL and
-# its scripts, and the benches of the design repairs, each with its bad case.
+# its scripts, the benches of the design repairs, and the closed block's floorplan and scan check and cut count on
+# the repaired base, each with its bad case.
 .PHONY: own-checks-eco2 signoff-eco2
 own-checks-eco2: eco2-gds
 	@$(OWN_CHECKS) \
+	  "floorplan and scan targets of the repaired base: $(MAKE) --no-print-directory eco2-base-check" \
+	  "floorplan check on a bad case: $(MAKE) --no-print-directory eco2-base-check-bad" \
+	  "nets across the floorplan cuts of the repaired base: $(MAKE) --no-print-directory eco2-base-cuts" \
+	  "cut count on a bad case: $(MAKE) --no-print-directory eco2-base-cuts-bad" \
 	  "no banned cell: $(MAKE) --no-print-directory eco2-check-banned" \
 	  "equivalence with the patched RTL: $(MAKE) --no-print-directory eco2-equiv" \
 	  "scan shift simulation: $(MAKE) --no-print-directory eco2-scan-shift" \

@@ -224,6 +224,21 @@ eco2-timing: $(ECO2_RESULTS)/6_final.odb $(KIT_UPDATE_VIEWS)
 eco2-check-banned: $(ECO2_RESULTS)/upe.v $(KIT_UPDATE_DONT_USE)
 	$(PYTHON) scripts/check_banned.py --netlist $< --dont-use $(KIT_UPDATE_DONT_USE) --rule
 
+# The floorplan and scan check and the cut count of the closed block, on the repaired base's placement and global
+# route, from which the level's layout follows. The bad cases write their logs in the base's folder.
+.PHONY: eco2-base-check eco2-base-check-bad eco2-base-cuts eco2-base-cuts-bad
+eco2-base-check: $(ECO2_BASE_DONE)
+	$(MAKE) --no-print-directory $(ECO2_CHAIN) flow-check
+
+eco2-base-check-bad: $(ECO2_BASE_STAMP)
+	$(MAKE) --no-print-directory $(ECO2_CHAIN) flow-check-bad
+
+eco2-base-cuts: $(ECO2_BASE_DONE)
+	$(MAKE) --no-print-directory $(ECO2_CHAIN) flow-cuts
+
+eco2-base-cuts-bad: $(ECO2_BASE_STAMP)
+	$(MAKE) --no-print-directory $(ECO2_CHAIN) flow-cuts-bad
+
 # The synthesis stages of the patched RTL serve as hints.
 eco2-equiv: $(ECO2_RESULTS)/upe.v $(ECO2_RESYNTH_NETLIST)
 	$(MAKE) --no-print-directory flow-equiv EQUIV_NETLIST=$(ECO2_RESULTS)/upe.v EQUIV_DIR=$(ECO2_DIR)/equiv \
