@@ -1632,8 +1632,11 @@ in place of the locked files.
   the routed netlist with their bad cases, the reset order with its bad
   case, the bench with stale SRAM words with its bad case, the select
   watch in the simulator with a hold stuck at 0 as its bad case, the
-  reference scripts on bad inputs, and the clock report at the updated
-  kit. ``make views-eco2`` writes the hand-off views.
+  reference scripts on bad inputs, the clock report at the updated kit,
+  the repairs' benches with the unrepaired copy as their bad cases, and
+  the floorplan and scan check and the cut count on the repaired base's
+  placement and global route, from which the level's layout follows, with
+  their bad cases. ``make views-eco2`` writes the hand-off views.
 
 Functional ECO: design repairs
 ------------------------------

@@ -691,3 +691,14 @@ count, area the standard-cell area. Figures on SRAM paths are estimates.
      - 0 (KLayout)
      - 709,552
      - ``signoff_10.rst``
+   * - eco2_04, floorplan and scan check and cut count of the repaired base
+     - ``edc333c``
+     - own checks on the base's placement and global route (both pass,
+       worst cut 79%)
+     -
+     -
+     -
+     - 2,345
+     -
+     -
+     - ``eco2_04.rst``

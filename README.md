@@ -89,7 +89,8 @@ typical-only views derated 10%, so every SRAM path figure is an estimate.
 | standard-cell area | at most 610,000 um2 | 665,673 um2 | 701,593 um2 | 709,552 um2 | **no**, -, **no** |
 | power on the workload (sign-off) | at most 170 mW | 181.6 mW (95.3 mW in the SRAMs) | 188.0 mW | 189.2 mW | **no**, -, **no** |
 | global-route overflow before detailed routing | zero, before detailed routing | 400 tracks; detailed routing clean |  | 2,345 tracks on the repaired base; detailed routing clean | **no**, -, **no** |
-| cut count (`make flow-cuts`) | at most 80% everywhere | 81% through `u_context_1` (1,044 nets, 1,283 tracks) |  |  | **no** |
+| floorplan and scan targets on the placed design (`make flow-check`) | utilization, keep-outs, pin sides, macro rows and orientation, 8 chains within 1%, met1 to met4 | pass: 46.0% at floorplan, 888 pins, 9,723 flops in 8 chains of 1,215 to 1,217 | the closed block's placement | pass on the repaired base (`make eco2-base-check`, `runs/eco2_04.rst`): 46.0%, 888 pins, 9,770 flops in 8 chains of 1,221 to 1,224 | yes, -, yes |
+| cut count (`make flow-cuts`) | at most 80% everywhere | 81% through `u_context_1` (1,044 nets, 1,283 tracks) | the closed block's global route | 79% through `u_context_1` (1,018 nets, 1,283 tracks) and 77% through `u_packet_0` on the repaired base (`make eco2-base-cuts`, `runs/eco2_04.rst`) | **no**, -, yes |
 
 ### Functional ECO, release 1.5
 
@@ -156,8 +157,12 @@ Closed:
   per pipe in the simulator and at 4 in sign-off (`runs/eco2_03.rst`).
 - Own checks gate `make signoff` (DR-72): a failing check is a listed miss
   only with its pending row and figures, and `make own-checks-listing-bad`
-  shows a missing figure failing. On this build `upe` gives 10 passed and 3
-  listed, `upe_eco` 7 passed and 1 listed, `upe_eco2` 28 passed.
+  shows a missing figure failing. On the build of `c4ae2d0` `upe` gives 10
+  passed and 3 listed and `upe_eco` 7 passed and 1 listed; on the build of
+  `edc333c` `upe_eco2` gives 32 passed (`runs/eco2_04.rst`).
+- The floorplan and scan check and the cut count of `upe_eco2` run on the
+  repaired base's placement and global route, from which its layout
+  follows, and both pass (`runs/eco2_04.rst`).
 - Functional ECO `upe_eco2` (release 1.3): every SRAM select and write enable
   held inactive from power-up by a chain that `rst_n` sets (DR-38 fixed on
   this level), reviewed before the patch (DR-56 to DR-66), applied as a patch
@@ -232,17 +237,21 @@ Open:
   resend sweep steps by 4 cycles, and the 12-slot runs are made only in the
   simulator (`runs/eco2_03.rst`).
 - The repaired base of `upe_eco2` ends global routing with 2,345 tracks of
-  overflow (the closed block 400); detailed routing is clean.
+  overflow (the closed block 400), with every cut within 80% of its tracks;
+  detailed routing is clean.
 - Recovery targets of release 1.2 missed after the runs of
   `runs/recovery_02.rst`: repair cells 22,783 (at most 14,000; best run
   19,112), standard-cell area 665,673 um2 (at most 610,000), power 181.6 mW
   (at most 170; 95.3 mW of it in the SRAMs, best run 178.7 mW). Without the
   buffering of global placement the repairs of the finished placement put
   it back, and buffer removal cut cells but not area.
-- Global routing ends with 400 tracks of overflow (297 in the deciding
-  floorplan run), not zero, and the cut through `u_context_1` carries 81% of
+- On `upe` and `upe_eco`, global routing ends with 400 tracks of overflow
+  (297 in the deciding floorplan run), not zero, and the cut through
+  `u_context_1` carries 81% of
   its tracks (1,044 nets over 1,283 tracks, half of them local wiring of the
-  logic placed in the lookup channel); detailed routing is clean.
+  logic placed in the lookup channel); detailed routing is clean. The
+  listing of that miss reads only figures of whole cuts, so a span over all
+  of its tracks would pass as listed beside it; no span of `upe` is over.
 - Hold repair adds 4,202 hold cells to the closed block, 2,878 on scan hops
   whose clock skew is close to zero, to hold the 0.15 ns margin of
   `runs/repair_01.rst`; chains ordered by leaf net cut them only through
@@ -321,7 +330,7 @@ sign-off. `make model` also needs the Debian package `rumur`.
 | `make kit`, `make eco`, `make eco-gds` | the kit update into `build/kit/`, and the ECO on the closed database into `build/eco/` (about 5 minutes) |
 | `make eco2-base` | the repaired RTL through the closed block's flow and the kit-update ECO into `build/eco2/flow` and `build/eco2/kit` (about 15 minutes) |
 | `make eco2`, `make eco2-gds` | the functional ECO on the repaired base's database into `build/eco2/` (about a minute after the base), and its GDS |
-| `make own-checks-eco2` | the functional ECO's own checks, each beside the bad case it must reject |
+| `make own-checks-eco2` | the functional ECO's own checks, the floorplan and scan check and the cut count on the repaired base among them, each beside the bad case it must reject |
 | `make signoff` | the three levels from a clean checkout: GDS, ECOs, each level's own checks and its whole sign-off run, with `--record`; fails on an own check that the pending list does not give (`make -j2 signoff`: about 3 hours) |
 | `make signoff-timing` | slack, electrical and clock checks between layouts |
 | `make diagnosis` | repair cells by class, inserting stage and cause, channel, cut and power figures of a finished build and its sign-off folder (`DIAGNOSIS_BUILD`, `DIAGNOSIS_OUT`; about 5 minutes) |
